@@ -1,0 +1,105 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and had only the requirements and
+the plan. They worked concrete cases through it and reported the faults they could show. Every finding was fixed
+in the plan before the specification was written, and no requirement was eased. The table keeps the result and
+the test or run that covers each finding. Bench runs are the ``+test=`` runs of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A row window of lead 14 and lag 14 rows: output row 16 needs rows 1 to 32, which are 17 block rows, and
+       block row 16 would overwrite block row 0 before row 17 is done. Input and output wait for each other.
+     - serious
+     - The window is specified in block rows with a margin for the row in flight (block specification, Row
+       window): ``Hb(y) <= Lb(y-1) + 15`` and the input overwrites only below ``Lb(y-1)``.
+     - bench ``window``; the pipeline Murphi model
+   * - R2
+     - ``rgb_ready`` seen only through a flop: when it falls under a valid beat, the beat is dropped or sent twice.
+     - serious
+     - ``rgb_ready`` drives the output register's hold mux and the FIFO pop directly.
+     - bench ``backpressure`` (scoreboard for loss and duplication, hold check)
+   * - R3
+     - A full mesh is 663 ring words; staging it during a stripe needs 21,216 flops, and the ring cannot push back.
+     - serious
+     - Mesh writes only while idle and held; one staged word; a commit while closed is refused with status 2 and a
+       sticky bit.
+     - bench ``meshwrite``
+   * - R4
+     - A ring reset in mid-stripe, or ``raw_sos`` between two shadow writes, gives the next stripe defaults or a mix.
+     - serious
+     - An arm bit written last, cleared by the copy and by a ring reset; an unarmed start keeps the active set and
+       flags it; handshake data is never cleared while the core samples it.
+     - bench ``configs`` (unarmed and half-written starts), ``ring_reset``
+   * - R5
+     - With input writes first, a write burst alternates banks every cycle and stalls every new block column
+       (about 1.80 to 1.85 pixels a cycle).
+     - serious
+     - The input writes from a four-beat buffer into banks that the lookup does not fill, and claims a bank only
+       when the buffer is full.
+     - cycle model figure; bench ``workload`` figure against the 1.8 limit
+   * - R6
+     - Width 256, R displaced by +1.5 px at pair (254, 255): the source needs column 256, which wraps to block
+       column 0.
+     - serious
+     - Clamps per colour lattice to the first and last same-colour column and row of the stripe.
+     - bench ``widths`` (all four edges, widths 16 and 256); model self-test
+   * - R7
+     - A 4000 x 3000 frame with 2% barrel distortion needs +30 to -30 rows; a fixed window of about +-13 rows
+       clamps 1285 of 3000 rows of an edge stripe.
+     - serious
+     - The window follows per-row bounds from the mesh's vertical interpolation.
+     - bench ``tallmesh``
+   * - R8
+     - M7 power straps on the tracks that the top owns; keeping them off leaves M6 and M8 unconnected.
+     - serious
+     - 0.032 um M7 straps with single cuts on the block's own tracks (k mod 3 = 1 or 2).
+     - M7 reservation script on the routed database; sign-off ``ir``
+   * - R9
+     - Choosing the entry count by size alone can land on 8 entries, where a cycle model gave 1.78 pixels a cycle.
+     - serious
+     - The entry count is the size nearest 50,000 cells among the values whose modelled figure is at least 1.85.
+     - cycle model table; bench ``workload``
+   * - L1
+     - An entry replaced while a pair looked up earlier still has to read it.
+     - minor
+     - None needed: a fill chosen at t lands at the end of t+2, and every earlier pair reads by then.
+     - RTL assertion in the patch file; the pipeline Murphi model
+   * - L2
+     - A phase of 31.5/32 or more rounds to 32 and must carry into the integer position.
+     - minor
+     - The lattice position is rounded as one number before it is split (block specification, Source position).
+     - model self-test; every bench run
+   * - L3
+     - Tags modulo 64 alias the next stripe's rows.
+     - minor
+     - Every entry is invalidated at stripe end, and entries that leave the window at each row start.
+     - bench ``configs`` (back-to-back stripes)
+   * - L4
+     - The last rows and the demosaic's two-row delay need an end condition.
+     - minor
+     - Two padding rows; the next stripe's first beat waits for the last pair to pass the sample read.
+     - bench ``workload``, ``configs``
+   * - L5
+     - About 1,600 hold buffers at the SRAM inputs were missing from the cell estimate.
+     - minor
+     - Counted in the estimate; channels sized for them.
+     - placement and routing runs (runs/)
+   * - L6
+     - The lookup's own stall is inside the one-cycle loop.
+     - minor
+     - The front stages see the stall registered through a two-entry skid buffer.
+     - placed timing (runs/)
+   * - L7
+     - At R0 the read pins are on the lower half of the pin edge, far from the patch file.
+     - minor
+     - Banks at R180 and MX.
+     - floorplan check script

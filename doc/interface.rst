@@ -1,0 +1,462 @@
+Interface specification
+=======================
+
+The ``ldc`` block takes raw Bayer blocks of one image stripe on its west edge, corrects lens distortion and
+lateral colour through a displacement mesh, demosaics and sharpens, and delivers RGB pixel pairs on its east
+edge. A register ring at 250 MHz configures it. This document gives what is seen at the ports and registers,
+fully enough to verify the block from. The arithmetic is defined in the block specification (section
+Function), and the reference model in ``model/`` implements both documents.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Meaning
+   * - ``clk``
+     - in
+     - core clock, 1.0 GHz
+   * - ``rst_n``
+     - in
+     - core reset, active low, asynchronous at the port
+   * - ``ring_clk``
+     - in
+     - ring clock, 250 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - ring reset, active low, asynchronous at the port
+
+Each reset passes a two-flop synchronizer of its own clock and acts synchronously inside. It must be held
+low for at least four cycles of its clock, with the clock running. Assertion and release both take effect
+two or three cycles after the port changes.
+
+Raw input
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``raw_valid``
+     - in
+     - 1
+     - a beat is offered
+   * - ``raw_ready``
+     - out
+     - 1
+     - the block takes the beat in this cycle; driven by a flop
+   * - ``raw_data``
+     - in
+     - 96
+     - one block of 4 x 2 samples
+   * - ``raw_sos``
+     - in
+     - 1
+     - first beat of a stripe
+   * - ``raw_eol``
+     - in
+     - 1
+     - last beat of a block row
+
+A beat is transferred in a cycle where ``raw_valid`` and ``raw_ready`` are both high. A block covers stripe
+rows ``2*br`` and ``2*br+1`` and columns ``4*bc`` to ``4*bc+3``, where ``br`` is the block row and ``bc`` the
+block column. The sample of row ``r`` (0 or 1) and column ``c`` (0 to 3) of the block is in bits
+``12*(4*r+c) +: 12``. The beats of a stripe come block row by block row from the top, and within a block row
+from the left, so a stripe of width W and height H has ``H/2 * W/4`` beats.
+
+The block counts the beats of a stripe from the stripe geometry. ``raw_sos`` must be high on the first beat and
+``raw_eol`` on the last beat of every block row. A beat whose flags disagree with the count is still used as data
+at its counted position, and sets ``FRAMING_ERROR``. A beat without ``raw_sos`` that arrives while no stripe is
+in progress is taken and dropped, and sets ``FRAMING_ERROR``.
+
+``raw_ready`` is low during a core reset and in the first cycle after it. Between stripes it is high only when
+all of these hold: the previous stripe's last pixel pair has passed the sample read of the patch file, ``HOLD``
+is clear, and no staged mesh word is waiting to be written. During a stripe it is low while the beat buffer is
+full.
+
+RGB output
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``rgb_valid``
+     - out
+     - 1
+     - a beat is offered; driven by a flop
+   * - ``rgb_ready``
+     - in
+     - 1
+     - the receiver takes the beat in this cycle
+   * - ``rgb_data``
+     - out
+     - 72
+     - two pixels
+   * - ``rgb_sos``
+     - out
+     - 1
+     - first beat of a stripe
+   * - ``rgb_eol``
+     - out
+     - 1
+     - last beat of an output row
+
+A beat is transferred in a cycle where ``rgb_valid`` and ``rgb_ready`` are both high. While ``rgb_valid`` is
+high and ``rgb_ready`` is low, the beat and its flags are held unchanged. The left pixel (even column) is in
+bits 35:0 and the right pixel in bits 71:36. Each pixel is ``{R, G, B}``, with R in its bits 35:24, G in 23:12
+and B in 11:0. A stripe of width W and height H gives H rows of W/2 beats, in raster order. ``rgb_valid`` is
+low during a core reset and in the first cycle after it.
+
+Configuration ring
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``ring_in_data``
+     - in
+     - 32
+     - ring word
+   * - ``ring_in_valid``
+     - in
+     - 1
+     - a word is present in this ``ring_clk`` cycle
+   * - ``ring_in_sof``
+     - in
+     - 1
+     - the word is the first of a frame
+   * - ``ring_out_data``
+     - out
+     - 32
+     - forwarded word
+   * - ``ring_out_valid``
+     - out
+     - 1
+     - forwarded valid
+   * - ``ring_out_sof``
+     - out
+     - 1
+     - forwarded start of frame
+
+The ring has no back-pressure. Every word that arrives with ``ring_in_valid`` high is forwarded on the
+``ring_out_`` ports exactly one ``ring_clk`` cycle later, changed only as described below. While the ring reset is
+applied, and in the first cycle after it, words are dropped and ``ring_out_valid`` is low.
+
+A frame has two words. The first word carries ``ring_in_sof`` high; the second is the next word that arrives
+with ``ring_in_valid`` high, with ``ring_in_sof`` low.
+
+.. list-table:: Header word
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 31:24
+     - ``HOP``
+     - the frame is for this block when it arrives with ``HOP`` = 0
+   * - 23
+     - ``WRITE``
+     - 1 for a write, 0 for a read
+   * - 22:20
+     - reserved
+     - forwarded unchanged
+   * - 19:16
+     - ``STATUS``
+     - written by the executing block
+   * - 15:8
+     - reserved
+     - forwarded unchanged
+   * - 7:0
+     - ``ADDRESS``
+     - register address
+
+The second word is the data. Every block on the ring forwards the header with ``HOP`` decremented by one
+(modulo 256), so that only the block that receives ``HOP`` = 0 executes the frame. The executing block writes
+``STATUS`` in the forwarded header, and for a read replaces the forwarded data word by the register's value. A
+write takes effect when its data word arrives. A frame whose header is followed by another header, before a
+data word, is not executed, although its status has already been forwarded. A word with ``ring_in_sof`` low
+that does not follow a header is forwarded unchanged.
+
+.. list-table:: Frame status
+   :header-rows: 1
+
+   * - Code
+     - Meaning
+   * - 0
+     - not executed (the value that the sender puts in)
+   * - 1
+     - done
+   * - 2
+     - refused: an address that is not in the map, or a mesh commit while mesh writes are closed
+   * - 3
+     - busy: a mesh commit while the previous mesh word has not yet been written
+
+Registers
+---------
+
+Registers are 32 bits wide, addressed by word. Bits that a table does not name read as 0 and ignore writes.
+All registers live in the ring clock domain. Reset values are those after a ring reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Bits
+     - Access
+     - Reset
+     - Meaning
+   * - 0x00
+     - ``CONTROL``
+     - 0 ``ARM``
+     - RW
+     - 0
+     - take the shadow set at the next stripe start; cleared by that start
+   * -
+     -
+     - 1 ``HOLD``
+     - RW
+     - 0
+     - do not start another stripe
+   * - 0x01
+     - ``STATUS``
+     - 0 ``WINDOW_CLAMP``
+     - W1C
+     - 0
+     - a source row fell outside the row window and was clamped
+   * -
+     -
+     - 1 ``UNARMED_START``
+     - W1C
+     - 0
+     - a stripe started without ``ARM`` and kept the previous active set
+   * -
+     -
+     - 2 ``MESH_WRITE_ERROR``
+     - W1C
+     - 0
+     - a mesh commit was refused or found busy
+   * -
+     -
+     - 3 ``FRAMING_ERROR``
+     - W1C
+     - 0
+     - ``raw_sos`` or ``raw_eol`` disagreed with the beat count
+   * -
+     -
+     - 8 ``BUSY``
+     - RO
+     - 0
+     - a stripe is in progress in the core
+   * -
+     -
+     - 9 ``MESH_OPEN``
+     - RO
+     - 0
+     - mesh writes are accepted: ``HOLD`` is set and the core is idle and has seen ``HOLD``
+   * - 0x02
+     - ``GEOMETRY``
+     - 8:0 ``WIDTH``
+     - RW shadow
+     - 256
+     - stripe width in pixels, a multiple of 4 from 16 to 256
+   * -
+     -
+     - 27:16 ``HEIGHT``
+     - RW shadow
+     - 64
+     - stripe height in rows, even, from 8 to 4094
+   * - 0x03
+     - ``POSITION``
+     - 12:0 ``X0``
+     - RW shadow
+     - 0
+     - image column of the stripe's column 0
+   * -
+     -
+     - 28:16 ``Y0``
+     - RW shadow
+     - 0
+     - image row of the stripe's row 0
+   * - 0x04
+     - ``MESH_CONFIG``
+     - 1:0 ``CELL``
+     - RW shadow
+     - 3
+     - mesh cell size, 2^(5+CELL) pixels (32 to 256)
+   * -
+     -
+     - 5:4 ``BAYER``
+     - RW shadow
+     - 0
+     - colour of stripe pixels (0,0), (1,0), (0,1), (1,1): 0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR
+   * - 0x05
+     - ``GAIN_RG``
+     - 11:0 ``GAIN_R``
+     - RW shadow
+     - 0x100
+     - red gain, unsigned, 8 fraction bits
+   * -
+     -
+     - 27:16 ``GAIN_G``
+     - RW shadow
+     - 0x100
+     - green gain, unsigned, 8 fraction bits
+   * - 0x06
+     - ``GAIN_B``
+     - 11:0 ``GAIN_B``
+     - RW shadow
+     - 0x100
+     - blue gain, unsigned, 8 fraction bits
+   * - 0x07
+     - ``SHARPEN``
+     - 7:0 ``GAIN``
+     - RW shadow
+     - 0
+     - sharpening gain
+   * - 0x08
+     - ``MESH_ADDRESS``
+     - 7:0
+     - RW
+     - 0
+     - mesh word address of the next commit, ``17*j + i`` for mesh point (i, j); incremented by an accepted commit
+   * - 0x09
+     - ``MESH_DATA0``
+     - 31:0
+     - RW
+     - 0
+     - ``{Ry, Rx}`` of the staged word
+   * - 0x0A
+     - ``MESH_DATA1``
+     - 31:0
+     - RW
+     - 0
+     - ``{Gy, Gx}`` of the staged word
+   * - 0x0B
+     - ``MESH_DATA2``
+     - 31:0
+     - RW
+     - 0
+     - ``{By, Bx}`` of the staged word; a write commits the staged word
+
+The shadow registers form the shadow set. The core holds the active set, a copy of the shadow set that one
+stripe uses from its first beat to its last output beat. The active set has no reset: software must arm the
+block before the first stripe after power-up. Stripe geometry must keep the stripe inside the mesh:
+``X0 + WIDTH <= 16 * 2^(5+CELL)`` and ``Y0 + HEIGHT <= 12 * 2^(5+CELL)``. Other values give unspecified pixels
+but never stop the block.
+
+A mesh word has six signed 16-bit fields with 8 fraction bits, in pixels of the image: ``Rx`` in bits 15:0,
+``Ry`` 31:16, ``Gx`` 47:32, ``Gy`` 63:48, ``Bx`` 79:64 and ``By`` 95:80. The mesh has 17 x 13 points and 221 words.
+The mesh has no reset value.
+
+Stripe start and configuration
+------------------------------
+
+A stripe starts when a beat with ``raw_sos`` is taken while no stripe is in progress. The core then asks the
+ring domain for the shadow set. The ring domain answers within a few ring cycles: if ``ARM`` is set at that
+moment, it sends the shadow set and clears ``ARM``, and the core copies the set into the active set; otherwise
+the core keeps the active set and ``UNARMED_START`` is set. The beats that arrive meanwhile wait in the beat
+buffer. Software writes the shadow registers first and ``ARM`` last. A stripe that starts between two shadow
+writes without ``ARM`` keeps the whole previous active set, never a mix.
+
+Mesh writes
+-----------
+
+Mesh writes are open only while ``MESH_OPEN`` reads 1. Software sets ``HOLD``, waits until ``MESH_OPEN`` is
+1, writes ``MESH_ADDRESS`` once and then ``MESH_DATA0``, ``MESH_DATA1`` and ``MESH_DATA2`` for each word. A
+commit (a write to ``MESH_DATA2``) while mesh writes are closed is not applied, returns status 2 and sets
+``MESH_WRITE_ERROR``. A commit while the previous word is still on its way to the mesh memory returns status 3,
+is not applied, and sets ``MESH_WRITE_ERROR``. A word reaches the mesh memory within 16 ring cycles of its commit.
+Every committed word is written before the next stripe's first beat is taken, even if ``HOLD`` is cleared at
+once.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - A patch-file fill and an input write on one line-buffer bank in one cycle
+     - Never both. The input writes into a bank that the pixel pair in lookup does not claim. When its beat
+       buffer is full it claims the bank, and a pixel pair that needs a fill from that bank stalls a cycle. The
+       output data does not depend on the order.
+   * - Two fills of one pixel pair on one bank
+     - The one that the pair lists first issues, the pair stalls, and the other issues in the next cycle.
+   * - Mesh commit while a stripe is in progress, or while the core is in reset
+     - Refused with status 2, ``MESH_WRITE_ERROR`` set, the mesh unchanged.
+   * - Mesh commit while the previous word is pending
+     - Busy, status 3, ``MESH_WRITE_ERROR`` set, the staged word not sent.
+   * - Stripe start without ``ARM``, or between shadow writes
+     - The active set is kept, ``UNARMED_START`` set.
+   * - ``ARM`` written as the start request arrives in the ring domain
+     - The ring domain decides in one ring cycle: the write and the request are taken in arrival order, the
+       write first if both arrive in one cycle.
+   * - Write of 1 to a ``STATUS`` bit in the cycle its event arrives
+     - The bit stays set: the event wins.
+   * - Ring frames during a core reset
+     - Executed. A mesh commit is refused, since ``MESH_OPEN`` is 0 during a core reset.
+   * - Ring frames during a ring reset
+     - Dropped, not forwarded.
+   * - A source row outside the row window
+     - Clamped to the window's edge, ``WINDOW_CLAMP`` set (block specification, section Row window).
+
+Resets
+------
+
+A core reset alone (``rst_n``) returns the pipe to idle. The stripe in progress is dropped: beats already
+taken are discarded and its remaining output never appears. ``raw_ready`` and ``rgb_valid`` are low while the
+reset is applied. The active set keeps its values, and the ring keeps running: registers, ``ARM``, ``HOLD`` and
+the status bits are unchanged. A mesh word that was committed before or during the core reset is written once
+the core is out of reset, idle and holding. After the reset, the next beat with ``raw_sos`` starts a new stripe.
+
+A ring reset alone (``ring_rst_n``) returns every register to its reset value, clears ``ARM``, ``HOLD``, the
+status bits and a staged mesh word that has not been committed, and drops ring words as described above. It
+does not disturb a transfer that the core is taking: a shadow set or mesh word already offered to the core
+stays valid until the core has it. The active set and the stripe in progress are unaffected. A stripe start
+request that arrives during a ring reset is answered after it, as unarmed.
+
+No port takes a transfer while the logic behind it is in reset: ``raw_ready`` is low in a core reset, and ring
+words are dropped in a ring reset.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``scan_en``
+     - in
+     - 1
+     - shift enable; also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 16
+     - chain inputs; chain 0 holds the ring clock domain, chains 1 to 15 the core
+   * - ``scan_out``
+     - out
+     - 16
+     - chain outputs
+
+``scan_en`` must be 0 in functional operation. Shift runs at up to 100 MHz on both clocks. Every chain has
+an odd or even number of inverting scan flops, listed with the layout, so a chain may return its input
+inverted.

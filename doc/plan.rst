@@ -1,0 +1,210 @@
+Block specification
+===================
+
+``ldc`` is one lens-correction and demosaic pipe of the camera ISP, hardened flat in ASAP7 for 1.0 GHz at
+SS, 0.63 V and 100 C. Raw Bayer blocks arrive on the west edge in vertical stripes up to 256 pixels wide. They
+are held in a 32-row line buffer, resampled through a displacement mesh by two bilinear resamplers, demosaiced,
+scaled by channel gains and sharpened, and leave as RGB pixel pairs on the east edge. A 250 MHz register ring
+on the north edge configures the block. Ports and registers are in the interface specification.
+
+Function
+--------
+
+This section defines every output pixel. The reference model (``model/ldc_model.py``) implements it bit for
+bit. All operations are on integers. ``>>`` is an arithmetic shift (rounding toward minus infinity),
+``sat12(v)`` limits ``v`` to 0..4095, and ``clamp(v, a, b)`` limits ``v`` to a..b.
+
+Stripe and image coordinates
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+A stripe has width W and height H. Stripe pixel (x, y) is image pixel (X, Y) = (X0 + x, Y0 + y). The input
+mosaic ``in(x, y)`` is the stripe as received. The colour of stripe pixel (x, y) follows ``BAYER`` at
+(x mod 2, y mod 2). Output sites are processed in pairs (x, x+1) with x even, left to right and row by row.
+
+Mesh interpolation
+^^^^^^^^^^^^^^^^^^
+
+The mesh has points (i, j), i = 0..16 and j = 0..12, at image pixel (i*S, j*S) with S = 2^k and
+k = 5 + ``CELL``. ``M_f[j][i]`` is field f (one of Rx, Ry, Gx, Gy, Bx, By) of word 17*j + i. For image pixel
+(X, Y), with ``mx = X >> k``, ``fx = X - mx*S``, ``my = Y >> k`` and ``fy = Y - my*S``:
+
+* vertical interpolation: ``V_f(i) = M_f[my][i] * (S - fy) + M_f[my+1][i] * fy``
+* horizontal interpolation: ``D_f = V_f(mx) * (S - fx) + V_f(mx+1) * fx``
+* displacement in 1/256 pixel: ``d_f = (D_f + 2^(2k-1)) >> 2k``
+
+Both products are exact, so stepping ``D_f`` along a row by ``V_f(mx+1) - V_f(mx)`` a pixel, and reloading
+at each mesh column, gives the same value as the direct formula. The hardware steps incrementally.
+
+Source position and phases
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An output site (x, y) of colour c (R, G or B; both greens use G) takes its value from the input samples of its
+own colour lattice, which are at pixels (2i + ox, 2j + oy) with ox = x mod 2 and oy = y mod 2. Gr and Gb are two
+separate lattices.
+
+* source position in 1/256 pixel: ``sx = 256*x + d_cx``, ``sy = 256*y + d_cy``
+* lattice position in 1/32 lattice step, rounded half up: ``u = (sx - 256*ox + 8) >> 4``,
+  ``v = (sy - 256*oy + 8) >> 4``
+* integer parts and phases: ``i0 = u >> 5``, ``px = u & 31``, ``j0 = v >> 5``, ``py = v & 31``
+
+A phase that rounds up to 32 carries into the integer part by construction.
+
+Clamps
+^^^^^^
+
+* columns: ``ia = clamp(i0, 0, W/2 - 1)``, ``ib = clamp(i0 + 1, 0, W/2 - 1)``
+* rows: ``ja = clamp(j0, Lb(y), Hb(y))``, ``jb = clamp(j0 + 1, Lb(y), Hb(y))``
+
+The row index j of a lattice is also the block row of its pixels. ``Lb`` and ``Hb`` are the row window of
+output row y (section Row window), always inside 0..H/2 - 1. A neighbour beyond the first or last column or row of
+its colour therefore takes the nearest one inside, and no block outside the stripe is ever fetched.
+``WINDOW_CLAMP`` is set when, for some site, ``clamp(j, 0, H/2 - 1)`` differs from the window clamp of j, for
+j = j0 or j0 + 1.
+
+Bilinear resampling
+^^^^^^^^^^^^^^^^^^^
+
+With ``p00 = in(2*ia + ox, 2*ja + oy)``, ``p01 = in(2*ib + ox, 2*ja + oy)``, ``p10 = in(2*ia + ox, 2*jb + oy)``
+and ``p11 = in(2*ib + ox, 2*jb + oy)``:
+
+* ``top = p00 * (32 - px) + p01 * px``
+* ``bottom = p10 * (32 - px) + p11 * px``
+* ``m(x, y) = (top * (32 - py) + bottom * py + 512) >> 10``
+
+The result ``m`` is the corrected Bayer mosaic, with the colour pattern of the input.
+
+Demosaic
+^^^^^^^^
+
+The mosaic is extended by mirroring, two pixels on each side, about the first and last row and column:
+``m(-1, y) = m(1, y)``, ``m(-2, y) = m(2, y)``, ``m(W, y) = m(W-2, y)``, ``m(W+1, y) = m(W-3, y)``, and the same
+for rows with H. Below, ``m(a, b)`` is relative to the site and ``C = m(0, 0)``.
+
+At a red or blue site (colour K, other chroma K'):
+
+* ``gh = |m(-1,0) - m(1,0)| + |2C - m(-2,0) - m(2,0)|``
+* ``gv = |m(0,-1) - m(0,1)| + |2C - m(0,-2) - m(0,2)|``
+* ``nh = 2*(m(-1,0) + m(1,0)) + 2C - m(-2,0) - m(2,0)``
+* ``nv = 2*(m(0,-1) + m(0,1)) + 2C - m(0,-2) - m(0,2)``
+* ``n = 2*nh`` if ``gh < gv``, ``2*nv`` if ``gv < gh``, else ``nh + nv``
+* ``G = sat12((n + 4) >> 3)``, ``K = C``
+* ``K' = (m(-1,-1) + m(1,-1) + m(-1,1) + m(1,1) + 2) >> 2``
+
+At a green site, whose horizontal neighbours have colour Kh and vertical neighbours colour Kv:
+
+* ``Kh = sat12((2*(m(-1,0) + m(1,0)) + 2C - m(-2,0) - m(2,0) + 2) >> 2)``
+* ``Kv = sat12((2*(m(0,-1) + m(0,1)) + 2C - m(0,-2) - m(0,2) + 2) >> 2)``
+* ``G = C``
+
+Gains
+^^^^^
+
+``R1 = (R * GAIN_R + 128) >> 8``, and likewise ``G1`` and ``B1``. These are not limited yet.
+
+Sharpening
+^^^^^^^^^^
+
+A green high-pass ``hp`` and a local gradient ``grad`` are taken from the same window:
+
+* red or blue site: ``hp = 4*G - (m(-1,0) + m(1,0) + m(0,-1) + m(0,1))``, with G from the demosaic,
+  and ``grad = |m(-1,0) - m(1,0)| + |m(0,-1) - m(0,1)|``
+* green site: ``hp = 4*C - (m(-1,-1) + m(1,-1) + m(-1,1) + m(1,1))``, and
+  ``grad = |m(-1,-1) - m(1,1)| + |m(1,-1) - m(-1,1)|``
+* weight: ``w = min(grad >> 4, 16)``
+* ``delta = (hp * w * GAIN + 2048) >> 12``, with ``GAIN`` from ``SHARPEN``
+* output: ``R = sat12(R1 + delta)``, ``G = sat12(G1 + delta)``, ``B = sat12(B1 + delta)``
+
+Row window
+----------
+
+The line buffer holds 16 block rows (32 rows) of the stripe. For each output row y the mesh unit computes the
+lowest and highest block row that the row may read, ``Lb(y)`` and ``Hb(y)``, before the row starts. With
+``NB = H/2`` block rows in the stripe, and over the three channels c and the mesh columns
+i = ``X0 >> k`` .. ``((X0 + W - 1) >> k) + 1``:
+
+* ``vmin`` and ``vmax``: the least and greatest ``V_cy(i)`` at image row Y0 + y (section Mesh interpolation)
+* ``lo = vmin >> (8 + k)`` and ``hi = -((-vmax) >> (8 + k))``, the displacement rounded down and up to rows
+* ``s_lo = y + lo - 2`` and ``s_hi = y + hi + 2``, which cover both neighbour rows of every site
+* ``b_lo = clamp(s_lo, 0, H - 1) >> 1`` and ``b_hi = clamp(s_hi, 0, H - 1) >> 1``
+* ``Lb(y) = max(Lb(y-1), min(b_lo, Lb(y-1) + 15))``, with ``Lb(-1) = 0``
+* ``Hb(y) = max(Lb(y), min(b_hi, Lb(y-1) + 15))``
+
+``Lb`` never decreases down the stripe, and ``Hb(y) - Lb(y-1)`` is at most 15. Output row y starts once the
+input has written block row ``Hb(y)``. The input may write block row b, which overwrites block row b - 16, only
+when ``b - 16 < Lb(y-1)``, where y is the row in lookup. These two rules cannot wait for each other: row y needs
+block rows up to ``Lb(y-1) + 15`` at most, and the input may write exactly those. The pairs of row y - 1 that are
+still in the pipeline read only block rows at or above ``Lb(y-1)``, and no earlier row is still reading, because
+every row has at least eight pairs and the pipeline from lookup to sample read is four cycles long.
+
+A row window written in pixel rows, with a fixed lead and lag, deadlocks at its largest setting (design review
+R1) and cannot follow a barrel mesh (R7). The bound in block rows above is the one that holds.
+
+Stripe end and padding
+^^^^^^^^^^^^^^^^^^^^^^
+
+After the stripe's last row, the mesh unit sends two rows of padding pairs through the pipeline. They need no
+lookup; the demosaic replaces their samples by the mirrored rows H - 2 and H - 3 from its row store. The output of
+row y is formed when row y + 2 enters the demosaic, so the padding rows carry out rows H - 2 and H - 1. The next
+stripe's first beat is taken only after the last padding pair has passed the sample read, and every patch entry
+is invalidated then (review L3, L4).
+
+Pipeline
+--------
+
+The output side walks the stripe in pixel pairs. Everything after the lookup is a fixed-latency pipeline that
+never stalls. Back-pressure reaches the lookup as credits from the output FIFO (32 beats), and a two-entry skid
+buffer ahead of the lookup lets the front stages see the lookup's stall one cycle later, from a flop.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycle
+     - Work
+   * - site
+     -
+     - next pair (x, y); two rows of padding pairs after the last row
+   * - mesh
+     -
+     - stepping of the displacement fields, source position, phases with carry, clamps
+   * - tags
+     -
+     - per site the 2 x 2 blocks that hold its four neighbours (2 or 4 blocks), merged over both sites (at most 8)
+   * - lookup
+     - t
+     - compare with the tags, pick victims, claim banks, update tags; stall when a needed fill cannot issue
+   * - fill request
+     - t+1
+     - bank address and enable at the SRAM pins
+   * - bank read
+     - t+2
+     - 218 ps access; fill data into the entry at the end of the cycle
+   * - sample read
+     - t+3
+     - eight 12-bit selects over the entries
+   * - resample
+     - t+4
+     - samples registered at the resampler inputs, five cycles from lookup, hit or miss
+
+Lookup rules
+^^^^^^^^^^^^
+
+* A block (br, bc) lives in bank ``{br[0], bc[0]}`` at address ``{br[3:1], bc[5:1]}``. Each bank does one input
+  write or one fill a cycle.
+* Every needed block that misses needs a fill. A fill issues only on a bank that the input has not claimed in this
+  cycle, and one fill a bank, in the order of the pair's block list. Fills that can issue do so. If one cannot, the
+  pair stalls and looks up again in the next cycle, when the issued blocks hit.
+* Victims are entries that the pair in lookup does not hit, taken from a rotating pointer. No entry needs a pin for
+  pairs further on: a fill chosen at t is written at the end of t+2, and a pair looked up before t reads by t+2.
+  An assertion in the patch file checks it.
+* Tags hold the block column and the block row modulo 64. Entries whose row leaves the window are invalidated at
+  each row start, and every entry once the stripe's last pair passes the sample read.
+* A row's first pair waits until block row ``Hb(y)`` is written. A pair that makes output waits for a credit.
+
+Bank sharing with the input
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+An input that writes first locks into step with the column fills and stalls every new block column during a
+write burst (review R5). The input therefore writes from a four-beat buffer into a bank that the pair in lookup
+does not fill, and claims a bank outright only when the buffer is full. The claim comes from a flop, one cycle
+ahead, so the lookup sees it at the start of its cycle; a pair whose fill needs that bank stalls.
