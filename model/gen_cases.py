@@ -1,0 +1,392 @@
+import argparse
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ldc_model as model  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+MASK = (1 << 64) - 1
+GOLDEN = 0x9E3779B97F4A7C15
+MIX1 = 0xBF58476D1CE4E5B9
+MIX2 = 0x94D049BB133111EB
+
+
+# RANDOM NUMBERS
+# A splitmix64 stream of our own keeps the vectors identical across numpy versions.
+class Random:
+    def __init__(self, seed):
+        self.state = seed & MASK
+
+    def next(self):
+        self.state = (self.state + GOLDEN) & MASK
+        value = self.state
+        value = ((value ^ (value >> 30)) * MIX1) & MASK
+        value = ((value ^ (value >> 27)) * MIX2) & MASK
+        return value ^ (value >> 31)
+
+    def integer(self, low, high):
+        return low + self.next() % (high - low + 1)
+
+    def uniform_field(self, shape, low, high):
+        index = np.arange(int(np.prod(shape)), dtype=np.uint64) + np.uint64(self.next())
+        value = index * np.uint64(GOLDEN)
+        value = (value ^ (value >> np.uint64(30))) * np.uint64(MIX1)
+        value = (value ^ (value >> np.uint64(27))) * np.uint64(MIX2)
+        value = value ^ (value >> np.uint64(31))
+        span = np.uint64(high - low + 1)
+        return (value % span).astype(np.int64).reshape(shape) + low
+
+
+# MESHES
+# Displacements in pixels are formed with +, -, *, / and sqrt only, which IEEE arithmetic rounds exactly.
+def build_mesh(cell, displacement):
+    size = 32 << cell
+    image_x = (np.arange(model.MESH_COLUMNS, dtype=np.float64) * size)[None, :]
+    image_y = (np.arange(model.MESH_ROWS, dtype=np.float64) * size)[:, None]
+    fields = displacement(image_x, image_y, 16.0 * size, 12.0 * size)
+    mesh = np.zeros((model.MESH_ROWS, model.MESH_COLUMNS, 6), dtype=np.int64)
+    for index, value in enumerate(fields):
+        value = np.broadcast_to(value, (model.MESH_ROWS, model.MESH_COLUMNS))
+        mesh[:, :, index] = np.clip(np.floor(value * 256.0 + 0.5), -32768, 32767).astype(np.int64)
+    return mesh
+
+
+def radial(amount, red_lateral, blue_lateral, red_offset=(0.0, 0.0), blue_offset=(0.0, 0.0)):
+    # amount and laterals in pixels at the image corner; negative amount pulls sources toward the centre
+    def displacement(x, y, width, height):
+        corner = np.sqrt(width * width / 4 + height * height / 4)
+        rx = (x - width / 2) / corner
+        ry = (y - height / 2) / corner
+        cubic = rx * rx + ry * ry
+        green_x = amount * cubic * rx
+        green_y = amount * cubic * ry
+        red_x = green_x + red_lateral * cubic * rx + red_offset[0]
+        red_y = green_y + red_lateral * cubic * ry + red_offset[1]
+        blue_x = green_x + blue_lateral * cubic * rx + blue_offset[0]
+        blue_y = green_y + blue_lateral * cubic * ry + blue_offset[1]
+        return red_x, red_y, green_x, green_y, blue_x, blue_y
+    return displacement
+
+
+def zoom(linear, cubic_amount, lateral):
+    def displacement(x, y, width, height):
+        corner = np.sqrt(width * width / 4 + height * height / 4)
+        rx = (x - width / 2) / corner
+        ry = (y - height / 2) / corner
+        scale = linear + cubic_amount * (rx * rx + ry * ry)
+        extra = lateral * (rx * rx + ry * ry)
+        return ((scale + extra) * rx, (scale + extra) * ry, scale * rx, scale * ry,
+                (scale - extra) * rx, (scale - extra) * ry)
+    return displacement
+
+
+def vertical_stretch(edge, centre_share, horizontal, lateral):
+    # dy = -edge * ny * (centre_share + (1 - centre_share) * nx^2), nx and ny from -1 to 1
+    def displacement(x, y, width, height):
+        nx = (x - width / 2) / (width / 2)
+        ny = (y - height / 2) / (height / 2)
+        green_y = -edge * ny * (centre_share + (1.0 - centre_share) * nx * nx)
+        green_x = -horizontal * nx * (0.5 + 0.5 * ny * ny)
+        return (green_x + lateral * nx, green_y + lateral * ny, green_x, green_y,
+                green_x - lateral * nx, green_y - lateral * ny)
+    return displacement
+
+
+def column_tilt(vertical_by_column, lateral_x):
+    # vertical displacement set per mesh column, the same on every mesh row and channel
+    def displacement(x, y, width, height):
+        column_y = np.array(vertical_by_column, dtype=np.float64)[None, :] + 0.0 * y
+        zero = 0.0 * x + 0.0 * y
+        return zero + lateral_x, column_y, zero, column_y, zero - lateral_x, column_y
+    return displacement
+
+
+# RAW STRIPES
+def raw_stripe(random, width, height):
+    x = np.arange(width, dtype=np.int64)[None, :]
+    y = np.arange(height, dtype=np.int64)[:, None]
+
+    # gradient
+    image = random.integer(600, 1800) + (x * random.integer(-96, 96) + y * random.integer(-64, 64)) // 16
+    image = image + 0 * x * y
+
+    # straight edges
+    for _ in range(4):
+        a = random.integer(-8, 8)
+        b = random.integer(-8, 8) if a else random.integer(1, 8)
+        point_x = random.integer(0, width - 1)
+        point_y = random.integer(0, height - 1)
+        step = random.integer(500, 1800) * (1 if random.integer(0, 1) else -1)
+        image = image + np.where(a * (x - point_x) + b * (y - point_y) > 0, step, 0)
+
+    # texture
+    period = random.integer(6, 24)
+    amplitude = random.integer(150, 500)
+    phase = (x * random.integer(-3, 3) + y * random.integer(1, 3)) % period
+    image = image + np.abs(2 * phase - period) * amplitude // period - amplitude // 2
+
+    # stretch to most of the 12-bit range
+    low = int(image.min())
+    span = max(int(image.max()) - low, 1)
+    image = 60 + (image - low) * random.integer(3400, 3960) // span
+
+    # fine bars, a dark patch, a bright patch
+    def patch():
+        patch_width = random.integer(4, max(4, width // 3))
+        patch_height = random.integer(4, max(4, height // 3))
+        left = random.integer(0, width - patch_width)
+        top = random.integer(0, height - patch_height)
+        return (x >= left) & (x < left + patch_width) & (y >= top) & (y < top + patch_height)
+
+    bar_period = 2 * random.integer(1, 3)
+    bars = ((x if random.integer(0, 1) else y) % bar_period) < bar_period // 2
+    image = np.where(patch(), np.where(bars, 4095, 0), image)
+    image = np.where(patch(), random.integer(0, 20), image)
+    image = np.where(patch(), 4095, image)
+
+    # colour by Bayer phase
+    scale = np.array([random.integer(9, 16) for _ in range(4)], dtype=np.int64)
+    image = image * scale[(x & 1) + 2 * (y & 1)] // 16
+
+    # noise and impulses
+    image = image + random.uniform_field((height, width), -40, 40) + random.uniform_field((height, width), -40, 40)
+    impulses = random.uniform_field((height, width), 0, 399)
+    image = np.where(impulses == 0, 4095, np.where(impulses == 1, 0, image))
+    return np.clip(image, 0, 4095)
+
+
+# CASES
+def config(width, height, x0, y0, cell, bayer=0, gains=(0x100, 0x100, 0x100), sharpen=0):
+    return model.Config(width, height, x0, y0, cell, bayer, gains[0], gains[1], gains[2], sharpen)
+
+
+def stripe(cfg, flags=model.FLAG_ARM, attempt=False):
+    return model.Stripe(flags, cfg.words(), attempt)
+
+
+def case_workload():
+    mesh = build_mesh(3, radial(-51.2, 1.5, -1.5))
+    stripes = [stripe(config(256, 256, x0, 1408, 3, 0, (0x1A0, 0x100, 0x180), 64)) for x0 in (1024, 1280)]
+    return dict(seed=101, mesh=mesh, stripes=stripes)
+
+
+def case_small():
+    mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
+    stripes = [
+        stripe(config(64, 32, 64, 32, 1, 0, (0x180, 0x100, 0x140), 48)),
+        stripe(config(64, 32, 896, 704, 1, 3, (0x120, 0x0F0, 0x1C0), 128)),
+    ]
+    return dict(seed=102, mesh=mesh, stripes=stripes)
+
+
+def case_widths():
+    size = 32
+    mesh = build_mesh(0, zoom(5.0, 2.0, 1.0))
+    bottom = 12 * size - 16
+    stripes = [
+        stripe(config(16, 16, 0, 0, 0, 0, (0x100, 0x100, 0x100), 32)),
+        stripe(config(256, 16, 16 * size - 256, 0, 0, 1, (0x110, 0x100, 0x130), 32)),
+        stripe(config(16, 16, 16 * size - 16, bottom, 0, 2, (0x100, 0x120, 0x100), 32)),
+        stripe(config(256, 16, 0, bottom, 0, 3, (0x140, 0x100, 0x0C0), 32)),
+    ]
+    return dict(seed=103, mesh=mesh, stripes=stripes)
+
+
+def case_configs():
+    mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
+    half = config(32, 16, 40, 300, 1)
+    stripes = [
+        stripe(config(32, 16, 448, 8, 0, 0, (0x100, 0x100, 0x100), 0)),
+        stripe(config(32, 16, 1600, 1200, 2, 1, (0x1C0, 0x0E0, 0x200), 200)),
+        stripe(config(32, 16, 100, 50, 1, 3, (0x080, 0x100, 0x300), 17), flags=0),
+        model.Stripe(model.FLAG_HALF, half.words()[0:2] + (0, 0, 0, 0)),
+        stripe(config(32, 16, 3000, 200, 3, 2, (0x155, 0xFFF, 0x0AA), 255)),
+    ]
+    return dict(seed=104, mesh=mesh, stripes=stripes)
+
+
+def case_tallmesh():
+    mesh = build_mesh(1, vertical_stretch(30.0, 0.85, 3.0, 0.5))
+    stripes = [
+        stripe(config(64, 48, 480, 0, 1, 0, (0x100, 0x100, 0x100), 64)),
+        stripe(config(64, 48, 896, 12 * 64 - 48, 1, 0, (0x100, 0x100, 0x100), 64)),
+    ]
+    return dict(seed=105, mesh=mesh, stripes=stripes)
+
+
+def case_window():
+    # Columns 2 to 4 span 25 rows (Hb - Lb(y-1) = 15 at most), columns 8 to 10 span 29 rows.
+    vertical = (-6.0, -9.0, -12.5, 0.0, 12.0, 8.0, 0.0, -8.0, -14.5, 0.0, 14.5, 8.0, 0.0, -4.0, -4.0, 0.0, 0.0)
+    mesh = build_mesh(0, column_tilt(vertical, 0.5))
+    stripes = [
+        stripe(config(64, 64, 64, 160, 0, 0, (0x100, 0x100, 0x100), 32)),
+        stripe(config(64, 64, 256, 160, 0, 0, (0x100, 0x100, 0x100), 32)),
+    ]
+    return dict(seed=106, mesh=mesh, stripes=stripes)
+
+
+def case_meshwrite():
+    mesh = build_mesh(1, radial(-9.6, 1.0, -1.0))
+    mesh2 = build_mesh(1, radial(7.7, -0.6, 0.6))
+    cfg = config(64, 32, 128, 96, 1, 0, (0x140, 0x100, 0x160), 96)
+    stripes = [
+        stripe(cfg, attempt=True),
+        stripe(cfg, flags=model.FLAG_ARM | model.FLAG_MESH2),
+    ]
+    return dict(seed=107, mesh=mesh, mesh2=mesh2, stripes=stripes)
+
+
+def case_conflicts():
+    mesh = build_mesh(2, radial(-12.8, 0.4, -0.4, red_offset=(0.3, 1.0), blue_offset=(-0.3, -1.1)))
+    stripes = [
+        stripe(config(128, 32, 256, 160, 2, 0, (0x100, 0x100, 0x100), 40)),
+        stripe(config(128, 32, 1024, 700, 2, 1, (0x100, 0x100, 0x100), 40)),
+        stripe(config(128, 32, 1792, 1400, 2, 2, (0x100, 0x100, 0x100), 40)),
+        stripe(config(128, 32, 640, 1000, 2, 3, (0x100, 0x100, 0x100), 40)),
+    ]
+    return dict(seed=108, mesh=mesh, stripes=stripes)
+
+
+CASES = {
+    "workload": case_workload,
+    "small": case_small,
+    "widths": case_widths,
+    "configs": case_configs,
+    "tallmesh": case_tallmesh,
+    "window": case_window,
+    "meshwrite": case_meshwrite,
+    "conflicts": case_conflicts,
+}
+
+
+# INTENT CHECKS
+def bank_conflict_pairs(mesh, cfg):
+    geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
+    count = 0
+    for y in range(cfg.height):
+        for pair in range(cfg.width // 2):
+            banks = {}
+            for x in (2 * pair, 2 * pair + 1):
+                for row in (geometry.row_a[y, x], geometry.row_b[y, x]):
+                    for column in (geometry.column_a[y, x] >> 1, geometry.column_b[y, x] >> 1):
+                        banks.setdefault(((row & 1) << 1) | (column & 1), set()).add((row, column))
+            count += any(len(blocks) > 1 for blocks in banks.values())
+    return count
+
+
+def vertical_extremes(mesh, cfg):
+    _, displacement = model.stripe_displacements(mesh, cfg, check_stepping=False)
+    return displacement[:, :, 1::2].min() / 256, displacement[:, :, 1::2].max() / 256
+
+
+def check_intent(name, data, results):
+    stats = [result.stats for result in results]
+    expects = [result.expect for result in results]
+    problems = []
+    if name == "widths":
+        for key in ("left_clamps", "right_clamps", "top_clamps", "bottom_clamps"):
+            if not sum(s[key] for s in stats):
+                problems.append(f"no {key}")
+        if any(e & model.WINDOW_CLAMP for e in expects):
+            problems.append("stripe edges raise WINDOW_CLAMP")
+    if name == "configs":
+        if [e & model.UNARMED_START for e in expects] != [0, 0, 2, 2, 0]:
+            problems.append(f"unarmed starts {expects}")
+        if len({result.config for result in results}) != 3:
+            problems.append("stripes 3 and 4 do not reuse the active set of stripe 2")
+    if name == "tallmesh":
+        for result in results:
+            low, high = vertical_extremes(data["mesh"], result.config)
+            if max(abs(low), abs(high)) <= 13:
+                problems.append(f"vertical displacement {low:.1f}..{high:.1f} within 13 rows")
+        if any(e & model.WINDOW_CLAMP for e in expects):
+            problems.append("WINDOW_CLAMP raised")
+    if name == "window":
+        if stats[0]["full_window_rows"] < 20 or expects[0] & model.WINDOW_CLAMP:
+            problems.append(f"stripe 1 full-window rows {stats[0]['full_window_rows']}, status {expects[0]}")
+        if not expects[1] & model.WINDOW_CLAMP:
+            problems.append("stripe 2 does not raise WINDOW_CLAMP")
+    if name == "meshwrite" and results[0].beats == results[1].beats:
+        problems.append("mesh2 gives the same output")
+    if name == "conflicts":
+        pairs = sum(bank_conflict_pairs(data["mesh"], result.config) for result in results)
+        if pairs < 500:
+            problems.append(f"only {pairs} pairs with two blocks in one bank")
+    if name == "workload" and any(e & model.WINDOW_CLAMP for e in expects):
+        problems.append("WINDOW_CLAMP raised")
+    return problems
+
+
+def check_coverage(totals):
+    problems = []
+    for key in ("phase_carries", "edge_horizontal", "edge_vertical", "edge_equal", "green_saturated_high",
+                "green_saturated_low", "chroma_saturated_high", "chroma_saturated_low", "sharpen_nonzero",
+                "output_saturated_high", "output_saturated_low"):
+        if not totals.get(key):
+            problems.append(f"no {key} in any case")
+    return problems
+
+
+# FILES
+def write_lines(path, values, digits):
+    path.write_text("".join(f"{value:0{digits}x}\n" for value in values))
+
+
+def generate(name, folder):
+    data = CASES[name]()
+    random = Random(data["seed"])
+    stripes = data["stripes"]
+    raws = [raw_stripe(random, cfg.width, cfg.height) for cfg, _ in model.active_configs(stripes)]
+    results = model.run_case(data["mesh"], data.get("mesh2"), stripes, raws)
+
+    folder.mkdir(parents=True, exist_ok=True)
+    (folder / "README.rst").write_text("The files in this folder are generated by ``python3 model/gen_cases.py``.\n")
+    write_lines(folder / "mesh.hex", model.mesh_to_words(data["mesh"]), 24)
+    if "mesh2" in data:
+        write_lines(folder / "mesh2.hex", model.mesh_to_words(data["mesh2"]), 24)
+    lines = []
+    for item, result in zip(stripes, results):
+        words = (item.flags,) + tuple(item.words) + (result.expect,)
+        lines.append(int("".join(f"{word:08x}" for word in words), 16))
+    write_lines(folder / "stripes.hex", lines, 64)
+    raw = [beat for image in raws for beat in model.raw_beats(image)]
+    rgb = [beat for result in results for beat in result.beats]
+    write_lines(folder / "raw.hex", raw, 25)
+    write_lines(folder / "rgb.hex", rgb, 19)
+    write_lines(folder / "count.hex", [len(stripes), len(raw), len(rgb)], 8)
+    return data, results, len(raw), len(rgb)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--quiet", action="store_true")
+    arguments = parser.parse_args()
+
+    problems = []
+    totals = {}
+    if not arguments.quiet:
+        print(f"{'case':10} {'stripes':>7} {'raw':>6} {'rgb':>6}  expect per stripe")
+    for name in CASES:
+        data, results, raw_count, rgb_count = generate(name, arguments.out / name)
+        for result in results:
+            for key, value in result.stats.items():
+                totals[key] = totals.get(key, 0) + value
+        problems += [f"{name}: {problem}" for problem in check_intent(name, data, results)]
+        if not arguments.quiet:
+            expects = " ".join(f"{result.expect:x}" for result in results)
+            print(f"{name:10} {len(results):7} {raw_count:6} {rgb_count:6}  {expects}")
+    problems += check_coverage(totals)
+    if not arguments.quiet:
+        for key, value in totals.items():
+            print(f"  {key:24} {value}")
+    for problem in problems:
+        print(f"FAIL {problem}")
+    return 1 if problems else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
