@@ -1,0 +1,93 @@
+TOP = ldc
+BUILD ?= build/flow
+RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC = constraints/func.sdc
+THREADS = 4
+EQ_BUDGET_S = 1800
+export FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+
+SYNTH_DIR = $(BUILD)/synth
+NETLIST = $(SYNTH_DIR)/$(TOP).v
+RESULTS = $(BUILD)/results/asap7/$(TOP)/base
+REPORTS = $(BUILD)/reports/asap7/$(TOP)/base
+PLACED_DEF = $(BUILD)/$(TOP)_placed.def
+PLACED_NETLIST = $(BUILD)/$(TOP)_placed.v
+
+comma := ,
+space := $(subst ,, )
+
+.PHONY: all synth floorplan place flow-ci eqcheck early check-floorplan check-floorplan-selftest \
+  check-constraints views clean bench vectors model FORCE
+all: flow-ci
+
+include tools/tools.mk
+
+# CONTENT STAMPS
+# A stamp changes only when the content of its inputs changes, so a stage runs again only then.
+$(BUILD)/synth.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
+
+$(BUILD)/floorplan.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/config.mk flow/die_size.tcl flow/floorplan.tcl flow/m7_reserve.tcl flow/scan_swap.tcl \
+	  flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg flow/pdn.tcl flow/pdn_pins.tcl > $@.new
+	@cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(RESULTS)/2_1_floorplan.odb)
+
+$(BUILD)/place.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@sha256sum flow/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_record.tcl \
+	  flow/place_report.tcl > $@.new
+	@cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(RESULTS)/3_3_place_gp.odb)
+
+# FLOW
+synth: $(NETLIST)
+
+floorplan: $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan.inputs.sha
+	$(ORFS) floorplan
+
+place: floorplan $(BUILD)/place.inputs.sha
+	$(ORFS) place
+
+views: place
+	$(MAKE) --no-print-directory $(PLACED_DEF)
+
+# The CI flow: synthesis to detailed placement, then its checks, the equivalence proof and the early
+# sign-off run on the placed layout.
+flow-ci: views
+	$(MAKE) --no-print-directory check-constraints check-floorplan
+	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory early
+
+# CHECKS
+# OpenSTA leaves registers behind a clock gate held open untimed, which is every gated register in
+# shift, so the shift mode is left to the early sign-off run.
+check-constraints:
+	LDC_MODE=flow LDC_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_constraints.tcl
+	LDC_MODE=func LDC_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_constraints.tcl
+
+check-floorplan:
+	LDC_DEF=$(PLACED_DEF) LDC_RESULTS=$(RESULTS) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# A copy of the placed layout with one macro turned and one pin moved to another edge must fail.
+check-floorplan-selftest:
+	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken_placed.def
+	! LDC_DEF=$(BUILD)/broken_placed.def LDC_RESULTS=$(RESULTS) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+early:
+	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+clean:
+	rm -rf $(BUILD)
+
+# VERIFICATION
+bench:
+	$(MAKE) -C tb
+
+vectors:
+	$(MAKE) -C tb vectors
+
+model:
+	python3 model/ldc_model.py

@@ -1,0 +1,58 @@
+export LDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
+export DESIGN_NAME = ldc
+export PLATFORM = asap7
+export NUM_CORES = 4
+
+# LIBRARIES AND CORNERS
+# LVT carries the design; SLVT is there for timing repair only.
+export ASAP7_USE_VT = LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LEFS += $(MACRO_LEFS)
+export ADDITIONAL_LIBS = $(MACRO_LIBS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Besides what the platform bars, registers keep to flops with a scan twin. The platform assigns this
+# list after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+
+# CONSTRAINTS
+# The flow times scan shift paths in the functional mode, so the enable stays free here.
+export SDC_FILE = $(LDC_ROOT)/constraints/func.sdc
+export SCAN_EN_FREE = 1
+
+# FLOORPLAN
+# The die follows from the synthesized cell area; LDC_CELL_AREA fixes it at RTL freeze.
+export LDC_UTILIZATION = 0.50
+export LDC_ASPECT = 1.5
+export PRE_FLOORPLAN_TCL = $(LDC_ROOT)/flow/die_size.tcl
+export POST_FLOORPLAN_TCL = $(LDC_ROOT)/flow/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(LDC_ROOT)/flow/macro_place.tcl
+export POST_MACRO_PLACE_TCL = $(LDC_ROOT)/flow/pin_place.tcl
+export LDC_PIN_ORDER = $(LDC_ROOT)/flow/pin_order.cfg
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 2
+export MACRO_ROWS_HALO_Y = 2
+export TIE_SEPARATION = 2
+
+# POWER GRID
+export PDN_TCL = $(LDC_ROOT)/flow/pdn.tcl
+export POST_PDN_TCL = $(LDC_ROOT)/flow/pdn_pins.tcl
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/global_place.tcl
+export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/place_report.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING LAYERS
+# M8 and M9 carry the power grid only.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7

@@ -1,0 +1,128 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {double([$die xMax]) / $dbu}]
+set halo $::env(MACRO_ROWS_HALO_X)
+
+# MACROS BY ROLE
+# Each role is found by master and hierarchy; a missing role or a macro without one is an error.
+proc find_macro {master pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  if {[llength $found] != 1} {
+    error "expected one $master matching $pattern, found [llength $found]"
+  }
+  return [lindex $found 0]
+}
+set banks {}
+foreach bank {0 1 2 3} {
+  lappend banks [find_macro fakeram_256x128 "*u_line_buffer.u_bank$bank.*"]
+}
+set mesh [find_macro fakeram_256x128 "*u_mesh.u_mesh_ram.*"]
+set row_store_lo [find_macro fakeregfile_128x64 "*u_demosaic.u_row_store_lo.*"]
+set row_store_hi [find_macro fakeregfile_128x64 "*u_demosaic.u_row_store_hi.*"]
+set placed [concat $banks [list $mesh $row_store_lo $row_store_hi]]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] && [lsearch -exact $placed $inst] < 0} {
+    error "macro [$inst getName] has no place in the floorplan"
+  }
+}
+
+# HOLD BUFFER CHANNELS
+# Every data and control pin of an SRAM needs about five hold buffers, and they stand in the channel
+# that the pins face. The buffers may fill a quarter of the channel's rows, which leaves the rest to
+# the pins' wiring; the keep-outs of both macros come on top. Clock pins and tied pins need none.
+set hold_buffer [$db findMaster $::env(HOLD_BUF_CELL)]
+set buffer_area [expr {double([$hold_buffer getWidth]) * [$hold_buffer getHeight] / $dbu / $dbu}]
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+proc hold_inputs {inst clock_ports} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    set from_clock 0
+    foreach bterm [$net getBTerms] {
+      if {[lsearch -exact $clock_ports [$bterm getName]] >= 0} { set from_clock 1 }
+    }
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal] && [regexp {^(TIEHI|TIELO|ICG)} [[[$other getInst] getMaster] getName]]} {
+        set from_clock 1
+      }
+    }
+    if {!$from_clock} { incr count }
+  }
+  return $count
+}
+proc channel_width {insts} {
+  upvar buffer_area buffer_area halo halo dbu dbu clock_ports clock_ports
+  set buffers 0
+  foreach inst $insts {
+    set buffers [expr {$buffers + 5 * [hold_inputs $inst $clock_ports]}]
+  }
+  set height [expr {double([[[lindex $insts 0] getMaster] getHeight]) / $dbu}]
+  return [expr {2 * $halo + $buffers * $buffer_area / ($height * 0.25)}]
+}
+
+# MACRO BAND
+# One band along the south edge, flush with it. The banks sit in the west half in two facing pairs
+# (west member R180, east member MX), so that their pins share a channel and their read data pins are
+# at the top, towards the patch file. The mesh SRAM follows with its pins to the west, and the row
+# stores stand as a facing pair at the start of the east third, near the demosaic.
+set channels {}
+proc place_at {inst x orientation} {
+  upvar dbu dbu
+  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orientation
+  $inst setPlacementStatus FIRM
+  return [expr {double([[$inst getBBox] xMax]) / $dbu}]
+}
+proc mark_channel {left right top} {
+  upvar channels channels
+  lappend channels [list $left $right $top]
+  puts [format "Hold buffer channel from x %.2f to %.2f um, %.2f um wide" $left $right [expr {$right - $left}]]
+}
+set x 0.0
+foreach {west east} $banks {
+  set bank_top [expr {double([[$west getMaster] getHeight]) / $dbu}]
+  set x [place_at $west $x R180]
+  set width [channel_width [list $west $east]]
+  mark_channel $x [expr {$x + $width}] $bank_top
+  set x [place_at $east [expr {$x + $width}] MX]
+  set x [expr {$x + 2 * $halo}]
+}
+set width [channel_width [list $mesh]]
+mark_channel [expr {$x - 2 * $halo}] [expr {$x + $width - 2 * $halo}] $bank_top
+set x [place_at $mesh [expr {$x + $width - 2 * $halo}] MX]
+set last_bank [lindex $banks 3]
+set banks_end [expr {double([[$last_bank getBBox] xMax]) / $dbu}]
+if {$banks_end > $die_width / 2} {
+  error "the line buffer banks do not fit in the west half"
+}
+
+set x [expr {max($x + 2 * $halo, $die_width * 2 / 3)}]
+set row_store_top [expr {double([[$row_store_lo getMaster] getHeight]) / $dbu}]
+set x [place_at $row_store_lo $x R180]
+set width [channel_width [list $row_store_lo $row_store_hi]]
+mark_channel $x [expr {$x + $width}] $row_store_top
+set x [place_at $row_store_hi [expr {$x + $width}] MX]
+if {$x + $halo > $die_width} {
+  error "the macro band is wider than the die"
+}
+
+# CHANNEL BLOCKAGES
+# Global placement would fill the channels and their mouths with logic before the hold buffers
+# arrive, so their density is capped.
+foreach channel $channels {
+  lassign $channel left right top
+  create_blockage -region [list [expr {$left + $halo}] 0 [expr {$right - $halo}] $top] -max_density 30
+  create_blockage -region [list [expr {$left - $halo}] $top [expr {$right + $halo}] [expr {$top + 10}]] -max_density 50
+}
