@@ -1,0 +1,79 @@
+# TOOLS
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+EQCHECK ?= eqcheck
+OPENROAD ?= openroad
+
+# SYNTHESIS
+$(NETLIST): $(BUILD)/synth.inputs.sha tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	LDC_TOP=$(TOP) LDC_RTL_FILES="$(RTL_FILES)" LDC_SDC=$(SDC) LDC_SYNTH_DIR=$(SYNTH_DIR) \
+	  PLATFORM_DIR=$(PLATFORM_DIR) NUM_CORES=$(THREADS) \
+	  $(GATESYN) tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	@grep -h "FLOW-040\|PROOF-001" $(SYNTH_DIR)/synth.log
+
+# PLACE AND ROUTE
+# The stock flow runs on the router with the netlist from synthesis. The netlist and its constraints
+# are copied into the flow's results only when their content changes, and -o keeps the flow from
+# synthesizing them again.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
+
+$(RESULTS)/1_2_yosys.v: $(NETLIST)
+	@mkdir -p $(RESULTS)
+	cmp -s $< $@ || cp $< $@
+	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+
+# LAYOUT VIEWS
+# The router's database is read only by the router, so the placed layout leaves it as DEF and Verilog.
+$(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
+	LDC_ODB=$< LDC_DEF=$@ LDC_NETLIST=$(PLACED_NETLIST) $(LAYPNR) -exit -no_init -threads $(THREADS) \
+	  flow/write_views.tcl > $(BUILD)/write_views.log 2>&1 || (tail -20 $(BUILD)/write_views.log; exit 1)
+
+# EQUIVALENCE
+# The checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with its inputs one level down. Scan outputs are compared in neither design.
+EQ_DIR = $(BUILD)/eqcheck
+EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+  $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+$(EQ_DIR)/in/net.v: $(RESULTS)/3_place.odb flow/eqcheck_netlist.tcl
+	@mkdir -p $(EQ_DIR)/in
+	LDC_ODB=$< LDC_NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eqcheck_netlist.tcl \
+	  > $(EQ_DIR)/netlist.log 2>&1 || (tail -20 $(EQ_DIR)/netlist.log; exit 1)
+
+$(EQ_DIR)/in/ref.v: $(BUILD)/synth.inputs.sha
+	@mkdir -p $(EQ_DIR)/in
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $@ \
+	  --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+
+eqcheck: $(EQ_DIR)/in/net.v $(EQ_DIR)/in/ref.v $(NETLIST)
+	rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	printf '%s\n' \
+	  "input_paths:" \
+	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
+	  "  - ['in/net.v', 'in/ref.v.boxes']" \
+	  "verilog_design1_top: '$(TOP)'" \
+	  "verilog_design2_top: '$(TOP)'" \
+	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
+	  "mode: replace" \
+	  "golden_x: free" \
+	  "coarse_cells: true" \
+	  "clock: ['clk', 'ring_clk']" \
+	  "control_rule: off" \
+	  "constants: {scan_en: 0}" \
+	  "hints: ['in/stages']" \
+	  "threads: $(THREADS)" \
+	  "budget_wall_s: $(EQ_BUDGET_S)" \
+	  "report_json: report.json" \
+	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+
+# CONGESTION
+$(REPORTS)/place_congestion.rpt: $(RESULTS)/3_place.odb tools/place_congestion.tcl
+	LDC_ODB=$< LDC_REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
+	  MAX_ROUTING_LAYER=M7 $(LAYPNR) -exit -no_init -threads $(THREADS) tools/place_congestion.tcl \
+	  > $(BUILD)/place_congestion.log 2>&1 || (tail -20 $(BUILD)/place_congestion.log; exit 1)
+	@grep -h "check_routability:" $(BUILD)/place_congestion.log
