@@ -32,8 +32,9 @@ $(BUILD)/synth.inputs.sha: FORCE
 
 $(BUILD)/floorplan.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/config.mk flow/die_size.tcl flow/floorplan.tcl flow/m7_reserve.tcl flow/scan_swap.tcl \
-	  flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg flow/pdn.tcl flow/pdn_pins.tcl > $@.new
+	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA)"; sha256sum flow/config.mk flow/die_size.tcl flow/floorplan.tcl \
+	  flow/m7_reserve.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg \
+	  flow/pdn.tcl flow/pdn_pins.tcl) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(RESULTS)/2_1_floorplan.odb)
 
 $(BUILD)/place.inputs.sha: FORCE
@@ -52,7 +53,7 @@ place: floorplan $(BUILD)/place.inputs.sha
 	$(ORFS) place
 
 views: place
-	$(MAKE) --no-print-directory $(PLACED_DEF)
+	$(MAKE) --no-print-directory $(PLACED_DEF) $(REPORTS)/place_congestion.rpt
 
 # The CI flow: synthesis to detailed placement, then its checks, the equivalence proof and the early
 # sign-off run on the placed layout.

@@ -51,6 +51,11 @@ export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/place_report.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export LDC_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(LDC_ROOT)/flow/cts.tcl
+
 # ROUTING LAYERS
 # M8 and M9 carry the power grid only.
 export MIN_ROUTING_LAYER = M2
