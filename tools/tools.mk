@@ -76,4 +76,4 @@ $(REPORTS)/place_congestion.rpt: $(RESULTS)/3_place.odb tools/place_congestion.t
 	LDC_ODB=$< LDC_REPORT=$@ PLATFORM_DIR=$(PLATFORM_DIR) MIN_ROUTING_LAYER=M2 MIN_CLK_ROUTING_LAYER=M4 \
 	  MAX_ROUTING_LAYER=M7 $(LAYPNR) -exit -no_init -threads $(THREADS) tools/place_congestion.tcl \
 	  > $(BUILD)/place_congestion.log 2>&1 || (tail -20 $(BUILD)/place_congestion.log; exit 1)
-	@grep -h "check_routability:" $(BUILD)/place_congestion.log
+	@grep -h "GRT-9041\|check_routability:" $(BUILD)/place_congestion.log
