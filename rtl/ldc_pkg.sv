@@ -7,7 +7,7 @@ package ldc_pkg;
     logic [11:0] height;        // rows, even, 8..4094
     logic [12:0] x0;
     logic [12:0] y0;
-    logic [1:0]  cell;          // mesh cell 2^(5+cell) pixels
+    logic [1:0]  mesh_cell;     // mesh cell 2^(5+mesh_cell) pixels
     logic [1:0]  bayer;         // 0 RGGB, 1 GRBG, 2 GBRG, 3 BGGR
     logic [11:0] gain_r;
     logic [11:0] gain_g;
