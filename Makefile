@@ -18,7 +18,7 @@ comma := ,
 space := $(subst ,, )
 
 .PHONY: all synth floorplan place flow-ci eqcheck early check-floorplan check-floorplan-selftest \
-  check-constraints views clean bench vectors model FORCE
+  check-constraints views ir-estimate clean bench vectors model FORCE
 all: flow-ci
 
 include tools/tools.mk
@@ -34,7 +34,7 @@ $(BUILD)/floorplan.inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA)"; sha256sum flow/config.mk flow/die_size.tcl flow/floorplan.tcl \
 	  flow/m7_reserve.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg \
-	  flow/pdn.tcl flow/pdn_pins.tcl) > $@.new
+	  flow/pdn.tcl flow/pdn_pins.tcl flow/pdn_post.tcl) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(RESULTS)/2_1_floorplan.odb)
 
 $(BUILD)/place.inputs.sha: FORCE
@@ -76,6 +76,10 @@ check-floorplan:
 check-floorplan-selftest:
 	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken_placed.def
 	! LDC_DEF=$(BUILD)/broken_placed.def LDC_RESULTS=$(RESULTS) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+
+# A static drop estimate on the placed layout, outside CI.
+ir-estimate: place
+	$(MAKE) --no-print-directory $(REPORTS)/ir_estimate.rpt
 
 early:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)

@@ -41,7 +41,7 @@ export TIE_SEPARATION = 2
 
 # POWER GRID
 export PDN_TCL = $(LDC_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL = $(LDC_ROOT)/flow/pdn_pins.tcl
+export POST_PDN_TCL = $(LDC_ROOT)/flow/pdn_post.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60

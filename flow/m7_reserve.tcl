@@ -1,7 +1,9 @@
 # M7 TRACK RESERVATION
 # The top owns every third vertical M7 track, counted from the die's left edge (k mod 3 = 0), for the
 # buses that cross the block. An obstruction of one wire width on each of them keeps every block wire,
-# via, strap and pin off those tracks.
+# via and pin off those tracks. The obstructions go in right after the power grid, whose M7 straps
+# stand on the block's own tracks by construction: pdngen, seeing them, drops nearly every via to
+# the straps on k mod 3 = 1.
 set block [ord::get_db_block]
 set m7 [[ord::get_db_tech] findLayer M7]
 set die [$block getDieArea]
