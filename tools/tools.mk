@@ -77,3 +77,9 @@ $(REPORTS)/place_congestion.rpt: $(RESULTS)/3_place.odb tools/place_congestion.t
 	  MAX_ROUTING_LAYER=M7 $(LAYPNR) -exit -no_init -threads $(THREADS) tools/place_congestion.tcl \
 	  > $(BUILD)/place_congestion.log 2>&1 || (tail -20 $(BUILD)/place_congestion.log; exit 1)
 	@grep -h "GRT-9041\|check_routability:" $(BUILD)/place_congestion.log
+
+# POWER GRID
+$(REPORTS)/ir_estimate.rpt: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
+	LDC_ODB=$< LDC_SDC=$(SDC) LDC_LIMITS=signoff/$(TOP).limits.toml PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
+	@grep -h "^Net \|Percentage drop\|^Total  " $@
