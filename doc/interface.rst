@@ -78,7 +78,7 @@ in progress is taken and dropped, and sets ``FRAMING_ERROR``.
 ``raw_ready`` is low during a core reset and in the first cycle after it. Between stripes it is high only when
 all of these hold: the previous stripe's last pixel pair has passed the sample read of the patch file, ``HOLD``
 is clear, and no staged mesh word is waiting to be written. During a stripe it is low while the beat buffer is
-full.
+full, and after the stripe's last beat has been taken it stays low until the next stripe may start.
 
 RGB output
 ----------

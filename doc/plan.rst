@@ -136,6 +136,12 @@ block rows up to ``Lb(y-1) + 15`` at most, and the input may write exactly those
 still in the pipeline read only block rows at or above ``Lb(y-1)``, and no earlier row is still reading, because
 every row has at least eight pairs and the pipeline from lookup to sample read is four cycles long.
 
+Once the last pair of row H - 1 has passed the lookup, the input writes its remaining block rows without the
+limit. No output row reads them (every row reads at most up to ``Lb(y-1) + 15``), but the stripe must still take
+all its beats. Without this rule a mesh whose ``Lb`` stays low at the stripe's bottom leaves the input waiting for
+ever (seen in the cycle model on the ``tallmesh`` case). Because ``Lb(-1) = 0``, row 0 reads at most block row 15,
+so a displacement of more than about +28 rows at a stripe's first row always clamps.
+
 A row window written in pixel rows, with a fixed lead and lag, deadlocks at its largest setting (design review
 R1) and cannot follow a barrel mesh (R7). The bound in block rows above is the one that holds.
 
@@ -208,3 +214,48 @@ An input that writes first locks into step with the column fills and stalls ever
 write burst (review R5). The input therefore writes from a four-beat buffer into a bank that the pair in lookup
 does not fill, and claims a bank outright only when the buffer is full. The claim comes from a flop, one cycle
 ahead, so the lookup sees it at the start of its cycle; a pair whose fill needs that bank stalls.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Size (um)
+     - Use
+   * - ``fakeram_256x128``
+     - 4
+     - 16.72 x 84.0
+     - line-buffer banks: 16 block rows x 64 block columns, one 96-bit block in each 128-bit word
+   * - ``fakeram_256x128``
+     - 1
+     - 16.72 x 84.0
+     - mesh: 221 of 256 words, six 16-bit fields a word
+   * - ``fakeregfile_128x64``
+     - 2
+     - 8.36 x 33.6
+     - demosaic row store: 128 column pairs x 4 prior rows x 2 pixels x 12 bits (96 of 128 bits)
+
+The kit gives one Liberty view for these macros, with no corner dependence, so every SRAM timing figure here is an
+estimate, and sign-off times them as typical views with a 10% derate. The shipped ``fakeregfile_128x64`` model
+has the wrong ports, and the ``fakeram`` model ORs a write into the old word, so the project has its own models of
+both in ``sim/``. A full mesh is 663 ring words and cannot be staged, and the mesh SRAM has no room for a second
+copy, so mesh writes are legal only while the pipe is idle and held (interface specification, Mesh writes).
+
+Clocks, resets and test
+-----------------------
+
+* ``clk`` feeds the core, the macros and the clock gates. ``ring_clk`` feeds only the ring node and the ring side of
+  the configuration transfer.
+* Clock gates (``ldc_clock_gate``, the kit's integrated clock gate) cover each patch entry, the mesh steppers and
+  idle units. Their test enable is ``scan_en``.
+* Ring-to-core traffic (the shadow set at stripe start, mesh words) and core-to-ring traffic (status events, the
+  core's busy and open levels) cross in ``ldc_config_sync`` only, by synchronized request and acknowledge with held
+  data, each synchronized bit through a two-flop ``ldc_sync``. Nothing else crosses.
+* Each reset is synchronized into its own domain by ``ldc_reset_sync`` and used synchronously. Scan flops in ASAP7
+  have no asynchronous reset, and the two-flop synchronizer keeps the reset's release glitch-free at every register.
+* Full scan: every flop becomes an ASAP7 ``SDFH`` scan flop (inverting) after the floorplan, and 16 chains are
+  stitched by location after global placement. Chain 0 holds every ``ring_clk`` register and chains 1 to 15 the
+  core. Shift runs at 100 MHz on both clock ports, with ``scan_en`` held at 1.
