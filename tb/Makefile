@@ -12,7 +12,8 @@ RUNS = test=workload \
   test=meshwrite \
   test=core_reset,seed=2 \
   test=ring_reset,seed=4 \
-  test=framing
+  test=framing \
+  test=reset_handover
 
 FILES := $(ROOT)/rtl/ldc_pkg.sv $(filter-out %/ldc_pkg.sv,$(sort $(wildcard $(ROOT)/rtl/*.sv))) \
   $(sort $(wildcard $(ROOT)/sim/*.sv)) $(sort $(wildcard $(ROOT)/tb/*.sv))

@@ -127,6 +127,7 @@ module ldc_tb;
   bit    rgb_ready_phased = 1'b0;
   int    ring_gap_pct = 10;
   bit    framing_test = 1'b0;
+  bit    handover_test = 1'b0;
 
   // CASE DATA
   logic [31:0]  case_count [0:2];
@@ -177,6 +178,7 @@ module ldc_tb;
   bit stray_pending = 1'b0;
   int stray_taken = 0;
   int first_raw_edge = -1;
+  int raw_wait_since = -1;
 
   int rgb_pointer = 0;
   int rgb_transfers = 0;
@@ -298,16 +300,23 @@ module ldc_tb;
       rst_n = 1'b0;
       core_reset_request = 1'b0;
       aborted_stripe = stripe_of_rgb(rgb_pointer);
+      if (aborted_stripe >= stripe_count || raw_taken[aborted_stripe] == 0) begin
+        aborted_stripe = -1;
+      end
       if (raw_offering && !raw_offering_stray) begin
         raw_offering = 1'b0;
       end
-      if (aborted_stripe < stripe_count && raw_pointer < raw_start[aborted_stripe + 1]) begin
-        raw_pointer = raw_start[aborted_stripe + 1];
+      if (aborted_stripe >= 0) begin
+        $display("NOTE core reset asserted at %0.3f ns, stripe %0d: raw beats %0d of %0d taken, rgb beats %0d of %0d",
+                 $realtime, aborted_stripe + 1, raw_taken[aborted_stripe],
+                 raw_start[aborted_stripe + 1] - raw_start[aborted_stripe],
+                 rgb_pointer - rgb_start[aborted_stripe], rgb_start[aborted_stripe + 1] - rgb_start[aborted_stripe]);
+        if (raw_pointer < raw_start[aborted_stripe + 1]) begin
+          raw_pointer = raw_start[aborted_stripe + 1];
+        end
+      end else begin
+        $display("NOTE core reset asserted at %0.3f ns, no stripe in progress", $realtime);
       end
-      $display("NOTE core reset asserted at %0.3f ns, stripe %0d: raw beats %0d of %0d taken, rgb beats %0d of %0d",
-               $realtime, aborted_stripe + 1, raw_taken[aborted_stripe],
-               raw_start[aborted_stripe + 1] - raw_start[aborted_stripe],
-               rgb_pointer - rgb_start[aborted_stripe], rgb_start[aborted_stripe + 1] - rgb_start[aborted_stripe]);
     end else if (!rst_n && core_release_ok && core_low_edges >= 8) begin
       rst_n = 1'b1;
       core_release_ok = 1'b0;
@@ -424,6 +433,11 @@ module ldc_tb;
 
     // raw transfer
     raw_transfer = raw_offering && raw_ready === 1'b1;
+    if (!raw_offering || raw_transfer) begin
+      raw_wait_since = -1;
+    end else if (raw_wait_since < 0) begin
+      raw_wait_since = core_edge;
+    end
     if (raw_transfer) begin
       raw_offering = 1'b0;
       if (raw_offering_stray) begin
@@ -475,6 +489,10 @@ module ldc_tb;
                $realtime, IDLE_LIMIT, sequence_step);
       $display("  raw beats %0d of %0d taken (raw_valid %b raw_ready %b), rgb beats %0d of %0d (rgb_valid %b)",
                raw_taken_total, raw_total, raw_valid, raw_ready, rgb_pointer, rgb_total, rgb_valid);
+      if (raw_wait_since >= 0) begin
+        $display("  raw beat %0d has waited for raw_ready since %0.1f ns", raw_pointer,
+                 (raw_wait_since - 0.5) * period_ns);
+      end
       finish_bench();
     end
   endtask
@@ -1000,6 +1018,13 @@ module ldc_tb;
     return 8'(17 * row + column);
   endfunction
 
+  // Mesh word address of the point at a stripe's first pixel
+  function automatic int mesh_origin(int stripe);
+    int shift;
+    shift = 5 + int'(active_mesh_config[stripe][1:0]);
+    return 17 * (int'(active_position[stripe][28:16]) >> shift) + (int'(active_position[stripe][12:0]) >> shift);
+  endfunction
+
   // Sets HOLD, loads a mesh while the core is idle, writes the stripe's shadow set and clears HOLD with ARM.
   // The stripe's first beat is offered during the load and must wait.
   task automatic mesh_load(bit second, int stripe, bit busy_test);
@@ -1008,8 +1033,8 @@ module ldc_tb;
     int status;
     int last_commit;
     int data_id;
-    int busy_answers;
     int id;
+    int target;
 
     sequence_step = $sformatf("loading mesh%s.hex before stripe %0d", second ? "2" : "", stripe + 1);
     reg_check(REG_STATUS, 32'h0, MESH_OPEN, "MESH_OPEN before HOLD");
@@ -1021,9 +1046,12 @@ module ldc_tb;
     write_shadows(stripe, 1, stripe_flags[stripe][2] ? 2 : 6);
     reg_write_ok(REG_MESH_ADDRESS, 32'h0);
     last_commit = -100;
-    busy_answers = 0;
+    target = mesh_origin(stripe);
     for (int w = 0; w < MESH_WORDS; w++) begin
       word = second ? mesh2_word[w] : mesh_word[w];
+      if (handover_test && w == target) begin
+        word = {3{32'h7FFF_7FFF}};
+      end
       void'(reg_write_queued(REG_MESH_DATA0, word[31:0]));
       id = reg_write_queued(REG_MESH_DATA1, word[63:32]);
       ring_wait(id);
@@ -1042,7 +1070,6 @@ module ldc_tb;
         last_commit = ring_word_edge[data_id];
         status = int'(ring_seen[id - 1][19:16]);
         if (status == 3) begin
-          busy_answers++;
           reg_check(REG_STATUS, MESH_ERROR, MESH_ERROR, "MESH_WRITE_ERROR after a busy commit");
           reg_check(REG_MESH_ADDRESS, 32'(w + 1), 32'hFF, "MESH_ADDRESS after a busy commit");
         end else begin
@@ -1057,10 +1084,47 @@ module ldc_tb;
       end
     end
     reg_check(REG_MESH_ADDRESS, 32'(MESH_WORDS), 32'hFFFF_FFFF, "MESH_ADDRESS after a whole mesh");
+
+    if (handover_test) begin
+      // The right word is committed again just after rst_n falls. Accepted, it must land once the core is
+      // out of reset, idle and holding; refused (MESH_OPEN already seen low), it is committed again.
+      sequence_step = "mesh commit during a core reset";
+      word = mesh_word[target];
+      reg_write_ok(REG_MESH_ADDRESS, 32'(target));
+      void'(reg_write_queued(REG_MESH_DATA0, word[31:0]));
+      id = reg_write_queued(REG_MESH_DATA1, word[63:32]);
+      ring_wait(id);
+      while (ring_edge < last_commit + COMMIT_GAP - 2 || ring_queue.size() != 0) begin
+        @(posedge ring_clk);
+      end
+      core_reset_request = 1'b1;
+      while (rst_n) begin
+        @(posedge clk);
+      end
+      void'(push_header(1'b1, REG_MESH_DATA2, ST_DONE | ST_REFUSED, 1'b0));
+      data_id = push_entry(ENTRY_WORD, 1'b0, word[95:64], 1'b0, CHECK_FORWARD, word[95:64], 32'hFFFF_FFFF,
+                           4'b0000, REG_MESH_DATA2);
+      ring_wait(data_id);
+      status = int'(ring_seen[data_id - 1][19:16]);
+      $display("NOTE mesh commit sent while rst_n was low: STATUS %0d", status);
+      while (core_low_edges < 8) begin
+        @(posedge clk);
+      end
+      core_release_ok = 1'b1;
+      while (!rst_n) begin
+        @(posedge clk);
+      end
+      poll_status(MESH_OPEN | BUSY, MESH_OPEN, "MESH_OPEN after a core reset while holding", value);
+      if (status == 2) begin
+        reg_check(REG_MESH_ADDRESS, 32'(target), 32'hFFFF_FFFF, "MESH_ADDRESS after a refused commit");
+        reg_write_ok(REG_MESH_DATA2, word[95:64]);
+      end
+      reg_check(REG_MESH_ADDRESS, 32'(target + 1), 32'hFFFF_FFFF, "MESH_ADDRESS after the commit");
+    end
     reg_write_ok(REG_STATUS, STICKY);
     reg_check(REG_STATUS, MESH_OPEN, 32'hFFFF_FFFF, "STATUS at the end of the mesh load");
 
-    // HOLD is cleared in the frame right after the last commit
+    // HOLD is cleared at once, with ARM for an armed stripe, while the last word may still be on its way
     hold_seen = 1'b0;
     reg_write_ok(REG_CONTROL, stripe_armed(stripe) ? ARM : 32'h0);
   endtask
@@ -1180,6 +1244,26 @@ module ldc_tb;
     reg_check(REG_MESH_ADDRESS, 32'(target), 32'hFFFF_FFFF, $sformatf("MESH_ADDRESS after a refused commit %s", what));
   endtask
 
+  // An unarmed stripe that starts while the ring is in reset is answered after the reset, as unarmed
+  task automatic start_in_ring_reset(int stripe);
+    logic [31:0] value;
+    configure(stripe);
+    sequence_step = $sformatf("start of stripe %0d during a ring reset", stripe + 1);
+    push_reset(1'b0);
+    ring_idle(6);
+    raw_go[stripe] = 1'b1;
+    while (raw_taken[stripe] == 0) begin
+      ring_idle(1);
+    end
+    ring_idle(12);
+    push_reset(1'b1);
+    ring_idle(8);
+    poll_status(UNARMED, UNARMED, "UNARMED_START after a start during the ring reset", value);
+    for (int address = 2; address < REG_COUNT; address++) begin
+      reg_check(address[7:0], reset_value(address), 32'hFFFF_FFFF, "register after the ring reset");
+    end
+  endtask
+
   // RUNS
   task automatic run_stripes();
     logic [31:0] injected [0:MAX_STRIPES-1];
@@ -1193,6 +1277,8 @@ module ldc_tb;
           union_status_check(k - 1, '0);
         end
         mesh_load(k > 0, k, test_name == "meshwrite" && k > 0);
+      end else if (handover_test && !stripe_armed(k) && !stripe_flags[k][2]) begin
+        start_in_ring_reset(k);
       end else begin
         configure(k);
         raw_go[k] = 1'b1;
@@ -1405,6 +1491,10 @@ module ldc_tb;
         case_name = "small";
         framing_test = 1'b1;
       end
+      "reset_handover": begin
+        case_name = "configs";
+        handover_test = 1'b1;
+      end
       default: begin
         $display("ERROR: unknown +test=%s", test_name);
         errors++;
@@ -1442,7 +1532,9 @@ module ldc_tb;
       fail($sformatf("%0d rgb beats checked, expected %0d", rgb_pointer, rgb_total));
     end
     if (raw_pointer != raw_total || raw_offering) begin
-      fail($sformatf("raw beats: %0d of %0d sent, one still offered: %b", raw_pointer, raw_total, raw_offering));
+      fail($sformatf("raw beats: %0d of %0d taken; beat %0d (stripe %0d) offered with raw_ready low since %0.1f ns",
+                     raw_taken_total, raw_total, raw_pointer, stripe_of_raw(raw_pointer) + 1,
+                     (raw_wait_since - 0.5) * period_ns));
     end
     if (test_name == "workload") begin
       figure = 2.0 * rgb_transfers / (last_rgb_edge - first_raw_edge + 1);
