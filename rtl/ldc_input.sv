@@ -213,11 +213,12 @@ module ldc_input
   assign idle = !in_stripe && drained;
 
   // CHECKS
-  claim_is_written: assert property (@(posedge clk) disable iff (rst)
+  // Held off while the reset is set or still unknown
+  claim_is_written: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     (input_claim != 4'b0000) |-> (write_now && input_claim == (4'b0001 << head_bank)));
 
-  no_push_when_full: assert property (@(posedge clk) disable iff (rst) push |-> count != 3'(DEPTH));
+  no_push_when_full: assert property (@(posedge clk) disable iff (rst !== 1'b0) push |-> count != 3'(DEPTH));
 
-  no_write_before_start: assert property (@(posedge clk) disable iff (rst) write_now |-> running);
+  no_write_before_start: assert property (@(posedge clk) disable iff (rst !== 1'b0) write_now |-> running);
 
 endmodule

@@ -67,6 +67,8 @@ module ldc_line_buffer (
   );
 
   // CHECKS
-  write_and_fill_apart: assert property (@(posedge clk) disable iff (rst) !(write_valid && fill_enable[write_bank]));
+  // A reset that is still unknown, before its synchronizer has filled, holds the check off like a reset
+  write_and_fill_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    !(write_valid && fill_enable[write_bank]));
 
 endmodule

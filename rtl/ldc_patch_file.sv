@@ -414,17 +414,20 @@ module ldc_patch_file
   end
 
   // CHECKS
+  // A reset that is still unknown, before its synchronizer has filled, holds the checks off like a reset.
   // Every pair that passes lookup reaches the resamplers four cycles later, and nothing else does. A reset
   // drops the pairs in flight, so cycles within four of a reset are not checked.
-  five_cycle_latency: assert property (@(posedge clk) disable iff (rst)
-    !$past(rst, 1) && !$past(rst, 2) && !$past(rst, 3) && !$past(rst, 4) |-> sample_valid == $past(pass, 4));
+  five_cycle_latency: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(rst, 1) === 1'b0 && $past(rst, 2) === 1'b0 && $past(rst, 3) === 1'b0 && $past(rst, 4) === 1'b0
+    |-> sample_valid == $past(pass, 4));
 
   // Fill data lands at the end of t+2 in the entries chosen at t, and the pair of lookup t reads at t+3.
   // With the lookup's own check that a victim is never hit, no entry changes under an earlier pair.
-  fill_lands_at_t2: assert property (@(posedge clk) disable iff (rst)
-    !$past(rst, 1) && !$past(rst, 2) |-> (bank_victim[0] | bank_victim[1] | bank_victim[2] | bank_victim[3])
-    == $past(slot_entry[0] | slot_entry[1] | slot_entry[2] | slot_entry[3], 2));
+  fill_lands_at_t2: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    $past(rst, 1) === 1'b0 && $past(rst, 2) === 1'b0
+    |-> (bank_victim[0] | bank_victim[1] | bank_victim[2] | bank_victim[3])
+        == $past(slot_entry[0] | slot_entry[1] | slot_entry[2] | slot_entry[3], 2));
 
-  credits_bounded: assert property (@(posedge clk) disable iff (rst) credits <= CREDIT_BITS'(OUTPUT_DEPTH));
+  credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_BITS'(OUTPUT_DEPTH));
 
 endmodule

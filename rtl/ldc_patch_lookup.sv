@@ -302,6 +302,7 @@ module ldc_patch_lookup #(
   end
 
   // CHECKS
+  // Held off while the reset is set or still unknown
   for (genvar b = 0; b < 4; b++) begin : g_bank_check
     logic [7:0] bank_issue;
     always_comb begin
@@ -309,25 +310,26 @@ module ldc_patch_lookup #(
         bank_issue[k] = issue[k] & block_bank[k][b];
       end
     end
-    one_fill_a_bank: assert property (@(posedge clk) disable iff (rst) $onehot0(bank_issue));
+    one_fill_a_bank: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(bank_issue));
   end
 
-  no_fill_on_claim: assert property (@(posedge clk) disable iff (rst) (fill_bank_used & input_claim) == 4'b0000);
+  no_fill_on_claim: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    (fill_bank_used & input_claim) == 4'b0000);
 
   // A victim is never an entry that the pair in lookup hits. With the fixed schedule (fill chosen at t,
   // written at the end of t+2, every pair looked up before t read by t+2) this is what keeps an entry
   // from being replaced before an earlier pair has read it.
-  victim_not_hit: assert property (@(posedge clk) disable iff (rst) (written & hit_entry) == '0);
+  victim_not_hit: assert property (@(posedge clk) disable iff (rst !== 1'b0) (written & hit_entry) == '0);
 
   // Repeated blocks were merged in the tags stage, so no two active requests fetch the same block
   for (genvar k = 1; k < 8; k++) begin : g_merge_check
     for (genvar j = 0; j < k; j++) begin : g_earlier
-      blocks_merged: assert property (@(posedge clk) disable iff (rst)
+      blocks_merged: assert property (@(posedge clk) disable iff (rst !== 1'b0)
         !(lookup_valid && active[j] && active[k] && block_id[j] == block_id[k]));
     end
   end
 
-  every_fill_has_victim: assert property (@(posedge clk) disable iff (rst)
+  every_fill_has_victim: assert property (@(posedge clk) disable iff (rst !== 1'b0)
     slot_used == {|slot_entry[3], |slot_entry[2], |slot_entry[1], |slot_entry[0]});
 
 endmodule
