@@ -177,6 +177,7 @@ module ldc
 
   ldc_line_buffer u_line_buffer (
     .clk           (clk),
+    .rst           (rst),
     .write_valid   (write_valid),
     .write_bank    (write_bank),
     .write_address (write_address),
