@@ -19,7 +19,7 @@ FILES := $(ROOT)/rtl/ldc_pkg.sv $(filter-out %/ldc_pkg.sv,$(sort $(wildcard $(RO
   $(sort $(wildcard $(ROOT)/sim/*.sv)) $(sort $(wildcard $(ROOT)/tb/*.sv))
 
 VERILATOR ?= verilator
-VERILATOR_FLAGS = --binary --timing --timescale 1ns/1ps -Wno-fatal -j 4 --top-module ldc_tb
+VERILATOR_FLAGS = --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --top-module ldc_tb
 
 # The simulator's command comes from the tool recipes, which alone may name it
 SIMULATOR ?= $(shell sed -n 's/^SIMULATOR ?= *//p' $(ROOT)/tools/tools.mk 2>/dev/null)
