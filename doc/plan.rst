@@ -259,3 +259,31 @@ Clocks, resets and test
 * Full scan: every flop becomes an ASAP7 ``SDFH`` scan flop (inverting) after the floorplan, and 16 chains are
   stitched by location after global placement. Chain 0 holds every ``ring_clk`` register and chains 1 to 15 the
   core. Shift runs at 100 MHz on both clock ports, with ``scan_en`` held at 1.
+
+Throughput
+----------
+
+At two pixels a cycle a pair needs a new block column every other cycle along a row, and the input must deliver
+one block every four cycles on average, in bursts whenever the window frees a block row. The figure is
+``2 * (output beats) / (cycles from the first raw beat taken to the last RGB beat transferred + 1)`` over a
+whole workload of back-to-back stripes, with the input always valid and the output always ready. The gap
+between stripes counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Source
+     - Workload
+     - Pixels a cycle
+   * - cycle model (``model/ldc_cycles.py``), 8 to 16 entries
+     - ``workload`` case: two stripes of 256 x 256 on a barrel mesh with lateral colour
+     - 1.913 at every entry count
+   * - RTL, bench run ``+test=workload``, 12 entries
+     - the same case
+     - 1.973
+
+The cycle model assumes a gap of four cycles before every row; the mesh unit of the RTL has none at width 256,
+which accounts for most of the difference. In the model each pair finds nearly every block that the previous
+pairs used, so even 8 entries cost nothing on this workload (65,616 fills for 65,536 pairs). The entry count
+is therefore chosen by size alone (section Cell estimate). Narrow stripes are slower: the mesh unit spends 28 to
+39 cycles on a row of 16 to 64 pixels, since one multiplier interpolates every mesh column of the row.
