@@ -17,8 +17,8 @@ PLACED_NETLIST = $(BUILD)/$(TOP)_placed.v
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all synth floorplan place flow-ci eqcheck early check-floorplan check-floorplan-selftest \
-  check-constraints views ir-estimate clean bench vectors model FORCE
+.PHONY: all ci synth floorplan place flow-ci eqcheck early check-floorplan check-floorplan-selftest \
+  check-constraints views ir-estimate eqcheck-jobs clean bench vectors model FORCE
 all: flow-ci
 
 include tools/tools.mk
@@ -59,7 +59,7 @@ views: place
 # sign-off run on the placed layout.
 flow-ci: views
 	$(MAKE) --no-print-directory check-constraints check-floorplan
-	$(MAKE) --no-print-directory eqcheck
+	$(MAKE) --no-print-directory eqcheck-jobs
 	$(MAKE) --no-print-directory early
 
 # CHECKS
