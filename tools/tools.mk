@@ -1,5 +1,6 @@
 # TOOLS
 GATESYN ?= gatesyn
+SIMULATOR ?= poppy sim
 LAYPNR ?= /usr/local/bin/laypnr
 EQCHECK ?= eqcheck
 OPENROAD ?= openroad
@@ -15,15 +16,16 @@ $(NETLIST): $(BUILD)/synth.inputs.sha tools/synth.tcl
 # PLACE AND ROUTE
 # The stock flow runs on the router with the netlist from synthesis. The netlist and its constraints
 # are copied into the flow's results only when their content changes, and -o keeps the flow from
-# synthesizing them again.
+# synthesizing them again. Since -o also hides their changes from the flow, a copy removes the
+# flow's first database, which the later stages follow.
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	@mkdir -p $(RESULTS)
-	cmp -s $< $@ || cp $< $@
-	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || cp $(SDC) $(RESULTS)/1_2_yosys.sdc
+	cmp -s $< $@ || (cp $< $@ && rm -f $(RESULTS)/1_synth.odb)
+	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || (cp $(SDC) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb)
 
 # LAYOUT VIEWS
 # The router's database is read only by the router, so the placed layout leaves it as DEF and Verilog.
@@ -32,44 +34,57 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
 	  flow/write_views.tcl > $(BUILD)/write_views.log 2>&1 || (tail -20 $(BUILD)/write_views.log; exit 1)
 
 # EQUIVALENCE
-# The checker refuses paths through links and inputs in its own folder, so it runs in the real
-# folder with its inputs one level down. Scan outputs are compared in neither design.
+# The placed netlist is proved equal to the RTL in a chain of three jobs: the RTL against the
+# synthesized netlist, guided by the stages of synthesis; that netlist against the router's copy of
+# it; and the router's copy against the placed netlist. A single job from the RTL to the placed
+# netlist, with the same guide, ended without an answer after 15 minutes, as did the first job on the
+# router's copy. The checker refuses paths through links and inputs in its own folder, so it runs in
+# the real folder with its inputs one level down. The last job drops the scan outputs on both sides.
 EQ_DIR = $(BUILD)/eqcheck
 EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+EQ_NETLIST = LDC_NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eqcheck_netlist.tcl \
+  > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-$(EQ_DIR)/in/net.v: $(RESULTS)/3_place.odb flow/eqcheck_netlist.tcl
-	@mkdir -p $(EQ_DIR)/in
-	LDC_ODB=$< LDC_NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eqcheck_netlist.tcl \
-	  > $(EQ_DIR)/netlist.log 2>&1 || (tail -20 $(EQ_DIR)/netlist.log; exit 1)
+$(EQ_DIR)/in/placed.v: $(RESULTS)/3_place.odb flow/eqcheck_netlist.tcl
+	@mkdir -p $(@D)
+	LDC_ODB=$< LDC_DROP_SCAN_OUT=1 $(EQ_NETLIST)
+
+$(EQ_DIR)/in/read.v: $(RESULTS)/1_synth.odb flow/eqcheck_netlist.tcl
+	@mkdir -p $(@D)
+	LDC_ODB=$< LDC_DROP_SCAN_OUT=0 $(EQ_NETLIST)
+
+$(EQ_DIR)/in/read_scanless.v: $(RESULTS)/1_synth.odb flow/eqcheck_netlist.tcl
+	@mkdir -p $(@D)
+	LDC_ODB=$< LDC_DROP_SCAN_OUT=1 $(EQ_NETLIST)
 
 $(EQ_DIR)/in/ref.v: $(BUILD)/synth.inputs.sha
-	@mkdir -p $(EQ_DIR)/in
-	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out -o $@ \
-	  --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES) > $(EQ_DIR)/ref.log 2>&1 || (tail -20 $(EQ_DIR)/ref.log; exit 1)
+	@mkdir -p $(@D)
+	$(GATESYN) ref --top $(TOP) $(addprefix --lib ,$(EQ_LIBS)) -o $@ --findings $(EQ_DIR)/in/findings.txt \
+	  $(RTL_FILES) > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-eqcheck: $(EQ_DIR)/in/net.v $(EQ_DIR)/in/ref.v $(NETLIST)
-	rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['in/ref.v', 'in/ref.v.boxes']" \
-	  "  - ['in/net.v', 'in/ref.v.boxes']" \
-	  "verilog_design1_top: '$(TOP)'" \
-	  "verilog_design2_top: '$(TOP)'" \
+# Job file: golden, candidate, extra lines.
+eq_job = printf '%s\n' \
+	  "input_paths:" "  - $(1)" "  - $(2)" \
+	  "verilog_design1_top: '$(TOP)'" "verilog_design2_top: '$(TOP)'" \
 	  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQ_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk', 'ring_clk']" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0}" \
-	  "hints: ['in/stages']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: $(EQ_BUDGET_S)" \
-	  "report_json: report.json" \
-	  "log_file: eqcheck.log" > $(EQ_DIR)/job.yaml
-	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml
+	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk', 'ring_clk']" "control_rule: off" \
+	  "constants: {scan_en: 0}" "threads: $(THREADS)" "budget_wall_s: $(EQ_BUDGET_S)" $(3)
+
+eqcheck: place
+	$(MAKE) --no-print-directory eqcheck-jobs
+
+eqcheck-jobs: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/read.v $(EQ_DIR)/in/read_scanless.v $(EQ_DIR)/in/placed.v
+	rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	cp $(NETLIST) $(EQ_DIR)/in/synth.v
+	$(call eq_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/synth.v'$(comma) 'in/ref.v.boxes'],\
+	  "hints: ['in/stages']" "report_json: rtl.json" "log_file: rtl.log") > $(EQ_DIR)/rtl.yaml
+	$(call eq_job,['in/synth.v'],['in/read.v'],"report_json: read.json" "log_file: read.log") > $(EQ_DIR)/read.yaml
+	$(call eq_job,['in/read_scanless.v'],['in/placed.v'],"report_json: layout.json" "log_file: layout.log") \
+	  > $(EQ_DIR)/layout.yaml
+	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config rtl.yaml && $(EQCHECK) --config read.yaml \
+	  && $(EQCHECK) --config layout.yaml
 
 # CONGESTION
 $(REPORTS)/place_congestion.rpt: $(RESULTS)/3_place.odb tools/place_congestion.tcl
