@@ -104,6 +104,29 @@ def column_tilt(vertical_by_column, lateral_x):
     return displacement
 
 
+def lookup_pattern():
+    # Rows above 192: green spreads by 3 px a pixel, so sources move 8 px a pair and a site's four blocks are
+    # all new at once, and red and blue sit 36 px to either side, which puts the two sites of a pair eight
+    # block columns apart. Rows from 192: red and blue alternate between a cell rising 2 px a pixel and a cell
+    # falling 1 px a pixel, where their source stands still on four blocks while green sweeps past.
+    def displacement(x, y, width, height):
+        zero = 0.0 * x + 0.0 * y
+        green = np.clip(3.0 * (x - 64.0), -88.0, 88.0) + zero
+        spread = (green + 36.0, zero, green, zero, green - 36.0, zero)
+        cell = np.floor(x / 32.0)
+        base = -46.0 + 32.0 * np.floor(cell / 2.0)
+        offset = x - 32.0 * cell
+        held = np.where(cell % 2 == 0, base + 2.0 * offset, base + 64.0 - offset) + zero
+        hold = (held, zero, zero + 0.75, 0.15 * (x - 64.0) + zero, held + 1.0, zero)
+        return tuple(np.where(y < 192.0, first, second) for first, second in zip(spread, hold))
+    return displacement
+
+
+def random_mesh(seed, amplitude):
+    # every field of every point drawn on its own, in 1/256 pixel
+    return Random(seed).uniform_field((model.MESH_ROWS, model.MESH_COLUMNS, 6), -amplitude, amplitude)
+
+
 # RAW STRIPES
 def raw_stripe(random, width, height):
     x = np.arange(width, dtype=np.int64)[None, :]
@@ -250,6 +273,21 @@ def case_conflicts():
     return dict(seed=108, mesh=mesh, stripes=stripes)
 
 
+def case_lookup():
+    mesh = build_mesh(0, lookup_pattern())
+    stripes = [stripe(config(128, 32, x0, 64, 0, 0, (0x100, 0x100, 0x100), 16)) for x0 in (0, 4, 8, 12)]
+    stripes += [stripe(config(160, 16, 0, y0, 0, 0, (0x100, 0x100, 0x100), 16)) for y0 in (200, 216, 232, 248)]
+    return dict(seed=109, mesh=mesh, stripes=stripes)
+
+
+def case_narrow():
+    mesh = random_mesh(0x6E61, 1280)
+    stripes = [stripe(config(width, 8, 36 + width, 40, 0, 0, (0x100, 0x100, 0x100), 24))
+               for width in (28, 32, 36, 40, 44)]
+    stripes += [stripe(config(36, 8, 300, 200, cell, cell, (0x100, 0x100, 0x100), 24)) for cell in (1, 2, 3)]
+    return dict(seed=110, mesh=mesh, stripes=stripes)
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -259,6 +297,8 @@ CASES = {
     "window": case_window,
     "meshwrite": case_meshwrite,
     "conflicts": case_conflicts,
+    "lookup": case_lookup,
+    "narrow": case_narrow,
 }
 
 
@@ -275,6 +315,44 @@ def bank_conflict_pairs(mesh, cfg):
                         banks.setdefault(((row & 1) << 1) | (column & 1), set()).add((row, column))
             count += any(len(blocks) > 1 for blocks in banks.values())
     return count
+
+
+def site_blocks(geometry, y, x):
+    rows = (geometry.row_a[y, x], geometry.row_b[y, x])
+    columns = (geometry.column_a[y, x] >> 1, geometry.column_b[y, x] >> 1)
+    return {(row, column) for row in rows for column in columns}
+
+
+def lookup_pairs(mesh, cfg):
+    # spread: the even site needs four blocks that the previous pair did not, and the odd site a block of the
+    # same block row eight block columns to the left; held: one site keeps the previous pair's four blocks
+    # while the other site moves on
+    geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
+    spread = 0
+    held = 0
+    for y in range(cfg.height):
+        for x in range(2, cfg.width, 2):
+            even = site_blocks(geometry, y, x)
+            odd = site_blocks(geometry, y, x + 1)
+            previous = (site_blocks(geometry, y, x - 2), site_blocks(geometry, y, x - 1))
+            fresh = not even & (previous[0] | previous[1])
+            if len(even) == 4 and fresh and any((row, column - 8) in odd for row, column in even):
+                spread += 1
+            kept = [len(site) == 4 and site == earlier for site, earlier in zip((even, odd), previous)]
+            moved = [site != earlier for site, earlier in zip((even, odd), previous)]
+            if (kept[0] and moved[1]) or (kept[1] and moved[0]):
+                held += 1
+    return spread, held
+
+
+def stale_steps(mesh, cfg):
+    # raster steps of the displacement per mesh cell, and how many repeat the step before them
+    shift = cfg.shift
+    first = cfg.x0 >> shift
+    last = (cfg.x0 + cfg.width - 1) >> shift
+    vertical = model.vertical_interpolation(mesh, cfg.cell, cfg.y0 + np.arange(cfg.height))
+    steps = (vertical[:, first + 1:last + 2, :] - vertical[:, first:last + 1, :]).reshape(-1, 6)
+    return int(np.count_nonzero(np.all(steps[1:] == steps[:-1], axis=1)))
 
 
 def vertical_extremes(mesh, cfg):
@@ -315,6 +393,16 @@ def check_intent(name, data, results):
         pairs = sum(bank_conflict_pairs(data["mesh"], result.config) for result in results)
         if pairs < 500:
             problems.append(f"only {pairs} pairs with two blocks in one bank")
+    if name == "lookup":
+        counts = [lookup_pairs(data["mesh"], result.config) for result in results]
+        spread = sum(count[0] for count, result in zip(counts, results) if result.config.y0 < 192)
+        held = sum(count[1] for count, result in zip(counts, results) if result.config.y0 >= 192)
+        if spread < 600 or held < 1000:
+            problems.append(f"{spread} spread pairs and {held} held pairs")
+    if name == "narrow":
+        for number, result in enumerate(results):
+            if result.config.width > 44 or stale_steps(data["mesh"], result.config):
+                problems.append(f"stripe {number + 1} is wider than 44 or repeats a mesh step")
     if name == "workload" and any(e & model.WINDOW_CLAMP for e in expects):
         problems.append("WINDOW_CLAMP raised")
     return problems
