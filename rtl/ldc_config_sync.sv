@@ -42,32 +42,39 @@ module ldc_config_sync
   // CORE RESET RECOVERY
   // After a core reset the core side starts no handshake until recovery_flag has made a full round trip through
   // the ring domain, so that every level seen on either side is younger than the reset. Phases:
-  //   1. flag low until the echo is low, so that an echo left from an earlier reset is not taken
+  //   1. flag low until the echo has been low for 31 cycles
   //   2. flag high until the echo is high
   //   3. flag low until the echo is low, then recovered
-  logic recovery_flag;
-  logic recovery_returned;
-  logic recovered;
-  logic recovery_flag_ring;
-  logic recovery_echo;
-  logic recovery_echo_core;
+  // A reset may cut the flag after one cycle, and the ring may still echo that pulse. Its echo reaches the core
+  // within two ring cycles and three core cycles of the reset, so phase 1 outlasts it for a ring clock of up to
+  // 14 core periods.
+  logic       recovery_flag;
+  logic       recovery_returned;
+  logic       recovered;
+  logic [4:0] recovery_quiet;      // cycles the echo has been low in phase 1
+  logic       recovery_flag_ring;
+  logic       recovery_echo;
+  logic       recovery_echo_core;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       recovery_flag <= 1'b0;
       recovery_returned <= 1'b0;
       recovered <= 1'b0;
+      recovery_quiet <= '0;
     end else if (recovery_flag) begin
       if (recovery_echo_core) begin
         recovery_flag <= 1'b0;
         recovery_returned <= 1'b1;
       end
-    end else if (!recovery_echo_core) begin
-      if (recovery_returned) begin
-        recovered <= 1'b1;
-      end else begin
-        recovery_flag <= 1'b1;
-      end
+    end else if (recovery_echo_core) begin
+      recovery_quiet <= '0;
+    end else if (recovery_returned) begin
+      recovered <= 1'b1;
+    end else if (recovery_quiet == 5'd31) begin
+      recovery_flag <= 1'b1;
+    end else begin
+      recovery_quiet <= recovery_quiet + 5'd1;
     end
   end
 
