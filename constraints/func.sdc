@@ -18,9 +18,9 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # SCAN
-# Scan shift is off in functional operation. The place-and-route run sets scan_en_free so that shift
-# paths get hold repair and the enable gets its buffer tree.
-if {![info exists ::scan_en_free] || !$::scan_en_free} {
+# Scan shift is off in functional operation. The place-and-route run sets SCAN_EN_FREE in its
+# environment, so that shift paths get hold repair and the enable gets its buffer tree.
+if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
