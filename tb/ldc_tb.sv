@@ -4,7 +4,7 @@ module ldc_tb;
   timeprecision 1ps;
 
   // SIZES
-  localparam int MAX_STRIPES = 16;
+  localparam int MAX_STRIPES = 32;
   localparam int MAX_RAW     = 32768;
   localparam int MAX_RGB     = 131072;
   localparam int MESH_WORDS  = 221;
@@ -12,6 +12,7 @@ module ldc_tb;
   localparam int IDLE_LIMIT  = 5000;      // core cycles without any transfer on any port
   localparam int POLL_LIMIT  = 200;
   localparam int COMMIT_GAP  = 18;        // ring cycles between commits; a word lands within 16
+  localparam real MIN_SUSTAINED = 1.8;    // pixels a cycle on the workload, from the requirements
 
   // REGISTER MAP
   localparam logic [7:0] REG_CONTROL      = 8'h00;
@@ -116,6 +117,7 @@ module ldc_tb;
   // RUN SETTINGS
   string test_name = "workload";
   string case_name = "workload";
+  string case_list [$];
   int    seed = 1;
   real   period_ns = 1.0;
   real   ring_period_ns = 4.0;
@@ -821,6 +823,9 @@ module ldc_tb;
       raw_go[i] = 1'b0;
       raw_taken[i] = 0;
     end
+    raw_pointer = 0;
+    raw_taken_total = 0;
+    rgb_pointer = 0;
 
     require_lines({folder, "count.hex"}, 3);
     require_lines({folder, "stripes.hex"}, -1);
@@ -1463,7 +1468,10 @@ module ldc_tb;
         rgb_ready_phased = 1'b1;
         ring_gap_pct = 20;
       end
-      "widths", "tallmesh", "window": begin
+      "widths": begin
+        case_list = '{"widths", "narrow"};
+      end
+      "tallmesh", "window": begin
         case_name = test_name;
       end
       "configs": begin
@@ -1471,7 +1479,7 @@ module ldc_tb;
         back_to_back = 1'b1;
       end
       "conflicts": begin
-        case_name = "conflicts";
+        case_list = '{"conflicts", "lookup"};
         back_to_back = 1'b1;
         raw_gap_phased = 1'b1;
       end
@@ -1501,46 +1509,61 @@ module ldc_tb;
         finish_bench();
       end
     endcase
-    $display("NOTE run %s on case %s, seed %0d, core clock %0.3f ns, ring clock %0.3f ns", test_name,
-             case_name, seed, period_ns, ring_period_ns);
-    load_case();
-
-    // RESETS
-    sequence_step = "power-up reset";
-    ring_idle(8);
-    push_reset(1'b1);
-    core_release_ok = 1'b1;
-    ring_idle(8);
-    while (!rst_n) begin
-      @(posedge clk);
+    if (case_list.size() == 0) begin
+      case_list.push_back(case_name);
     end
-    register_test();
+    $display("NOTE run %s on %0d case(s) from %s, seed %0d, core clock %0.3f ns, ring clock %0.3f ns", test_name,
+             case_list.size(), case_list[0], seed, period_ns, ring_period_ns);
 
-    case (test_name)
-      "core_reset": run_core_reset();
-      "ring_reset": run_ring_reset();
-      default: run_stripes();
-    endcase
+    // The cases of a run follow each other without a reset, each with its own mesh load
+    foreach (case_list[c]) begin
+      case_name = case_list[c];
+      load_case();
+
+      if (c == 0) begin
+        // RESETS
+        sequence_step = "power-up reset";
+        ring_idle(8);
+        push_reset(1'b1);
+        core_release_ok = 1'b1;
+        ring_idle(8);
+        while (!rst_n) begin
+          @(posedge clk);
+        end
+        register_test();
+      end
+
+      case (test_name)
+        "core_reset": run_core_reset();
+        "ring_reset": run_ring_reset();
+        default: run_stripes();
+      endcase
+
+      // END OF CASE
+      sequence_step = $sformatf("draining case %s", case_name);
+      wait_stripe_output(stripe_count - 1);
+      for (drain = 0; drain < 400; drain++) begin
+        @(posedge clk);
+      end
+      if (rgb_pointer != rgb_total) begin
+        fail($sformatf("case %s: %0d rgb beats checked, expected %0d", case_name, rgb_pointer, rgb_total));
+      end
+      if (raw_pointer != raw_total || raw_offering) begin
+        fail($sformatf({"case %s: raw beats %0d of %0d taken; beat %0d (stripe %0d) offered with raw_ready low",
+                        " since %0.1f ns"}, case_name, raw_taken_total, raw_total, raw_pointer,
+                       stripe_of_raw(raw_pointer) + 1, (raw_wait_since - 0.5) * period_ns));
+      end
+    end
 
     // END OF RUN
-    sequence_step = "draining";
-    wait_stripe_output(stripe_count - 1);
-    for (drain = 0; drain < 400; drain++) begin
-      @(posedge clk);
-    end
-    if (rgb_pointer != rgb_total) begin
-      fail($sformatf("%0d rgb beats checked, expected %0d", rgb_pointer, rgb_total));
-    end
-    if (raw_pointer != raw_total || raw_offering) begin
-      fail($sformatf("raw beats: %0d of %0d taken; beat %0d (stripe %0d) offered with raw_ready low since %0.1f ns",
-                     raw_taken_total, raw_total, raw_pointer, stripe_of_raw(raw_pointer) + 1,
-                     (raw_wait_since - 0.5) * period_ns));
-    end
     if (test_name == "workload") begin
       figure = 2.0 * rgb_transfers / (last_rgb_edge - first_raw_edge + 1);
       $display("NOTE %0d rgb beats in %0d core cycles from the first raw beat to the last rgb beat",
                rgb_transfers, last_rgb_edge - first_raw_edge);
       $display("FIGURE sustained_pixels_per_cycle %0.3f", figure);
+      if (figure < MIN_SUSTAINED) begin
+        fail($sformatf("sustained figure %0.3f pixels a cycle, below the required %0.1f", figure, MIN_SUSTAINED));
+      end
     end
     $display("FIGURE cycles %0d", core_edge);
     finish_bench();
