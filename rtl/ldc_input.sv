@@ -58,6 +58,11 @@ module ldc_input
   logic [5:0]             last_column;
   logic [10:0]            last_row;
 
+  logic                   port_valid;
+  logic [95:0]            port_data;
+  logic                   port_sos;
+  logic                   port_eol;
+  logic                   port_ready;
   logic                   take;
   logic                   start;
   logic                   push;
@@ -82,11 +87,21 @@ module ldc_input
     last_row <= cfg.height[11:1] - 11'd1;
   end
 
+  // PORT REGISTER
+  // The port's pins go straight into flops. A beat transferred in one cycle is taken from them in the
+  // next, so raw_ready counts a possible transfer in the current cycle as taken.
+  always_ff @(posedge clk) begin
+    port_valid <= raw_valid;
+    port_data <= raw_data;
+    port_sos <= raw_sos;
+    port_eol <= raw_eol;
+  end
+
   // ACCEPT
   always_comb begin
-    take = raw_valid && raw_ready;
-    start = take && !in_stripe && raw_sos;
-    push = take && (in_stripe || raw_sos);
+    take = port_valid && port_ready;
+    start = take && !in_stripe && port_sos;
+    push = take && (in_stripe || port_sos);
   end
 
   // WRITE
@@ -136,6 +151,7 @@ module ldc_input
       start_request <= 1'b0;
       stripe_go <= 1'b0;
       raw_ready <= 1'b0;
+      port_ready <= 1'b0;
       input_claim <= '0;
       write_valid <= 1'b0;
       framing_error_event <= 1'b0;
@@ -151,8 +167,10 @@ module ldc_input
       framing_error_event <= framing_error;
 
       // A stripe's last beat closes the input until the pipe has drained
+      port_ready <= raw_ready;
       if (in_stripe_next) begin
-        raw_ready <= (count_next != 3'(DEPTH)) && !(running && arrivals_next == total_beats);
+        raw_ready <= (4'(count_next) + 4'(raw_ready) < 4'(DEPTH)) &&
+                     !(running && arrivals_next + 17'(raw_ready) >= total_beats);
       end else begin
         raw_ready <= drained && !hold_core;
       end
@@ -183,9 +201,9 @@ module ldc_input
   // BEAT BUFFER
   always_ff @(posedge clk) begin
     if (push) begin
-      beat_data[tail] <= raw_data;
-      beat_sos[tail] <= raw_sos;
-      beat_eol[tail] <= raw_eol;
+      beat_data[tail] <= port_data;
+      beat_sos[tail] <= port_sos;
+      beat_eol[tail] <= port_eol;
     end
   end
 
@@ -198,7 +216,7 @@ module ldc_input
   // FRAMING
   // A beat whose flags disagree with its position is still written there
   always_comb begin
-    framing_error = take && !in_stripe && !raw_sos;
+    framing_error = take && !in_stripe && !port_sos;
     if (write_now) begin
       if (head_sos && (row != '0 || column != '0)) begin
         framing_error = 1'b1;
