@@ -1,7 +1,9 @@
 // Lens-correction and demosaic pipe: raw Bayer blocks in, corrected RGB pixel pairs out.
 module ldc
   import ldc_pkg::*;
-(
+#(
+  parameter int PATCH_ENTRIES = 16   // 8 to 16
+) (
   // CLOCKS AND RESETS
   input  logic        clk,
   input  logic        rst_n,
@@ -220,7 +222,9 @@ module ldc
   logic                  sample_stripe_first;
   logic                  sample_stripe_last;
 
-  ldc_patch_file u_patch_file (
+  ldc_patch_file #(
+    .PATCH_ENTRIES (PATCH_ENTRIES)
+  ) u_patch_file (
     .clk                 (clk),
     .rst                 (rst),
     .scan_en             (scan_en),
