@@ -189,7 +189,9 @@ The second word is the data. Every block on the ring forwards the header with ``
 ``STATUS`` in the forwarded header, and for a read replaces the forwarded data word by the register's value. A
 write takes effect when its data word arrives. A frame whose header is followed by another header, before a
 data word, is not executed, although its status has already been forwarded. A word with ``ring_in_sof`` low
-that does not follow a header is forwarded unchanged.
+that does not follow a header is forwarded unchanged. A read of an address outside the map forwards its data word
+unchanged. A commit's status is decided when its header passes, before its data word: when mesh writes are both
+closed and busy the status is 2, and a commit header without a data word has no effect.
 
 .. list-table:: Frame status
    :header-rows: 1
@@ -380,7 +382,9 @@ Mesh writes are open only while ``MESH_OPEN`` reads 1. Software sets ``HOLD``, w
 1, writes ``MESH_ADDRESS`` once and then ``MESH_DATA0``, ``MESH_DATA1`` and ``MESH_DATA2`` for each word. A
 commit (a write to ``MESH_DATA2``) while mesh writes are closed is not applied, returns status 2 and sets
 ``MESH_WRITE_ERROR``. A commit while the previous word is still on its way to the mesh memory returns status 3,
-is not applied, and sets ``MESH_WRITE_ERROR``. A word reaches the mesh memory within 16 ring cycles of its commit.
+is not applied, and sets ``MESH_WRITE_ERROR``. A word reaches the mesh memory within 16 ring cycles of its commit, and a commit is answered busy for up to eight
+ring cycles after the previous one, so frames sent back to back with no idle ring cycles can be answered busy.
+``MESH_OPEN`` rises two core cycles after the core has seen ``HOLD`` while idle.
 Every committed word is written before the next stripe's first beat is taken, even if ``HOLD`` is cleared at
 once.
 
@@ -430,6 +434,9 @@ status bits and a staged mesh word that has not been committed, and drops ring w
 does not disturb a transfer that the core is taking: a shadow set or mesh word already offered to the core
 stays valid until the core has it. The active set and the stripe in progress are unaffected. A stripe start
 request that arrives during a ring reset is answered after it, as unarmed.
+
+At power-up both resets must be applied together, overlapping for at least four ``ring_clk`` cycles. A joint reset
+of both domains also drops a committed mesh word that has not yet been written; either reset alone keeps it.
 
 No port takes a transfer while the logic behind it is in reset: ``raw_ready`` is low in a core reset, and ring
 words are dropped in a ring reset.

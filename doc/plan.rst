@@ -206,14 +206,36 @@ Lookup rules
 * Tags hold the block column and the block row modulo 64. Entries whose row leaves the window are invalidated at
   each row start, and every entry once the stripe's last pair passes the sample read.
 * A row's first pair waits until block row ``Hb(y)`` is written. A pair that makes output waits for a credit.
+* The row in lookup is the row whose pairs look up next. It advances when the previous row's last pair leaves
+  the lookup, and the window's invalidation takes effect in the cycle the new row's first pair is looked up,
+  before its compare.
+* Fills of one pair issue in the order site 0 before site 1, and within a site upper left, upper right, lower left,
+  lower right. An entry may be chosen as a victim again while its earlier fill is still on its way: fills land in
+  issue order, one cycle apart, and each pair reads the fill it was given.
+* The tag's row modulus must be at least 2 x 16 - 1 = 31, because ``Lb`` may climb 15 block rows in one output
+  row. The modulus of 64 leaves room; the Murphi model fails at 2W - 2 and without the invalidation.
 
 Bank sharing with the input
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
 An input that writes first locks into step with the column fills and stalls every new block column during a
 write burst (review R5). The input therefore writes from a four-beat buffer into a bank that the pair in lookup
-does not fill, and claims a bank outright only when the buffer is full. The claim comes from a flop, one cycle
-ahead, so the lookup sees it at the start of its cycle; a pair whose fill needs that bank stalls.
+does not fill, and claims a bank outright only when the buffer is full and its head beat may be written under the
+row window. The claim comes from a flop, one cycle ahead, so the lookup sees it at the start of its cycle; a pair
+whose fill needs that bank stalls. A claim for a beat that the window holds back would stall the pair that the
+window waits for, for ever: the Murphi models found this case, and the claim rule above removes it.
+
+Model checking
+^^^^^^^^^^^^^^
+
+The lookup, victim and fill protocol against the input writes and the row window was checked in two Murphi
+models before the RTL (``model/murphi/``, run by ``make model``): one of the messages between the lookup, the fill
+ports, the banks, the input and the row tracker, and one of the pipeline cycle by cycle with all its tables. They
+check ownership, data, order and deadlock at the smallest sizes where requests collide (two or three entries, a
+window of two or four block rows, one or two block columns, a two-beat buffer), and leave out the full sizes, output
+credits, resets, configuration and arithmetic. They found the claim deadlock above and the bound on the tag modulus,
+and confirmed that no entry needs a pin. Each finding has a bench run: ``conflicts`` runs the lookup case after its
+own stripes.
 
 Memories
 --------
