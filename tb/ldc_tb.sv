@@ -1269,6 +1269,46 @@ module ldc_tb;
     end
   endtask
 
+  // A word committed as a core reset begins, and cut by a ring reset inside that core reset, is dropped: the
+  // stripe after it must still see the mesh as loaded, although the word aims at its first mesh point.
+  task automatic joint_reset_drop(int stripe);
+    logic [31:0] value;
+    logic [7:0] target;
+    int data_id;
+
+    target = 8'(mesh_origin(stripe));
+    sequence_step = "mesh commit cut by a joint reset";
+    reg_write_ok(REG_CONTROL, HOLD);
+    poll_status(MESH_OPEN | BUSY, MESH_OPEN, "MESH_OPEN before the joint reset", value);
+    reg_write_ok(REG_MESH_ADDRESS, 32'(target));
+    reg_write_ok(REG_MESH_DATA0, 32'h7FFF_7FFF);
+    reg_write_ok(REG_MESH_DATA1, 32'h7FFF_7FFF);
+
+    // The commit must be accepted, or the check would not run
+    core_reset_request = 1'b1;
+    while (rst_n) begin
+      @(posedge clk);
+    end
+    void'(push_header(1'b1, REG_MESH_DATA2, ST_DONE, 1'b0));
+    data_id = push_entry(ENTRY_WORD, 1'b0, 32'h7FFF_7FFF, 1'b0, CHECK_FORWARD, 32'h7FFF_7FFF, 32'hFFFF_FFFF,
+                         4'b0000, REG_MESH_DATA2);
+    push_reset(1'b0);
+    ring_idle(8);
+    push_reset(1'b1);
+    ring_idle(8);
+    core_release_ok = 1'b1;
+    while (!rst_n) begin
+      @(posedge clk);
+    end
+    ring_idle(8);
+    for (int address = 0; address < REG_COUNT; address++) begin
+      if (address != 1) begin
+        reg_check(address[7:0], reset_value(address), 32'hFFFF_FFFF, "register after the joint reset");
+      end
+    end
+    reg_check(REG_STATUS, 32'h0, STICKY | MESH_OPEN, "STATUS after the joint reset");
+  endtask
+
   // RUNS
   task automatic run_stripes();
     logic [31:0] injected [0:MAX_STRIPES-1];
@@ -1284,6 +1324,10 @@ module ldc_tb;
         mesh_load(k > 0, k, test_name == "meshwrite" && k > 0);
       end else if (handover_test && !stripe_armed(k) && !stripe_flags[k][2]) begin
         start_in_ring_reset(k);
+      end else if (handover_test && k == stripe_count - 1) begin
+        joint_reset_drop(k);
+        configure(k);
+        raw_go[k] = 1'b1;
       end else begin
         configure(k);
         raw_go[k] = 1'b1;
