@@ -18,14 +18,27 @@ $(NETLIST): $(BUILD)/synth.inputs.sha tools/synth.tcl
 # are copied into the flow's results only when their content changes, and -o keeps the flow from
 # synthesizing them again. Since -o also hides their changes from the flow, a copy removes the
 # flow's first database, which the later stages follow.
+# The router's tree builder spends skew on timing unless a limit bounds it, and the port registers
+# must stay within 30 ps of the mean clock arrival, so the tree is held to 25 ps of skew.
+CTS_ARGS = -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
+  CTS_ARGS="$(CTS_ARGS)" \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
 
 $(RESULTS)/1_2_yosys.v: $(NETLIST)
 	@mkdir -p $(RESULTS)
 	cmp -s $< $@ || (cp $< $@ && rm -f $(RESULTS)/1_synth.odb)
 	cmp -s $(SDC) $(RESULTS)/1_2_yosys.sdc || (cp $(SDC) $(RESULTS)/1_2_yosys.sdc && rm -f $(RESULTS)/1_synth.odb)
+
+# ECO
+# The ECO script runs in the flow's own environment, which has both corners' libraries. The flow's run
+# target pipes the router's output through tee, so success is judged by the DEF that the script
+# writes last.
+ECO = rm -f $(ECO_DIR)/6_final.def && \
+  $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco LDC_ECO_DIR=$(CURDIR)/$(ECO_DIR) \
+  > $(BUILD)/eco.log 2>&1 && test -f $(ECO_DIR)/6_final.def || (tail -20 $(BUILD)/eco.log; exit 1)
+ECO_GDS = mkdir -p $(BUILD)/logs/asap7/$(TOP)/eco && $(ORFS) FLOW_VARIANT=eco do-gds > $(BUILD)/eco_gds.log 2>&1 || (tail -20 $(BUILD)/eco_gds.log; exit 1)
 
 # LAYOUT VIEWS
 # The router's database is read only by the router, so the placed layout leaves it as DEF and Verilog.
