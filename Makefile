@@ -2,7 +2,7 @@ TOP = ldc
 BUILD ?= build/flow
 RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC = constraints/func.sdc
-THREADS = 4
+THREADS = 8
 EQ_BUDGET_S = 1800
 export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
@@ -13,18 +13,27 @@ RESULTS = $(BUILD)/results/asap7/$(TOP)/base
 REPORTS = $(BUILD)/reports/asap7/$(TOP)/base
 PLACED_DEF = $(BUILD)/$(TOP)_placed.def
 PLACED_NETLIST = $(BUILD)/$(TOP)_placed.v
+ECO_DIR = $(BUILD)/results/asap7/$(TOP)/eco
+FINAL_DEF = $(BUILD)/$(TOP)_final.def
+FINAL_GDS = $(BUILD)/$(TOP)_final.gds
+HANDOFF = $(BUILD)/handoff
 
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place flow-ci eqcheck early check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route finish flow-ci eqcheck early check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate eqcheck-jobs clean bench vectors model FORCE
 all: flow-ci
 
 include tools/tools.mk
 
 # CONTENT STAMPS
-# A stamp changes only when the content of its inputs changes, so a stage runs again only then.
+# A stamp changes only when the content of its inputs changes, so a stage runs again only then. The
+# flow settings count by section: those above the clock tree for the floorplan, and each later
+# section for its own stage.
+config_section = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' flow/config.mk
+restamp = cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(1))
+
 $(BUILD)/synth.inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl > $@.new
@@ -32,16 +41,38 @@ $(BUILD)/synth.inputs.sha: FORCE
 
 $(BUILD)/floorplan.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA)"; sha256sum flow/config.mk flow/die_size.tcl flow/floorplan.tcl \
+	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA)"; sed '/^# CLOCK TREE$$/,$$d' flow/config.mk | sha256sum; \
+	  sha256sum flow/die_size.tcl flow/floorplan.tcl \
 	  flow/m7_reserve.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg \
 	  flow/pdn.tcl flow/pdn_pins.tcl flow/pdn_post.tcl) > $@.new
-	@cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(RESULTS)/2_1_floorplan.odb)
+	@$(call restamp,$(RESULTS)/2_1_floorplan.odb)
 
 $(BUILD)/place.inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@sha256sum flow/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_record.tcl \
 	  flow/place_report.tcl > $@.new
-	@cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(RESULTS)/3_3_place_gp.odb)
+	@$(call restamp,$(RESULTS)/3_3_place_gp.odb)
+
+$(BUILD)/cts.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@(echo '$(CTS_ARGS)'; $(call config_section,CLOCK TREE,ROUTING) | sha256sum; \
+	  sha256sum flow/cts_pre.tcl flow/cts.tcl flow/scan_trace.tcl) > $@.new
+	@$(call restamp,$(RESULTS)/4_1_cts.odb)
+
+$(BUILD)/route.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@$(call config_section,ROUTING,FINISH) | sha256sum > $@.new
+	@$(call restamp,$(RESULTS)/5_1_grt.odb)
+
+$(BUILD)/eco.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@(sed -n '/^# ECO$$/,$$p' flow/config.mk | sha256sum; sha256sum flow/eco.tcl) > $@.new
+	@$(call restamp,$(ECO_DIR)/6_final.odb)
+
+$(BUILD)/finish.inputs.sha: FORCE
+	@mkdir -p $(@D)
+	@($(call config_section,FINISH,ECO) | sha256sum; sha256sum flow/final_pre.tcl) > $@.new
+	@$(call restamp,$(RESULTS)/6_1_fill.odb)
 
 # FLOW
 synth: $(NETLIST)
@@ -51,6 +82,30 @@ floorplan: $(RESULTS)/1_2_yosys.v $(BUILD)/floorplan.inputs.sha
 
 place: floorplan $(BUILD)/place.inputs.sha
 	$(ORFS) place
+
+cts: place $(BUILD)/cts.inputs.sha
+	$(ORFS) cts
+
+route: cts $(BUILD)/route.inputs.sha
+	$(ORFS) route
+
+finish: route $(BUILD)/finish.inputs.sha
+	$(ORFS) finish
+
+# The ECO stage repairs what extraction of the routed layout shows and gives the final database, DEF
+# and GDS, which sign-off reads.
+eco: finish $(BUILD)/eco.inputs.sha
+	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
+
+$(ECO_DIR)/6_final.odb: $(RESULTS)/6_final.odb $(BUILD)/eco.inputs.sha
+	$(ECO)
+
+$(FINAL_DEF): $(ECO_DIR)/6_final.odb
+	cp $(ECO_DIR)/6_final.def $@
+
+$(FINAL_GDS): $(ECO_DIR)/6_final.odb
+	$(ECO_GDS)
+	cp $(ECO_DIR)/6_final.gds $@
 
 views: place
 	$(MAKE) --no-print-directory $(PLACED_DEF) $(REPORTS)/place_congestion.rpt

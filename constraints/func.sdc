@@ -22,6 +22,11 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # environment, so that shift paths get hold repair and the enable gets its buffer tree.
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
+} else {
+  # Sign-off holds scan_en constant in both modes, so its own paths are never timed there. Their setup
+  # is dropped in the layout run, where the core input budget cannot reach the ring flops through
+  # the enable's buffer tree and repair would chase a path that does not exist.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT DRIVE AND LOAD

@@ -1,7 +1,7 @@
 export LDC_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 export DESIGN_NAME = ldc
 export PLATFORM = asap7
-export NUM_CORES = 4
+export NUM_CORES = 8
 
 # LIBRARIES AND CORNERS
 # LVT carries the design; SLVT is there for timing repair only.
@@ -51,13 +51,27 @@ export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/global_place.tcl
 export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/place_report.tcl
 export HOLD_SLACK_MARGIN = 10
 
-# CLOCK TREE
-export SKIP_CTS_REPAIR_TIMING = 1
-export LDC_SDC = $(SDC_FILE)
-export POST_CTS_TCL = $(LDC_ROOT)/flow/cts.tcl
-
 # ROUTING LAYERS
 # M8 and M9 carry the power grid only.
 export MIN_ROUTING_LAYER = M2
 export MIN_CLK_ROUTING_LAYER = M4
 export MAX_ROUTING_LAYER = M7
+
+# CLOCK TREE
+export PRE_CTS_TCL = $(LDC_ROOT)/flow/cts_pre.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export LDC_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(LDC_ROOT)/flow/cts.tcl
+
+# ROUTING
+# Detailed routing that has not converged by then is stopped rather than left to run on.
+export DETAILED_ROUTE_END_ITERATION = 40
+
+# FINISH
+# M8 and M9 have no resistance in the platform, which stops the final drop analysis.
+export PRE_FINAL_REPORT_TCL = $(LDC_ROOT)/flow/final_pre.tcl
+
+# ECO
+# The ECO repairs only what misses on the extracted layout; the flow's own hold margin stays with the
+# earlier stages.
+export LDC_ECO_HOLD_MARGIN = 0

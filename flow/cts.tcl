@@ -1,3 +1,51 @@
+# SRAM CLOCK PINS
+# Each SRAM clock pin joins the nearest leaf of the register tree that comes from its own clock net
+# through buffers alone, so that it is clocked with the registers around it.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+proc location {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set leaves {}
+foreach net [$block getNets] {
+  set register_loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "CLK" && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      incr register_loads
+    }
+  }
+  if {!$register_loads} continue
+  set driver [net_driver $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  lassign [net_source $net] root inversions
+  if {$inversions % 2} continue
+  dict lappend leaves [$root getId] [list $net {*}[location [$driver findITerm Y]]]
+}
+foreach entry $::ldc_sram_clocks {
+  lassign $entry pin original
+  set inst [$pin getInst]
+  lassign [location $pin] x y
+  # A clock gate of the SRAM's own has no register leaf, and the pin goes back on the gate's output.
+  if {![dict exists $leaves [$original getId]]} {
+    $pin connect $original
+    puts "SRAM pin [$inst getName]/[[$pin getMTerm] getName] back on [$original getName], which has no register leaf"
+    continue
+  }
+  set best ""
+  set nearest 0
+  foreach leaf [dict get $leaves [$original getId]] {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $net
+      set nearest $distance
+    }
+  }
+  $pin connect $best
+  puts [format "SRAM pin %s/%s clocked from leaf %s, %.1f um away" [$inst getName] [[$pin getMTerm] getName] [$best getName] [expr {double($nearest) / $dbu}]]
+}
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only now. The
 # constraints are read again with the tree built, before any timing repair.
