@@ -234,8 +234,16 @@ ports, the banks, the input and the row tracker, and one of the pipeline cycle b
 check ownership, data, order and deadlock at the smallest sizes where requests collide (two or three entries, a
 window of two or four block rows, one or two block columns, a two-beat buffer), and leave out the full sizes, output
 credits, resets, configuration and arithmetic. They found the claim deadlock above and the bound on the tag modulus,
-and confirmed that no entry needs a pin. Each finding has a bench run: ``conflicts`` runs the lookup case after its
-own stripes.
+and confirmed that no entry needs a pin.
+
+* Claim deadlock: on a scratch copy of the RTL whose input claims regardless of the window, the bench runs
+  ``workload``, ``window`` and ``tallmesh`` each stop at the watchdog, so these runs hold the rule.
+* Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run (with its ``lookup``
+  stripes, which fill four banks at once and hold one site still) drives evictions under stalls, but no run is
+  shown to hit exactly this sequence.
+* Tag modulus: with legal meshes ``Lb`` climbs at most about five block rows a row (a field changes by at most
+  256 pixels over a 32-row cell, 8 rows a row), so no run can reach the model's 15. The invalidation at each row
+  start stays as the safeguard that the model needs.
 
 Memories
 --------
@@ -309,3 +317,78 @@ which accounts for most of the difference. In the model each pair finds nearly e
 pairs used, so even 8 entries cost nothing on this workload (65,616 fills for 65,536 pairs). The entry count
 is therefore chosen by size alone (section Cell estimate). Narrow stripes are slower: the mesh unit spends 28 to
 39 cycles on a row of 16 to 64 pixels, since one multiplier interpolates every mesh column of the row.
+
+Timing budget
+-------------
+
+Every path is timed at SS, 0.63 V and 100 C with 5% on-chip variation on cells and nets, early and late, and 10%
+on the SRAM macros, whose single view is typical. The core clock is 1000 ps with 30 ps of setup uncertainty and
+8 ps of hold uncertainty; the ring clock is 4000 ps with 100 ps of setup uncertainty.
+
+.. list-table:: Logic left in one core cycle (ps)
+   :header-rows: 1
+
+   * - Item
+     - Lookup loop
+     - Fill path, bank read
+   * - period
+     - 1000
+     - 1000
+   * - setup uncertainty
+     - -30
+     - -30
+   * - launch: flop clock to output, or SRAM access with 10% derate
+     - -60
+     - -240
+   * - capture flop setup
+     - -28
+     - -28
+   * - clock variation on the uncommon part of the tree (5% of about 200 ps)
+     - -10
+     - -10
+   * - left for logic and wires, before the 5% data derate
+     - 872
+     - 692
+   * - logic at the slow corner after the derate
+     - 830
+     - 659
+
+The lookup loop (tag compare, hit, victim choice for up to four fills, stall and tag write) gets the whole
+cycle, and the stall enable is inside it. The fill path needs only the bank-select mux of the entries and their
+wires after the 218 ps access, about 150 ps, so it keeps some 500 ps in hand. The fill request reaches the SRAM
+pins from flops through one mux, against the macro's 50 ps setup. The fixed five-cycle miss latency leaves no room
+for another stage on the fill path, and the budget shows that none is needed.
+
+.. list-table:: Port budgets (ps)
+   :header-rows: 1
+
+   * - Ports
+     - Delay outside
+     - Inside the block
+   * - ``raw_*`` inputs
+     - 450
+     - pin to flop with no logic: buffering and wire, about 100, against 492 left
+   * - ``raw_ready``
+     - 450
+     - flop to pin: clock to output and buffering, about 150, against 520
+   * - ``rgb_*`` outputs
+     - 400
+     - flop to pin, about 150, against 570
+   * - ``rgb_ready``
+     - 400
+     - the output register's hold mux and the FIFO pop, a buffer tree to about 85 flops, about 250, against 542
+   * - ``ring_in_*``, ``ring_out_*``
+     - 2000 on ``ring_clk``
+     - the node's header update between the input pins and the forwarding register, well inside 1872
+   * - ``scan_*`` (functional mode)
+     - 500
+     - pin to flop or flop to pin through the scan-enable tree
+
+Port budgets count from the mean clock arrival at the registers, so the tree's latency does not eat them. The
+ring node forwards every word exactly one ring cycle later, so its input pins pass one level of logic (the HOP
+decrement and the status field) before the forwarding register; the 2.0 ns budget leaves ample time for it.
+
+Crossings between ``clk`` and ``ring_clk`` are bounded at 1000 ps without clock latency, and have no hold check,
+since the receiving side samples held data only after a two-flop synchronizer. The asynchronous port resets are
+bounded at one period of their own clock. Every SRAM input has 50 ps of hold at every corner, which the layout meets
+with hold buffers in the channels beside the macros.

@@ -1,0 +1,76 @@
+Integration notes
+=================
+
+These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
+Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
+
+Hand-off views
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Use
+   * - GDS
+     - the block's layout, merged with the kit's cells; the SRAM macros are abstract in the kit and stay empty cells
+   * - abstract LEF
+     - the block's outline, pins and obstructions; the M7 tracks that the top owns are free of obstruction
+   * - Liberty, SS and FF
+     - timing views of the block, each written with only its own corner loaded
+   * - netlist, SPEF
+     - for flat timing at the top and for gate-level simulation
+   * - SDC
+     - the block's functional and shift-mode constraints
+   * - pin order and M7 reservation
+     - the pin order by edge, and the reserved M7 tracks as the top's routing blockage for the block
+
+Placement at the top
+--------------------
+
+The block is a 3:2 rectangle. Raw input pins are on the west edge, RGB output pins on the east edge, the ring,
+both clocks and both resets on the north edge, and the scan pins on the south edge. The two copies can stand side
+by side or mirrored about a vertical axis. Mirroring swaps the west and east edges, so it suits only a floorplan
+in which the camera front end sits east of the second copy.
+
+M7 and the camera-to-fabric buses
+---------------------------------
+
+The top owns every third vertical M7 track across the whole block, index k mod 3 = 0 counted from the block's left
+edge, at x = 0.016 + 0.192 j um in the block's coordinates. No block wire, via or pin is on those tracks, and the
+abstract LEF leaves them open. The block's origin must therefore sit on the top's M7 track grid with the same
+phase, which holds whenever the block's x origin is a multiple of 0.192 um from the top's first reserved track.
+M8 and M9 carry the block's power; its supply pins are the M9 straps.
+
+Power
+-----
+
+The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The limit on static IR drop, 3% of the supply
+on each rail, is shared between the levels, because the drops add: the block's own drop, measured from its M9
+pins, is reported with the sign-off run, and the top's grid down to those pins gets the rest. The SRAM macros
+have no power model; the analysis assumes 3 mW for each ``fakeram_256x128`` and 2 mW for each
+``fakeregfile_128x64`` at 1 GHz, so the block's figure is an estimate.
+
+Clocks and resets
+-----------------
+
+``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Port budgets count from the block's mean clock
+arrival at its registers, so the top balances its clock to the block's clock pin with the insertion delay given in
+the Liberty views. Both resets are asynchronous at the port and synchronized inside; at power-up they must be
+applied together, overlapping for at least four ``ring_clk`` cycles. Each may be applied alone later, with the
+results that the interface specification gives.
+
+Configuration ring
+------------------
+
+The ring node forwards every word one ``ring_clk`` cycle later and executes a frame when its ``HOP`` field arrives
+as 0, forwarding ``HOP - 1``. With the two pipes chained, a frame for the second pipe on the ring is sent with
+``HOP`` = 1. The ring has no back-pressure, so software spaces mesh commits by at least eight ring cycles, or
+retries those answered busy.
+
+Scan
+----
+
+Sixteen chains: chain 0 holds the ring clock domain and chains 1 to 15 the core. ``scan_en`` is also the test
+enable of every clock gate. Scan flops in ASAP7 invert, so a chain may return its input inverted; the chain lengths
+and inversions are written with the layout. Shift runs at up to 100 MHz on both clocks.
