@@ -149,5 +149,14 @@ bench:
 vectors:
 	$(MAKE) -C tb vectors
 
+# The Murphi models take about twelve minutes, so they stay outside CI.
 model:
-	python3 model/ldc_model.py
+	scripts/run_murphi.sh
+
+# LANDING CHECKS
+# The README's test command: the bench with its coverage and mutants under sign-off, the model's vectors, and
+# the flow through placement with its checks, the equivalence proof and the early sign-off run.
+ci:
+	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
+	$(MAKE) --no-print-directory vectors
+	$(MAKE) --no-print-directory flow-ci
