@@ -26,28 +26,51 @@ name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
 
 # CROSSINGS
-# First draft: the register names inside the ring node and the configuration transfer follow the
-# plan and are to be fixed when the units are integrated.
+# Every crossing is inside the configuration transfer. Each flag passes a two-flop synchronizer
+# (ldc_sync), and the held words are taken only on an enable that follows from one of them.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "ring_rst_n"]
-reason = "asynchronous port resets, each through its own two-flop reset synchronizer"
+to = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
+reason = "asynchronous port resets, each through its own two-flop reset synchronizer (ldc_reset_sync)"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ring_node.*", "u_config_sync.*"]
-reason = "request and acknowledge toggles between the ring and the core, through ldc_sync"
+from = ["u_config_sync.start_request_core", "u_config_sync.recovery_flag", "u_config_sync.core_reset_flag",
+  "u_config_sync.mesh_written", "u_config_sync.status_request", "u_config_sync.busy_flag",
+  "u_config_sync.mesh_open_flag"]
+to = ["u_config_sync.u_sync_start_request.stage1", "u_config_sync.u_sync_recovery_flag.stage1",
+  "u_config_sync.u_sync_core_reset.stage1", "u_config_sync.u_sync_mesh_written.stage1",
+  "u_config_sync.u_sync_status_request.stage1", "u_config_sync.u_sync_busy.stage1",
+  "u_config_sync.u_sync_mesh_open.stage1"]
+reason = "core-domain request, acknowledge and state levels into the ring domain, each held until its answer returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_config_sync.start_answer", "u_config_sync.recovery_echo", "u_config_sync.ring_reset_flag",
+  "u_config_sync.mesh_request", "u_config_sync.hold_level", "u_config_sync.status_taken"]
+to = ["u_config_sync.u_sync_start_answer.stage1", "u_config_sync.u_sync_recovery_echo.stage1",
+  "u_config_sync.u_sync_ring_reset.stage1", "u_config_sync.u_sync_mesh_request.stage1",
+  "u_config_sync.u_sync_hold.stage1", "u_config_sync.u_sync_status_taken.stage1"]
+reason = "ring-domain request, acknowledge and state levels into the core domain, each held until its answer returns"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ring_node.shadow*", "u_ring_node.staged*", "u_config_sync.status*"]
-reason = "shadow registers, the staged mesh word and the status are held while their request is synchronized"
+from = ["u_config_sync.held_shadow", "u_config_sync.held_armed"]
+to = ["u_config_sync.cfg", "u_config_sync.start_armed"]
+reason = "shadow set and arm bit held in the ring domain from the start request until its answer; the core copies them on start_copy, which follows from u_sync_start_answer"
 
 [[crossing]]
-scheme = "other"
-modes = ["shift"]
-from = ["scan_en"]
-reason = "scan_en is static during shift and changes only with both clocks stopped"
+scheme = "qualified"
+from = ["u_config_sync.held_mesh_address", "u_config_sync.held_mesh_data"]
+to = ["u_config_sync.mesh_write_address", "u_config_sync.mesh_write_data"]
+reason = "staged mesh word held in the ring domain while mesh_request is raised; the core takes it on mesh_take, which follows from u_sync_mesh_request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_config_sync.status_held"]
+to = ["u_config_sync.status_word"]
+reason = "status events held in the core domain while status_request is raised; the ring takes them on status_take, which follows from u_sync_status_request"
 
 # SCAN
 [[inserted]]
