@@ -40,6 +40,16 @@ ECO = rm -f $(ECO_DIR)/6_final.def && \
   > $(BUILD)/eco.log 2>&1 && test -f $(ECO_DIR)/6_final.def || (tail -20 $(BUILD)/eco.log; exit 1)
 ECO_GDS = mkdir -p $(BUILD)/logs/asap7/$(TOP)/eco && $(ORFS) FLOW_VARIANT=eco do-gds > $(BUILD)/eco_gds.log 2>&1 || (tail -20 $(BUILD)/eco_gds.log; exit 1)
 
+# HAND-OFF VIEWS
+# Each timing model is written in a session of its own, with that corner's libraries alone.
+WRITE_ABSTRACT = LDC_ODB=$(ECO_DIR)/6_final.odb LDC_LEF=$@ LDC_M7_BLOCKAGE=$(HANDOFF)/$(TOP)_m7_blockage.txt \
+  LDC_PIN_ORDER_OUT=$(HANDOFF)/$(TOP)_pin_order.txt $(LAYPNR) -exit -no_init -threads $(THREADS) \
+  flow/write_abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || (tail -20 $(HANDOFF)/abstract.log; exit 1)
+WRITE_TIMING_VIEW = rm -f $@ && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/write_timing_view.tcl \
+  RUN_LOG_NAME_STEM=view_$(1) LDC_VIEW_CORNER=$(1) LDC_ODB=$(CURDIR)/$(ECO_DIR)/6_final.odb \
+  LDC_SPEF=$(CURDIR)/$(ECO_DIR)/6_final.spef LDC_VIEW_SDC=$(CURDIR)/$(HANDOFF)/$(TOP)_views.sdc \
+  LDC_VIEW_LIB=$(CURDIR)/$@ > $(HANDOFF)/view_$(1).log 2>&1 && test -f $@ || (tail -20 $(HANDOFF)/view_$(1).log; exit 1)
+
 # LAYOUT VIEWS
 # The router's database is read only by the router, so the placed layout leaves it as DEF and Verilog.
 $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
