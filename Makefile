@@ -21,7 +21,7 @@ HANDOFF = $(BUILD)/handoff
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route finish flow-ci eqcheck early check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route finish eco handoff signoff signoff-scripts flow-ci eqcheck early check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate eqcheck-jobs clean bench vectors model FORCE
 all: flow-ci
 
@@ -107,6 +107,32 @@ $(FINAL_GDS): $(ECO_DIR)/6_final.odb
 	$(ECO_GDS)
 	cp $(ECO_DIR)/6_final.gds $@
 
+# HAND-OFF VIEWS
+# GDS, abstract, netlist, parasitics and constraints of the final layout, a timing model for each
+# corner, and the pin order and M7 blockage that the top places the block with.
+handoff: eco
+	$(MAKE) --no-print-directory $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib
+	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
+	cp $(ECO_DIR)/6_final.v $(HANDOFF)/$(TOP).v
+	cp $(ECO_DIR)/6_final.spef $(HANDOFF)/$(TOP).spef
+	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
+	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
+	@ls -l $(HANDOFF)
+
+$(HANDOFF)/$(TOP).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
+	@mkdir -p $(@D)
+	$(WRITE_ABSTRACT)
+
+$(HANDOFF)/$(TOP)_views.sdc: constraints/func.sdc
+	@mkdir -p $(@D)
+	grep -v set_driving_cell $< > $@
+
+$(HANDOFF)/$(TOP)_ss.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flow/write_timing_view.tcl
+	$(call WRITE_TIMING_VIEW,slow)
+
+$(HANDOFF)/$(TOP)_ff.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flow/write_timing_view.tcl
+	$(call WRITE_TIMING_VIEW,fast)
+
 views: place
 	$(MAKE) --no-print-directory $(PLACED_DEF) $(REPORTS)/place_congestion.rpt
 
@@ -138,6 +164,18 @@ ir-estimate: place
 
 early:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, rebuilt as needed, and then the project's own scripts.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+signoff: eco
+	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+
+# The project's own sign-off scripts: scan shift, four-state reset, SLVT share, the M7 reservation
+# and the pin order. Until they are listed here this target fails.
+signoff-scripts:
+	@echo "signoff-scripts: no project sign-off script is listed yet"; exit 1
 
 clean:
 	rm -rf $(BUILD)

@@ -57,6 +57,11 @@ set_output_delay {*}$ring_clock -min 0 $ring_outputs
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The ring flops take the enable several cycles before the first shift edge, so no hold check applies.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
+# No chain crosses between the domains, so the ring-to-core paths are the functional crossings, whose
+# data pins shift leaves unselected. They keep the functional bound and, with no fixed phase between
+# the clocks, no hold check.
+set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 
 # RESETS
 # The port resets are asynchronous and reach only the first stage of their reset synchronizer. Each

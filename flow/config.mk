@@ -75,3 +75,4 @@ export PRE_FINAL_REPORT_TCL = $(LDC_ROOT)/flow/final_pre.tcl
 # The ECO repairs only what misses on the extracted layout; the flow's own hold margin stays with the
 # earlier stages.
 export LDC_ECO_HOLD_MARGIN = 0
+export LDC_PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -26,11 +26,8 @@ foreach entry $::ldc_sram_clocks {
   lassign $entry pin original
   set inst [$pin getInst]
   lassign [location $pin] x y
-  # A clock gate of the SRAM's own has no register leaf, and the pin goes back on the gate's output.
   if {![dict exists $leaves [$original getId]]} {
-    $pin connect $original
-    puts "SRAM pin [$inst getName]/[[$pin getMTerm] getName] back on [$original getName], which has no register leaf"
-    continue
+    error "no register leaf of [$original getName] for [$inst getName]"
   }
   set best ""
   set nearest 0

@@ -3,21 +3,32 @@
 # which costs hold buffers on every SRAM input. Their clock pins leave the clock net here and join the
 # register tree at its nearest leaf once the tree is built.
 source $::env(LDC_ROOT)/flow/scan_trace.tcl
+
+# A clock gate that serves SRAMs alone keeps them, and the tree builder balances that branch.
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 set ::ldc_sram_clocks {}
 foreach inst [[ord::get_db_block] getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set clock_pins 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [clock_source $iterm] ne "clk"} continue
+    incr clock_pins
+    if {![drives_registers [$iterm getNet]]} continue
     lappend ::ldc_sram_clocks [list $iterm [$iterm getNet]]
     $iterm disconnect
-    incr clock_pins
   }
   if {!$clock_pins} {
     error "macro [$inst getName] has no pin on clk"
   }
 }
-puts "Took [llength $::ldc_sram_clocks] SRAM clock pins off the clock nets until the tree is built"
+puts "Took [llength $::ldc_sram_clocks] SRAM clock pins off register clock nets until the tree is built"
 
 # CLOCK WIRES
 # The tree is routed on M5 and above, so its wires are estimated with M5's resistance rather than the

@@ -43,6 +43,28 @@ proc net_signatures {} {
 }
 set before [net_signatures]
 global_route -start_incremental
+
+# PORT BUFFERS
+# Repair may have taken out a port's buffer; every port but the clocks gets one back.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in $clock_ports} continue
+  set plain 0
+  foreach iterm [$net getITerms] {
+    if {![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} { incr plain }
+  }
+  if {$plain} {
+    insert_buffer -net [$net getName] -buffer_cell $::env(LDC_PORT_BUFFER) -buffer_name port_buffer \
+      -net_name port_buffered
+    puts "Port [$bterm getName] had no buffer of its own"
+  }
+}
 repair_design
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $::env(LDC_ECO_HOLD_MARGIN)
