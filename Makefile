@@ -21,7 +21,7 @@ HANDOFF = $(BUILD)/handoff
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route finish eco handoff signoff signoff-scripts flow-ci eqcheck early check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route finish eco handoff picture signoff signoff-scripts flow-ci eqcheck early check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate eqcheck-jobs clean bench vectors model FORCE
 all: flow-ci
 
@@ -132,6 +132,12 @@ $(HANDOFF)/$(TOP)_ss.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flo
 
 $(HANDOFF)/$(TOP)_ff.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flow/write_timing_view.tcl
 	$(call WRITE_TIMING_VIEW,fast)
+
+# A picture of the routed layout, routing layers only; LDC_IMAGE names the file.
+LDC_IMAGE ?= $(BUILD)/$(TOP)_layout.png
+picture: eco
+	LDC_GDS=$(FINAL_GDS) LDC_LAYER_PROPS=$(PLATFORM_DIR)/KLayout/asap7.lyp LDC_IMAGE=$(LDC_IMAGE) \
+	  python3 flow/layout_image.py
 
 views: place
 	$(MAKE) --no-print-directory $(PLACED_DEF) $(REPORTS)/place_congestion.rpt

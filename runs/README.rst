@@ -1,0 +1,65 @@
+Runs
+====
+
+Each row is one run of the layout flow on the full design (16 patch entries, 43,724 cells from
+synthesis). Slacks are the worst of the slow and fast corners. Figures up to the finish are the flow's
+own, on its extraction; rows marked *sign-off* are those of ``signoff run`` on the final DEF and GDS.
+Every SRAM figure rests on the kit's typical-only macro views and is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Global route overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - R1
+     - 5f6cf28
+     - detailed placement, CI checks, equivalence, early sign-off
+     - +33.0
+     - 0
+     - -11.7 (before hold repair)
+     - routes clean (estimate)
+     - not routed
+     - 7,890 at the floorplan
+     - ``r01_placement.rst``
+   * - R2
+     - 067815b, without the scan_en exception
+     - GDS
+     - -22.8 after the tree, +15.2 at the finish
+     - -6,294 after the tree, 0 at the finish
+     - +8.1
+     - 0 (3 tracks before the last pass)
+     - 0
+     - 17,067 with macros, 55%
+     - ``r02_first_route.rst``
+   * - R3
+     - 067815b
+     - GDS, ECO, sign-off of slack, electrical and crossings
+     - +62.2 flow, +69.0 sign-off
+     - 0
+     - +9.0 flow, -80.5 sign-off (shift mode)
+     - 0
+     - 0
+     - 16,972 with macros, 54%
+     - ``r03_signoff_slack.rst``
+   * - R4
+     - 7000d57
+     - GDS, ECO, sign-off of slack and electrical
+     - +58.3 sign-off
+     - 0
+     - +7.9 sign-off (FF)
+     - 0
+     - 0
+     - 16,755 with macros, 53.7%
+     - ``r03_signoff_slack.rst``
+
+.. figure:: r04_layout.png
+
+   Routed layout of R4, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.
