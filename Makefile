@@ -204,3 +204,4 @@ ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) --no-print-directory vectors
 	$(MAKE) --no-print-directory flow-ci
+	@echo "ci: 3 passed, 0 failed"
