@@ -1,0 +1,179 @@
+#!/usr/bin/env python3
+import argparse
+import re
+import shutil
+import sys
+from pathlib import Path
+
+
+def stop(message):
+    sys.exit(f"break_copy: {message}")
+
+
+def verilog_name(name):
+    plain = name.replace("\\", "")
+    return plain if re.fullmatch(r"[A-Za-z_][A-Za-z0-9_$]*", plain) else f"\\{plain} "
+
+
+# NETLIST
+def swap_scan_inputs(source, target):
+    text = Path(source).read_text()
+    if text.count("(scan_in[0])") != 1 or text.count("(scan_in[1])") != 1:
+        stop("the netlist does not connect scan_in[0] and scan_in[1] once each")
+    text = text.replace("(scan_in[0])", "(SWAPPED)").replace("(scan_in[1])", "(scan_in[0])")
+    Path(target).write_text(text.replace("(SWAPPED)", "(scan_in[1])"))
+
+
+def cut_chain(source, listing, target, chain=5):
+    # The scan input of a flop in the middle of the chain is tied low.
+    flops = [line.split("\t")[2].strip() for line in open(listing) if line.split("\t")[0] == str(chain)]
+    if len(flops) < 3:
+        stop(f"chain {chain} is not in {listing}")
+    name = verilog_name(flops[len(flops) // 2])
+    text = Path(source).read_text()
+    found = re.search(r"\n *SDF\w+ " + re.escape(name) + r" *\(", text)
+    if not found:
+        stop(f"no scan flop {name} in {source}")
+    at = found.start()
+    end = text.find(";", at)
+    instance, count = re.subn(r"\.SI\([^()]*\)", ".SI(1'b0)", text[at:end])
+    if count != 1:
+        stop(f"instance {name} has no SI pin")
+    Path(target).write_text(text[:at] + instance + text[end:])
+
+
+# RTL
+def drop_reset(source, target):
+    # The output register's rgb_valid keeps its value in reset instead of clearing.
+    shutil.rmtree(target, ignore_errors=True)
+    shutil.copytree(source, target)
+    path = Path(target) / "ldc_output.sv"
+    text = path.read_text()
+    if text.count("rgb_valid <= 1'b0;") != 1:
+        stop(f"{path} does not clear rgb_valid exactly once")
+    path.write_text(text.replace("rgb_valid <= 1'b0;", "rgb_valid <= rgb_valid;"))
+
+
+# DEF
+def section(text, name):
+    match = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\n", text, re.M | re.S)
+    if not match:
+        stop(f"the DEF has no {name} section")
+    return match
+
+
+def reserved_track(text, index):
+    tracks = re.search(r"^TRACKS X (-?\d+) DO \d+ STEP (\d+) LAYER M7 ;", text, re.M)
+    if not tracks:
+        stop("the DEF has no vertical M7 tracks")
+    return int(tracks.group(1)) + 3 * index * int(tracks.group(2))
+
+
+def slvt_cells(source, target, share=0.30):
+    # Logic cells are turned to their SLVT twins, first to last, until the share is reached.
+    text = Path(source).read_text()
+    components = section(text, "COMPONENTS")
+    lines = components.group(2).splitlines(keepends=True)
+    cells = [index for index, line in enumerate(lines) if re.match(r"\s*- \S+ \S+_ASAP7_75t_[LR] ", line)
+             and not re.match(r"\s*- \S+ (TAPCELL|FILLER|DECAP)", line)]
+    wanted = int(share * len(lines))
+    if len(cells) < wanted:
+        stop("too few LVT cells to reach the share")
+    for index in cells[:wanted]:
+        lines[index] = re.sub(r"(_ASAP7_75t_)[LR] ", r"\1SL ", lines[index], count=1)
+    Path(target).write_text(text[:components.start(2)] + "".join(lines) + text[components.end(2):])
+
+
+def m7_wire(source, target):
+    # A signal net gets an M7 wire along a reserved track.
+    text = Path(source).read_text()
+    nets = section(text, "NETS")
+    first = re.search(r"^    - .*?;\n", nets.group(2), re.M | re.S)
+    x = reserved_track(text, 300)
+    statement = first.group(0)
+    route = f"NEW M7 ( {x} 20000 ) ( * 30000 )" if "+ ROUTED" in statement else f"+ ROUTED M7 ( {x} 20000 ) ( * 30000 )"
+    changed = statement[:-2].rstrip() + f"\n      {route} ;\n"
+    at = nets.start(2) + first.start()
+    Path(target).write_text(text[:at] + changed + text[at + len(statement):])
+
+
+def m7_via(source, target):
+    # A supply net gets an M6 to M7 via centred on a reserved track.
+    text = Path(source).read_text()
+    via = re.search(r"^    - (\S+) \+ VIARULE M7_M6 ", text, re.M)
+    special = section(text, "SPECIALNETS")
+    first = re.search(r"^    - .*?;\n", special.group(2), re.M | re.S)
+    if not via or not first:
+        stop("the DEF has no M6 to M7 via or no special net")
+    x = reserved_track(text, 500)
+    statement = first.group(0)
+    changed = statement[:-2].rstrip() + f"\n      NEW M6 0 + SHAPE STRIPE ( {x} 50000 ) {via.group(1)} ;\n"
+    at = special.start(2) + first.start()
+    Path(target).write_text(text[:at] + changed + text[at + len(statement):])
+
+
+def m7_abstract(source, target):
+    # An abstract of the die with one M7 obstruction across a reserved track.
+    text = Path(source).read_text()
+    units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    die = [int(value) for value in die.groups()]
+    x = (reserved_track(text, 700) - die[0]) / units
+    width = (die[2] - die[0]) / units
+    height = (die[3] - die[1]) / units
+    Path(target).write_text(
+        "VERSION 5.8 ;\nBUSBITCHARS \"[]\" ;\nDIVIDERCHAR \"/\" ;\n\nMACRO ldc\n  CLASS BLOCK ;\n"
+        f"  ORIGIN 0 0 ;\n  SIZE {width} BY {height} ;\n  OBS\n    LAYER M7 ;\n"
+        f"      RECT {x - 0.010:.3f} 10.000 {x + 0.010:.3f} 20.000 ;\n  END\nEND ldc\n\nEND LIBRARY\n")
+
+
+def swap_pins(source, target, first="raw_valid", second="raw_ready"):
+    # Two pins of one edge trade places, so that the edge keeps its pins but loses their order.
+    text = Path(source).read_text()
+    places = {}
+    for name in (first, second):
+        pin = re.search(rf"^    - {re.escape(name)} \+ NET .*?;\n", text, re.M | re.S)
+        if not pin:
+            stop(f"no pin {name}")
+        place = re.search(r"\+ (FIXED|PLACED) \( -?\d+ -?\d+ \) \w+", pin.group(0))
+        places[name] = (pin, place)
+    (pin_a, place_a), (pin_b, place_b) = places[first], places[second]
+    new_a = pin_a.group(0).replace(place_a.group(0), place_b.group(0))
+    new_b = pin_b.group(0).replace(place_b.group(0), place_a.group(0))
+    if new_a == pin_a.group(0):
+        stop(f"{first} and {second} are placed alike")
+    text = text.replace(pin_a.group(0), "\0A").replace(pin_b.group(0), "\0B")
+    Path(target).write_text(text.replace("\0A", new_a).replace("\0B", new_b))
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("kind", choices=["swap-scan-in", "cut-chain", "drop-reset", "slvt", "m7-wire", "m7-via",
+                                         "m7-abstract", "swap-pins"])
+    parser.add_argument("source")
+    parser.add_argument("target")
+    parser.add_argument("--chains", help="chain listing, for cut-chain")
+    arguments = parser.parse_args()
+    Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
+    if arguments.kind == "swap-scan-in":
+        swap_scan_inputs(arguments.source, arguments.target)
+    elif arguments.kind == "cut-chain":
+        if not arguments.chains:
+            stop("cut-chain needs --chains")
+        cut_chain(arguments.source, arguments.chains, arguments.target)
+    elif arguments.kind == "drop-reset":
+        drop_reset(arguments.source, arguments.target)
+    elif arguments.kind == "slvt":
+        slvt_cells(arguments.source, arguments.target)
+    elif arguments.kind == "m7-wire":
+        m7_wire(arguments.source, arguments.target)
+    elif arguments.kind == "m7-via":
+        m7_via(arguments.source, arguments.target)
+    elif arguments.kind == "m7-abstract":
+        m7_abstract(arguments.source, arguments.target)
+    else:
+        swap_pins(arguments.source, arguments.target)
+
+
+if __name__ == "__main__":
+    main()

@@ -1,0 +1,98 @@
+# INPUTS
+# STAGE picks the layout under judgement: the final one with its hand-off views, or the placed one.
+FLOW ?= build/flow
+STAGE ?= final
+RESULTS ?= $(FLOW)/results/asap7/ldc/base
+SCAN_RECORD ?= $(RESULTS)
+SYNTH_NETLIST ?= $(FLOW)/synth/ldc.v
+ifeq ($(STAGE),placed)
+LAYOUT_DEF ?= $(FLOW)/ldc_placed.def
+SCAN_NETLIST ?= $(FLOW)/ldc_placed.v
+ABSTRACT_LEF ?=
+else
+LAYOUT_DEF ?= $(FLOW)/ldc_final.def
+SCAN_NETLIST ?= $(FLOW)/handoff/ldc.v
+ABSTRACT_LEF ?= $(FLOW)/handoff/ldc.lef
+endif
+
+WORK ?= build/scripts
+SLVT_LIMIT_PCT = 28
+
+export FLOW_HOME ?= /opt/orfs/flow
+export OPENROAD ?= openroad
+export SIMULATOR ?= $(shell sed -n 's/^SIMULATOR ?= *//p' tools/tools.mk)
+LEF_DIR = $(FLOW_HOME)/platforms/asap7/lef
+TECH_LEF = $(LEF_DIR)/asap7_tech_1x_201209.lef
+LEFS = $(foreach vt,L SL R,$(LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(LEF_DIR)/fakeram_256x128.lef \
+  $(LEF_DIR)/fakeregfile_128x64.lef
+
+SCAN_SHIFT = scripts/scan_shift_sim
+RESET_X = scripts/four_state_sim
+SLVT_SHARE = python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT)
+M7_RESERVED = python3 scripts/m7_reserved.py --tech-lef $(TECH_LEF)
+PIN_ORDER = scripts/check_pin_order
+BREAK = python3 scripts/break_copy.py
+
+.PHONY: checks selftests scan-shift-sim four-state-sim four-state-rtl four-state-netlist slvt-share m7-reserved \
+  pin-order scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest \
+  pin-order-selftest
+
+checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order
+
+selftests: scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest pin-order-selftest
+
+# CHECKS
+scan-shift-sim:
+	$(SCAN_SHIFT) $(SCAN_NETLIST) $(SCAN_RECORD)/scan_chains.tsv $(WORK)/scan_shift
+
+four-state-sim: four-state-rtl four-state-netlist
+
+four-state-rtl:
+	$(RESET_X) rtl $(WORK)/four_state/rtl
+
+four-state-netlist:
+	$(RESET_X) $(SYNTH_NETLIST) $(WORK)/four_state/netlist
+
+slvt-share:
+	$(SLVT_SHARE) --def $(LAYOUT_DEF) $(LEFS)
+
+# An empty ABSTRACT_LEF judges the DEF alone, and the verdict says so.
+m7-reserved:
+	$(M7_RESERVED) --def $(LAYOUT_DEF) $(if $(ABSTRACT_LEF),--lef $(ABSTRACT_LEF))
+
+pin-order:
+	$(PIN_ORDER) $(LAYOUT_DEF) $(SCAN_RECORD) $(WORK)/pin_order
+
+# SELF-TESTS
+# Each check gets a broken copy of its input and must fail on it, for the reason that its verdict names.
+SELFTEST = $(WORK)/selftest
+CHAINS = $(SCAN_RECORD)/scan_chains.tsv
+expect_failure = verdict=$$($(1)); code=$$?; echo "$$verdict"; \
+  if [ $$code -ne 0 ] && echo "$$verdict" | grep -q "$(2)"; then echo "self-test passed: the broken copy fails"; \
+  else echo "self-test FAILED: the broken copy was not caught"; exit 1; fi
+
+scan-shift-sim-selftest:
+	$(BREAK) swap-scan-in $(SCAN_NETLIST) $(SELFTEST)/scan_swapped.v
+	@$(call expect_failure,$(SCAN_SHIFT) $(SELFTEST)/scan_swapped.v $(CHAINS) $(SELFTEST)/scan_swapped,bits leaving)
+	$(BREAK) cut-chain $(SCAN_NETLIST) $(SELFTEST)/scan_cut.v --chains $(SCAN_RECORD)/scan_chains.txt
+	@$(call expect_failure,$(SCAN_SHIFT) $(SELFTEST)/scan_cut.v $(CHAINS) $(SELFTEST)/scan_cut,bits leaving)
+
+four-state-sim-selftest:
+	$(BREAK) drop-reset rtl $(SELFTEST)/rtl_no_reset
+	@$(call expect_failure,$(RESET_X) $(SELFTEST)/rtl_no_reset $(SELFTEST)/four_state,rgb_valid in)
+
+slvt-share-selftest:
+	$(BREAK) slvt $(LAYOUT_DEF) $(SELFTEST)/slvt.def
+	@$(call expect_failure,$(SLVT_SHARE) --def $(SELFTEST)/slvt.def $(LEFS),cells are SLVT)
+
+m7-reserved-selftest:
+	$(BREAK) m7-wire $(LAYOUT_DEF) $(SELFTEST)/m7_wire.def
+	@$(call expect_failure,$(M7_RESERVED) --def $(SELFTEST)/m7_wire.def,reserved track (signal wire))
+	$(BREAK) m7-via $(LAYOUT_DEF) $(SELFTEST)/m7_via.def
+	@$(call expect_failure,$(M7_RESERVED) --def $(SELFTEST)/m7_via.def,reserved track (special wire))
+	$(BREAK) m7-abstract $(LAYOUT_DEF) $(SELFTEST)/m7_abstract.lef
+	@$(call expect_failure,$(M7_RESERVED) --def $(LAYOUT_DEF) --lef $(SELFTEST)/m7_abstract.lef,(abstract obstruction))
+
+pin-order-selftest:
+	$(BREAK) swap-pins $(LAYOUT_DEF) $(SELFTEST)/swapped_pins.def
+	@$(call expect_failure,$(PIN_ORDER) $(SELFTEST)/swapped_pins.def $(SCAN_RECORD) $(SELFTEST)/pins,edge W in the order)
