@@ -179,9 +179,9 @@ signoff: eco
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
 
 # The project's own sign-off scripts: scan shift, four-state reset, SLVT share, the M7 reservation
-# and the pin order. Until they are listed here this target fails.
-signoff-scripts:
-	@echo "signoff-scripts: no project sign-off script is listed yet"; exit 1
+# and the pin order, on the final layout and its hand-off views. Each runs even when another fails.
+signoff-scripts: handoff
+	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final checks
 
 clean:
 	rm -rf $(BUILD)
