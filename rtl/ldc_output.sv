@@ -85,6 +85,15 @@ module ldc_output
   always_ff @(posedge clk) begin
     if (pop) begin
       rgb_data <= entry[read_pointer[POINTER_BITS-1:0]].data;
+    end
+  end
+
+  // The flags are control outputs, so they take a known value in reset
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      rgb_sos <= 1'b0;
+      rgb_eol <= 1'b0;
+    end else if (pop) begin
       rgb_sos <= entry[read_pointer[POINTER_BITS-1:0]].sos;
       rgb_eol <= entry[read_pointer[POINTER_BITS-1:0]].eol;
     end
