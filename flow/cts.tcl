@@ -1,6 +1,7 @@
 # SRAM CLOCK PINS
-# Each SRAM clock pin joins the nearest leaf of the register tree that comes from its own clock net
-# through buffers alone, so that it is clocked with the registers around it.
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf buffer of the register tree
+# that comes from its own clock net, driven from that leaf buffer's input. The SRAM is then clocked
+# with the registers around it, while the long wire to its pin stays off the registers' leaf net.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 proc location {iterm} {
@@ -20,8 +21,9 @@ foreach net [$block getNets] {
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
   lassign [net_source $net] root inversions
   if {$inversions % 2} continue
-  dict lappend leaves [$root getId] [list $net {*}[location [$driver findITerm Y]]]
+  dict lappend leaves [$root getId] [list $driver {*}[location [$driver findITerm Y]]]
 }
+set count 0
 foreach entry $::ldc_sram_clocks {
   lassign $entry pin original
   set inst [$pin getInst]
@@ -32,16 +34,28 @@ foreach entry $::ldc_sram_clocks {
   set best ""
   set nearest 0
   foreach leaf [dict get $leaves [$original getId]] {
-    lassign $leaf net leaf_x leaf_y
+    lassign $leaf driver leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$best eq "" || $distance < $nearest} {
-      set best $net
+      set best $driver
       set nearest $distance
     }
   }
-  $pin connect $best
-  puts [format "SRAM pin %s/%s clocked from leaf %s, %.1f um away" [$inst getName] [[$pin getMTerm] getName] [$best getName] [expr {double($nearest) / $dbu}]]
+  incr count
+  set buffer [odb::dbInst_create $block [$best getMaster] "sram_clock_buffer_$count"]
+  $buffer setLocation {*}[$best getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set net [odb::dbNet_create $block "sram_clock_$count"]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set_dont_touch [get_cells [$buffer getName]]
+  puts [format "SRAM pin %s/%s clocked beside leaf %s, %.1f um away" [$inst getName] [[$pin getMTerm] getName] \
+    [$best getName] [expr {double($nearest) / $dbu}]]
 }
+global_connect
+detailed_placement
 
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only now. The

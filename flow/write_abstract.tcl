@@ -12,7 +12,9 @@ write_abstract_lef -bloat_occupied_layers $::env(LDC_LEF).full
 # M7 RESERVATION
 # The abstract blocks every layer in use over the die. On M7 that cover is cut into strips between
 # the top's tracks (k mod 3 = 0), each strip a wire width and a spacing clear of them, so the top can
-# route over the block on those tracks.
+# route over the block on those tracks. The block's own M7 wires are all of the minimum width, so the
+# strips carry that width as their design rule width, and the top's router spaces its wires by it
+# rather than by the wide-metal rule of a strip's drawn width.
 set m7 [$tech findLayer M7]
 set tracks [[$block findTrackGrid $m7] getGridX]
 set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
@@ -40,7 +42,7 @@ set pattern {(\n *LAYER M7 ;\n)( *RECT [^\n]*\n)+}
 if {![regexp -indices $pattern $text match]} {
   error "the abstract has no M7 obstruction to cut"
 }
-set rects "\n    LAYER M7 ;\n"
+set rects [format "\n    LAYER M7 DESIGNRULEWIDTH %.3f ;\n" [expr {double([$m7 getWidth]) / $dbu}]]
 foreach strip $strips {
   lassign $strip x0 x1
   append rects [format "     RECT %.4f %.4f %.4f %.4f ;\n" [expr {double($x0) / $dbu}] [expr {double([$die yMin]) / $dbu}] \

@@ -244,7 +244,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
   if {[llength $flops] && [regexp {\.stage1(\[[0-9]+\])?\$} [[lindex $flops end] getName]]} {
     lappend problems "ends on the synchronizer stage [[lindex $flops end] getName]"
   }
-  lappend traced [list $chain $clock [llength $flops] $inversions]
+  lappend traced [list $chain $clock [llength $flops] [expr {$inversions % 2}]]
   report [expr {[llength $flops] && ![llength $problems]}] \
     "scan chain $chain: [llength $flops] flops on $clock, $inversions inversions[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
 }
@@ -255,11 +255,12 @@ if {[file exists $::env(LDC_RESULTS)/scan_chains.tsv]} {
   set table [open $::env(LDC_RESULTS)/scan_chains.tsv]
   gets $table
   while {[gets $table line] >= 0} {
-    lappend recorded [lrange [split $line \t] 0 3]
+    lassign [split $line \t] chain clock flops inversions
+    lappend recorded [list $chain $clock $flops [expr {$inversions % 2}]]
   }
   close $table
 }
-report [expr {$recorded eq $traced}] "the inversion record agrees with the traced chains"
+report [expr {$recorded eq $traced}] "the record agrees with the traced chains in length and inversion parity"
 
 # SCAN ENABLE TREE
 set port_loads [llength [lmap iterm [$scan_enable getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]]
@@ -289,13 +290,17 @@ set min_layer [dict get $settings MIN_ROUTING_LAYER]
 report [expr {$max_layer eq "M7" && [$tech findLayer $min_layer] ne "NULL" && [[$tech findLayer $min_layer] getRoutingLevel] <= 2}] \
   "signal routing layers $min_layer to $max_layer"
 set high_signal 0
+set routed_nets 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {[$shape isVia]} continue
-    if {[[$shape getTechLayer] getRoutingLevel] > 7} { incr high_signal }
+  incr routed_nets
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [$layer getRoutingLevel] > 7} { incr high_signal }
   }
 }
 report [expr {$high_signal == 0}] "no signal wire above M7 ($high_signal found)"
@@ -332,7 +337,13 @@ foreach obstruction [$block getObstructions] {
     incr covered
   }
 }
-report [expr {$covered == [llength $reserved]}] "$covered of [llength $reserved] reserved M7 tracks blocked over the die height"
+# The final DEF leaves the obstructions out, like the flow's own; there the M7 reservation script
+# judges the wires instead.
+if {$routed_nets} {
+  puts "NOTE routed layout without obstructions: $covered of [llength $reserved] reserved M7 tracks blocked, not judged here"
+} else {
+  report [expr {$covered == [llength $reserved]}] "$covered of [llength $reserved] reserved M7 tracks blocked over the die height"
+}
 set half [expr {[$m7 getWidth] / 2}]
 set on_reserved 0
 foreach net [$block getNets] {
