@@ -392,3 +392,65 @@ Crossings between ``clk`` and ``ring_clk`` are bounded at 1000 ps without clock 
 since the receiving side samples held data only after a two-flop synchronizer. The asynchronous port resets are
 bounded at one period of their own clock. Every SRAM input has 50 ps of hold at every corner, which the layout meets
 with hold buffers in the channels beside the macros.
+
+Floorplan
+---------
+
+The die is a 3:2 rectangle sized for 50% utilization of standard cells and macros over the core, with the core
+equal to the die. The cell area is the synthesized area plus the growth of the scan flop swap. Figures are from the
+first synthesis at 16 patch entries (run R2 in ``runs/``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized standard-cell area
+     - 7,039.8 um2
+   * - growth from the swap of every flop for its scan twin
+     - 850.6 um2
+   * - macro area, 5 x 16.72 x 84.0 + 2 x 8.36 x 33.6
+     - 7,584.2 um2
+   * - core area at 50%
+     - 30,949.2 um2
+   * - height, rounded up to two rows (0.54 um)
+     - 144.18 um
+   * - width, 1.5 x height on the placement grid
+     - 216.27 um
+
+Data flow runs west to east. The seven macros stand in one band along the south edge, flush with it, which
+leaves the rows above them unbroken:
+
+* the four banks in the west half as two facing pairs, the west member at R180 and the east member mirrored
+  (MX), so that each pair's pins face one shared channel and the read-data pins are at the top, toward the patch
+  file (review L7);
+* the mesh SRAM next, mirrored, with its pins toward the banks' channel;
+* the two row-store register files as a facing pair at the start of the east third, beside the demosaic.
+
+Each channel is sized for the hold buffers of the pins that face it: about five buffers an SRAM input, filling at
+most a quarter of the channel's rows, plus the keep-outs of both macros. The input logic sits north-west behind
+the ``raw_`` pins and reaches the banks through the channels; the patch file sits north of the banks, the
+resamplers east of it near the die's centre, and the demosaic, sharpening and output along the east edge behind the
+``rgb_`` pins. The ring node sits under the north pins. Pins are placed from ``flow/pin_order.cfg``: ``raw_`` on
+the west edge, ``rgb_`` on the east edge, the ring, both clocks and both resets on the north edge, and the scan
+pins on the south edge east of the macros. The patch file's read crossbar is the congestion centre, with M7
+thinned above it by the reservation.
+
+Power and layers
+----------------
+
+Signals route on M1 to M7; M8 and M9 carry power only. On M7 the top owns every third vertical track,
+k mod 3 = 0 counted from the die's left edge (x = 0.016 + 0.192 j um). The flow blocks those tracks before
+routing, and the abstract LEF leaves them free of obstruction.
+
+* M1 and M2 followpin rails.
+* M5 straps at a 2.7 um pitch, half the platform's, since most of the static drop is in the rails, and M6 straps
+  at 5.4 um, both over the cells and the macros, whose supply pins are M4 rails.
+* M7 straps one wire wide (0.032 um, single cuts), VDD on tracks k mod 3 = 1 and VSS on k mod 3 = 2, a pair every
+  14 reserved-track periods, so no strap touches a reserved track (review R8).
+* An M8 and M9 mesh at a 10.8 um pitch; the M9 straps are the block's supply pins.
+
+Every via between M6 and M8 has a single cut, so the number of M6 to M8 crossings sets the drop through the top
+of the grid. The static drop limit is 3% of the supply on each rail, with 3 mW for each ``fakeram_256x128`` and
+2 mW for each ``fakeregfile_128x64`` at 1 GHz. The block's share of the top's drop budget is its own drop from the
+M9 pins.
