@@ -51,15 +51,25 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - ``r03_signoff_slack.rst``
    * - R4
      - 7000d57
-     - GDS, ECO, sign-off of slack and electrical
+     - GDS, ECO, whole sign-off (fails gatesim and clocks)
      - +58.3 sign-off
      - 0
      - +7.9 sign-off (FF)
      - 0
      - 0
      - 16,755 with macros, 53.7%
-     - ``r03_signoff_slack.rst``
+     - ``r03_signoff_slack.rst``, ``r04_whole_signoff.rst``
+   * - R5
+     - 0c470f3
+     - GDS, ECO, whole sign-off (fails gatesim only)
+     - +79.1 sign-off
+     - 0
+     - +8.4 sign-off (FF)
+     - 0
+     - 0
+     - 16,662 with macros, 53.4%
+     - ``r04_whole_signoff.rst``
 
-.. figure:: r04_layout.png
+.. figure:: r05_layout.png
 
-   Routed layout of R4, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.
+   Routed layout of R5, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.

@@ -80,4 +80,5 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
 # POWER
-# Macro powers for the drop analysis come from the limits.
+# Macro powers for the drop analysis come from the limits. The block's supply pins are its M9
+# straps, which is where the top's grid feeds it, so the drop analysis needs no sources of its own.
