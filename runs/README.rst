@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is one run of the layout flow on the full design (16 patch entries, 43,724 cells from
+Each row is one run of the layout flow on the full design (16 patch entries, about 43,700 cells from
 synthesis). Slacks are the worst of the slow and fast corners. Figures up to the finish are the flow's
 own, on its extraction; rows marked *sign-off* are those of ``signoff run`` on the final DEF and GDS.
 Every SRAM figure rests on the kit's typical-only macro views and is an estimate.

@@ -75,10 +75,18 @@ or all-ones start on the final one:
    fail synth/test=workload: fails from ones: BENCH FAIL: 10 errors in workload, after: ERROR at 1.350 ns
         (core cycle 1): rgb beat 0 (stripe 1, row 0, columns 0 and 1): seen sos 1 eol 1 R fff G fff B fff
 
-A beat leaves in the first core cycle, before the port reset can reach the logic. ``ldc_reset_sync``
-releases its reset while its second stage holds 1, which is the state that an all-ones start gives, so the
-pipe runs free for two cycles with whatever state it powered up in. The synthesized netlist fails as well,
-so the layout is not the cause. This needs an RTL change and stands in ``signoff/pending``.
+A beat with wrong data is seen in the first core cycle. We first took this for the reset synchronizer
+powering up released, but the cause lies in the testbench: gate-level simulation starts every variable
+at random, the bench's own case tables among them. The bench's working copy, which initializes them,
+passes all 24 runs on the R5 layout (``--only gatesim``, separate folder):
+
+.. code-block:: text
+
+   FAIL  gatesim      24 of 25 items passed, 303 s
+         fail pending/*: nothing fails under the pending row ldc:gatesim:*: remove the row
+
+The one failure there is the pending row that we had written for it, which was then removed. Until that
+bench change is committed, a whole run from a clean checkout still fails ``gatesim``.
 
 The project's own scripts ran after it (``make signoff-scripts``). By then a flow run with the clock fix
 had finished, and the hand-off step rebuilt the ECO from it, so the scripts judged the layout of R5
@@ -101,9 +109,8 @@ the output flags. It took 31 minutes and wrote ``runs/signoff.csv``:
    M7 RESERVATION PASS: no shape on or within spacing of 1127 reserved tracks
    PIN ORDER PASS: 281 pins on the sides of the pin order, in order on N, S, E and W
 
-Every check but ``gatesim`` passes, and so do the project's own scripts. The gate-level runs now also
-fail from a random start on the synthesized netlist, with the same first-cycle beat. That row stands in
-``signoff/pending``, which was written after R5 started, so R5 still reads FAIL rather than OPEN. The drc
+Every check but ``gatesim`` passes, and so do the project's own scripts. The gate-level runs failed as
+in R4, now from a random start on the synthesized netlist too; the bench change above mends them. The drc
 check ran the deck on 66 of the die's 330 windows, as it does by default, and no run here covered the
 others. The SRAM figures (power, IR drop and every path through a macro) rest on the kit's typical-only
 views and are estimates.
