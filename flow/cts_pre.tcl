@@ -1,7 +1,7 @@
 # SRAM CLOCK PINS
 # The tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers,
-# which costs hold buffers on every SRAM input. Their clock pins leave the clock net here and join the
-# register tree at its nearest leaf once the tree is built.
+# which costs hold buffers on every SRAM input. Their clock pins leave the clock net here and, once the
+# tree is built, get a buffer of their own beside its nearest register leaf.
 source $::env(LDC_ROOT)/flow/scan_trace.tcl
 
 # A clock gate that serves SRAMs alone keeps them, and the tree builder balances that branch.

@@ -91,13 +91,14 @@ global_connect
 
 # FINAL VIEWS
 # The database keeps the M7 reservation; the DEF, like the flow's own, leaves the obstructions out.
+# Both are written before the extraction, which would drop the router's patches.
 write_db $out/6_final.odb
-extract $out/6_final.spef
-report_timing_summary after
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_after.rpt
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/6_final.v
 foreach obstruction [$block getObstructions] {
   odb::dbObstruction_destroy $obstruction
 }
 write_def $out/6_final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $out/6_final.v
 file copy -force $::env(RESULTS_DIR)/6_final.sdc $out/6_final.sdc
+extract $out/6_final.spef
+report_timing_summary after
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_after.rpt
