@@ -33,11 +33,11 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 
 # ECO
 # The ECO script runs in the flow's own environment, which has both corners' libraries. The flow's run
-# target pipes the router's output through tee, so success is judged by the DEF that the script
+# target pipes the router's output through tee, so success is judged by the report that the script
 # writes last.
-ECO = rm -f $(ECO_DIR)/6_final.def && \
+ECO = rm -f $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_electrical_after.rpt && \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco LDC_ECO_DIR=$(CURDIR)/$(ECO_DIR) \
-  > $(BUILD)/eco.log 2>&1 && test -f $(ECO_DIR)/6_final.def || (tail -20 $(BUILD)/eco.log; exit 1)
+  > $(BUILD)/eco.log 2>&1 && test -f $(ECO_DIR)/eco_electrical_after.rpt || (tail -20 $(BUILD)/eco.log; exit 1)
 ECO_GDS = mkdir -p $(BUILD)/logs/asap7/$(TOP)/eco && $(ORFS) FLOW_VARIANT=eco do-gds > $(BUILD)/eco_gds.log 2>&1 || (tail -20 $(BUILD)/eco_gds.log; exit 1)
 
 # HAND-OFF VIEWS
