@@ -132,28 +132,30 @@ module ldc_tb;
   bit    handover_test = 1'b0;
 
   // CASE DATA
-  logic [31:0]  case_count [0:2];
-  logic [255:0] stripe_line [0:MAX_STRIPES-1];
+  logic [31:0]  case_count [0:2] = '{default: '0};
+  logic [255:0] stripe_line [0:MAX_STRIPES-1] = '{default: '0};
+  // The beat arrays are cleared in load_case instead of by an initializer, which Verilator 5.046 turns
+  // into C++ that does not compile at these sizes
   logic [99:0]  raw_beat [0:MAX_RAW-1];
   logic [75:0]  rgb_beat [0:MAX_RGB-1];
-  logic [95:0]  mesh_word [0:MESH_WORDS-1];
-  logic [95:0]  mesh2_word [0:MESH_WORDS-1];
+  logic [95:0]  mesh_word [0:MESH_WORDS-1] = '{default: '0};
+  logic [95:0]  mesh2_word [0:MESH_WORDS-1] = '{default: '0};
   int stripe_count = 0;
   int raw_total = 0;
   int rgb_total = 0;
-  int raw_start [0:MAX_STRIPES];
-  int rgb_start [0:MAX_STRIPES];
-  logic [31:0] stripe_flags [0:MAX_STRIPES-1];
-  logic [31:0] stripe_expect [0:MAX_STRIPES-1];
-  logic [31:0] active_position [0:MAX_STRIPES-1];
-  logic [31:0] active_mesh_config [0:MAX_STRIPES-1];
-  int stripe_width [0:MAX_STRIPES-1];
-  int stripe_height [0:MAX_STRIPES-1];
+  int raw_start [0:MAX_STRIPES] = '{default: '0};
+  int rgb_start [0:MAX_STRIPES] = '{default: '0};
+  logic [31:0] stripe_flags [0:MAX_STRIPES-1] = '{default: '0};
+  logic [31:0] stripe_expect [0:MAX_STRIPES-1] = '{default: '0};
+  logic [31:0] active_position [0:MAX_STRIPES-1] = '{default: '0};
+  logic [31:0] active_mesh_config [0:MAX_STRIPES-1] = '{default: '0};
+  int stripe_width [0:MAX_STRIPES-1] = '{default: '0};
+  int stripe_height [0:MAX_STRIPES-1] = '{default: '0};
 
   // BENCH STATE
   int    errors = 0;
   string sequence_step = "start";
-  logic [31:0] random_state [0:2];
+  logic [31:0] random_state [0:2] = '{default: '0};
   localparam int STREAM_RAW  = 0;
   localparam int STREAM_RGB  = 1;
   localparam int STREAM_RING = 2;
@@ -162,6 +164,7 @@ module ldc_tb;
   int core_edge = 0;
   int core_low_edges = 0;
   int core_high_edges = 0;
+  bit core_reset_acted = 1'b0;           // the power-up reset has reached the outputs
   bit core_reset_request = 1'b0;
   bit core_release_ok = 1'b0;
   int aborted_stripe = -1;
@@ -174,8 +177,8 @@ module ldc_tb;
   int raw_pointer = 0;
   bit raw_offering = 1'b0;
   bit raw_offering_stray = 1'b0;
-  bit raw_go [0:MAX_STRIPES];
-  int raw_taken [0:MAX_STRIPES];
+  bit raw_go [0:MAX_STRIPES] = '{default: '0};
+  int raw_taken [0:MAX_STRIPES] = '{default: '0};
   int raw_taken_total = 0;
   bit stray_pending = 1'b0;
   int stray_taken = 0;
@@ -190,8 +193,8 @@ module ldc_tb;
 
   // ring side
   ring_entry_t ring_queue [$];
-  ring_entry_t ring_current;
-  ring_entry_t ring_previous;
+  ring_entry_t ring_current = '{default: '0};
+  ring_entry_t ring_previous = '{default: '0};
   bit ring_current_word = 1'b0;
   bit ring_previous_word = 1'b0;
   int ring_next_id = 1;
@@ -199,6 +202,7 @@ module ldc_tb;
   logic [31:0] ring_seen [int];
   int ring_word_edge [int];
   int ring_edge = 0;
+  bit ring_reset_acted = 1'b0;           // the power-up reset has reached the outputs
   int ring_low_edges = 0;
   int ring_high_edges = 0;
 
@@ -401,10 +405,15 @@ module ldc_tb;
       core_low_edges = 0;
     end
 
+    // Flops hold their power-up state until the first reset acts, so nothing before it is judged or counted
+    if (!rst_n && core_low_edges >= 5) begin
+      core_reset_acted = 1'b1;
+    end
+
     // Reset takes effect two or three cycles after the port changes, and outputs stay low one cycle more
     quiet = (!rst_n && core_low_edges >= 5) || (rst_n && core_high_edges <= 3);
 
-    if (core_edge >= 5 && !(!rst_n && core_low_edges < 5)) begin
+    if (core_reset_acted && !(!rst_n && core_low_edges < 5)) begin
       if ($isunknown(raw_ready)) begin
         fail($sformatf("raw_ready is unknown (%b)", raw_ready));
       end
@@ -412,7 +421,7 @@ module ldc_tb;
         fail($sformatf("rgb_valid is unknown (%b)", rgb_valid));
       end
     end
-    if (quiet && core_edge >= 5) begin
+    if (quiet && core_reset_acted) begin
       if (raw_ready !== 1'b0) begin
         fail($sformatf("raw_ready is %b during core reset or in the cycle after it (rst_n %b, %0d cycles)",
                        raw_ready, rst_n, rst_n ? core_high_edges : core_low_edges));
@@ -422,7 +431,7 @@ module ldc_tb;
                        rgb_valid, rst_n, rst_n ? core_high_edges : core_low_edges));
       end
     end
-    if (hold_seen && raw_ready === 1'b1) begin
+    if (core_reset_acted && hold_seen && raw_ready === 1'b1) begin
       fail("raw_ready is high while HOLD is set and MESH_OPEN has been read as 1");
     end
 
@@ -434,7 +443,7 @@ module ldc_tb;
     end
 
     // raw transfer
-    raw_transfer = raw_offering && raw_ready === 1'b1;
+    raw_transfer = core_reset_acted && raw_offering && raw_ready === 1'b1;
     if (!raw_offering || raw_transfer) begin
       raw_wait_since = -1;
     end else if (raw_wait_since < 0) begin
@@ -458,7 +467,7 @@ module ldc_tb;
     end
 
     // rgb transfer and scoreboard
-    rgb_transfer = rgb_valid === 1'b1 && rgb_ready;
+    rgb_transfer = core_reset_acted && rgb_valid === 1'b1 && rgb_ready;
     if (rgb_transfer) begin
       check_rgb_beat();
       rgb_pointer++;
@@ -475,7 +484,7 @@ module ldc_tb;
                        rgb_data, rgb_sos, rgb_eol, rgb_previous[73:2], rgb_previous[1], rgb_previous[0]));
       end
     end
-    rgb_previous_stalled = rgb_valid === 1'b1 && !rgb_ready;
+    rgb_previous_stalled = core_reset_acted && rgb_valid === 1'b1 && !rgb_ready;
     rgb_previous = {rgb_data, rgb_sos, rgb_eol};
 
     // watchdog
@@ -592,12 +601,15 @@ module ldc_tb;
       ring_high_edges++;
       ring_low_edges = 0;
     end
+    if (!ring_rst_n && ring_low_edges >= 5) begin
+      ring_reset_acted = 1'b1;
+    end
     quiet = (!ring_rst_n && ring_low_edges >= 5) || (ring_rst_n && ring_high_edges <= 4);
 
-    if (ring_edge >= 5 && !(!ring_rst_n && ring_low_edges < 5) && $isunknown(ring_out_valid)) begin
+    if (ring_reset_acted && !(!ring_rst_n && ring_low_edges < 5) && $isunknown(ring_out_valid)) begin
       fail($sformatf("ring_out_valid is unknown (%b)", ring_out_valid));
     end
-    if (quiet && ring_edge >= 5 && ring_out_valid !== 1'b0) begin
+    if (quiet && ring_reset_acted && ring_out_valid !== 1'b0) begin
       fail("ring_out_valid is high during ring reset or in the cycle after it");
     end
 
@@ -629,10 +641,10 @@ module ldc_tb;
         default: begin
         end
       endcase
-    end else if (ring_edge >= 5 && !(!ring_rst_n && ring_low_edges < 5) && ring_out_valid !== 1'b0) begin
+    end else if (ring_reset_acted && !(!ring_rst_n && ring_low_edges < 5) && ring_out_valid !== 1'b0) begin
       fail($sformatf("ring_out_valid is %b one cycle after a cycle with ring_in_valid low", ring_out_valid));
     end
-    if (ring_previous_word || ring_out_valid === 1'b1) begin
+    if (ring_previous_word || (ring_reset_acted && ring_out_valid === 1'b1)) begin
       ring_activity = 1'b1;
     end
     if (ring_previous.id != 0) begin
@@ -795,9 +807,9 @@ module ldc_tb;
 
   task automatic load_case();
     string folder;
-    logic [31:0] geometry;
-    logic [31:0] position;
-    logic [31:0] mesh_config;
+    logic [31:0] geometry = '0;
+    logic [31:0] position = '0;
+    logic [31:0] mesh_config = '0;
     int raw_sum;
     int rgb_sum;
 
