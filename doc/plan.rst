@@ -454,3 +454,62 @@ Every via between M6 and M8 has a single cut, so the number of M6 to M8 crossing
 of the grid. The static drop limit is 3% of the supply on each rail, with 3 mW for each ``fakeram_256x128`` and
 2 mW for each ``fakeregfile_128x64`` at 1 GHz. The block's share of the top's drop budget is its own drop from the
 M9 pins.
+
+Cell estimate
+-------------
+
+The patch file's entry count is ``PATCH_ENTRIES`` (8 to 16, planned 12) at the top. It was set after the first
+synthesis to the value nearest 50,000 placed cells among those whose modelled figure is at least 1.85 pixels a
+cycle. The cycle model gives 1.913 at every count from 8 to 16 (section Throughput), so size decided.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 12 entries
+     - 16 entries
+   * - cells after synthesis
+     - 40,718
+     - 43,724
+   * - cells after placement, before the clock tree (run R1 at 12 entries)
+     - 43,890
+     - about 47,000
+   * - with the plan's 1,600 hold buffers and the clock tree
+     - about 46,000
+     - about 49,600
+
+At that point 16 entries came nearest 50,000, so the top sets ``PATCH_ENTRIES = 16``; one entry costs about 750
+cells. The routed block (run R5) holds 55,008 cells, 10% over the estimate, because hold repair placed about
+10,600 buffers rather than the plan's 1,600: some 5,700 of them sit on scan-in pins, where a flop's output feeds
+the next flop of its chain with no logic between, and most of the rest on the 50 ps hold of the SRAM inputs and
+on short functional paths at the fast corner. With the hold count known, 8 entries would have come nearer
+50,000. We keep 16, decided at the first synthesis as the plan asks; the hold count is the place to look first,
+with delay cells in place of buffer chains on the scan paths.
+
+Verification
+------------
+
+* The reference model (``model/``) defines every output bit and writes the bench's vectors; CI regenerates
+  them and compares byte for byte.
+* The top-level bench (``tb/``) was written from this specification and the interface specification. Its
+  twelve runs take about 10 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run
+  measures 1.973 pixels a cycle (the limit is 1.8, and the run fails below it), and the others cover
+  back-pressure and gaps, stripe widths at their limits, configuration changes and unarmed starts, a tall mesh,
+  the largest row window and its clamp, the lookup's bank conflicts, mesh writes, framing errors, and each reset
+  alone in mid-traffic with an access in the first cycle after it.
+* The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
+  no entry replaced before its last reader, and no bank both written and filled in one cycle.
+* Sign-off's coverage check passes (90% of lines and branches), and its mutants check catches 26 of 30 over all
+  modules and 17 of 20 in control logic. Of the survivors, one is provably equivalent (a bit of the resampler's
+  product that cannot change the rounded result), and the others change only the victim order, a repeated mesh
+  write of the same word, or reads of the row store that no output uses.
+* Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
+  unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
+  pin order. Each was seen to fail on a broken copy of its input.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``a6dc8eb`` (16 patch entries, registered raw port, output flags reset), with the
+outline that its first synthesis gives: a die and core of 216.27 x 144.18 um. Later RTL changes need a reason from
+a report, a review or a failing test.
