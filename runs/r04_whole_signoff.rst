@@ -114,3 +114,9 @@ in R4, now from a random start on the synthesized netlist too; the bench change 
 check ran the deck on 66 of the die's 330 windows, as it does by default, and no run here covered the
 others. The SRAM figures (power, IR drop and every path through a macro) rest on the kit's typical-only
 views and are estimates.
+
+After R5 the ECO script writes its database and DEF before the last extraction, which would drop the
+router's patches, and the layout was rebuilt from the ECO on. On that layout we reran placement, grid,
+lvs, electrical, slack, routing and drc (``--only``, separate folder). All 7 pass, with the same slacks
+(setup +79.1 ps, hold +8.4 ps), no router marker and no DRC marker beyond the stock rules. The other
+checks were not rerun on it.
