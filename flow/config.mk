@@ -26,7 +26,9 @@ export SDC_FILE = $(LDC_ROOT)/constraints/func.sdc
 export SCAN_EN_FREE = 1
 
 # FLOORPLAN
-# The die follows from the synthesized cell area; LDC_CELL_AREA fixes it at RTL freeze.
+# The die follows from the cell area of the first synthesis of the frozen RTL (a6dc8eb): synthesized area
+# plus the scan swap, 7,043.3 + 850.6 um2. It stays fixed whatever later synthesis gives.
+export LDC_CELL_AREA = 7893.9
 export LDC_UTILIZATION = 0.50
 export LDC_ASPECT = 1.5
 export PRE_FLOORPLAN_TCL = $(LDC_ROOT)/flow/die_size.tcl
