@@ -398,7 +398,7 @@ Floorplan
 
 The die is a 3:2 rectangle sized for 50% utilization of standard cells and macros over the core, with the core
 equal to the die. The cell area is the synthesized area plus the growth of the scan flop swap. Figures are from the
-first synthesis at 16 patch entries (run R2 in ``runs/``).
+synthesis of the frozen RTL (run R5 in ``runs/``), and ``LDC_CELL_AREA`` in ``flow/config.mk`` holds them fixed.
 
 .. list-table::
    :header-rows: 1
@@ -406,13 +406,13 @@ first synthesis at 16 patch entries (run R2 in ``runs/``).
    * - Quantity
      - Value
    * - synthesized standard-cell area
-     - 7,039.8 um2
+     - 7,043.3 um2
    * - growth from the swap of every flop for its scan twin
      - 850.6 um2
    * - macro area, 5 x 16.72 x 84.0 + 2 x 8.36 x 33.6
      - 7,584.2 um2
    * - core area at 50%
-     - 30,949.2 um2
+     - 30,956.2 um2
    * - height, rounded up to two rows (0.54 um)
      - 144.18 um
    * - width, 1.5 x height on the placement grid

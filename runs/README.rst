@@ -69,6 +69,16 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,662 with macros, 53.4%
      - ``r04_whole_signoff.rst``
+   * - R6
+     - f9ea424
+     - whole sign-off on the layout of R5 rebuilt from the ECO, with the bench that judges nothing before reset
+     - +79.1 sign-off
+     - 0
+     - +8.4 sign-off (FF)
+     - 0
+     - 0
+     - 16,662 with macros, 53.4%
+     - ``r06_signoff_pass.rst``
 
 .. figure:: r05_layout.png
 
