@@ -22,7 +22,7 @@ another source. SRAM figures rest on the kit's typical-only macro views and are 
 | scan shift mode | 100 MHz on both clocks | setup +813.0 ps, hold +8.4 ps | R6 `slack` |
 | raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 10 ps | R6 `sdc`, `clocks` |
 | SLVT share | at most 28% of cells | 2.62% (1,443 of 55,008) | `make signoff-scripts`, R6 layout |
-| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 50.8% at the floorplan, 53.4% after routing (cells, taps and macros) final | floorplan check; R6 `placement` |
+| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 50.8% at the floorplan, 53.4% after routing (cells, taps and macros) | floorplan check; R6 `placement` |
 | pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | `make signoff-scripts` |
 | layers | M1 to M7 signal, M8 and M9 power | met | R6 `routing` |
 | M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | `make signoff-scripts` |
