@@ -316,20 +316,35 @@ module ldc_config_sync
   );
 
   // HOLD TOWARD THE CORE
-  // The level stays high while a committed word is on its way, so clearing HOLD at once cannot let a stripe
-  // start before the word is written.
-  logic hold_level;
+  // Four-phase request and answer, ring to core. The request rises when HOLD is set or a committed word is
+  // on its way, and falls only after the core has answered. A new request waits until the answer to the last
+  // one has fallen. A core answer seen after a fast clear and set of HOLD would otherwise be the answer to the
+  // old request, given by a core that may start a stripe in the gap. The request survives a ring reset alone,
+  // like the word it protects.
+  logic hold_request;
+  logic hold_wanted;
   logic hold_seen;
   logic hold_seen_last;
+  logic open_answer;
+
+  assign hold_wanted = hold | mesh_full;
 
   always_ff @(posedge ring_clk) begin
-    hold_level <= hold | mesh_full;
+    if (ring_rst && core_reset_ring) begin
+      hold_request <= 1'b0;
+    end else if (!hold_request && hold_wanted && !open_answer) begin
+      hold_request <= 1'b1;
+    end else if (hold_request && !hold_wanted && open_answer) begin
+      hold_request <= 1'b0;
+    end
   end
+
+  assign mesh_open_core = hold_request & open_answer;
 
   ldc_sync u_sync_hold (
     .clk      (clk),
     .rst      (1'b0),
-    .async_in (hold_level),
+    .async_in (hold_request),
     .sync_out (hold_seen)
   );
 
@@ -340,7 +355,7 @@ module ldc_config_sync
   assign hold_core = hold_seen | mesh_write_valid;
 
   // CORE LEVELS TOWARD THE RING
-  // Mesh writes open only after HOLD has been seen for two cycles, because raw_ready is a flop and may still
+  // The core answers HOLD only after seeing it for two cycles, because raw_ready is a flop and may still
   // take a first beat in the cycle that HOLD arrives.
   logic busy_flag;
 
@@ -365,7 +380,7 @@ module ldc_config_sync
     .clk      (ring_clk),
     .rst      (1'b0),
     .async_in (mesh_open_flag),
-    .sync_out (mesh_open_core)
+    .sync_out (open_answer)
   );
 
   // STATUS EVENTS

@@ -13,6 +13,8 @@ package ldc_pkg;
     logic [11:0] gain_g;
     logic [11:0] gain_b;
     logic [7:0]  sharpen_gain;
+    logic [8:0]  out_start;     // first output column
+    logic [8:0]  out_width;     // output columns
   } config_t;
 
   // ONE OUTPUT SITE AFTER CLAMPS

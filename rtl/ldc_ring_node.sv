@@ -41,10 +41,15 @@ module ldc_ring_node
   localparam logic [7:0] ADDRESS_MESH_DATA0   = 8'h09;
   localparam logic [7:0] ADDRESS_MESH_DATA1   = 8'h0A;
   localparam logic [7:0] ADDRESS_MESH_DATA2   = 8'h0B;
+  localparam logic [7:0] ADDRESS_OUTPUT       = 8'h0C;
 
   localparam logic [3:0] FRAME_DONE    = 4'd1;
   localparam logic [3:0] FRAME_REFUSED = 4'd2;
   localparam logic [3:0] FRAME_BUSY    = 4'd3;
+
+  function automatic logic is_shadow(logic [7:0] address);
+    return ((address >= ADDRESS_GEOMETRY) && (address <= ADDRESS_SHARPEN)) || (address == ADDRESS_OUTPUT);
+  endfunction
 
   // INPUT WORD
   logic       ring_live;          // low in the first cycle after a ring reset
@@ -75,15 +80,20 @@ module ldc_ring_node
   // HEADER STATUS
   // A commit is judged when its header passes, because the status leaves before the data word arrives.
   // The node's own commit on its way to the transfer counts as pending for one cycle.
+  // Shadow writes are refused while ARM is set, so a stripe start never takes half of a new set.
   logic       address_mapped;
   logic       header_commit;
+  logic       header_shadow;
   logic [3:0] header_status;
 
-  assign address_mapped = header_address <= ADDRESS_MESH_DATA2;
+  assign address_mapped = header_address <= ADDRESS_OUTPUT;
   assign header_commit = header_write & (header_address == ADDRESS_MESH_DATA2);
+  assign header_shadow = header_write & is_shadow(header_address);
 
   always_comb begin
     if (!address_mapped) begin
+      header_status = FRAME_REFUSED;
+    end else if (header_shadow && arm) begin
       header_status = FRAME_REFUSED;
     end else if (header_commit && !(hold && mesh_open_core)) begin
       header_status = FRAME_REFUSED;
@@ -125,6 +135,7 @@ module ldc_ring_node
   logic read_done;
   logic commit_now;
   logic commit_failed;
+  logic shadow_failed;
 
   assign execute = data_word & frame_pending;
   assign execute_done = execute & (frame_status == FRAME_DONE);
@@ -132,6 +143,7 @@ module ldc_ring_node
   assign read_done = execute_done & ~frame_write;
   assign commit_now = write_done & (frame_address == ADDRESS_MESH_DATA2);
   assign commit_failed = execute & frame_write & (frame_address == ADDRESS_MESH_DATA2) & (frame_status != FRAME_DONE);
+  assign shadow_failed = execute & frame_write & is_shadow(frame_address) & (frame_status != FRAME_DONE);
 
   // CONTROL
   always_ff @(posedge ring_clk) begin
@@ -148,12 +160,12 @@ module ldc_ring_node
 
   // STATUS
   // An event in the cycle of a write of 1 to its bit wins.
-  logic [3:0] sticky;
-  logic [3:0] sticky_set;
-  logic [3:0] sticky_clear;
+  logic [4:0] sticky;
+  logic [4:0] sticky_set;
+  logic [4:0] sticky_clear;
 
-  assign sticky_set = status_set | {1'b0, commit_failed, 2'b00};
-  assign sticky_clear = (write_done && frame_address == ADDRESS_STATUS) ? ring_in_data[3:0] : 4'b0000;
+  assign sticky_set = {shadow_failed, status_set | {1'b0, commit_failed, 2'b00}};
+  assign sticky_clear = (write_done && frame_address == ADDRESS_STATUS) ? ring_in_data[4:0] : 5'b00000;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -176,6 +188,8 @@ module ldc_ring_node
       shadow.gain_g <= 12'h100;
       shadow.gain_b <= 12'h100;
       shadow.sharpen_gain <= '0;
+      shadow.out_start <= '0;
+      shadow.out_width <= 9'd256;
     end else if (write_done) begin
       case (frame_address)
         ADDRESS_GEOMETRY: begin
@@ -199,6 +213,10 @@ module ldc_ring_node
         end
         ADDRESS_SHARPEN: begin
           shadow.sharpen_gain <= ring_in_data[7:0];
+        end
+        ADDRESS_OUTPUT: begin
+          shadow.out_start <= ring_in_data[8:0];
+          shadow.out_width <= ring_in_data[24:16];
         end
         default: begin
         end
@@ -246,7 +264,7 @@ module ldc_ring_node
     case (frame_address)
       ADDRESS_CONTROL: read_value[1:0] = {hold, arm};
       ADDRESS_STATUS: begin
-        read_value[3:0] = sticky;
+        read_value[4:0] = sticky;
         read_value[8] = core_busy;
         read_value[9] = hold & mesh_open_core;
       end
@@ -272,6 +290,10 @@ module ldc_ring_node
       ADDRESS_MESH_DATA0: read_value = mesh_data[31:0];
       ADDRESS_MESH_DATA1: read_value = mesh_data[63:32];
       ADDRESS_MESH_DATA2: read_value = mesh_data[95:64];
+      ADDRESS_OUTPUT: begin
+        read_value[8:0] = shadow.out_start;
+        read_value[24:16] = shadow.out_width;
+      end
       default: begin
       end
     endcase
