@@ -31,9 +31,12 @@ WINDOW_CLAMP = 1
 UNARMED_START = 2
 MESH_WRITE_ERROR = 4
 FRAMING_ERROR = 8
+SHADOW_WRITE_ERROR = 16
+STATUS_STICKY = 0x1F
 
 WINDOW_BLOCK_ROWS = 16
 SAMPLE_MAX = 4095
+OUTPUT_MIN_PAIRS = 8
 
 
 def sat12(value):
@@ -53,10 +56,12 @@ class Config:
     gain_g: int = 0x100
     gain_b: int = 0x100
     sharpen: int = 0
+    out_start: int = 0
+    out_width: int = 256
 
     @classmethod
     def from_words(cls, words):
-        geometry, position, mesh_config, gain_rg, gain_b, sharpen = words
+        geometry, position, mesh_config, gain_rg, gain_b, sharpen, output = words
         return cls(
             width=geometry & 0x1FF,
             height=(geometry >> 16) & 0xFFF,
@@ -68,6 +73,8 @@ class Config:
             gain_g=(gain_rg >> 16) & 0xFFF,
             gain_b=gain_b & 0xFFF,
             sharpen=sharpen & 0xFF,
+            out_start=output & 0x1FF,
+            out_width=(output >> 16) & 0x1FF,
         )
 
     def words(self):
@@ -78,6 +85,7 @@ class Config:
             self.gain_r | (self.gain_g << 16),
             self.gain_b,
             self.sharpen,
+            self.out_start | (self.out_width << 16),
         )
 
     @property
@@ -91,6 +99,20 @@ class Config:
     @property
     def block_columns(self):
         return self.width // 4
+
+    # Output and walk ranges in column pairs, end exclusive. Illegal OUT_START and OUT_WIDTH are clamped, not
+    # refused, because the hardware never stops on them.
+    @property
+    def output_pairs(self):
+        pairs = self.width // 2
+        first = min(self.out_start >> 1, pairs - OUTPUT_MIN_PAIRS)
+        end = max(first + OUTPUT_MIN_PAIRS, min(first + (self.out_width >> 1), pairs))
+        return first, end
+
+    @property
+    def walk_pairs(self):
+        first, end = self.output_pairs
+        return (first - 1 if first > 0 else 0), (end + 1 if end < self.width // 2 else end)
 
     def check(self):
         cell_size = 1 << self.shift
@@ -185,31 +207,46 @@ def displacement_stepped(vertical, cell, first_column, count, step=1):
 
 
 def stripe_displacements(mesh, cfg, check_stepping=True):
+    # vertical over all mesh columns, direct over the walk's columns only
+    walk_first, walk_end = cfg.walk_pairs
+    first_column = cfg.x0 + 2 * walk_first
+    count = 2 * (walk_end - walk_first)
     image_rows = cfg.y0 + np.arange(cfg.height)
-    image_columns = cfg.x0 + np.arange(cfg.width)
+    image_columns = first_column + np.arange(count)
     vertical = vertical_interpolation(mesh, cfg.cell, image_rows)
     direct = displacement_direct(vertical, cfg.cell, image_columns)
     if check_stepping:
         for step in (1, 2):
-            stepped = displacement_stepped(vertical, cfg.cell, cfg.x0, cfg.width, step)
+            stepped = displacement_stepped(vertical, cfg.cell, first_column, count, step)
             sampled = direct[:, ::step, :]
             assert np.array_equal(stepped[:, ::step, :], sampled), f"stepping by {step} differs from direct form"
     return vertical, direct
 
 
 # ROW WINDOW
+@dataclasses.dataclass
+class RowWindow:
+    low: np.ndarray              # Lb(y)
+    high: np.ndarray             # Hb(y)
+    source_low: np.ndarray       # y + lo - 2
+    source_high: np.ndarray      # y + hi + 2
+
+
 def row_window(vertical, cfg):
     shift = cfg.shift
-    first = cfg.x0 >> shift
-    last = ((cfg.x0 + cfg.width - 1) >> shift) + 1
+    walk_first, walk_end = cfg.walk_pairs
+    first = (cfg.x0 + 2 * walk_first) >> shift
+    last = ((cfg.x0 + 2 * walk_end - 1) >> shift) + 1
     columns = vertical[:, first:last + 1, 1::2]
     vmin = columns.reshape(cfg.height, -1).min(axis=1)
     vmax = columns.reshape(cfg.height, -1).max(axis=1)
     low_rows = vmin >> (8 + shift)
     high_rows = -((-vmax) >> (8 + shift))
     rows = np.arange(cfg.height, dtype=np.int64)
-    block_low = np.clip(rows + low_rows - 2, 0, cfg.height - 1) >> 1
-    block_high = np.clip(rows + high_rows + 2, 0, cfg.height - 1) >> 1
+    source_low = rows + low_rows - 2
+    source_high = rows + high_rows + 2
+    block_low = np.clip(source_low, 0, cfg.height - 1) >> 1
+    block_high = np.clip(source_high, 0, cfg.height - 1) >> 1
     window_low = np.empty(cfg.height, dtype=np.int64)
     window_high = np.empty(cfg.height, dtype=np.int64)
     previous_low = 0
@@ -220,7 +257,22 @@ def row_window(vertical, cfg):
         window_low[y] = low
         window_high[y] = high
         previous_low = low
-    return window_low, window_high
+    return RowWindow(window_low, window_high, source_low, source_high)
+
+
+def check_neighbour_rows(row, offset_y, window):
+    # Both neighbour rows of every site, after the phase carry and before any clamp, must lie inside the
+    # source bound that the row window is built from. Returns the least margin above and below.
+    upper = 2 * row + offset_y
+    lower = upper + 2
+    margin_low = upper - window.source_low[:, None]
+    margin_high = window.source_high[:, None] - lower
+    bad = (margin_low < 0) | (margin_high < 0)
+    if bad.any():
+        y, x = (int(v[0]) for v in np.nonzero(bad))
+        raise AssertionError(f"site ({x}, {y}) of the walk reads rows {int(upper[y, x])} and {int(lower[y, x])}, "
+                             f"outside {int(window.source_low[y])}..{int(window.source_high[y])}")
+    return int(margin_low.min()), int(margin_high.min())
 
 
 # SOURCE POSITIONS, PHASES AND CLAMPS
@@ -236,6 +288,7 @@ class Geometry:
     window_low: np.ndarray
     window_high: np.ndarray
     window_clamp_sites: np.ndarray
+    walk_first: int              # first stripe column of the arrays, always even
     stats: dict
 
 
@@ -253,12 +306,16 @@ def lattice_position(source, offset):
 
 
 def stripe_geometry(mesh, cfg, check_stepping=True):
+    # every array covers the walk's columns only
     cfg.check()
     vertical, displacement = stripe_displacements(mesh, cfg, check_stepping)
-    window_low, window_high = row_window(vertical, cfg)
+    window = row_window(vertical, cfg)
+    window_low, window_high = window.low, window.high
+    walk_first = 2 * cfg.walk_pairs[0]
+    walk_width = displacement.shape[1]
 
-    colour = colour_map(cfg.bayer, cfg.width, cfg.height)
-    x = np.arange(cfg.width, dtype=np.int64)[None, :]
+    colour = colour_map(cfg.bayer, walk_width, cfg.height)
+    x = walk_first + np.arange(walk_width, dtype=np.int64)[None, :]
     y = np.arange(cfg.height, dtype=np.int64)[:, None]
     offset_x = x & 1
     offset_y = y & 1
@@ -269,6 +326,7 @@ def stripe_geometry(mesh, cfg, check_stepping=True):
     source_y = 256 * y + d_y
     column, phase_x = lattice_position(source_x, offset_x)
     row, phase_y = lattice_position(source_y, offset_y)
+    margin_low, margin_high = check_neighbour_rows(row, offset_y, window)
 
     # column clamps to the stripe, row clamps to the window
     last_column = cfg.width // 2 - 1
@@ -290,16 +348,18 @@ def stripe_geometry(mesh, cfg, check_stepping=True):
         "top_clamps": int(np.count_nonzero(row < 0)),
         "bottom_clamps": int(np.count_nonzero(row + 1 > last_row)),
         "window_clamp_sites": int(np.count_nonzero(window_clamp_sites)),
+        "neighbour_margin_low": margin_low,
+        "neighbour_margin_high": margin_high,
         "full_window_rows": int(np.count_nonzero(window_high[1:] - window_low[:-1] == WINDOW_BLOCK_ROWS - 1)
                                 + int(window_high[0] == WINDOW_BLOCK_ROWS - 1)),
     }
     return Geometry(colour, column_a, column_b, row_a, row_b, phase_x, phase_y, window_low, window_high,
-                    window_clamp_sites, stats)
+                    window_clamp_sites, walk_first, stats)
 
 
 # BILINEAR RESAMPLING
 def resample(raw, geometry):
-    height, width = raw.shape
+    height, width = geometry.column_a.shape
     raw = raw.astype(np.int64)
     offset_x = (np.arange(width) & 1)[None, :]
     offset_y = (np.arange(height) & 1)[:, None]
@@ -321,7 +381,9 @@ def bilinear(p00, p01, p10, p11, px, py):
 
 
 # DEMOSAIC, GAINS AND SHARPENING
-def demosaic_sharpen(mosaic, cfg):
+def demosaic_sharpen(mosaic, cfg, counted=slice(None)):
+    # The mosaic starts on an even column, so the Bayer phase of its column 0 is that of the stripe.
+    # Mirroring is about its own first and last column. Statistics count the columns in counted only.
     height, width = mosaic.shape
     padded = np.pad(mosaic.astype(np.int64), 2, mode="reflect")
 
@@ -379,18 +441,29 @@ def demosaic_sharpen(mosaic, cfg):
     green_sum = green1 + delta
     blue_sum = blue1 + delta
 
-    chroma = ~is_green
+    def counted_part(value):
+        return np.broadcast_to(value, (height, width))[:, counted]
+
+    chroma = counted_part(~is_green)
+    green_site = counted_part(is_green)
+    counted_h = counted_part(gradient_h)
+    counted_v = counted_part(gradient_v)
+    green_counted = counted_part(green_raw)
+    chroma_h_counted = counted_part(chroma_h_raw)
+    chroma_v_counted = counted_part(chroma_v_raw)
+    sums = [counted_part(value) for value in (red_sum, green_sum, blue_sum)]
     stats = {
-        "edge_horizontal": int(np.count_nonzero(chroma & (gradient_h < gradient_v))),
-        "edge_vertical": int(np.count_nonzero(chroma & (gradient_v < gradient_h))),
-        "edge_equal": int(np.count_nonzero(chroma & (gradient_v == gradient_h))),
-        "green_saturated_high": int(np.count_nonzero(chroma & (green_raw > SAMPLE_MAX))),
-        "green_saturated_low": int(np.count_nonzero(chroma & (green_raw < 0))),
-        "chroma_saturated_high": int(np.count_nonzero(is_green & ((chroma_h_raw > SAMPLE_MAX) | (chroma_v_raw > SAMPLE_MAX)))),
-        "chroma_saturated_low": int(np.count_nonzero(is_green & ((chroma_h_raw < 0) | (chroma_v_raw < 0)))),
-        "sharpen_nonzero": int(np.count_nonzero(delta)),
-        "output_saturated_high": int(sum(np.count_nonzero(v > SAMPLE_MAX) for v in (red_sum, green_sum, blue_sum))),
-        "output_saturated_low": int(sum(np.count_nonzero(v < 0) for v in (red_sum, green_sum, blue_sum))),
+        "edge_horizontal": int(np.count_nonzero(chroma & (counted_h < counted_v))),
+        "edge_vertical": int(np.count_nonzero(chroma & (counted_v < counted_h))),
+        "edge_equal": int(np.count_nonzero(chroma & (counted_v == counted_h))),
+        "green_saturated_high": int(np.count_nonzero(chroma & (green_counted > SAMPLE_MAX))),
+        "green_saturated_low": int(np.count_nonzero(chroma & (green_counted < 0))),
+        "chroma_saturated_high": int(np.count_nonzero(green_site & ((chroma_h_counted > SAMPLE_MAX)
+                                                                    | (chroma_v_counted > SAMPLE_MAX)))),
+        "chroma_saturated_low": int(np.count_nonzero(green_site & ((chroma_h_counted < 0) | (chroma_v_counted < 0)))),
+        "sharpen_nonzero": int(np.count_nonzero(counted_part(delta))),
+        "output_saturated_high": int(sum(np.count_nonzero(value > SAMPLE_MAX) for value in sums)),
+        "output_saturated_low": int(sum(np.count_nonzero(value < 0) for value in sums)),
     }
     return sat12(red_sum), sat12(green_sum), sat12(blue_sum), stats
 
@@ -441,7 +514,7 @@ def rgb_beats(red, green, blue):
 @dataclasses.dataclass
 class Stripe:
     flags: int
-    words: tuple                 # GEOMETRY, POSITION, MESH_CONFIG, GAIN_RG, GAIN_B, SHARPEN
+    words: tuple                 # GEOMETRY, POSITION, MESH_CONFIG, GAIN_RG, GAIN_B, SHARPEN, OUTPUT
     mesh_commit_attempt: bool = False
 
 
@@ -483,10 +556,13 @@ def run_stripe(mesh, cfg, raw, check_stepping=True):
         raise ValueError("raw sample outside 12 bits")
     geometry = stripe_geometry(mesh, cfg, check_stepping)
     mosaic = resample(raw, geometry)
-    red, green, blue, stats = demosaic_sharpen(mosaic, cfg)
+    walk_first, _ = cfg.walk_pairs
+    first, end = cfg.output_pairs
+    output = slice(2 * (first - walk_first), 2 * (end - walk_first))
+    red, green, blue, stats = demosaic_sharpen(mosaic, cfg, output)
     stats = {**geometry.stats, **stats}
     status = WINDOW_CLAMP if geometry.window_clamp_sites.any() else 0
-    return rgb_beats(red, green, blue), status, stats
+    return rgb_beats(red[:, output], green[:, output], blue[:, output]), status, stats
 
 
 def run_case(mesh, mesh2, stripes, raws, check_stepping=True):
@@ -514,10 +590,10 @@ def read_setup(folder):
     stripes = []
     expects = []
     for line in (folder / "stripes.hex").read_text().split():
-        words = [int(line[8 * n:8 * n + 8], 16) for n in range(8)]
-        expects.append(words[7] & 0xF)
+        words = [int(line[8 * n:8 * n + 8], 16) for n in range(9)]
+        expects.append(words[8] & STATUS_STICKY)
         # The mesh commit during a stripe is the testbench's own action, known only from its expected bit.
-        stripes.append(Stripe(words[0], tuple(words[1:7]), bool(words[7] & MESH_WRITE_ERROR)))
+        stripes.append(Stripe(words[0], tuple(words[1:8]), bool(words[8] & MESH_WRITE_ERROR)))
     return mesh, mesh2, stripes, expects
 
 
@@ -678,6 +754,124 @@ def selftest():
     mosaic[3, 6] = 0
     red, green, blue, stats = demosaic_sharpen(mosaic, cfg)
     expect("sharpening saturates low at (5,4)", (red[4, 5], green[4, 5], blue[4, 5]), (0, 0, 0))
+
+    # output range: reset values give the whole stripe at every width
+    expect("OUTPUT reset word", Config().words()[6], 0x0100_0000)
+    whole = [w for w in range(16, 257, 4) if Config(width=w).output_pairs != (0, w // 2)
+             or Config(width=w).walk_pairs != (0, w // 2)]
+    expect("reset OUTPUT walks and emits the whole stripe, widths 16 to 256", len(whole), 0)
+    expect("OUTPUT fields from 0xFFFFFFFF", (Config.from_words((0,) * 6 + (0xFFFF_FFFF,)).out_start,
+                                             Config.from_words((0,) * 6 + (0xFFFF_FFFF,)).out_width), (511, 511))
+
+    # output range: legal values
+    def ranges(width, out_start, out_width):
+        cfg = Config(width=width, out_start=out_start, out_width=out_width)
+        return cfg.output_pairs + cfg.walk_pairs
+
+    expect("range 16+224 of 256, margins both sides", ranges(256, 16, 224), (8, 120, 7, 121))
+    expect("range 0+128 of 256, walk edge at column 0", ranges(256, 0, 128), (0, 64, 0, 65))
+    expect("range 128+128 of 256, walk edge at column 255", ranges(256, 128, 128), (64, 128, 63, 128))
+    expect("range 2+254 of 256", ranges(256, 2, 254), (1, 128, 0, 128))
+    expect("range 16+16 of 32, legal limits", ranges(32, 16, 16), (8, 16, 7, 16))
+
+    # output range: clamps of illegal values
+    expect("OUT_START 30 beyond 32 - 16", ranges(32, 30, 16), (8, 16, 7, 16))
+    expect("OUT_WIDTH 6 below 16", ranges(64, 10, 6), (5, 13, 4, 14))
+    expect("OUT_WIDTH 0", ranges(64, 20, 0), (10, 18, 9, 19))
+    expect("odd OUT_START 21 and OUT_WIDTH 33", ranges(64, 21, 33), (10, 26, 9, 27))
+    expect("OUT_WIDTH past the stripe end", ranges(64, 40, 256), (20, 32, 19, 32))
+    expect("OUT_START 511, OUT_WIDTH 511, width 16", ranges(16, 511, 511), (0, 8, 0, 8))
+
+    # output range: pixels and beats against the whole stripe
+    generator = np.random.default_rng(11)
+    mesh = generator.integers(-600, 600, size=(MESH_ROWS, MESH_COLUMNS, 6))
+    raw = generator.integers(0, SAMPLE_MAX + 1, size=(32, 128))
+    base = dict(width=128, height=32, x0=96, y0=64, cell=0, gain_r=0x150, sharpen=90)
+    whole_beats, whole_status, _ = run_stripe(mesh, Config(**base), raw)
+    for out_start, out_width in ((20, 64), (2, 126), (0, 100), (64, 64)):
+        cfg = Config(**base, out_start=out_start, out_width=out_width)
+        first, end = cfg.output_pairs
+        beats, status, _ = run_stripe(mesh, cfg, raw)
+        wanted = [beat & ((1 << 72) - 1) for y in range(32) for beat in whole_beats[64 * y + first:64 * y + end]]
+        same = [beat & ((1 << 72) - 1) for beat in beats] == wanted
+        flags = [beat >> 72 for beat in beats]
+        layout = flags[0] == 1 and flags.count(1) == 1 and flags.count(2) == 32 \
+            and all(flags[(end - first) * (y + 1) - 1] == 2 for y in range(32))
+        expect(f"range {out_start}+{out_width}: beats, pixels of the whole stripe, flags",
+               (len(beats), int(same), int(layout), status), ((end - first) * 32, 1, 1, whole_status))
+
+    # mirror at the walk's first column, which the output never uses
+    cfg = Config(**base, out_start=20, out_width=64)
+    geometry = stripe_geometry(mesh, cfg)
+    walk_mosaic = resample(raw, geometry)
+    whole_mosaic = resample(raw, stripe_geometry(mesh, Config(**base)))
+    walk_red, _, _, _ = demosaic_sharpen(walk_mosaic, cfg)
+    mirrored, _, _, _ = demosaic_sharpen(whole_mosaic[:, 18:], cfg)
+    whole_red, _, _, _ = demosaic_sharpen(whole_mosaic, cfg)
+    expect("walk starts at column 18, mosaic as the whole stripe",
+           (geometry.walk_first, int(np.array_equal(walk_mosaic, whole_mosaic[:, 18:18 + walk_mosaic.shape[1]]))),
+           (18, 1))
+    expect("walk column 18 mirrors about itself, not the stripe edge",
+           (int(np.array_equal(walk_red[:, 0], mirrored[:, 0])), int(np.array_equal(walk_red[:, 0], whole_red[:, 18]))),
+           (1, 0))
+
+    # row window over the walk's mesh columns only: +40 px at mesh column 10
+    mesh = np.zeros((MESH_ROWS, MESH_COLUMNS, 6), dtype=np.int64)
+    mesh[:, 10, 1::2] = 40 * 256
+    base = dict(width=256, height=64, x0=64, y0=64, cell=0)
+    whole = stripe_geometry(mesh, Config(**base))
+    left = stripe_geometry(mesh, Config(**base, out_start=0, out_width=128))
+    expect("whole stripe reaches mesh column 10 and clamps", (whole.window_high[0], int(whole.window_clamp_sites.any())),
+           (15, 1))
+    expect("walk to column 129 ends at mesh column 7, no clamp", (left.window_low[10], left.window_high[10],
+                                                                   int(left.window_clamp_sites.any())), (4, 6, 0))
+
+    # neighbour rows inside y + lo - 2 .. y + hi + 2, random meshes with vertical fields near a carry
+    generator = np.random.default_rng(5)
+    carries = 0
+    tight = 0
+    least_low = None
+    stripes = 0
+    for trial in range(300):
+        mesh = generator.integers(-3000, 3001, size=(MESH_ROWS, MESH_COLUMNS, 6))
+        rows = generator.integers(-30, 31, size=(MESH_ROWS, MESH_COLUMNS, 3))
+        mesh[:, :, 1::2] = 256 * rows - 8 + generator.integers(-3, 4, size=rows.shape)
+        if trial % 3 == 0:
+            mesh[:, :, 1::2] = mesh[0, 0, 1::2]
+        cell = int(generator.integers(0, 4))
+        size = 32 << cell
+        width = 4 * int(generator.integers(4, 65))
+        height = 2 * int(generator.integers(4, 49))
+        x0 = int(generator.integers(0, 16 * size - width + 1))
+        y0 = int(generator.integers(0, 12 * size - height + 1))
+        cfg = Config(width=width, height=height, x0=x0, y0=y0, cell=cell, bayer=int(generator.integers(0, 4)),
+                     out_start=int(generator.integers(0, 512)), out_width=int(generator.integers(0, 512)))
+        geometry = stripe_geometry(mesh, cfg, check_stepping=False)
+        carries += geometry.stats["phase_carries"]
+        tight += geometry.stats["neighbour_margin_high"] == 0
+        margin = geometry.stats["neighbour_margin_low"]
+        least_low = margin if least_low is None else min(least_low, margin)
+        stripes += 1
+    expect("neighbour rows inside the bound on 300 random stripes", stripes, 300)
+    print(f"     {carries} phase carries, {tight} stripes with a site on the bound's last row, "
+          f"least margin to the first row {least_low}")
+    expect("carries and stripes at the bound's last row", (int(carries > 1000), int(tight > 20)), (1, 1))
+
+    # the bound is exact at the bottom: a window one row narrower there must fail
+    mesh = np.zeros((MESH_ROWS, MESH_COLUMNS, 6), dtype=np.int64)
+    mesh[:, :, 1::2] = 256 * 4 - 6
+    cfg = Config(width=64, height=16, x0=64, y0=64, cell=0)
+    vertical, displacement = stripe_displacements(mesh, cfg)
+    window = row_window(vertical, cfg)
+    y = np.arange(cfg.height)[:, None]
+    row, _ = lattice_position(256 * y + displacement[:, :, 1], y & 1)
+    expect("margins at +4 rows less 6/256, after the carry", check_neighbour_rows(row, y & 1, window), (3, 0))
+    try:
+        check_neighbour_rows(row, y & 1, dataclasses.replace(window, source_high=window.source_high - 1))
+        raised = 0
+    except AssertionError:
+        raised = 1
+    expect("bound one row narrower raises", raised, 1)
 
     # beat layout
     beats = rgb_beats(np.array([[0xABC, 0x123]]), np.array([[0x456, 0x789]]), np.array([[0xDEF, 0x0F0]]))
