@@ -8,6 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ldc_model as model  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
+WINDOW_BLOCK_ROWS = model.WINDOW_BLOCK_ROWS
 MASK = (1 << 64) - 1
 GOLDEN = 0x9E3779B97F4A7C15
 MIX1 = 0xBF58476D1CE4E5B9
@@ -83,11 +84,13 @@ def zoom(linear, cubic_amount, lateral):
     return displacement
 
 
-def vertical_stretch(edge, centre_share, horizontal, lateral):
-    # dy = -edge * ny * (centre_share + (1 - centre_share) * nx^2), nx and ny from -1 to 1
+def vertical_stretch(top, bottom, centre_share, horizontal, lateral):
+    # dy = -edge * ny * (centre_share + (1 - centre_share) * nx^2), nx and ny from -1 to 1, with edge = top in
+    # the upper half and bottom in the lower half
     def displacement(x, y, width, height):
         nx = (x - width / 2) / (width / 2)
         ny = (y - height / 2) / (height / 2)
+        edge = np.where(ny < 0.0, top, bottom)
         green_y = -edge * ny * (centre_share + (1.0 - centre_share) * nx * nx)
         green_x = -horizontal * nx * (0.5 + 0.5 * ny * ny)
         return (green_x + lateral * nx, green_y + lateral * ny, green_x, green_y,
@@ -182,8 +185,8 @@ def raw_stripe(random, width, height):
 
 
 # CASES
-def config(width, height, x0, y0, cell, bayer=0, gains=(0x100, 0x100, 0x100), sharpen=0):
-    return model.Config(width, height, x0, y0, cell, bayer, gains[0], gains[1], gains[2], sharpen)
+def config(width, height, x0, y0, cell, bayer=0, gains=(0x100, 0x100, 0x100), sharpen=0, output=(0, 256)):
+    return model.Config(width, height, x0, y0, cell, bayer, gains[0], gains[1], gains[2], sharpen, *output)
 
 
 def stripe(cfg, flags=model.FLAG_ARM, attempt=False):
@@ -192,7 +195,8 @@ def stripe(cfg, flags=model.FLAG_ARM, attempt=False):
 
 def case_workload():
     mesh = build_mesh(3, radial(-51.2, 1.5, -1.5))
-    stripes = [stripe(config(256, 256, x0, 1408, 3, 0, (0x1A0, 0x100, 0x180), 64)) for x0 in (1024, 1280)]
+    # overlapping stripes, output columns 1040 to 1263 and 1264 to 1487 of the image
+    stripes = [stripe(config(256, 256, x0, 1408, 3, 0, (0x1A0, 0x100, 0x180), 64, (16, 224))) for x0 in (1024, 1248)]
     return dict(seed=101, mesh=mesh, stripes=stripes)
 
 
@@ -211,9 +215,9 @@ def case_widths():
     bottom = 12 * size - 16
     stripes = [
         stripe(config(16, 16, 0, 0, 0, 0, (0x100, 0x100, 0x100), 32)),
-        stripe(config(256, 16, 16 * size - 256, 0, 0, 1, (0x110, 0x100, 0x130), 32)),
+        stripe(config(256, 16, 16 * size - 256, 0, 0, 1, (0x110, 0x100, 0x130), 32, (2, 254))),
         stripe(config(16, 16, 16 * size - 16, bottom, 0, 2, (0x100, 0x120, 0x100), 32)),
-        stripe(config(256, 16, 0, bottom, 0, 3, (0x140, 0x100, 0x0C0), 32)),
+        stripe(config(256, 16, 0, bottom, 0, 3, (0x140, 0x100, 0x0C0), 32, (0, 254))),
     ]
     return dict(seed=103, mesh=mesh, stripes=stripes)
 
@@ -221,18 +225,19 @@ def case_widths():
 def case_configs():
     mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
     half = config(32, 16, 40, 300, 1)
+    # Stripe 5 asks for OUT_START 23 and OUT_WIDTH 6, which the clamps turn into columns 16 to 31.
     stripes = [
-        stripe(config(32, 16, 448, 8, 0, 0, (0x100, 0x100, 0x100), 0)),
-        stripe(config(32, 16, 1600, 1200, 2, 1, (0x1C0, 0x0E0, 0x200), 200)),
-        stripe(config(32, 16, 100, 50, 1, 3, (0x080, 0x100, 0x300), 17), flags=0),
-        model.Stripe(model.FLAG_HALF, half.words()[0:2] + (0, 0, 0, 0)),
-        stripe(config(32, 16, 3000, 200, 3, 2, (0x155, 0xFFF, 0x0AA), 255)),
+        stripe(config(32, 16, 448, 8, 0, 0, (0x100, 0x100, 0x100), 0, (8, 16))),
+        stripe(config(32, 16, 1600, 1200, 2, 1, (0x1C0, 0x0E0, 0x200), 200, (4, 20))),
+        stripe(config(32, 16, 100, 50, 1, 3, (0x080, 0x100, 0x300), 17, (10, 16)), flags=0),
+        model.Stripe(model.FLAG_HALF, half.words()[0:2] + (0, 0, 0, 0, 0)),
+        stripe(config(32, 16, 3000, 200, 3, 2, (0x155, 0xFFF, 0x0AA), 255, (23, 6))),
     ]
     return dict(seed=104, mesh=mesh, stripes=stripes)
 
 
 def case_tallmesh():
-    mesh = build_mesh(1, vertical_stretch(30.0, 0.85, 3.0, 0.5))
+    mesh = build_mesh(1, vertical_stretch(30.0, 40.0, 0.85, 3.0, 0.5))
     stripes = [
         stripe(config(64, 48, 480, 0, 1, 0, (0x100, 0x100, 0x100), 64)),
         stripe(config(64, 48, 896, 12 * 64 - 48, 1, 0, (0x100, 0x100, 0x100), 64)),
@@ -307,7 +312,7 @@ def bank_conflict_pairs(mesh, cfg):
     geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
     count = 0
     for y in range(cfg.height):
-        for pair in range(cfg.width // 2):
+        for pair in range(geometry.column_a.shape[1] // 2):
             banks = {}
             for x in (2 * pair, 2 * pair + 1):
                 for row in (geometry.row_a[y, x], geometry.row_b[y, x]):
@@ -331,7 +336,7 @@ def lookup_pairs(mesh, cfg):
     spread = 0
     held = 0
     for y in range(cfg.height):
-        for x in range(2, cfg.width, 2):
+        for x in range(2, geometry.column_a.shape[1], 2):
             even = site_blocks(geometry, y, x)
             odd = site_blocks(geometry, y, x + 1)
             previous = (site_blocks(geometry, y, x - 2), site_blocks(geometry, y, x - 1))
@@ -346,10 +351,11 @@ def lookup_pairs(mesh, cfg):
 
 
 def stale_steps(mesh, cfg):
-    # raster steps of the displacement per mesh cell, and how many repeat the step before them
+    # raster steps of the displacement per mesh cell of the walk, and how many repeat the step before them
     shift = cfg.shift
-    first = cfg.x0 >> shift
-    last = (cfg.x0 + cfg.width - 1) >> shift
+    walk_first, walk_end = cfg.walk_pairs
+    first = (cfg.x0 + 2 * walk_first) >> shift
+    last = (cfg.x0 + 2 * walk_end - 1) >> shift
     vertical = model.vertical_interpolation(mesh, cfg.cell, cfg.y0 + np.arange(cfg.height))
     steps = (vertical[:, first + 1:last + 2, :] - vertical[:, first:last + 1, :]).reshape(-1, 6)
     return int(np.count_nonzero(np.all(steps[1:] == steps[:-1], axis=1)))
@@ -364,10 +370,13 @@ def check_intent(name, data, results):
     stats = [result.stats for result in results]
     expects = [result.expect for result in results]
     problems = []
+    ranges = [result.config.output_pairs for result in results]
     if name == "widths":
         for key in ("left_clamps", "right_clamps", "top_clamps", "bottom_clamps"):
             if not sum(s[key] for s in stats):
                 problems.append(f"no {key}")
+        if ranges[1] != (1, 128) or ranges[3] != (0, 127):
+            problems.append(f"256-wide output ranges {ranges[1]} and {ranges[3]}")
         if any(e & model.WINDOW_CLAMP for e in expects):
             problems.append("stripe edges raise WINDOW_CLAMP")
     if name == "configs":
@@ -375,11 +384,27 @@ def check_intent(name, data, results):
             problems.append(f"unarmed starts {expects}")
         if len({result.config for result in results}) != 3:
             problems.append("stripes 3 and 4 do not reuse the active set of stripe 2")
+        inside = [0 < first and end < cfg.width // 2 and (first, end) == (cfg.out_start // 2, (cfg.out_start
+                  + cfg.out_width) // 2) for (first, end), cfg in zip(ranges, (r.config for r in results))]
+        if inside[0:2] != [True, True]:
+            problems.append(f"stripes 1 and 2 output ranges {ranges[0:2]} not strictly inside and legal")
+        last = results[4].config
+        if last.out_start <= last.width - 16 or last.out_width >= 16 or ranges[4] == (last.out_start // 2, (
+                last.out_start + last.out_width) // 2):
+            problems.append(f"stripe 5 output range {ranges[4]} is not one that the clamps change")
     if name == "tallmesh":
         for result in results:
             low, high = vertical_extremes(data["mesh"], result.config)
             if max(abs(low), abs(high)) <= 13:
                 problems.append(f"vertical displacement {low:.1f}..{high:.1f} within 13 rows")
+        bottom = results[1].config
+        low, _ = vertical_extremes(data["mesh"], bottom)
+        if low >= -32:
+            problems.append(f"bottom stripe reaches only {low:.1f} rows")
+        # block rows beyond Lb(H-1) + 15 are written only after the last row, while the padding rows run
+        last_low = int(model.stripe_geometry(data["mesh"], bottom, check_stepping=False).window_low[-1])
+        if last_low + WINDOW_BLOCK_ROWS >= bottom.block_rows:
+            problems.append(f"bottom stripe Lb(H-1) = {last_low} leaves no block row to write after its last row")
         if any(e & model.WINDOW_CLAMP for e in expects):
             problems.append("WINDOW_CLAMP raised")
     if name == "window":
@@ -403,8 +428,12 @@ def check_intent(name, data, results):
         for number, result in enumerate(results):
             if result.config.width > 44 or stale_steps(data["mesh"], result.config):
                 problems.append(f"stripe {number + 1} is wider than 44 or repeats a mesh step")
-    if name == "workload" and any(e & model.WINDOW_CLAMP for e in expects):
-        problems.append("WINDOW_CLAMP raised")
+    if name == "workload":
+        if any(e & model.WINDOW_CLAMP for e in expects):
+            problems.append("WINDOW_CLAMP raised")
+        columns = [(r.config.x0 + 2 * first, r.config.x0 + 2 * end) for r, (first, end) in zip(results, ranges)]
+        if columns != [(1040, 1264), (1264, 1488)]:
+            problems.append(f"output columns {columns} do not abut at 1264")
     return problems
 
 
@@ -439,7 +468,7 @@ def generate(name, folder):
     for item, result in zip(stripes, results):
         words = (item.flags,) + tuple(item.words) + (result.expect,)
         lines.append(int("".join(f"{word:08x}" for word in words), 16))
-    write_lines(folder / "stripes.hex", lines, 64)
+    write_lines(folder / "stripes.hex", lines, 72)
     raw = [beat for image in raws for beat in model.raw_beats(image)]
     rgb = [beat for result in results for beat in result.beats]
     write_lines(folder / "raw.hex", raw, 25)
@@ -462,7 +491,10 @@ def main():
         data, results, raw_count, rgb_count = generate(name, arguments.out / name)
         for result in results:
             for key, value in result.stats.items():
-                totals[key] = totals.get(key, 0) + value
+                if key.startswith("neighbour_margin"):
+                    totals[key] = min(totals.get(key, value), value)
+                else:
+                    totals[key] = totals.get(key, 0) + value
         problems += [f"{name}: {problem}" for problem in check_intent(name, data, results)]
         if not arguments.quiet:
             expects = " ".join(f"{result.expect:x}" for result in results)
