@@ -196,7 +196,8 @@ def stripe(cfg, flags=model.FLAG_ARM, attempt=False):
 def case_workload():
     mesh = build_mesh(3, radial(-51.2, 1.5, -1.5))
     # overlapping stripes, output columns 1040 to 1263 and 1264 to 1487 of the image
-    stripes = [stripe(config(256, 256, x0, 1408, 3, 0, (0x1A0, 0x100, 0x180), 64, (16, 224))) for x0 in (1024, 1248)]
+    stripes = [stripe(config(256, 256, x0, 1408, 3, 0, (0x1A0, 0x100, 0x180), 64, (16, 224)))
+               for x0 in (1024, 1248)]
     return dict(seed=101, mesh=mesh, stripes=stripes)
 
 

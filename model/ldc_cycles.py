@@ -69,14 +69,17 @@ def block_list(geometry, y, x_pair):
 
 
 def stripe_work(mesh, cfg):
+    # the geometry's arrays start at the walk's first column
     geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
+    walk_first, walk_end = cfg.walk_pairs
+    output_first, output_end = cfg.output_pairs
     pairs = []
-    per_row = cfg.width // 2
     for y in range(cfg.height + 2):
         padding = y >= cfg.height
-        for pair in range(per_row):
-            blocks = () if padding else block_list(geometry, y, 2 * pair)
-            pairs.append(Pair(blocks, y, pair == 0, pair == per_row - 1, padding, y >= 2))
+        for pair in range(walk_first, walk_end):
+            blocks = () if padding else block_list(geometry, y, 2 * (pair - walk_first))
+            output = y >= 2 and output_first <= pair < output_end
+            pairs.append(Pair(blocks, y, pair == walk_first, pair == walk_end - 1, padding, output))
     return StripeWork(cfg, pairs, [int(v) for v in geometry.window_low], [int(v) for v in geometry.window_high])
 
 
@@ -272,7 +275,7 @@ def run(case_folder, entries):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--case", type=Path, default=ROOT / "tests" / "cases" / "workload")
-    parser.add_argument("--entries", type=int, nargs="+", default=[8, 10, 12, 14, 16])
+    parser.add_argument("--entries", type=int, nargs="+", default=[8, 12, 16])
     arguments = parser.parse_args()
     print(f"{'entries':>7} {'cycles':>7} {'figure':>6} {'fills':>6} {'window':>6} {'claim':>6} {'bank':>6} "
           f"{'empty':>6} {'claims':>6}")

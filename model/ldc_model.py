@@ -460,7 +460,8 @@ def demosaic_sharpen(mosaic, cfg, counted=slice(None)):
         "green_saturated_low": int(np.count_nonzero(chroma & (green_counted < 0))),
         "chroma_saturated_high": int(np.count_nonzero(green_site & ((chroma_h_counted > SAMPLE_MAX)
                                                                     | (chroma_v_counted > SAMPLE_MAX)))),
-        "chroma_saturated_low": int(np.count_nonzero(green_site & ((chroma_h_counted < 0) | (chroma_v_counted < 0)))),
+        "chroma_saturated_low": int(np.count_nonzero(green_site & ((chroma_h_counted < 0)
+                                                                   | (chroma_v_counted < 0)))),
         "sharpen_nonzero": int(np.count_nonzero(counted_part(delta))),
         "output_saturated_high": int(sum(np.count_nonzero(value > SAMPLE_MAX) for value in sums)),
         "output_saturated_low": int(sum(np.count_nonzero(value < 0) for value in sums)),
@@ -812,7 +813,8 @@ def selftest():
            (geometry.walk_first, int(np.array_equal(walk_mosaic, whole_mosaic[:, 18:18 + walk_mosaic.shape[1]]))),
            (18, 1))
     expect("walk column 18 mirrors about itself, not the stripe edge",
-           (int(np.array_equal(walk_red[:, 0], mirrored[:, 0])), int(np.array_equal(walk_red[:, 0], whole_red[:, 18]))),
+           (int(np.array_equal(walk_red[:, 0], mirrored[:, 0])),
+            int(np.array_equal(walk_red[:, 0], whole_red[:, 18]))),
            (1, 0))
 
     # row window over the walk's mesh columns only: +40 px at mesh column 10
@@ -821,8 +823,8 @@ def selftest():
     base = dict(width=256, height=64, x0=64, y0=64, cell=0)
     whole = stripe_geometry(mesh, Config(**base))
     left = stripe_geometry(mesh, Config(**base, out_start=0, out_width=128))
-    expect("whole stripe reaches mesh column 10 and clamps", (whole.window_high[0], int(whole.window_clamp_sites.any())),
-           (15, 1))
+    expect("whole stripe reaches mesh column 10 and clamps",
+           (whole.window_high[0], int(whole.window_clamp_sites.any())), (15, 1))
     expect("walk to column 129 ends at mesh column 7, no clamp", (left.window_low[10], left.window_high[10],
                                                                    int(left.window_clamp_sites.any())), (4, 6, 0))
 
