@@ -221,6 +221,9 @@ module ldc
   logic                  sample_row_last;
   logic                  sample_stripe_first;
   logic                  sample_stripe_last;
+  logic                  sample_makes_output;
+  logic                  sample_out_sos;
+  logic                  sample_out_eol;
 
   ldc_patch_file #(
     .PATCH_ENTRIES (PATCH_ENTRIES)
@@ -250,7 +253,10 @@ module ldc
     .sample_row_first    (sample_row_first),
     .sample_row_last     (sample_row_last),
     .sample_stripe_first (sample_stripe_first),
-    .sample_stripe_last  (sample_stripe_last)
+    .sample_stripe_last  (sample_stripe_last),
+    .sample_makes_output (sample_makes_output),
+    .sample_out_sos      (sample_out_sos),
+    .sample_out_eol      (sample_out_eol)
   );
 
   // RESAMPLERS
@@ -284,17 +290,19 @@ module ldc
   );
 
   // The resamplers take two cycles, so the pair's flags take two flops
-  logic [1:0][4:0] flags_delay;
+  logic [1:0][7:0] flags_delay;
   mosaic_pair_t    mosaic;
 
   always_ff @(posedge clk) begin
-    flags_delay[0] <= {sample_padding, sample_row_first, sample_row_last, sample_stripe_first, sample_stripe_last};
+    flags_delay[0] <= {sample_padding, sample_row_first, sample_row_last, sample_stripe_first, sample_stripe_last,
+                       sample_makes_output, sample_out_sos, sample_out_eol};
     flags_delay[1] <= flags_delay[0];
   end
 
   always_comb begin
     mosaic.sample = resampled;
-    {mosaic.padding, mosaic.row_first, mosaic.row_last, mosaic.stripe_first, mosaic.stripe_last} = flags_delay[1];
+    {mosaic.padding, mosaic.row_first, mosaic.row_last, mosaic.stripe_first, mosaic.stripe_last,
+     mosaic.makes_output, mosaic.out_sos, mosaic.out_eol} = flags_delay[1];
   end
 
   // DEMOSAIC, GAINS AND SHARPENING

@@ -1,4 +1,4 @@
-// Edge-directed 5x5 demosaic over a four-row store, one RGB pair out for every mosaic pair in.
+// Edge-directed 5x5 demosaic over a four-row store, one RGB pair out for every mosaic pair that makes output.
 module ldc_demosaic
   import ldc_pkg::*;
 (
@@ -147,6 +147,7 @@ module ldc_demosaic
   logic             read_second_row;   // output row 1
   logic             read_makes_output;
   logic             read_sos;
+  logic             read_eol;
   logic             read_green_left;
   logic             read_red_row;
 
@@ -176,8 +177,9 @@ module ldc_demosaic
     read_second_padding <= padding_ended_now;
     read_top_row <= row_now == 3'd2;
     read_second_row <= row_now == 3'd3;
-    read_makes_output <= row_now[2] | row_now[1];
-    read_sos <= in.row_first && row_now == 3'd2;
+    read_makes_output <= in.makes_output;
+    read_sos <= in.out_sos;
+    read_eol <= in.out_eol;
     read_green_left <= green_left_now;
     read_red_row <= odd_now == bayer_now[1];
   end
@@ -206,6 +208,7 @@ module ldc_demosaic
   logic                  column_second_row;
   logic                  column_makes_output;
   logic                  column_sos;
+  logic                  column_eol;
   logic                  column_green_left;
   logic                  column_red_row;
 
@@ -235,6 +238,7 @@ module ldc_demosaic
     column_second_row <= read_second_row;
     column_makes_output <= read_makes_output;
     column_sos <= read_sos;
+    column_eol <= read_eol;
     column_green_left <= read_green_left;
     column_red_row <= read_red_row;
   end
@@ -266,6 +270,7 @@ module ldc_demosaic
     logic last;
     logic makes_output;
     logic sos;
+    logic eol;
     logic green_left;
     logic red_row;
   } window_tag_t;
@@ -285,6 +290,7 @@ module ldc_demosaic
     column_tag.last = column_last;
     column_tag.makes_output = column_makes_output;
     column_tag.sos = column_sos;
+    column_tag.eol = column_eol;
     column_tag.green_left = column_green_left;
     column_tag.red_row = column_red_row;
   end
@@ -439,7 +445,7 @@ module ldc_demosaic
 
   always_ff @(posedge clk) begin
     stage_sos <= {stage_sos[SITE_STAGES-2:0], window_tag[1].sos};
-    stage_eol <= {stage_eol[SITE_STAGES-2:0], window_tag[1].last};
+    stage_eol <= {stage_eol[SITE_STAGES-2:0], window_tag[1].eol};
     stage_green_left <= {stage_green_left[SITE_STAGES-2:0], window_tag[1].green_left};
     stage_red_row <= {stage_red_row[SITE_STAGES-2:0], window_tag[1].red_row};
   end

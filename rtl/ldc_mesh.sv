@@ -24,10 +24,12 @@ module ldc_mesh
 );
 
   // STRIPE STATE
+  localparam int SETUP_STAGES = 7;
+
   logic busy;
   logic stripe_done;
   logic start;
-  logic [2:0] setup;
+  logic [SETUP_STAGES-1:0] setup;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -40,22 +42,34 @@ module ldc_mesh
       end else if (stripe_done) begin
         busy <= 1'b0;
       end
-      setup <= {setup[1:0], stripe_go};
-      start <= setup[2];
+      setup <= {setup[SETUP_STAGES-2:0], stripe_go};
+      start <= setup[SETUP_STAGES-1];
     end
   end
 
   // STRIPE CONSTANTS
+  // The output range and the walk are counted in column pairs. The walk takes one pair of margin on each
+  // side of the output range that does not end at the stripe's edge, for the demosaic's 5x5 window.
   logic [1:0]  mesh_cell;
   logic [1:0]  bayer;
   logic [11:0] height;
-  logic [13:0] x_end;
-  logic [7:0]  mesh_column;
   logic [7:0]  mesh_row;
-  logic [7:0]  fx0;
   logic [7:0]  fy0;
   logic [6:0]  pair_last;
   logic [10:0] block_last;
+  logic [7:0]  pair_count;
+  logic [6:0]  out_first;
+  logic [7:0]  out_span;
+  logic [7:0]  out_capped;
+  logic [7:0]  out_minimum;
+  logic [7:0]  out_end;
+  logic [6:0]  out_last;
+  logic [6:0]  walk_first;
+  logic [6:0]  walk_last;
+  logic [13:0] x_start;
+  logic [13:0] x_end;
+  logic [7:0]  mesh_column;
+  logic [7:0]  fx0;
   logic [8:0]  column_high;
   logic [8:0]  column_step_high;
   logic [7:0]  base_address;
@@ -64,14 +78,20 @@ module ldc_mesh
   logic [4:0]  start_shift;
   logic [7:0]  start_mask;
   logic [4:0]  cell_shift;
+  logic [7:0]  cell_mask;
+  logic [7:0]  first_limit;
+  logic [8:0]  out_sum;
 
   assign start_shift = 5'd5 + 5'(cfg.mesh_cell);
   assign start_mask = 8'((9'd32 << cfg.mesh_cell) - 9'd1);
   assign cell_shift = 5'd5 + 5'(mesh_cell);
+  assign cell_mask = 8'((9'd32 << mesh_cell) - 9'd1);
+  assign first_limit = (cfg.width[8:1] >= 8'd8) ? cfg.width[8:1] - 8'd8 : 8'd0;
+  assign out_sum = 9'(out_first) + 9'(out_span);
 
-  logic [2:0] setup_clk;
+  logic [SETUP_STAGES-1:0] setup_clk;
 
-  for (genvar i = 0; i < 3; i++) begin : g_setup_gate
+  for (genvar i = 0; i < SETUP_STAGES; i++) begin : g_setup_gate
     ldc_clock_gate u_setup_gate (
       .clk         (clk),
       .enable      (setup[i]),
@@ -84,22 +104,44 @@ module ldc_mesh
     mesh_cell <= cfg.mesh_cell;
     bayer <= cfg.bayer;
     height <= cfg.height;
-    x_end <= 14'(cfg.x0) + 14'(cfg.width);
-    mesh_column <= 8'(cfg.x0 >> start_shift);
     mesh_row <= 8'(cfg.y0 >> start_shift);
-    fx0 <= 8'(cfg.x0) & start_mask;
     fy0 <= 8'(cfg.y0) & start_mask;
     pair_last <= 7'(cfg.width >> 1) - 7'd1;
     block_last <= 11'(cfg.height >> 1) - 11'd1;
+    pair_count <= cfg.width[8:1];
+    out_first <= 7'((cfg.out_start[8:1] < first_limit) ? cfg.out_start[8:1] : first_limit);
+    out_span <= cfg.out_width[8:1];
   end
 
   always_ff @(posedge setup_clk[1]) begin
+    out_capped <= (out_sum < 9'(pair_count)) ? out_sum[7:0] : pair_count;
+    out_minimum <= 8'(out_first) + 8'd8;
+    walk_first <= out_first - 7'(out_first != '0);
+  end
+
+  always_ff @(posedge setup_clk[2]) begin
+    out_end <= (out_capped > out_minimum) ? out_capped : out_minimum;
+  end
+
+  always_ff @(posedge setup_clk[3]) begin
+    out_last <= 7'(out_end - 8'd1);
+    walk_last <= 7'((out_end == pair_count) ? out_end - 8'd1 : out_end);
+    x_start <= 14'(cfg.x0) + 14'({walk_first, 1'b0});
+  end
+
+  always_ff @(posedge setup_clk[4]) begin
+    x_end <= 14'(cfg.x0) + 14'({walk_last, 1'b0}) + 14'd2;
+    mesh_column <= 8'(x_start >> cell_shift);
+    fx0 <= 8'(x_start) & cell_mask;
+  end
+
+  always_ff @(posedge setup_clk[5]) begin
     column_high <= 9'((x_end - 14'd1) >> cell_shift);
     column_step_high <= 9'((x_end - 14'd2) >> cell_shift);
     base_address <= (mesh_row << 4) + mesh_row + mesh_column;
   end
 
-  always_ff @(posedge setup_clk[2]) begin
+  always_ff @(posedge setup_clk[6]) begin
     column_count <= 4'(column_high - 9'(mesh_column) + 9'd2);
     step_count <= 4'(column_step_high - 9'(mesh_column) + 9'd1);
   end
@@ -211,6 +253,10 @@ module ldc_mesh
     .mesh_cell          (mesh_cell),
     .height             (height),
     .pair_last          (pair_last),
+    .walk_first         (walk_first),
+    .walk_last          (walk_last),
+    .out_first          (out_first),
+    .out_last           (out_last),
     .block_last         (block_last),
     .fx0                (fx0),
     .record_valid       (record_valid),

@@ -11,8 +11,12 @@ module ldc_mesh_stepper
   input  logic [1:0]       mesh_cell,
   input  logic [11:0]      height,
   input  logic [6:0]       pair_last,       // W/2 - 1
+  input  logic [6:0]       walk_first,      // first pair of each row
+  input  logic [6:0]       walk_last,
+  input  logic [6:0]       out_first,       // first pair that makes output
+  input  logic [6:0]       out_last,
   input  logic [10:0]      block_last,      // H/2 - 1
-  input  logic [7:0]       fx0,             // X0 within its mesh cell
+  input  logic [7:0]       fx0,             // first walk column within its mesh cell
 
   // ROW RECORD
   input  logic             record_valid,
@@ -45,6 +49,7 @@ module ldc_mesh_stepper
   logic [11:0]        site_row;
   logic [6:0]         site_pair;
   logic [7:0]         site_fx;          // X0 + 2 * pair within its mesh cell
+  logic               site_first;
   logic               site_last_pixel;  // the odd site starts the next cell
   logic               site_cross;       // the next pair starts in the next cell
   logic               site_last;
@@ -107,7 +112,8 @@ module ldc_mesh_stepper
   always_ff @(posedge site_clk) begin
     if (!site_valid || site_last) begin
       site_row <= next_row;
-      site_pair <= '0;
+      site_pair <= walk_first;
+      site_first <= 1'b1;
       site_fx <= fx0;
       site_last_pixel <= fx0 == cell_mask;
       site_cross <= fx0[7:1] == cell_mask[7:1];
@@ -119,10 +125,11 @@ module ldc_mesh_stepper
       end
     end else begin
       site_pair <= site_pair + 7'd1;
+      site_first <= 1'b0;
       site_fx <= (site_fx + 8'd2) & cell_mask;
       site_last_pixel <= site_fx == cell_mask - 8'd2;
       site_cross <= site_fx[7:1] == 7'((cell_mask - 8'd3) >> 1);
-      site_last <= site_pair + 7'd1 == pair_last;
+      site_last <= site_pair + 7'd1 == walk_last;
     end
   end
 
@@ -177,6 +184,8 @@ module ldc_mesh_stepper
   logic               position_stripe_first;
   logic               position_stripe_last;
   logic               position_makes_output;
+  logic               position_out_sos;
+  logic               position_out_eol;
   logic               position_odd_row;
   logic               position_padding;
   logic [10:0]        position_low;
@@ -212,11 +221,13 @@ module ldc_mesh_stepper
       position_phase_x[s] <= lattice[2*s][4:0];
       position_phase_y[s] <= lattice[2*s+1][4:0];
     end
-    position_row_first <= site_pair == '0;
+    position_row_first <= site_first;
     position_row_last <= site_last;
-    position_stripe_first <= site_row == '0 && site_pair == '0;
+    position_stripe_first <= site_row == '0 && site_first;
     position_stripe_last <= site_row == height + 12'd1 && site_last;
-    position_makes_output <= site_row >= 12'd2;
+    position_makes_output <= site_row >= 12'd2 && site_pair >= out_first && site_pair <= out_last;
+    position_out_sos <= site_row == 12'd2 && site_pair == out_first;
+    position_out_eol <= site_pair == out_last;
     position_odd_row <= site_row[0];
     position_padding <= !site_real;
     position_low <= site_low;
@@ -318,6 +329,8 @@ module ldc_mesh_stepper
     pair.stripe_first <= position_stripe_first;
     pair.stripe_last <= position_stripe_last;
     pair.makes_output <= position_makes_output;
+    pair.out_sos <= position_out_sos;
+    pair.out_eol <= position_out_eol;
     pair.window_low <= position_low;
     pair.window_high <= position_high;
     output_event <= !position_padding && (|clamp_event);

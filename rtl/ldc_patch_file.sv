@@ -39,7 +39,10 @@ module ldc_patch_file
   output logic                   sample_row_first,
   output logic                   sample_row_last,
   output logic                   sample_stripe_first,
-  output logic                   sample_stripe_last
+  output logic                   sample_stripe_last,
+  output logic                   sample_makes_output,
+  output logic                   sample_out_sos,
+  output logic                   sample_out_eol
 );
 
   localparam int INDEX_BITS = $clog2(PATCH_ENTRIES);
@@ -61,6 +64,8 @@ module ldc_patch_file
     logic             stripe_first;
     logic             stripe_last;
     logic             makes_output;
+    logic             out_sos;
+    logic             out_eol;
     logic [10:0]      window_low;
     logic [10:0]      window_high;
   } request_t;
@@ -75,6 +80,9 @@ module ldc_patch_file
     logic             row_last;
     logic             stripe_first;
     logic             stripe_last;
+    logic             makes_output;
+    logic             out_sos;
+    logic             out_eol;
   } carry_t;
 
   request_t                          incoming;
@@ -147,6 +155,8 @@ module ldc_patch_file
     incoming.stripe_first = pair.stripe_first;
     incoming.stripe_last = pair.stripe_last;
     incoming.makes_output = pair.makes_output;
+    incoming.out_sos = pair.out_sos;
+    incoming.out_eol = pair.out_eol;
     incoming.window_low = pair.window_low;
     incoming.window_high = pair.window_high;
   end
@@ -344,6 +354,9 @@ module ldc_patch_file
     request_carry.row_last <= head.row_last;
     request_carry.stripe_first <= head.stripe_first;
     request_carry.stripe_last <= head.stripe_last;
+    request_carry.makes_output <= head.makes_output;
+    request_carry.out_sos <= head.out_sos;
+    request_carry.out_eol <= head.out_eol;
     request_column <= head.sample_column;
     bank_carry <= request_carry;
     bank_column <= request_column;
@@ -411,6 +424,9 @@ module ldc_patch_file
     sample_row_last <= read_carry.row_last;
     sample_stripe_first <= read_carry.stripe_first;
     sample_stripe_last <= read_carry.stripe_last;
+    sample_makes_output <= read_carry.makes_output;
+    sample_out_sos <= read_carry.out_sos;
+    sample_out_eol <= read_carry.out_eol;
   end
 
   // CHECKS
@@ -427,6 +443,13 @@ module ldc_patch_file
     $past(rst, 1) === 1'b0 && $past(rst, 2) === 1'b0
     |-> (bank_victim[0] | bank_victim[1] | bank_victim[2] | bank_victim[3])
         == $past(slot_entry[0] | slot_entry[1] | slot_entry[2] | slot_entry[3], 2));
+
+  // Every fill reads a block row that the input has written in this stripe and not yet overwritten, so the
+  // start rule and the input's window rule hold whatever the phase rounding does.
+  for (genvar b = 0; b < 4; b++) begin : g_fill_row_check
+    fill_row_written: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      fill_bank_used[b] |-> rows_written != '0 && 6'(rows_written[5:0] - 6'd1 - fill_block[b][11:6]) < 6'd16);
+  end
 
   credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_BITS'(OUTPUT_DEPTH));
 

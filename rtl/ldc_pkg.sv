@@ -36,7 +36,9 @@ package ldc_pkg;
     logic        row_last;
     logic        stripe_first;
     logic        stripe_last;   // last padding pair of the stripe
-    logic        makes_output;  // takes an output credit: row 2 and below, or padding
+    logic        makes_output;  // takes an output credit: row 2 and below, or padding, in the output range
+    logic        out_sos;       // makes the stripe's first output beat
+    logic        out_eol;       // makes the last output beat of its row
     logic [10:0] window_low;    // Lb of this row
     logic [10:0] window_high;   // Hb of this row
   } pair_t;
@@ -49,6 +51,9 @@ package ldc_pkg;
     logic             row_last;
     logic             stripe_first;
     logic             stripe_last;
+    logic             makes_output;
+    logic             out_sos;
+    logic             out_eol;
   } mosaic_pair_t;
 
   // ONE RGB OUTPUT BEAT
