@@ -103,3 +103,63 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - minor
      - Banks at R180 and MX.
      - floorplan check script
+
+Second review
+-------------
+
+A second reading of the plan and the requirements gave six cases, found by reading alone. Each now has a directed
+test, an assertion or a model check. Cases S3 and S4 were run on the RTL before their fix and failed there. The
+table keeps the cases that held for the plan, with what the specification already did about them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An edge stripe with +30 px of horizontal displacement: about 30 columns at its right edge take clamped
+       sources and repeat one sample, and overlapping the stripes does not help, because the block emits every
+       column it takes in.
+     - serious
+     - An output range per stripe (``OUTPUT`` register). The pipe walks the range with one pair of margin on
+       each side and emits only the range, so stripes overlap by the displacement and the margin.
+     - bench ``workload`` (overlapping stripes, figure against 1.8), ``configs`` and ``widths`` (inner ranges,
+       ranges at the stripe edge, limited illegal values); model self-test
+   * - S2
+     - A bottom displacement beyond -32 rows: the last output row's window holds back the stripe's last block
+       rows, and the input waits for ever.
+     - serious
+     - Already in the specification: once the padding reaches the lookup, the input writes its remaining block
+       rows without the limit (section Row window).
+     - bench ``tallmesh`` (bottom stripe to -39 rows, five block rows held back until the padding)
+   * - S3
+     - Shadow registers written after ``ARM``: a stripe start between two of the writes takes half of the new
+       set. The part about a ring reset did not hold, since the held set lives in the ring domain and a ring
+       reset blocks decisions.
+     - serious
+     - A shadow write while ``ARM`` is set is refused with status 2 and sets ``SHADOW_WRITE_ERROR``.
+     - bench ``configs`` (writes while armed), ``ring_reset``
+   * - S4
+     - A mesh commit taken while the core starts a stripe. As written (``HOLD`` clear) it did not hold: such a
+       commit is refused. A fast clear and set of ``HOLD`` did open mesh writes on the core's old answer while
+       the core took a first beat in the gap.
+     - serious
+     - ``HOLD`` crosses as a four-phase request and answer (section Clocks, resets and test).
+     - bench ``meshwrite`` (``HOLD`` cleared and set again with a first beat offered, then a commit)
+   * - S5
+     - Padding rows that fetch the mirrored source rows after the input has overwritten them.
+     - serious
+     - Already in the specification: the demosaic mirrors the padding rows from its row store and padding pairs
+       fetch nothing.
+     - bench ``tallmesh`` (bottom stripe to -39 rows)
+   * - S6
+     - The start rule on a fractional ``s_max`` while the phase rounds up: a fill of a block row that is not yet
+       written, kept in the patch file as stale data.
+     - minor
+     - Already in the specification: the bound uses the displacement rounded up to whole rows, which the
+       rounded position never passes, and every fill is clamped to ``Hb(y)``.
+     - assertion ``fill_row_written`` in the patch file; bound check in the reference model

@@ -114,8 +114,8 @@ RGB output
 A beat is transferred in a cycle where ``rgb_valid`` and ``rgb_ready`` are both high. While ``rgb_valid`` is
 high and ``rgb_ready`` is low, the beat and its flags are held unchanged. The left pixel (even column) is in
 bits 35:0 and the right pixel in bits 71:36. Each pixel is ``{R, G, B}``, with R in its bits 35:24, G in 23:12
-and B in 11:0. A stripe of width W and height H gives H rows of W/2 beats, in raster order. ``rgb_valid`` is
-low during a core reset and in the first cycle after it.
+and B in 11:0. A stripe of height H gives H rows of its output range (section Output range), in raster order.
+``rgb_valid`` is low during a core reset and in the first cycle after it.
 
 Configuration ring
 ------------------
@@ -203,7 +203,8 @@ closed and busy the status is 2, and a commit header without a data word has no 
    * - 1
      - done
    * - 2
-     - refused: an address that is not in the map, or a mesh commit while mesh writes are closed
+     - refused: an address that is not in the map, a mesh commit while mesh writes are closed, or a shadow write
+       while ``ARM`` is set
    * - 3
      - busy: a mesh commit while the previous mesh word has not yet been written
 
@@ -260,6 +261,12 @@ All registers live in the ring clock domain. Reset values are those after a ring
      - ``raw_sos`` or ``raw_eol`` disagreed with the beat count
    * -
      -
+     - 4 ``SHADOW_WRITE_ERROR``
+     - W1C
+     - 0
+     - a shadow write was refused because ``ARM`` was set
+   * -
+     -
      - 8 ``BUSY``
      - RO
      - 0
@@ -269,7 +276,7 @@ All registers live in the ring clock domain. Reset values are those after a ring
      - 9 ``MESH_OPEN``
      - RO
      - 0
-     - mesh writes are accepted: ``HOLD`` is set and the core is idle and has seen ``HOLD``
+     - mesh writes are accepted: ``HOLD`` is set and the core has answered it while idle (section Mesh writes)
    * - 0x02
      - ``GEOMETRY``
      - 8:0 ``WIDTH``
@@ -354,12 +361,39 @@ All registers live in the ring clock domain. Reset values are those after a ring
      - RW
      - 0
      - ``{By, Bx}`` of the staged word; a write commits the staged word
+   * - 0x0C
+     - ``OUTPUT``
+     - 8:0 ``OUT_START``
+     - RW shadow
+     - 0
+     - first output column of the stripe, even, at most ``WIDTH`` - 16
+   * -
+     -
+     - 24:16 ``OUT_WIDTH``
+     - RW shadow
+     - 256
+     - output width in pixels, even, from 16 to 256
 
-The shadow registers form the shadow set. The core holds the active set, a copy of the shadow set that one
+The shadow registers (``GEOMETRY`` to ``SHARPEN``, and ``OUTPUT``) form the shadow set. The core holds the active set, a copy of the shadow set that one
 stripe uses from its first beat to its last output beat. The active set has no reset: software must arm the
 block before the first stripe after power-up. Stripe geometry must keep the stripe inside the mesh:
 ``X0 + WIDTH <= 16 * 2^(5+CELL)`` and ``Y0 + HEIGHT <= 12 * 2^(5+CELL)``. Other values give unspecified pixels
 but never stop the block.
+
+Output range
+------------
+
+Stripes may overlap, so that every output pixel of a frame has all its sources inside the stripe that emits it.
+Each stripe emits only its output range. In column pairs, with ``P = WIDTH / 2``:
+
+* ``first = min(OUT_START >> 1, P - 8)``
+* ``end = max(first + 8, min(first + (OUT_WIDTH >> 1), P))``
+* the output columns are ``2*first`` to ``2*end - 1``, so every output row has ``end - first`` beats
+
+The block computes the corrected mosaic over the walk, which is the output range with one more pair on each side
+that does not end at the stripe's edge (block specification, section Function). The reset values give the whole
+stripe at every width. Values outside the legal ranges are limited by the formulas above and never stop the
+block. The input side is unchanged: a stripe always delivers all its ``H/2 * W/4`` beats.
 
 A mesh word has six signed 16-bit fields with 8 fraction bits, in pixels of the image: ``Rx`` in bits 15:0,
 ``Ry`` 31:16, ``Gx`` 47:32, ``Gy`` 63:48, ``Bx`` 79:64 and ``By`` 95:80. The mesh has 17 x 13 points and 221 words.
@@ -375,6 +409,10 @@ the core keeps the active set and ``UNARMED_START`` is set. The beats that arriv
 buffer. Software writes the shadow registers first and ``ARM`` last. A stripe that starts between two shadow
 writes without ``ARM`` keeps the whole previous active set, never a mix.
 
+While ``ARM`` is set, a write to a shadow register is refused with status 2, leaves the register unchanged and
+sets ``SHADOW_WRITE_ERROR``. ``ARM`` is judged when the header passes. Software that wants to change an armed set
+first writes ``CONTROL`` with ``ARM`` clear. A stripe therefore always takes one complete set.
+
 Mesh writes
 -----------
 
@@ -384,9 +422,17 @@ commit (a write to ``MESH_DATA2``) while mesh writes are closed is not applied, 
 ``MESH_WRITE_ERROR``. A commit while the previous word is still on its way to the mesh memory returns status 3,
 is not applied, and sets ``MESH_WRITE_ERROR``. A word reaches the mesh memory within 16 ring cycles of its commit, and a commit is answered busy for up to eight
 ring cycles after the previous one, so frames sent back to back with no idle ring cycles can be answered busy.
-``MESH_OPEN`` rises two core cycles after the core has seen ``HOLD`` while idle.
 Every committed word is written before the next stripe's first beat is taken, even if ``HOLD`` is cleared at
 once.
+
+``HOLD`` reaches the core as a request that the core answers. The request rises when ``HOLD`` is set or a
+committed word is on its way, and falls only after the core has answered. The core answers two core cycles after
+it has seen the request while idle, and then takes no first beat until it sees the request fall. A new request
+rises only after the answer to the previous one has fallen. ``MESH_OPEN`` reads 1 while ``HOLD`` is set, the
+request is up and the answer is seen in the ring domain. So a commit is accepted only while the core is idle and
+held for the current setting of ``HOLD``, and no stripe starts between an accepted commit and the write of its
+word. When ``HOLD`` is set and cleared again during a stripe, the core answers once the stripe is over, and the
+next stripe starts after the answer's round trip, a few ring cycles later.
 
 Where requests meet
 -------------------
@@ -408,6 +454,11 @@ Where requests meet
      - Busy, status 3, ``MESH_WRITE_ERROR`` set, the staged word not sent.
    * - Stripe start without ``ARM``, or between shadow writes
      - The active set is kept, ``UNARMED_START`` set.
+   * - Shadow write while ``ARM`` is set
+     - Refused with status 2, the register unchanged, ``SHADOW_WRITE_ERROR`` set.
+   * - ``HOLD`` cleared and set again before the core has answered the new request
+     - ``MESH_OPEN`` stays 0 and a commit is refused with status 2 until the core has answered. A stripe whose
+       first beat the core took in between runs to its end first.
    * - ``ARM`` written as the start request arrives in the ring domain
      - The ring domain decides in one ring cycle: the write and the request are taken in arrival order, the
        write first if both arrive in one cycle.

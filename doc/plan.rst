@@ -21,6 +21,14 @@ A stripe has width W and height H. Stripe pixel (x, y) is image pixel (X, Y) = (
 mosaic ``in(x, y)`` is the stripe as received. The colour of stripe pixel (x, y) follows ``BAYER`` at
 (x mod 2, y mod 2). Output sites are processed in pairs (x, x+1) with x even, left to right and row by row.
 
+The stripe emits only its output range, columns ``2*first`` to ``2*end - 1`` (interface specification, section
+Output range). The corrected mosaic below is computed over the walk, columns ``a = 2*wf`` to ``b = 2*we - 1``,
+where ``wf = first - 1`` when ``first > 0`` and ``wf = first`` otherwise, and ``we = end + 1`` when
+``end < W/2`` and ``we = end`` otherwise. The one pair of margin on each side gives the 5x5 window of every
+output pixel real neighbours, unless the walk's edge is also the stripe's. Stripes of a frame therefore overlap
+by the largest horizontal displacement plus two columns on each side, and no output column depends on a
+clamped source that an overlapping stripe holds.
+
 Mesh interpolation
 ^^^^^^^^^^^^^^^^^^
 
@@ -76,9 +84,9 @@ The result ``m`` is the corrected Bayer mosaic, with the colour pattern of the i
 Demosaic
 ^^^^^^^^
 
-The mosaic is extended by mirroring, two pixels on each side, about the first and last row and column:
-``m(-1, y) = m(1, y)``, ``m(-2, y) = m(2, y)``, ``m(W, y) = m(W-2, y)``, ``m(W+1, y) = m(W-3, y)``, and the same
-for rows with H. Below, ``m(a, b)`` is relative to the site and ``C = m(0, 0)``.
+The mosaic is extended by mirroring, two pixels on each side, about the walk's first and last column and the
+stripe's first and last row: ``m(a-1, y) = m(a+1, y)``, ``m(a-2, y) = m(a+2, y)``, ``m(b+1, y) = m(b-1, y)``,
+``m(b+2, y) = m(b-2, y)``, and the same for rows about 0 and H - 1. Below, ``m(a, b)`` is relative to the site and ``C = m(0, 0)``.
 
 At a red or blue site (colour K, other chroma K'):
 
@@ -119,8 +127,8 @@ Row window
 
 The line buffer holds 16 block rows (32 rows) of the stripe. For each output row y the mesh unit computes the
 lowest and highest block row that the row may read, ``Lb(y)`` and ``Hb(y)``, before the row starts. With
-``NB = H/2`` block rows in the stripe, and over the three channels c and the mesh columns
-i = ``X0 >> k`` .. ``((X0 + W - 1) >> k) + 1``:
+``NB = H/2`` block rows in the stripe, and over the three channels c and the mesh columns of the walk,
+i = ``(X0 + a) >> k`` .. ``((X0 + b) >> k) + 1``:
 
 * ``vmin`` and ``vmax``: the least and greatest ``V_cy(i)`` at image row Y0 + y (section Mesh interpolation)
 * ``lo = vmin >> (8 + k)`` and ``hi = -((-vmax) >> (8 + k))``, the displacement rounded down and up to rows
@@ -128,6 +136,12 @@ i = ``X0 >> k`` .. ``((X0 + W - 1) >> k) + 1``:
 * ``b_lo = clamp(s_lo, 0, H - 1) >> 1`` and ``b_hi = clamp(s_hi, 0, H - 1) >> 1``
 * ``Lb(y) = max(Lb(y-1), min(b_lo, Lb(y-1) + 15))``, with ``Lb(-1) = 0``
 * ``Hb(y) = max(Lb(y), min(b_hi, Lb(y-1) + 15))``
+
+Because ``hi`` is a whole number of rows, a source position rounded to the lattice never passes ``y + hi``, so the
+lower neighbour row is at most ``y + hi`` and the upper one at most ``s_hi``, carry included. On the other side
+the lowest neighbour row is at least ``y + lo - 1``, one row inside ``s_lo``. The reference model checks both
+bounds on every site before the window clamp, and an assertion in the patch file checks that every fill reads a
+block row that is written and not yet overwritten.
 
 ``Lb`` never decreases down the stripe, and ``Hb(y) - Lb(y-1)`` is at most 15. Output row y starts once the
 input has written block row ``Hb(y)``. The input may write block row b, which overwrites block row b - 16, only
@@ -139,7 +153,8 @@ every row has at least eight pairs and the pipeline from lookup to sample read i
 Once the last pair of row H - 1 has passed the lookup, the input writes its remaining block rows without the
 limit. No output row reads them (every row reads at most up to ``Lb(y-1) + 15``), but the stripe must still take
 all its beats. Without this rule a mesh whose ``Lb`` stays low at the stripe's bottom leaves the input waiting for
-ever (seen in the cycle model on the ``tallmesh`` case). Because ``Lb(-1) = 0``, row 0 reads at most block row 15,
+ever (seen in the cycle model on the ``tallmesh`` case, whose bottom stripe reaches -39 rows and leaves five block
+rows to this rule). Because ``Lb(-1) = 0``, row 0 reads at most block row 15,
 so a displacement of more than about +28 rows at a stripe's first row always clamps.
 
 A row window written in pixel rows, with a fixed lead and lag, deadlocks at its largest setting (design review
@@ -169,7 +184,7 @@ buffer ahead of the lookup lets the front stages see the lookup's stall one cycl
      - Work
    * - site
      -
-     - next pair (x, y); two rows of padding pairs after the last row
+     - next pair (x, y) of the walk; two rows of padding pairs after the last row
    * - mesh
      -
      - stepping of the displacement fields, source position, phases with carry, clamps
@@ -284,6 +299,12 @@ Clocks, resets and test
 * Ring-to-core traffic (the shadow set at stripe start, mesh words) and core-to-ring traffic (status events, the
   core's busy and open levels) cross in ``ldc_config_sync`` only, by synchronized request and acknowledge with held
   data, each synchronized bit through a two-flop ``ldc_sync``. Nothing else crosses.
+* The shadow set is captured in the ring domain at the decision that clears ``ARM``, and shadow writes are refused
+  while ``ARM`` is set, so the held set never mixes two writes and never changes while the core samples it. A ring
+  reset blocks decisions and leaves the held set alone.
+* ``HOLD`` crosses as a four-phase request and answer: the request falls only after the core's answer and rises
+  again only after that answer has fallen. A level that simply followed ``HOLD`` let a fast clear and set of
+  ``HOLD`` open mesh writes on the answer to the old request, while the core took a first beat in the gap.
 * Each reset is synchronized into its own domain by ``ldc_reset_sync`` and used synchronously. Scan flops in ASAP7
   have no asynchronous reset, and the two-flop synchronizer keeps the reset's release glitch-free at every register.
 * Full scan: every flop becomes an ASAP7 ``SDFH`` scan flop (inverting) after the floorplan, and 16 chains are
@@ -513,3 +534,10 @@ RTL freeze
 The RTL is frozen at commit ``a6dc8eb`` (16 patch entries, registered raw port, output flags reset), with the
 outline that its first synthesis gives: a die and core of 216.27 x 144.18 um. Later RTL changes need a reason from
 a report, a review or a failing test.
+
+Changes after the freeze, each from the second review (design review, cases S1 to S6), keep the outline:
+
+* the ``OUTPUT`` register and the output range with its walk (S1);
+* shadow writes refused while ``ARM`` is set, with ``SHADOW_WRITE_ERROR`` (S3);
+* ``HOLD`` as a four-phase request and answer (S4);
+* the assertion that every fill reads a written block row (S6), which adds no logic.
