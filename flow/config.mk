@@ -16,9 +16,13 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export GDS_ALLOW_EMPTY = fake.*
 
-# Besides what the platform bars, registers keep to flops with a scan twin. The platform assigns this
-# list after this file, hence the override.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
+# Besides what the platform bars, registers keep to flops with a scan twin. The platform bars every cell
+# of the xp drive strengths, and with them the hold buffers HB1xp67 to HB4xp67. Those are named here by
+# family, so that hold repair can use delay cells in place of buffer chains. The platform
+# assigns this list after this file, hence the override.
+override export DONT_USE_CELLS = *x1p*_ASAP7* A2O1A1I*xp*_ASAP7* A2O1A1O1I*xp*_ASAP7* AOI*xp*_ASAP7* \
+  HA*xp*_ASAP7* INV*xp*_ASAP7* MAJI*xp*_ASAP7* NAND*xp*_ASAP7* NOR*xp*_ASAP7* O2A1O1I*xp*_ASAP7* \
+  OAI*xp*_ASAP7* XNOR*xp*_ASAP7* XOR*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFASRHQNx1* DHLx* DLLx*
 
 # CONSTRAINTS
 # The flow times scan shift paths in the functional mode, so the enable stays free here.
