@@ -18,19 +18,22 @@ module ldc_tb;
   localparam logic [7:0] REG_CONTROL      = 8'h00;
   localparam logic [7:0] REG_STATUS       = 8'h01;
   localparam logic [7:0] REG_POSITION     = 8'h03;
+  localparam logic [7:0] REG_GAIN_RG      = 8'h05;
   localparam logic [7:0] REG_SHARPEN      = 8'h07;
   localparam logic [7:0] REG_MESH_ADDRESS = 8'h08;
   localparam logic [7:0] REG_MESH_DATA0   = 8'h09;
   localparam logic [7:0] REG_MESH_DATA1   = 8'h0A;
   localparam logic [7:0] REG_MESH_DATA2   = 8'h0B;
-  localparam int         REG_COUNT        = 12;
+  localparam logic [7:0] REG_OUTPUT       = 8'h0C;
+  localparam int         REG_COUNT        = 13;
 
   localparam logic [31:0] ARM          = 32'h001;
   localparam logic [31:0] HOLD         = 32'h002;
   localparam logic [31:0] UNARMED      = 32'h002;
   localparam logic [31:0] MESH_ERROR   = 32'h004;
   localparam logic [31:0] FRAMING      = 32'h008;
-  localparam logic [31:0] STICKY       = 32'h00F;
+  localparam logic [31:0] SHADOW_ERROR = 32'h010;
+  localparam logic [31:0] STICKY       = 32'h01F;
   localparam logic [31:0] BUSY         = 32'h100;
   localparam logic [31:0] MESH_OPEN    = 32'h200;
 
@@ -133,7 +136,7 @@ module ldc_tb;
 
   // CASE DATA
   logic [31:0]  case_count [0:2] = '{default: '0};
-  logic [255:0] stripe_line [0:MAX_STRIPES-1] = '{default: '0};
+  logic [287:0] stripe_line [0:MAX_STRIPES-1] = '{default: '0};   // flags, seven shadow words, expect
   // The beat arrays are cleared in load_case instead of by an initializer, which Verilator 5.046 turns
   // into C++ that does not compile at these sizes
   logic [99:0]  raw_beat [0:MAX_RAW-1];
@@ -151,6 +154,8 @@ module ldc_tb;
   logic [31:0] active_mesh_config [0:MAX_STRIPES-1] = '{default: '0};
   int stripe_width [0:MAX_STRIPES-1] = '{default: '0};
   int stripe_height [0:MAX_STRIPES-1] = '{default: '0};
+  int output_first [0:MAX_STRIPES-1] = '{default: '0};   // first output pair of a row
+  int output_beats [0:MAX_STRIPES-1] = '{default: '0};   // output beats of a row
 
   // BENCH STATE
   int    errors = 0;
@@ -171,8 +176,17 @@ module ldc_tb;
   int idle_edges = 0;
   bit ring_activity = 1'b0;
   bit hold_seen = 1'b0;
+  bit shadow_test_done = 1'b0;
+  bit hold_toggle_done = 1'b0;
   int phase_raw_pct = 0;
   int phase_rgb_pct = 100;
+
+  // mesh commit answered done, followed from its header until its word can have landed
+  bit  commit_in_flight = 1'b0;
+  bit  commit_data_seen = 1'b0;
+  real commit_header_time = 0.0;
+  real commit_landing_time = 0.0;       // earliest time the word can be in the mesh memory
+  real first_sos_after_commit = -1.0;
 
   int raw_pointer = 0;
   bit raw_offering = 1'b0;
@@ -241,7 +255,7 @@ module ldc_tb;
   endfunction
 
   function automatic logic [31:0] stripe_word(int stripe, int index);
-    return stripe_line[stripe][255 - 32 * index -: 32];
+    return stripe_line[stripe][287 - 32 * index -: 32];
   endfunction
 
   function automatic int stripe_of_raw(int index);
@@ -260,6 +274,32 @@ module ldc_tb;
       stripe++;
     end
     return stripe;
+  endfunction
+
+  // A stripe is in progress from its first beat taken until its last output beat has left
+  function automatic int stripe_in_progress();
+    for (int k = 0; k < stripe_count; k++) begin
+      if (raw_taken[k] > 0 && rgb_pointer < rgb_start[k + 1]) begin
+        return k;
+      end
+    end
+    return -1;
+  endfunction
+
+  // A word cannot reach the mesh memory before its data word has passed the ring node and two core cycles of
+  // synchronizer, so a beat with raw_sos taken before then shows a stripe that started under an accepted commit.
+  function automatic void check_sos_after_commit(real taken);
+    if (!commit_in_flight) begin
+      return;
+    end
+    if (!commit_data_seen) begin
+      if (first_sos_after_commit < 0.0) begin
+        first_sos_after_commit = taken;
+      end
+    end else if (taken < commit_landing_time) begin
+      fail($sformatf("beat with raw_sos taken at %0.3f ns, before the mesh word committed at %0.3f ns can have landed",
+                     taken, commit_header_time));
+    end
   endfunction
 
   // CLOCKS
@@ -461,6 +501,9 @@ module ldc_tb;
         raw_taken_total++;
         raw_pointer++;
       end
+      if (raw_sos === 1'b1) begin
+        check_sos_after_commit($realtime + 0.15 * period_ns);
+      end
       if (first_raw_edge < 0) begin
         first_raw_edge = core_edge;
       end
@@ -512,7 +555,8 @@ module ldc_tb;
     logic [75:0] expected;
     int stripe;
     int beat;
-    int width;
+    int beats;
+    int column;
     string where;
     string seen;
     string wanted;
@@ -526,9 +570,10 @@ module ldc_tb;
     if ({rgb_eol, rgb_sos, rgb_data} !== expected[73:0]) begin
       stripe = stripe_of_rgb(rgb_pointer);
       beat = rgb_pointer - rgb_start[stripe];
-      width = stripe_width[stripe] > 0 ? stripe_width[stripe] : 2;
+      beats = output_beats[stripe] > 0 ? output_beats[stripe] : 1;
+      column = 2 * (output_first[stripe] + beat % beats);
       where = $sformatf("rgb beat %0d (stripe %0d, row %0d, columns %0d and %0d)", rgb_pointer, stripe + 1,
-                        beat / (width / 2), 2 * (beat % (width / 2)), 2 * (beat % (width / 2)) + 1);
+                        beat / beats, column, column + 1);
       seen = $sformatf("sos %b eol %b R %h G %h B %h | R %h G %h B %h", rgb_sos, rgb_eol, rgb_data[35:24],
                        rgb_data[23:12], rgb_data[11:0], rgb_data[71:60], rgb_data[59:48], rgb_data[47:36]);
       wanted = $sformatf("sos %b eol %b R %h G %h B %h | R %h G %h B %h", expected[72], expected[73],
@@ -592,6 +637,7 @@ module ldc_tb;
   task automatic ring_sample();
     bit quiet;
     string what;
+    int running;
 
     ring_edge++;
     if (!ring_rst_n) begin
@@ -644,6 +690,37 @@ module ldc_tb;
     end else if (ring_reset_acted && !(!ring_rst_n && ring_low_edges < 5) && ring_out_valid !== 1'b0) begin
       fail($sformatf("ring_out_valid is %b one cycle after a cycle with ring_in_valid low", ring_out_valid));
     end
+    // Every commit answered done must find no stripe in progress, and no stripe may start until its word lands
+    if (!ring_rst_n && !commit_data_seen) begin
+      commit_in_flight = 1'b0;
+    end
+    if (ring_previous_word && ring_previous.check == CHECK_FORWARD && ring_out_valid === 1'b1) begin
+      if (ring_previous.sof) begin
+        if (!commit_data_seen) begin
+          commit_in_flight = 1'b0;
+        end
+        if (ring_previous.data[31:24] == 8'h00 && ring_previous.data[23]
+            && ring_previous.data[7:0] == REG_MESH_DATA2 && ring_out_data[19:16] == 4'd1) begin
+          commit_header_time = $realtime - 0.85 * ring_period_ns;
+          running = stripe_in_progress();
+          if (running >= 0) begin
+            what = $sformatf("stripe %0d (%0d raw beats taken, rgb beat %0d)", running + 1, raw_taken[running],
+                             rgb_pointer);
+            fail($sformatf("mesh commit answered done at %0.3f ns during %s", commit_header_time, what));
+          end
+          commit_in_flight = 1'b1;
+          commit_data_seen = 1'b0;
+          first_sos_after_commit = -1.0;
+        end
+      end else if (commit_in_flight && !commit_data_seen) begin
+        commit_data_seen = 1'b1;
+        commit_landing_time = $realtime - 0.85 * ring_period_ns + 2.0 * period_ns;
+        if (first_sos_after_commit >= 0.0) begin
+          check_sos_after_commit(first_sos_after_commit);
+        end
+      end
+    end
+
     if (ring_previous_word || (ring_reset_acted && ring_out_valid === 1'b1)) begin
       ring_activity = 1'b1;
     end
@@ -805,13 +882,66 @@ module ldc_tb;
     end
   endfunction
 
+  // A line of another length would be read into the wrong fields
+  function automatic void require_digits(string path, int digits);
+    int handle;
+    int number;
+    int count;
+    string line;
+    handle = $fopen(path, "r");
+    if (handle == 0) begin
+      return;
+    end
+    number = 0;
+    while ($fgets(line, handle) != 0) begin
+      number++;
+      count = 0;
+      for (int i = 0; i < line.len(); i++) begin
+        if (line[i] != " " && line[i] != "\n" && line[i] != "\r" && line[i] != "\t") begin
+          count++;
+        end
+      end
+      if (count != 0 && count != digits) begin
+        $display("ERROR: line %0d of %s has %0d digits, expected %0d", number, path, count, digits);
+        errors++;
+        $fclose(handle);
+        finish_bench();
+      end
+    end
+    $fclose(handle);
+  endfunction
+
+  // Output range of a stripe in pairs of columns, from WIDTH and the OUTPUT register
+  function automatic void output_range(int width, logic [31:0] output_word, output int first, output int beats);
+    int pairs;
+    int finish;
+    pairs = width / 2;
+    first = int'(output_word[8:1]);
+    if (first > pairs - 8) begin
+      first = pairs - 8;
+    end
+    finish = first + int'(output_word[24:17]);
+    if (finish > pairs) begin
+      finish = pairs;
+    end
+    if (finish < first + 8) begin
+      finish = first + 8;
+    end
+    beats = finish - first;
+  endfunction
+
   task automatic load_case();
     string folder;
     logic [31:0] geometry = '0;
     logic [31:0] position = '0;
     logic [31:0] mesh_config = '0;
+    logic [31:0] output_word = '0;
     int raw_sum;
     int rgb_sum;
+    int flag_errors;
+    int index;
+    bit sos;
+    bit eol;
 
     folder = $sformatf("tests/cases/%s/", case_name);
     foreach (raw_beat[i]) begin
@@ -844,6 +974,10 @@ module ldc_tb;
     require_lines({folder, "raw.hex"}, -1);
     require_lines({folder, "rgb.hex"}, -1);
     require_lines({folder, "mesh.hex"}, -1);
+    require_digits({folder, "stripes.hex"}, 72);
+    if (errors != 0) begin
+      return;
+    end
     foreach (stripe_flags[i]) begin
       stripe_flags[i] = '0;
     end
@@ -869,11 +1003,12 @@ module ldc_tb;
     rgb_sum = 0;
     for (int k = 0; k < stripe_count; k++) begin
       stripe_flags[k] = stripe_word(k, 0);
-      stripe_expect[k] = stripe_word(k, 7) & STICKY;
+      stripe_expect[k] = stripe_word(k, 8) & STICKY;
       if (stripe_armed(k)) begin
         geometry = stripe_word(k, 1);
         position = stripe_word(k, 2);
         mesh_config = stripe_word(k, 3);
+        output_word = stripe_word(k, 7);
       end else if (k == 0) begin
         $display("ERROR: case %s starts with an unarmed stripe, so its active set is undefined", case_name);
         errors++;
@@ -886,7 +1021,8 @@ module ldc_tb;
       raw_start[k] = raw_sum;
       rgb_start[k] = rgb_sum;
       raw_sum += stripe_height[k] / 2 * (stripe_width[k] / 4);
-      rgb_sum += stripe_height[k] * (stripe_width[k] / 2);
+      output_range(stripe_width[k], output_word, output_first[k], output_beats[k]);
+      rgb_sum += stripe_height[k] * output_beats[k];
       if (stripe_flags[k][1]) begin
         require_lines({folder, "mesh2.hex"}, MESH_WORDS);
         $readmemh({folder, "mesh2.hex"}, mesh2_word);
@@ -910,6 +1046,24 @@ module ldc_tb;
                        k + 1));
       end
     end
+
+    // rgb_sos and rgb_eol of rgb.hex where the output range puts them
+    flag_errors = 0;
+    for (int k = 0; k < stripe_count; k++) begin
+      for (int beat = 0; beat < rgb_start[k + 1] - rgb_start[k]; beat++) begin
+        index = rgb_start[k] + beat;
+        sos = beat == 0;
+        eol = beat % output_beats[k] == output_beats[k] - 1;
+        if (rgb_beat[index][72] !== sos || rgb_beat[index][73] !== eol) begin
+          if (flag_errors == 0) begin
+            fail($sformatf("case %s: rgb.hex beat %0d (stripe %0d, %0d beats a row) has sos %b eol %b, expected %b %b",
+                           case_name, index, k + 1, output_beats[k], rgb_beat[index][72], rgb_beat[index][73], sos,
+                           eol));
+          end
+          flag_errors++;
+        end
+      end
+    end
     if (errors != 0) begin
       finish_bench();
     end
@@ -924,6 +1078,7 @@ module ldc_tb;
       4: return 32'h0000_0003;
       5: return 32'h0100_0100;
       6: return 32'h0000_0100;
+      12: return 32'h0100_0000;
       default: return 32'h0000_0000;
     endcase
   endfunction
@@ -939,6 +1094,7 @@ module ldc_tb;
       7: return 32'h0000_00FF;
       8: return 32'h0000_00FF;
       9, 10, 11: return 32'hFFFF_FFFF;
+      12: return 32'h01FF_01FF;
       default: return 32'h0000_0000;
     endcase
   endfunction
@@ -955,8 +1111,10 @@ module ldc_tb;
     end
 
     // addresses outside the map
-    void'(push_header(1'b0, 8'h0C, ST_REFUSED, 1'b1));
-    id = push_entry(ENTRY_WORD, 1'b0, 32'h1234_5678, 1'b1, CHECK_FORWARD, '0, '0, 4'b0000, 8'h0C);
+    void'(push_header(1'b0, 8'(REG_COUNT), ST_REFUSED, 1'b1));
+    id = push_entry(ENTRY_WORD, 1'b0, 32'h1234_5678, 1'b1, CHECK_FORWARD, 32'h1234_5678, 32'hFFFF_FFFF, 4'b0000,
+                    8'(REG_COUNT));
+    reg_write(8'(REG_COUNT), 32'hFFFF_FFFF, ST_REFUSED, status);
     reg_write(8'hA7, 32'hFFFF_FFFF, ST_REFUSED, status);
 
     // bits that a table does not name read as 0; a commit while mesh writes are closed is refused
@@ -964,8 +1122,10 @@ module ldc_tb;
       reg_write(address[7:0], 32'hFFFF_FFFF, address == 11 ? ST_REFUSED : ST_DONE, status);
     end
     // MESH_DATA2 is not read back: the specification leaves its value after a refused commit open
-    for (int address = 2; address < REG_COUNT - 1; address++) begin
-      reg_check(address[7:0], 32'hFFFF_FFFF & writable_bits(address), 32'hFFFF_FFFF, "all-ones write");
+    for (int address = 2; address < REG_COUNT; address++) begin
+      if (address != int'(REG_MESH_DATA2)) begin
+        reg_check(address[7:0], 32'hFFFF_FFFF & writable_bits(address), 32'hFFFF_FFFF, "all-ones write");
+      end
     end
     reg_check(REG_STATUS, MESH_ERROR, 32'hFFFF_FFFF, "refused commit while idle without HOLD");
     reg_write_ok(REG_STATUS, 32'hFFFF_FFFF);
@@ -1005,11 +1165,16 @@ module ldc_tb;
   endtask
 
   // CONFIGURATION
+  // Shadow words 1 to 6 go to GEOMETRY to SHARPEN, word 7 to OUTPUT
+  function automatic logic [7:0] shadow_address(int word);
+    return word == 7 ? REG_OUTPUT : 8'(word + 1);
+  endfunction
+
   task automatic write_shadows(int stripe, int first_word, int last_word);
     int id;
     id = 0;
     for (int i = first_word; i <= last_word; i++) begin
-      id = reg_write_queued(8'(i + 1), stripe_word(stripe, i));
+      id = reg_write_queued(shadow_address(i), stripe_word(stripe, i));
     end
     ring_wait(id);
   endtask
@@ -1042,6 +1207,76 @@ module ldc_tb;
     return 17 * (int'(active_position[stripe][28:16]) >> shift) + (int'(active_position[stripe][12:0]) >> shift);
   endfunction
 
+  // HOLD is cleared and at once set again, with a commit right behind, while the stripe's first beat waits on
+  // raw_. The core may take the beat in that gap, and then the commit must be refused. The staged word equals
+  // the loaded one, so the output is the same whichever way the commit goes.
+  task automatic hold_toggle_commit(int stripe, logic [7:0] target, logic [95:0] word, int last_commit);
+    logic [31:0] armed;
+    logic [31:0] value;
+    int header_id;
+    int id;
+    int status;
+    int polls;
+    bit started;
+
+    sequence_step = $sformatf("HOLD cleared and set again before stripe %0d", stripe + 1);
+    armed = stripe_armed(stripe) ? ARM : 32'h0;
+    reg_write_ok(REG_CONTROL, HOLD | armed);
+    reg_write_ok(REG_MESH_ADDRESS, 32'(target));
+    reg_write_ok(REG_MESH_DATA0, word[31:0]);
+    reg_write_ok(REG_MESH_DATA1, word[63:32]);
+    while (ring_edge < last_commit + COMMIT_GAP) begin
+      @(posedge ring_clk);
+    end
+    if (!raw_offering || raw_offering_stray || raw_pointer != raw_start[stripe] || raw_taken[stripe] != 0) begin
+      fail($sformatf("the first beat of stripe %0d is not waiting on raw_ before HOLD is cleared", stripe + 1));
+    end
+
+    hold_seen = 1'b0;
+    void'(push_header(1'b1, REG_CONTROL, ST_DONE, 1'b0));
+    void'(push_entry(ENTRY_WORD, 1'b0, armed, 1'b0, CHECK_FORWARD, armed, 32'hFFFF_FFFF, 4'b0000, REG_CONTROL));
+    void'(push_header(1'b1, REG_CONTROL, ST_DONE, 1'b0));
+    void'(push_entry(ENTRY_WORD, 1'b0, HOLD | armed, 1'b0, CHECK_FORWARD, HOLD | armed, 32'hFFFF_FFFF, 4'b0000,
+                     REG_CONTROL));
+    header_id = push_header(1'b1, REG_MESH_DATA2, ST_DONE | ST_REFUSED, 1'b0);
+    id = push_entry(ENTRY_WORD, 1'b0, word[95:64], 1'b0, CHECK_FORWARD, word[95:64], 32'hFFFF_FFFF, 4'b0000,
+                    REG_MESH_DATA2);
+    ring_wait(id);
+    status = int'(ring_seen[header_id][19:16]);
+
+    // wait until the core holds again or the stripe has started
+    polls = 0;
+    reg_read(REG_STATUS, value);
+    while ((value & MESH_OPEN) == 0 && raw_taken[stripe] == 0 && polls < POLL_LIMIT) begin
+      ring_idle(2);
+      reg_read(REG_STATUS, value);
+      polls++;
+    end
+    started = raw_taken[stripe] > 0;
+    $display("NOTE commit right behind HOLD cleared and set again: STATUS %0d, stripe %0d %s", status, stripe + 1,
+             started ? "started in the gap" : "held");
+    if (!started && (value & MESH_OPEN) == 0) begin
+      fail($sformatf("neither MESH_OPEN nor the start of stripe %0d after HOLD was set again", stripe + 1));
+    end
+    if (status == 1 && started) begin
+      fail($sformatf("commit answered done, yet stripe %0d started while HOLD was set", stripe + 1));
+    end
+    hold_seen = !started;
+    reg_check(REG_MESH_ADDRESS, 32'(status == 1 ? int'(target) + 1 : int'(target)), 32'hFFFF_FFFF,
+              $sformatf("MESH_ADDRESS after a commit answered %0d", status));
+    reg_check(REG_STATUS, status == 1 ? 32'h0 : MESH_ERROR, MESH_ERROR,
+              $sformatf("MESH_WRITE_ERROR after a commit answered %0d", status));
+    reg_write_ok(REG_STATUS, MESH_ERROR);
+
+    // A stripe that started in the gap took the armed set, and ARM may have been set again behind it
+    if (started) begin
+      ring_idle(16);
+    end
+    hold_seen = 1'b0;
+    reg_write_ok(REG_CONTROL, started ? 32'h0 : armed);
+    hold_toggle_done = 1'b1;
+  endtask
+
   // Sets HOLD, loads a mesh while the core is idle, writes the stripe's shadow set and clears HOLD with ARM.
   // The stripe's first beat is offered during the load and must wait.
   task automatic mesh_load(bit second, int stripe, bit busy_test);
@@ -1060,7 +1295,7 @@ module ldc_tb;
     hold_seen = 1'b1;
     raw_go[stripe] = 1'b1;
 
-    write_shadows(stripe, 1, stripe_flags[stripe][2] ? 2 : 6);
+    write_shadows(stripe, 1, stripe_flags[stripe][2] ? 2 : 7);
     reg_write_ok(REG_MESH_ADDRESS, 32'h0);
     last_commit = -100;
     target = mesh_origin(stripe);
@@ -1141,14 +1376,47 @@ module ldc_tb;
     reg_write_ok(REG_STATUS, STICKY);
     reg_check(REG_STATUS, MESH_OPEN, 32'hFFFF_FFFF, "STATUS at the end of the mesh load");
 
-    // HOLD is cleared at once, with ARM for an armed stripe, while the last word may still be on its way
-    hold_seen = 1'b0;
-    reg_write_ok(REG_CONTROL, stripe_armed(stripe) ? ARM : 32'h0);
+    if (test_name == "meshwrite" && second) begin
+      target = mesh_origin(stripe);
+      hold_toggle_commit(stripe, 8'(target), mesh2_word[target], last_commit);
+    end else begin
+      // HOLD is cleared at once, with ARM for an armed stripe, while the last word may still be on its way
+      hold_seen = 1'b0;
+      reg_write_ok(REG_CONTROL, stripe_armed(stripe) ? ARM : 32'h0);
+    end
+  endtask
+
+  // Shadow writes while ARM is set are refused and leave the armed set whole, while CONTROL stays writable
+  task automatic armed_shadow_write(int stripe);
+    logic [31:0] gain;
+    logic [31:0] range;
+    logic [31:0] other_range;
+    int status;
+
+    sequence_step = $sformatf("shadow writes while stripe %0d is armed", stripe + 1);
+    gain = stripe_word(stripe, 4) & writable_bits(int'(REG_GAIN_RG));
+    range = stripe_word(stripe, 7) & writable_bits(int'(REG_OUTPUT));
+    other_range = range == 32'h0010_0000 ? 32'h0020_0000 : 32'h0010_0000;
+    reg_check(REG_CONTROL, ARM, 32'hFFFF_FFFF, $sformatf("CONTROL after arming stripe %0d", stripe + 1));
+    reg_check(REG_STATUS, 32'h0, SHADOW_ERROR, "SHADOW_WRITE_ERROR before a shadow write while armed");
+    reg_write(REG_GAIN_RG, gain ^ 32'h0080_0040, ST_REFUSED, status);
+    reg_write(REG_OUTPUT, other_range, ST_REFUSED, status);
+    reg_check(REG_GAIN_RG, gain, 32'hFFFF_FFFF, "GAIN_RG after a write while armed");
+    reg_check(REG_OUTPUT, range, 32'hFFFF_FFFF, "OUTPUT after a write while armed");
+    reg_check(REG_STATUS, SHADOW_ERROR, SHADOW_ERROR, "SHADOW_WRITE_ERROR after shadow writes while armed");
+    reg_write_ok(REG_STATUS, SHADOW_ERROR);
+    reg_check(REG_STATUS, 32'h0, SHADOW_ERROR, "SHADOW_WRITE_ERROR after writing 1 to clear it");
+
+    reg_write_ok(REG_CONTROL, ARM | HOLD);
+    reg_check(REG_CONTROL, ARM | HOLD, 32'hFFFF_FFFF, "CONTROL after setting HOLD while armed");
+    reg_write_ok(REG_CONTROL, ARM);
+    reg_check(REG_CONTROL, ARM, 32'hFFFF_FFFF, "CONTROL after clearing HOLD while armed");
+    shadow_test_done = 1'b1;
   endtask
 
   task automatic configure(int stripe);
     sequence_step = $sformatf("configuring stripe %0d", stripe + 1);
-    write_shadows(stripe, 1, stripe_flags[stripe][2] ? 2 : 6);
+    write_shadows(stripe, 1, stripe_flags[stripe][2] ? 2 : 7);
     if (stripe_armed(stripe)) begin
       reg_write_ok(REG_CONTROL, ARM);
     end
@@ -1187,7 +1455,7 @@ module ldc_tb;
       reg_write_ok(REG_STATUS, UNARMED);
     end
     if (stripe_flags[stripe][2]) begin
-      write_shadows(stripe, 3, 6);
+      write_shadows(stripe, 3, 7);
     end
   endtask
 
@@ -1342,6 +1610,9 @@ module ldc_tb;
         raw_go[k] = 1'b1;
       end else begin
         configure(k);
+        if (test_name == "configs" && stripe_armed(k) && !shadow_test_done) begin
+          armed_shadow_write(k);
+        end
         raw_go[k] = 1'b1;
       end
       after_start(k);
@@ -1382,6 +1653,12 @@ module ldc_tb;
 
     if (framing_test && stray_taken != 1) begin
       fail($sformatf("%0d stray beats taken, expected 1", stray_taken));
+    end
+    if (test_name == "configs" && !shadow_test_done) begin
+      fail("the case has no armed stripe after the first, so shadow writes while armed were not tested");
+    end
+    if (test_name == "meshwrite" && !hold_toggle_done) begin
+      fail("the case loads no second mesh, so HOLD cleared and set again was not tested");
     end
   endtask
 
@@ -1605,9 +1882,10 @@ module ldc_tb;
         fail($sformatf("case %s: %0d rgb beats checked, expected %0d", case_name, rgb_pointer, rgb_total));
       end
       if (raw_pointer != raw_total || raw_offering) begin
-        fail($sformatf({"case %s: raw beats %0d of %0d taken; beat %0d (stripe %0d) offered with raw_ready low",
-                        " since %0.1f ns"}, case_name, raw_taken_total, raw_total, raw_pointer,
-                       stripe_of_raw(raw_pointer) + 1, (raw_wait_since - 0.5) * period_ns));
+        // The format is one literal, because the simulator misreads a real argument after a concatenated format
+        fail($sformatf("case %s: raw beats %0d of %0d taken; beat %0d (stripe %0d) waits since %0.1f ns", case_name,
+                       raw_taken_total, raw_total, raw_pointer, stripe_of_raw(raw_pointer) + 1,
+                       (raw_wait_since - 0.5) * period_ns));
       end
     end
 
