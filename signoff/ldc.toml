@@ -48,7 +48,7 @@ reason = "core-domain request, acknowledge and state levels into the ring domain
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.start_answer", "u_config_sync.recovery_echo", "u_config_sync.ring_reset_flag",
-  "u_config_sync.mesh_request", "u_config_sync.hold_level", "u_config_sync.status_taken"]
+  "u_config_sync.mesh_request", "u_config_sync.hold_request", "u_config_sync.status_taken"]
 to = ["u_config_sync.u_sync_start_answer.stage1", "u_config_sync.u_sync_recovery_echo.stage1",
   "u_config_sync.u_sync_ring_reset.stage1", "u_config_sync.u_sync_mesh_request.stage1",
   "u_config_sync.u_sync_hold.stage1", "u_config_sync.u_sync_status_taken.stage1"]
