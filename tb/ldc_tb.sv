@@ -325,6 +325,32 @@ module ldc_tb;
     end
   end
 
+  // DESIGN ASSERTIONS AT POWER-UP
+  // Flops start at random values, and the reset synchronizers take two edges to pass a reset on, so the
+  // design's own assertions are switched on only after both resets have been low for three edges.
+  initial begin
+    $assertoff(0, dut);
+    fork
+      begin
+        int low_edges;
+        low_edges = 0;
+        while (low_edges < 3) begin
+          @(posedge clk);
+          low_edges = rst_n ? 0 : low_edges + 1;
+        end
+      end
+      begin
+        int low_edges;
+        low_edges = 0;
+        while (low_edges < 3) begin
+          @(posedge ring_clk);
+          low_edges = ring_rst_n ? 0 : low_edges + 1;
+        end
+      end
+    join
+    $asserton(0, dut);
+  end
+
   // CORE CLOCK DOMAIN
   // Inputs change a quarter period after the rising edge, and outputs are sampled just before the next one.
   initial begin
