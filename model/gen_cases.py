@@ -247,12 +247,15 @@ def case_tallmesh():
 
 
 def case_window():
-    # Columns 2 to 4 span 25 rows (Hb - Lb(y-1) = 15 at most), columns 8 to 10 span 29 rows.
+    # Columns 2 to 4 span 25 rows (Hb - Lb(y-1) = 15 at most), columns 8 to 10 span 29 rows. The third
+    # stripe reads columns 8 to 10 at a cell of 128 pixels, so that its rows clamp at the top of the window
+    # late in the row, after the mesh unit has the next row's window.
     vertical = (-6.0, -9.0, -12.5, 0.0, 12.0, 8.0, 0.0, -8.0, -14.5, 0.0, 14.5, 8.0, 0.0, -4.0, -4.0, 0.0, 0.0)
     mesh = build_mesh(0, column_tilt(vertical, 0.5))
     stripes = [
         stripe(config(64, 64, 64, 160, 0, 0, (0x100, 0x100, 0x100), 32)),
         stripe(config(64, 64, 256, 160, 0, 0, (0x100, 0x100, 0x100), 32)),
+        stripe(config(256, 64, 1024, 160, 2, 0, (0x100, 0x100, 0x100), 32)),
     ]
     return dict(seed=106, mesh=mesh, stripes=stripes)
 
@@ -362,6 +365,24 @@ def stale_steps(mesh, cfg):
     return int(np.count_nonzero(np.all(steps[1:] == steps[:-1], axis=1)))
 
 
+def late_top_clamps(mesh, cfg):
+    # rows whose sites in the right half of the walk clamp at Hb(y) while Hb(y+1) is higher, so that a mesh
+    # unit that took the next row's window too early would read above the window
+    geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
+    _, displacement = model.stripe_displacements(mesh, cfg, check_stepping=False)
+    width = displacement.shape[1]
+    colour = model.colour_map(cfg.bayer, width, cfg.height)
+    y = np.arange(cfg.height, dtype=np.int64)[:, None]
+    d_y = np.take_along_axis(displacement, (2 * colour + 1)[:, :, None], axis=2)[:, :, 0]
+    row, _ = model.lattice_position(256 * y + d_y, y & 1)
+    high = geometry.window_high
+    count = 0
+    for line in range(cfg.height - 1):
+        if high[line + 1] > high[line] and np.any(row[line, width // 2:] + 1 > high[line]):
+            count += 1
+    return count
+
+
 def vertical_extremes(mesh, cfg):
     _, displacement = model.stripe_displacements(mesh, cfg, check_stepping=False)
     return displacement[:, :, 1::2].min() / 256, displacement[:, :, 1::2].max() / 256
@@ -413,6 +434,9 @@ def check_intent(name, data, results):
             problems.append(f"stripe 1 full-window rows {stats[0]['full_window_rows']}, status {expects[0]}")
         if not expects[1] & model.WINDOW_CLAMP:
             problems.append("stripe 2 does not raise WINDOW_CLAMP")
+        late = late_top_clamps(data["mesh"], results[2].config)
+        if late < 8 or not expects[2] & model.WINDOW_CLAMP:
+            problems.append(f"stripe 3 has {late} rows that clamp at the window's top late in the row")
     if name == "meshwrite" and results[0].beats == results[1].beats:
         problems.append("mesh2 gives the same output")
     if name == "conflicts":
