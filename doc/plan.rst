@@ -327,17 +327,20 @@ between stripes counts.
      - Workload
      - Pixels a cycle
    * - cycle model (``model/ldc_cycles.py``), 8 to 16 entries
-     - ``workload`` case: two stripes of 256 x 256 on a barrel mesh with lateral colour
-     - 1.913 at every entry count
-   * - RTL, bench run ``+test=workload``, 12 entries
+     - ``workload`` case: two overlapping stripes of 256 x 256 on a barrel mesh with lateral colour, each with an
+       output range of 224 columns, so that their outputs abut
+     - 1.872 at every entry count
+   * - RTL, bench run ``+test=workload``, 16 entries
      - the same case
-     - 1.973
+     - 1.937
 
-The cycle model assumes a gap of four cycles before every row; the mesh unit of the RTL has none at width 256,
-which accounts for most of the difference. In the model each pair finds nearly every block that the previous
-pairs used, so even 8 entries cost nothing on this workload (65,616 fills for 65,536 pairs). The entry count
-is therefore chosen by size alone (section Cell estimate). Narrow stripes are slower: the mesh unit spends 28 to
-39 cycles on a row of 16 to 64 pixels, since one multiplier interpolates every mesh column of the row.
+Each row walks 114 pairs for 112 output beats. The cycle model also assumes a gap of four cycles before every
+row, which the mesh unit of the RTL does not have at this width, and that accounts for most of the difference.
+In the model each pair finds nearly every block that the previous pairs used, so even 8 entries cost nothing on
+this workload (58,948 fills for 58,368 pairs). Before the output range existed, the same workload without overlap
+gave 1.913 in the model and 1.973 in the RTL. The entry count was chosen by size alone (section Cell estimate).
+Narrow stripes are slower: the mesh unit spends 28 to 39 cycles on a row of 16 to 64 pixels, since one multiplier
+interpolates every mesh column of the row.
 
 Timing budget
 -------------
@@ -481,7 +484,8 @@ Cell estimate
 
 The patch file's entry count is ``PATCH_ENTRIES`` (8 to 16, planned 12) at the top. It was set after the first
 synthesis to the value nearest 50,000 placed cells among those whose modelled figure is at least 1.85 pixels a
-cycle. The cycle model gives 1.913 at every count from 8 to 16 (section Throughput), so size decided.
+cycle. The cycle model gave 1.913 at every count from 8 to 16 on the workload of that time, and gives 1.872 on
+the overlapping workload (section Throughput), so size decided both times.
 
 .. list-table::
    :header-rows: 1
