@@ -12,6 +12,7 @@ module ldc_tb;
   localparam int IDLE_LIMIT  = 5000;      // core cycles without any transfer on any port
   localparam int POLL_LIMIT  = 200;
   localparam int COMMIT_GAP  = 18;        // ring cycles between commits; a word lands within 16
+  localparam real SLOW_PERIOD_NS = 10.0;  // core clock while a status event is cleared as it arrives
   localparam real MIN_SUSTAINED = 1.8;    // pixels a cycle on the workload, from the requirements
 
   // REGISTER MAP
@@ -314,6 +315,14 @@ module ldc_tb;
       clk = ~clk;
     end
   end
+
+  // The next rising edge is already scheduled a little after a falling edge, so the new period starts cleanly
+  task automatic set_core_period(real period);
+    @(negedge clk);
+    #(0.1 * period_ns);
+    $display("NOTE core clock %0.3f ns from %0.3f ns on", period, $realtime);
+    period_ns = period;
+  endtask
 
   initial begin
     if ($value$plusargs("seed=%d", seed)) begin
@@ -874,6 +883,35 @@ module ldc_tb;
       fail($sformatf("%s: STATUS still reads %h after %0d polls (wanted %h under mask %h)", what, value, polls,
                      wanted, mask));
     end
+  endtask
+
+  // Reads STATUS back to back until the masked bits are set, writes 1 to them at once and reads again. One
+  // event sets its bit once, so the write clears it even though it lands a few ring cycles after the event.
+  task automatic clear_when_set(logic [31:0] mask, string what);
+    logic [31:0] value;
+    int data_id;
+    int polls;
+
+    polls = 0;
+    value = '0;
+    while ((value & mask) != mask && polls < POLL_LIMIT) begin
+      void'(push_header(1'b0, REG_STATUS, ST_DONE, 1'b0));
+      data_id = push_entry(ENTRY_WORD, 1'b0, next_random(STREAM_RING), 1'b0, CHECK_FORWARD, '0, '0, 4'b0000,
+                           REG_STATUS);
+      ring_wait(data_id);
+      value = ring_seen[data_id];
+      polls++;
+    end
+    if ((value & (STICKY | BUSY)) != mask) begin
+      fail($sformatf("%s: STATUS reads %h after %0d polls, expected %h under mask %h", what, value, polls, mask,
+                     STICKY | BUSY));
+      return;
+    end
+
+    void'(push_header(1'b1, REG_STATUS, ST_DONE, 1'b0));
+    data_id = push_entry(ENTRY_WORD, 1'b0, mask, 1'b0, CHECK_FORWARD, mask, 32'hFFFF_FFFF, 4'b0000, REG_STATUS);
+    ring_wait(data_id);
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, $sformatf("%s, written with 1 as soon as it read 1", what));
   endtask
 
   // CASE FILES
@@ -1618,6 +1656,7 @@ module ldc_tb;
   // RUNS
   task automatic run_stripes();
     logic [31:0] injected [0:MAX_STRIPES-1];
+    real run_period_ns;
 
     foreach (injected[k]) begin
       injected[k] = '0;
@@ -1662,15 +1701,18 @@ module ldc_tb;
       end
 
       if (framing_test && k == 0) begin
-        // a beat without raw_sos while no stripe is in progress is taken and dropped
+        // A beat without raw_sos while no stripe is in progress is taken and dropped. The core clock is slowed
+        // meanwhile, so that the status handshake's round trip outlasts the few ring cycles that the bench needs
+        // to clear the bit, and a status word taken more than once would set it again over the clear.
         sequence_step = "stray beat between stripes";
+        run_period_ns = period_ns;
+        set_core_period(SLOW_PERIOD_NS);
         stray_pending = 1'b1;
         while (stray_pending) begin
           @(posedge ring_clk);
         end
-        ring_idle(8);
-        reg_check(REG_STATUS, FRAMING, STICKY | BUSY, "STATUS after a stray beat while idle");
-        reg_write_ok(REG_STATUS, STICKY);
+        clear_when_set(FRAMING, "FRAMING_ERROR after a stray beat while idle");
+        set_core_period(run_period_ns);
       end
     end
     if (back_to_back) begin
