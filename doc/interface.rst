@@ -33,6 +33,10 @@ Each reset passes a two-flop synchronizer of its own clock and acts synchronousl
 low for at least four cycles of its clock, with the clock running. Assertion and release both take effect
 two or three cycles after the port changes.
 
+Every crossing between the two clocks is a four-phase handshake and works at any ratio of their frequencies,
+except the core's recovery after a core reset, which needs a ring period of at most 14 core periods. Times given
+below in ring cycles assume the core clock at 1.0 GHz.
+
 Raw input
 ---------
 
@@ -212,7 +216,9 @@ Registers
 ---------
 
 Registers are 32 bits wide, addressed by word. Bits that a table does not name read as 0 and ignore writes.
-All registers live in the ring clock domain. Reset values are those after a ring reset.
+All registers live in the ring clock domain. Reset values are those after a ring reset. Each event sets its
+``STATUS`` bit in one ring cycle, so a write of 1 that arrives after a read has returned the bit as 1 clears it,
+unless a later event sets it again.
 
 .. list-table::
    :header-rows: 1
