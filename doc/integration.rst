@@ -68,6 +68,22 @@ as 0, forwarding ``HOP - 1``. With the two pipes chained, a frame for the second
 ``HOP`` = 1. The ring has no back-pressure, so software spaces mesh commits by at least eight ring cycles, or
 retries those answered busy.
 
+Stripes of a frame
+------------------
+
+A frame is cut into input stripes that overlap, and each stripe emits only its output range (interface
+specification, section Output range). The output ranges of neighbouring stripes abut, and each input stripe
+covers its output range widened on each side by the largest horizontal displacement of the mesh there, plus two
+columns for the demosaic's window. At a frame edge the output range may reach the stripe's edge, where the block
+clamps and mirrors as the block specification gives. The bench's workload, for example, takes input columns 1024
+to 1279 and 1248 to 1503 with output ranges of 224 columns from column 16 of each, which give image columns 1040
+to 1487 without a seam. Every stripe delivers all its input beats, so the overlap costs input bandwidth, of which
+the block has four times what its output needs.
+
+Software changes an armed shadow set only after writing ``CONTROL`` with ``ARM`` clear, since shadow writes while
+``ARM`` is set are refused. Each time it sets ``HOLD``, it waits for ``MESH_OPEN`` to read 1 before the first mesh
+commit, even when ``HOLD`` was cleared only a moment before.
+
 Scan
 ----
 
