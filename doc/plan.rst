@@ -511,6 +511,13 @@ on short functional paths at the fast corner. With the hold count known, 8 entri
 50,000. We keep 16, decided at the first synthesis as the plan asks; the hold count is the place to look first,
 with delay cells in place of buffer chains on the scan paths.
 
+The layout now may use the kit's hold delay cells (HB1xp67 to HB4xp67), which the platform's bar on every xp cell
+had kept out. Hold repair after the clock tree then placed 5,810 cells in place of 7,393 on the same netlist. The
+changes after the RTL freeze added about 750 cells in synthesis, and repairs after global routing and in the ECO
+added about 2,000 hold cells, so the routed block of run R8 holds 54,988 cells, still 10% over the estimate. Of
+them 7,852 are hold delay cells, about 5,500 of those on scan-in pins. With an ideal clock such a link has about
+17 ps of hold slack at the fast corner, so the skew between neighbouring flops of a chain decides it.
+
 Verification
 ------------
 
@@ -518,16 +525,29 @@ Verification
   them and compares byte for byte.
 * The top-level bench (``tb/``) was written from this specification and the interface specification. Its
   twelve runs take about 10 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run
-  measures 1.973 pixels a cycle (the limit is 1.8, and the run fails below it), and the others cover
-  back-pressure and gaps, stripe widths at their limits, configuration changes and unarmed starts, a tall mesh,
-  the largest row window and its clamp, the lookup's bank conflicts, mesh writes, framing errors, and each reset
-  alone in mid-traffic with an access in the first cycle after it.
+  measures 1.937 pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the
+  others cover back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes,
+  unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp
+  late in a row, the lookup's bank conflicts, mesh writes with ``HOLD`` cleared and set again, framing errors and a
+  status bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The
+  design's assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
-  no entry replaced before its last reader, and no bank both written and filled in one cycle.
-* Sign-off's coverage check passes (90% of lines and branches), and its mutants check catches 26 of 30 over all
-  modules and 17 of 20 in control logic. Of the survivors, one is provably equivalent (a bit of the resampler's
-  product that cannot change the rounded result), and the others change only the victim order, a repeated mesh
-  write of the same word, or reads of the row store that no output uses.
+  no entry replaced before its last reader, no bank both written and filled in one cycle, and every fill reading
+  a block row that is written and not yet overwritten. The last one fired on a copy whose row start opened one
+  block row early.
+* Sign-off's coverage check passes (100% of lines, 99.1% of branches), and its mutants check catches 26 of 30 over
+  all modules and 19 of 20 in control logic, with one more proved equivalent (run R8). Of the survivors, one is
+  provably equivalent (a bit of the resampler's product that cannot change the rounded result), three change only
+  the victim order, a repeated mesh write of the same word, or reads of the row store that no output uses, and
+  one removes the core reset of the mesh fetch's second-word flag. That flag is used only under a row that starts
+  after the reset, whose start clears everything it set: 400 core resets at different times gave port traces
+  equal to the design's. Two survivors of earlier draws now fail on the framing run's immediate status clear and
+  on the third window stripe.
+* Re-victim while a fill is in flight (section Model checking) was not seen on eight runs (``workload``,
+  ``backpressure``, ``widths``, ``configs``, ``tallmesh``, ``window``, ``conflicts`` and ``meshwrite``) with a
+  monitor bound into the RTL for one measurement. With 16 entries the rotating pointer must pass every other entry
+  that the pairs do not hit before it comes back to one whose fill is still on its way, so the order needs pairs
+  that hit many entries and fill many at once, which none of these runs has.
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.

@@ -2,7 +2,7 @@ Runs
 ====
 
 Each row is one run of the layout flow on the full design (16 patch entries, about 43,700 cells from
-synthesis). Slacks are the worst of the slow and fast corners. Figures up to the finish are the flow's
+synthesis up to R6 and 44,500 from R7). Slacks are the worst of the slow and fast corners. Figures up to the finish are the flow's
 own, on its extraction; rows marked *sign-off* are those of ``signoff run`` on the final DEF and GDS.
 Every SRAM figure rests on the kit's typical-only macro views and is an estimate.
 
@@ -79,7 +79,27 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,662 with macros, 53.4%
      - ``r06_signoff_pass.rst``
+   * - R7
+     - 89d7850
+     - GDS, ECO, whole sign-off on the second review's RTL with hold delay cells (fails crossings and record)
+     - +51.2 sign-off
+     - 0
+     - +8.5 sign-off (FF)
+     - 0
+     - 0
+     - 16,449 with macros, 53.2%
+     - ``r07_second_review.rst``
+   * - R8
+     - f0254d0
+     - ``make signoff`` from a clean checkout in one pass: GDS, ECO, hand-off, whole sign-off, project scripts
+     - +51.2 sign-off
+     - 0
+     - +8.5 sign-off (FF)
+     - 0
+     - 0
+     - 16,449 with macros, 53.2%
+     - ``r08_clean_signoff.rst``
 
-.. figure:: r05_layout.png
+.. figure:: r08_layout.png
 
-   Routed layout of R5, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.
+   Routed layout of R8, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.

@@ -1,16 +1,16 @@
 name,figure,value
-ldc,bench_cycles,83496
-ldc,bench_sustained_pixels_per_cycle,1.973
-ldc,cell_area_um2,8935.73
+ldc,bench_cycles,76328
+ldc,bench_sustained_pixels_per_cycle,1.937
+ldc,cell_area_um2,8864.92
 ldc,core_area_um2,31181.8
 ldc,die_area_um2,31181.8
-ldc,excepted_endpoints,872
+ldc,excepted_endpoints,932
 ldc,exceptions,15
-ldc,hold_slack_ns,0.008419
+ldc,hold_slack_ns,0.008498
 ldc,max_delays_ns,7
 ldc,period_ns,1
-ldc,power_mw,58.3693
-ldc,setup_slack_ns,0.079073
-ldc,synth_cells,43754
-ldc,timed_endpoints,48418
-ldc,wire_length_um,355032
+ldc,power_mw,57.766
+ldc,setup_slack_ns,0.051231
+ldc,synth_cells,44473
+ldc,timed_endpoints,49090
+ldc,wire_length_um,357246
