@@ -22,7 +22,7 @@ unless the row names another source. SRAM figures rest on the kit's typical-only
 | scan shift mode | 100 MHz on both clocks | setup +807.6 ps, hold +8.5 ps | R8 `slack` |
 | raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 10 ps | R8 `sdc`, `clocks` |
 | SLVT share | at most 28% of cells | 1.17% (641 of 54,995) | `make signoff-scripts`, R8 |
-| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 50.8% at the floorplan, 53.2% after routing (cells, taps and macros) | floorplan check; R8 `placement` |
+| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 51.2% at the floorplan, 53.2% after routing (cells, taps and macros) | floorplan check in CI; R8 `placement` |
 | pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | `make signoff-scripts`, R8 |
 | layers | M1 to M7 signal, M8 and M9 power | met | R8 `routing` |
 | M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | `make signoff-scripts`, R8 |
@@ -70,7 +70,7 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`),
 the regeneration check of the test vectors, and the flow from synthesis through placement with its constraint and
 floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the placed
-DEF. It takes about 15 minutes on 8 threads.
+DEF. It took 11.5 minutes on 8 threads in a clean clone with an empty home folder.
 
 | Command | Result |
 |---|---|
@@ -83,7 +83,7 @@ DEF. It takes about 15 minutes on 8 threads.
 | `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order |
 
 Tools needed: the machine's `signoff` command (version 1.6d), which is the project's sign-off; OpenROAD-flow-scripts
-with the ASAP7 platform; OpenROAD; Verilator 5; Python 3.11 with numpy. The synthesis, place-and-route, simulation and
+with the ASAP7 platform; OpenROAD; Verilator 5; Python 3 with numpy. The synthesis, place-and-route, simulation and
 equivalence tools, with their versions and the steps that each runs, are listed in `tools/README.rst`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
