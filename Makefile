@@ -56,7 +56,7 @@ $(BUILD)/place.inputs.sha: FORCE
 $(BUILD)/cts.inputs.sha: FORCE
 	@mkdir -p $(@D)
 	@(echo '$(CTS_ARGS)'; $(call config_section,CLOCK TREE,ROUTING) | sha256sum; \
-	  sha256sum flow/cts_pre.tcl flow/cts.tcl flow/scan_trace.tcl) > $@.new
+	  sha256sum flow/cts_pre.tcl flow/cts.tcl flow/scan_trace.tcl flow/scan_leaf_order.tcl flow/scan_record.tcl) > $@.new
 	@$(call restamp,$(RESULTS)/4_1_cts.odb)
 
 $(BUILD)/route.inputs.sha: FORCE

@@ -57,6 +57,8 @@ foreach entry $::ldc_sram_clocks {
 global_connect
 detailed_placement
 
+source $::env(LDC_ROOT)/flow/scan_leaf_order.tcl
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only now. The
 # constraints are read again with the tree built, before any timing repair.

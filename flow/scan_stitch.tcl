@@ -41,27 +41,7 @@ for {set chain 0} {$chain < $core_chains} {incr chain} {
 }
 
 # SYNCHRONIZERS
-# A synchronizer's first stage shifts straight into its own second stage where both share a chain,
-# and no chain ends on a first stage, so that a first stage feeds nothing but flops.
-set ordered {}
-foreach flops $chains {
-  set names [lmap inst $flops { $inst getName }]
-  foreach inst $flops {
-    if {![regexp {^(.*)\.stage1((\[[0-9]+\])?\$.*)$} [$inst getName] -> prefix suffix]} continue
-    set second [lsearch -exact $names "$prefix.stage2$suffix"]
-    if {$second < 0} continue
-    set at [lsearch -exact $flops $inst]
-    set flops [lreplace $flops $at $at]
-    set names [lreplace $names $at $at]
-    if {$at < $second} { incr second -1 }
-    set flops [linsert $flops $second $inst]
-    set names [linsert $names $second [$inst getName]]
-  }
-  if {[llength $flops] > 1 && [string match *.stage1* [[lindex $flops end] getName]]} {
-    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
-  }
-  lappend ordered $flops
-}
+set ordered [lmap flops $chains { synchronizer_order $flops }]
 
 # STITCHING
 # Port buffers that global placement put on the scan pins are reused, and missing ones are added

@@ -62,3 +62,24 @@ proc trace_scan_chain {block chain} {
   }
   list $flops $inversions $problems
 }
+
+# A synchronizer's first stage shifts straight into its own second stage where both share a chain, and no
+# chain ends on a first stage, so that a first stage feeds nothing but flops.
+proc synchronizer_order {flops} {
+  set names [lmap inst $flops { $inst getName }]
+  foreach inst $flops {
+    if {![regexp {^(.*)\.stage1((\[[0-9]+\])?\$.*)$} [$inst getName] -> prefix suffix]} continue
+    set second [lsearch -exact $names "$prefix.stage2$suffix"]
+    if {$second < 0} continue
+    set at [lsearch -exact $flops $inst]
+    set flops [lreplace $flops $at $at]
+    set names [lreplace $names $at $at]
+    if {$at < $second} { incr second -1 }
+    set flops [linsert $flops $second $inst]
+    set names [linsert $names $second [$inst getName]]
+  }
+  if {[llength $flops] > 1 && [string match *.stage1* [[lindex $flops end] getName]]} {
+    set flops [concat [lrange $flops 0 end-2] [lindex $flops end] [lindex $flops end-1]]
+  }
+  return $flops
+}
