@@ -309,7 +309,9 @@ Clocks, resets and test
   have no asynchronous reset, and the two-flop synchronizer keeps the reset's release glitch-free at every register.
 * Full scan: every flop becomes an ASAP7 ``SDFH`` scan flop (inverting) after the floorplan, and 16 chains are
   stitched by location after global placement. Chain 0 holds every ``ring_clk`` register and chains 1 to 15 the
-  core. Shift runs at 100 MHz on both clock ports, with ``scan_en`` held at 1.
+  core. Once the clock tree is built, each chain visits its flops leaf by leaf of the tree, so that few scan
+  links cross between leaves, where skew would cost a hold cell. Shift runs at 100 MHz on both clock ports, with
+  ``scan_en`` held at 1.
 
 Throughput
 ----------
@@ -511,12 +513,14 @@ on short functional paths at the fast corner. With the hold count known, 8 entri
 50,000. We keep 16, decided at the first synthesis as the plan asks; the hold count is the place to look first,
 with delay cells in place of buffer chains on the scan paths.
 
-The layout now may use the kit's hold delay cells (HB1xp67 to HB4xp67), which the platform's bar on every xp cell
-had kept out. Hold repair after the clock tree then placed 5,810 cells in place of 7,393 on the same netlist. The
-changes after the RTL freeze added about 750 cells in synthesis, and repairs after global routing and in the ECO
-added about 2,000 hold cells, so the routed block of run R8 holds 54,988 cells, still 10% over the estimate. Of
-them 7,852 are hold delay cells, about 5,500 of those on scan-in pins. With an ideal clock such a link has about
-17 ps of hold slack at the fast corner, so the skew between neighbouring flops of a chain decides it.
+Two layout changes then brought the count down. The layout may use the kit's hold delay cells (HB1xp67 to
+HB4xp67), which the platform's bar on every xp cell had kept out; hold repair after the clock tree then placed
+5,810 cells in place of 7,393 on the same netlist. But the routed block of run R8 still held 54,988 cells, since
+the changes after the RTL freeze added about 750 cells in synthesis, and 7,852 of its cells were hold cells, 5,500
+of them on scan-in pins. With an ideal clock a scan link has about 17 ps of hold slack at the fast corner, and
+every one of those 5,500 joined flops on different leaves of the clock tree, while links on one leaf needed
+none. Ordering each chain by clock leaf after the tree (section Clocks, resets and test) took the hold cells of
+the routed block to 2,425, and the block to about 49,600 cells.
 
 Verification
 ------------
