@@ -520,7 +520,7 @@ the changes after the RTL freeze added about 750 cells in synthesis, and 7,852 o
 of them on scan-in pins. With an ideal clock a scan link has about 17 ps of hold slack at the fast corner, and
 every one of those 5,500 joined flops on different leaves of the clock tree, while links on one leaf needed
 none. Ordering each chain by clock leaf after the tree (section Clocks, resets and test) took the hold cells of
-the routed block to 2,425, and the block to about 49,600 cells.
+the routed block to 2,425, and the block to 49,627 cells (run R9).
 
 Verification
 ------------
@@ -540,7 +540,7 @@ Verification
   a block row that is written and not yet overwritten. The last one fired on a copy whose row start opened one
   block row early.
 * Sign-off's coverage check passes (100% of lines, 99.1% of branches), and its mutants check catches 26 of 30 over
-  all modules and 19 of 20 in control logic, with one more proved equivalent (run R8). Of the survivors, one is
+  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 and R9). Of the survivors, one is
   provably equivalent (a bit of the resampler's product that cannot change the rounded result), three change only
   the victim order, a repeated mesh write of the same word, or reads of the row store that no output uses, and
   one removes the core reset of the mesh fetch's second-word flag. That flag is used only under a row that starts

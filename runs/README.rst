@@ -99,7 +99,17 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,449 with macros, 53.2%
      - ``r08_clean_signoff.rst``
+   * - R9
+     - 64834c4
+     - ``make signoff`` from a clean checkout with the scan chains ordered by clock leaf
+     - +60.4 sign-off
+     - 0
+     - +8.4 sign-off (FF)
+     - 0
+     - 0
+     - 16,143 with macros, 52.2%
+     - ``r09_scan_leaf_order.rst``
 
-.. figure:: r08_layout.png
+.. figure:: r09_layout.png
 
-   Routed layout of R8, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.
+   Routed layout of R9, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.

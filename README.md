@@ -7,43 +7,43 @@ demosaiced, scaled by channel gains and sharpened, and leave as RGB pixel pairs 
 register ring on the north edge configures it. Seven SRAM macros: four line-buffer banks, the mesh, and two
 register files for the demosaic's row store.
 
-![Routed layout](runs/r08_layout.png)
+![Routed layout](runs/r09_layout.png)
 
 ## Targets and results
 
-Figures are from the whole sign-off run R8 (`make signoff` from a clean checkout, recorded in `runs/signoff.csv`)
+Figures are from the whole sign-off run R9 (`make signoff` from a clean checkout, recorded in `runs/signoff.csv`)
 unless the row names another source. SRAM figures rest on the kit's typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +51.2 ps | R8 `slack` |
-| ring clock | 250 MHz, setup uncertainty 100 ps | met in both modes | R8 `slack` |
-| hold at SS and FF | 8 ps uncertainty | +25.3 ps (SS), +8.5 ps (FF) | R8 `slack` |
-| scan shift mode | 100 MHz on both clocks | setup +807.6 ps, hold +8.5 ps | R8 `slack` |
-| raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 10 ps | R8 `sdc`, `clocks` |
-| SLVT share | at most 28% of cells | 1.17% (641 of 54,995) | `make signoff-scripts`, R8 |
-| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 51.2% at the floorplan, 53.2% after routing (cells, taps and macros) | floorplan check in CI; R8 `placement` |
-| pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | `make signoff-scripts`, R8 |
-| layers | M1 to M7 signal, M8 and M9 power | met | R8 `routing` |
-| M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | `make signoff-scripts`, R8 |
-| static IR drop | 3% per rail | 1.55% (10.8 mV) on the worst rail (estimate) | R8 `ir` |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +60.4 ps | R9 `slack` |
+| ring clock | 250 MHz, setup uncertainty 100 ps | met in both modes | R9 `slack` |
+| hold at SS and FF | 8 ps uncertainty | +30.0 ps (SS), +8.4 ps (FF) | R9 `slack` |
+| scan shift mode | 100 MHz on both clocks | setup +809.6 ps, hold +8.4 ps | R9 `slack` |
+| raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 12 ps | R9 `sdc`, `clocks` |
+| SLVT share | at most 28% of cells | 1.60% (792 of 49,634) | `make signoff-scripts`, R9 |
+| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 51.2% at the floorplan, 52.2% after routing (cells, taps and macros) | floorplan check in CI; R9 `placement` |
+| pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | `make signoff-scripts`, R9 |
+| layers | M1 to M7 signal, M8 and M9 power | met | R9 `routing` |
+| M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | `make signoff-scripts`, R9 |
+| static IR drop | 3% per rail | 1.55% (10.8 mV) on the worst rail (estimate) | R9 `ir` |
 | miss latency | at most 5 cycles | 5 cycles, hit or miss | RTL assertion in every bench run |
-| sustained output | at least 1.8 pixels a cycle | 1.937 on overlapping stripes (RTL and routed netlist) | bench `+test=workload`; R8 `gatesim` |
-| placed cells | about 50,000 (estimate) | 54,988, with 16 patch entries | R8 `placement` |
-| power at 1 GHz | none | 57.8 mW, of it 42.1 mW for the SRAMs (estimate) | R8 `power` |
-| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R8 `drc`, `lvs` |
+| sustained output | at least 1.8 pixels a cycle | 1.937 on overlapping stripes (RTL and routed netlist) | bench `+test=workload`; R9 `gatesim` |
+| placed cells | about 50,000 (estimate) | 49,627, with 16 patch entries | R9 `placement` |
+| power at 1 GHz | none | 57.7 mW, of it 42.1 mW for the SRAMs (estimate) | R9 `power` |
+| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R9 `drc`, `lvs` |
 
 
 ## Status
 
-The block is signed off. Run R8, one `make signoff` from a clean checkout of commit f0254d0, rebuilt everything
+The block is signed off. Run R9, one `make signoff` from a clean checkout of commit 64834c4, rebuilt everything
 from synthesis to GDS and the hand-off views in one pass and gave `SIGNOFF PASS ldc: 28 passed` (frozen, antenna,
 rebuilt, levels, faults and record not applicable), and every project script passed:
 
     SIGNOFF PASS ldc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SCAN SHIFT PASS: 16 chains of 518 to 755 flops, 3462 bits checked in 955 shift cycles
     RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release (RTL and netlist)
-    SLVT SHARE PASS: 641 of 54995 cells are SLVT (1.17%), limit 28%
+    SLVT SHARE PASS: 792 of 49634 cells are SLVT (1.60%), limit 28%
     M7 RESERVATION PASS: no shape on or within spacing of 1127 reserved tracks
     PIN ORDER PASS: 281 pins on the sides of the pin order, in order on N, S, E and W
 
@@ -53,8 +53,6 @@ the output range of each stripe, refused shadow writes while `ARM` is set and a 
 
 - The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default; the others were
   not checked.
-- Placed cells are 10% over the 50,000 estimate. Hold repair placed 7,852 delay cells, about 5,500 of them on the
-  scan shift paths (block specification, section Cell estimate).
 - One mutant of the draw survives in control logic (the core reset of a flag in the mesh fetch), which 400 resets at
   different times showed to be unobservable at the ports; four more survive over all modules, each analysed in the
   block specification, section Verification.
