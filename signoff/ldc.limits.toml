@@ -78,3 +78,9 @@ load_ff = 3.0
 [[goal]]
 figure = "bench_sustained_pixels_per_cycle"
 min = 1.8
+
+# Outline fixed at RTL freeze: 216.27 x 144.18 um, 3:2, from 50% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 31181.0
+max = 31183.0
