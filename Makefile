@@ -21,8 +21,8 @@ HANDOFF = $(BUILD)/handoff
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route finish eco handoff picture signoff signoff-scripts flow-ci eqcheck early check-floorplan check-floorplan-selftest \
-  check-constraints views ir-estimate eqcheck-jobs clean bench vectors model FORCE
+.PHONY: all ci synth floorplan place cts route finish eco handoff picture signoff signoff-scripts flow-ci equivalence early check-floorplan check-floorplan-selftest \
+  check-constraints views ir-estimate equivalence-jobs clean bench vectors model FORCE
 all: flow-ci
 
 include tools/tools.mk
@@ -146,7 +146,7 @@ views: place
 # sign-off run on the placed layout.
 flow-ci: views
 	$(MAKE) --no-print-directory check-constraints check-floorplan
-	$(MAKE) --no-print-directory eqcheck-jobs
+	$(MAKE) --no-print-directory equivalence-jobs
 	$(MAKE) --no-print-directory early
 
 # CHECKS
