@@ -63,22 +63,22 @@ $(PLACED_DEF): $(RESULTS)/3_place.odb flow/write_views.tcl
 # netlist, with the same guide, ended without an answer after 15 minutes, as did the first job on the
 # router's copy. The checker refuses paths through links and inputs in its own folder, so it runs in
 # the real folder with its inputs one level down. The last job drops the scan outputs on both sides.
-EQ_DIR = $(BUILD)/eqcheck
+EQ_DIR = $(BUILD)/equivalence
 EQ_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
-EQ_NETLIST = LDC_NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) flow/eqcheck_netlist.tcl \
+EQ_NETLIST = LDC_NETLIST=$@ $(LAYPNR) -exit -no_init -threads $(THREADS) flow/equivalence_netlist.tcl \
   > $@.log 2>&1 || (tail -20 $@.log; exit 1)
 
-$(EQ_DIR)/in/placed.v: $(RESULTS)/3_place.odb flow/eqcheck_netlist.tcl
+$(EQ_DIR)/in/placed.v: $(RESULTS)/3_place.odb flow/equivalence_netlist.tcl
 	@mkdir -p $(@D)
 	LDC_ODB=$< LDC_DROP_SCAN_OUT=1 $(EQ_NETLIST)
 
-$(EQ_DIR)/in/read.v: $(RESULTS)/1_synth.odb flow/eqcheck_netlist.tcl
+$(EQ_DIR)/in/read.v: $(RESULTS)/1_synth.odb flow/equivalence_netlist.tcl
 	@mkdir -p $(@D)
 	LDC_ODB=$< LDC_DROP_SCAN_OUT=0 $(EQ_NETLIST)
 
-$(EQ_DIR)/in/read_scanless.v: $(RESULTS)/1_synth.odb flow/eqcheck_netlist.tcl
+$(EQ_DIR)/in/read_scanless.v: $(RESULTS)/1_synth.odb flow/equivalence_netlist.tcl
 	@mkdir -p $(@D)
 	LDC_ODB=$< LDC_DROP_SCAN_OUT=1 $(EQ_NETLIST)
 
@@ -95,10 +95,10 @@ eq_job = printf '%s\n' \
 	  "mode: replace" "golden_x: free" "coarse_cells: true" "clock: ['clk', 'ring_clk']" "control_rule: off" \
 	  "constants: {scan_en: 0}" "threads: $(THREADS)" "budget_wall_s: $(EQ_BUDGET_S)" $(3)
 
-eqcheck: place
-	$(MAKE) --no-print-directory eqcheck-jobs
+equivalence: place
+	$(MAKE) --no-print-directory equivalence-jobs
 
-eqcheck-jobs: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/read.v $(EQ_DIR)/in/read_scanless.v $(EQ_DIR)/in/placed.v
+equivalence-jobs: $(EQ_DIR)/in/ref.v $(EQ_DIR)/in/read.v $(EQ_DIR)/in/read_scanless.v $(EQ_DIR)/in/placed.v
 	rm -rf $(EQ_DIR)/in/stages && cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
 	cp $(NETLIST) $(EQ_DIR)/in/synth.v
 	$(call eq_job,['in/ref.v'$(comma) 'in/ref.v.boxes'],['in/synth.v'$(comma) 'in/ref.v.boxes'],\
