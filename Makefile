@@ -21,7 +21,7 @@ HANDOFF = $(BUILD)/handoff
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route finish eco handoff picture signoff signoff-scripts flow-ci equivalence early check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route finish eco handoff picture floorplan-picture signoff signoff-scripts flow-ci equivalence early check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate equivalence-jobs clean bench vectors model FORCE
 all: flow-ci
 
@@ -138,6 +138,15 @@ LDC_IMAGE ?= $(BUILD)/$(TOP)_layout.png
 picture: eco
 	LDC_GDS=$(FINAL_GDS) LDC_LAYER_PROPS=$(PLATFORM_DIR)/KLayout/asap7.lyp LDC_IMAGE=$(LDC_IMAGE) \
 	  python3 flow/layout_image.py
+
+# A picture of the placement: standard cells coloured by unit and the SRAMs by role, without power
+# grid or routing. LDC_FLOORPLAN_IMAGE names the file.
+LDC_FLOORPLAN_IMAGE ?= $(BUILD)/$(TOP)_floorplan.png
+FLOORPLAN_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+floorplan-picture: eco
+	LDC_DEF=$(FINAL_DEF) LDC_LEFS="$(FLOORPLAN_LEFS)" LDC_IMAGE=$(LDC_FLOORPLAN_IMAGE) \
+	  python3 flow/floorplan_image.py
 
 views: place
 	$(MAKE) --no-print-directory $(PLACED_DEF) $(REPORTS)/place_congestion.rpt
