@@ -22,11 +22,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 # environment, so that shift paths get hold repair and the enable gets its buffer tree.
 if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
-  # Sign-off holds scan_en constant in both modes, so its own paths are never timed there. Their setup
-  # is dropped in the layout run, where the core input budget cannot reach the ring flops through
-  # the enable's buffer tree and repair would chase a path that does not exist.
-  set_false_path -setup -from [get_ports scan_en]
 }
 
 # PORT DRIVE AND LOAD
@@ -73,6 +68,16 @@ set_input_delay {*}$ring_clock -max 500 [get_ports {scan_in[0]}]
 set_input_delay {*}$ring_clock -min 0 [get_ports {scan_in[0]}]
 set_output_delay {*}$ring_clock -max 500 [get_ports {scan_out[0]}]
 set_output_delay {*}$ring_clock -min 0 [get_ports {scan_out[0]}]
+
+# SCAN ENABLE IN THE LAYOUT RUN
+# The enable moves only in test, where the shift clocks run at 10 ns and the port has 2 ns of it
+# outside the block. The layout run times the enable's tree to that shift-mode requirement, to every
+# scan flop and clock gate in both domains, so that repair sees it. The shift constraints carry the
+# same two lines for the scan enable report.
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+  set_input_delay {*}$core_clock -max 2000 [get_ports scan_en]
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # CLOCK CROSSINGS
 # Ring and core exchange held data behind a request and acknowledge that pass two-flop synchronizers.

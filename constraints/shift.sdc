@@ -19,8 +19,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x128 */fa
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fakeregfile_128x64}]
 
 # SCAN
-# Shift mode holds the enable high, which also opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# Shift mode holds the enable high, which also opens every clock gate. The scan enable report sets
+# SCAN_EN_FREE to time the enable itself.
+if {![info exists ::env(SCAN_EN_FREE)] || !$::env(SCAN_EN_FREE)} {
+  set_case_analysis 1 [get_ports scan_en]
+}
 
 # PORT DRIVE AND LOAD
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
@@ -42,6 +45,14 @@ set_input_delay {*}$core_clock -max 2000 $core_inputs
 set_input_delay {*}$core_clock -min 0 $core_inputs
 set_output_delay {*}$core_clock -max 2000 $core_outputs
 set_output_delay {*}$core_clock -min 0 $core_outputs
+
+# SCAN ENABLE
+# Free, the enable has one shift period from its port to every scan flop and clock gate. The bound
+# from the port also covers the ring domain's flops, which the crossing bound below would otherwise
+# hold to one core period.
+if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
+  set_max_delay 10000 -from [get_ports scan_en]
+}
 
 # RING PORTS
 set ring_inputs [get_ports {ring_in_data[*] ring_in_valid ring_in_sof scan_in[0]}]

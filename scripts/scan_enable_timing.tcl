@@ -1,0 +1,81 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+# DESIGN
+# The final layout at the slow corner, with the parasitics of the final extraction.
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach lef [glob $platform/lef/asap7sc7p5t_28_*_1x_220121a.lef] {
+  read_lef $lef
+}
+read_lef $platform/lef/fakeram_256x128.lef
+read_lef $platform/lef/fakeregfile_128x64.lef
+foreach group {AO INVBUF OA SEQ SIMPLE} {
+  foreach vt {LVT SLVT} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]
+  }
+}
+read_liberty $platform/lib/NLDM/fakeram_256x128.lib
+read_liberty $platform/lib/NLDM/fakeregfile_128x64.lib
+read_def $::env(LDC_DEF)
+read_spef $::env(LDC_SPEF)
+
+# CONSTRAINTS
+# The shift mode with the enable free: it is then timed from its port to every scan flop and clock gate.
+set ::clock_tree_built 1
+set ::env(SCAN_EN_FREE) 1
+with_output_to_variable reading [list read_sdc $::env(LDC_SDC)]
+foreach line [split $reading \n] {
+  if {[regexp {WARNING|ERROR|Warning|Error} $line]} {
+    puts "SCAN ENABLE FAIL: the constraints did not read cleanly: $line"
+    exit 1
+  }
+}
+
+# ENABLE PINS
+# Every scan flop's and every clock gate's SE pin must carry a finite setup slack.
+set flops [get_cells -filter "ref_name =~ SDF*"]
+set gates [get_cells -filter "ref_name =~ ICG*"]
+set pins [get_pins -of_objects [concat $flops $gates] -filter "lib_pin_name == SE"]
+set flops [llength $flops]
+set gates [llength $gates]
+if {$flops == 0 || $gates == 0} {
+  puts "SCAN ENABLE FAIL: found $flops scan flops and $gates clock gates in the layout"
+  exit 1
+}
+
+set worst ""
+set worst_pin ""
+set untimed {}
+foreach pin $pins {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack] || abs($slack) > 1e20} {
+    lappend untimed [get_full_name $pin]
+    continue
+  }
+  if {$worst eq "" || $slack < $worst} {
+    set worst $slack
+    set worst_pin $pin
+  }
+}
+
+# REPORT
+set report [open $::env(LDC_REPORT) w]
+puts $report "Scan enable setup at the slow corner, shift mode with scan_en free"
+puts $report "Enable pins: [llength $pins] ($flops scan flops, $gates clock gates), untimed: [llength $untimed]"
+if {$worst_pin ne ""} {
+  with_output_to_variable path [list report_checks -path_delay max -from [get_ports scan_en] -to $worst_pin \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1]
+  puts $report $path
+}
+close $report
+
+set verdict "worst setup slack [format %+.1f $worst] ps at [get_full_name $worst_pin],\
+ [expr {[llength $pins] - [llength $untimed]}] of [llength $pins] enable pins timed ($flops scan flops, $gates clock gates)"
+if {[llength $untimed]} {
+  puts "SCAN ENABLE FAIL: $verdict; untimed: [lrange $untimed 0 4]"
+  exit 1
+}
+if {$worst < 0} {
+  puts "SCAN ENABLE FAIL: $verdict"
+  exit 1
+}
+puts "SCAN ENABLE PASS: $verdict"
