@@ -54,13 +54,13 @@ def main():
     if unknown:
         fail(f"no LEF class for {len(unknown)} masters, such as {unknown[0]}")
 
-    # The population is sign-off's placed_cells: every instance but fill, decap and tap cells, which
-    # this kit's LEFs class as CORE SPACER and CORE WELLTAP.
+    # The population is sign-off's placed_cells: every standard cell but fill, decap and tap cells, which
+    # this kit's LEFs class as CORE SPACER and CORE WELLTAP. The macros (BLOCK) are left out too.
     left_out = Counter()
     counted = Counter()
     for master, count in masters.items():
-        if classes[master] in ("CORE SPACER", "CORE WELLTAP"):
-            left_out[classes[master]] += count
+        if classes[master] in ("CORE SPACER", "CORE WELLTAP") or classes[master].startswith("BLOCK"):
+            left_out["BLOCK" if classes[master].startswith("BLOCK") else classes[master]] += count
         else:
             counted[master] = count
     cells = sum(counted.values())
@@ -68,9 +68,8 @@ def main():
         fail(f"no cells in {arguments.def_file}")
     slvt = sum(count for master, count in counted.items() if master.endswith("_SL"))
     share = 100.0 * slvt / cells
-    macros = sum(count for master, count in counted.items() if classes[master].startswith("BLOCK"))
-    summary = (f"{slvt} of {cells} cells are SLVT ({share:.2f}%), limit {arguments.limit_pct:g}%; "
-               f"{macros} macros counted, {left_out['CORE WELLTAP']} taps and {left_out['CORE SPACER']} fill "
+    summary = (f"{slvt} of {cells} standard cells are SLVT ({share:.2f}%), limit {arguments.limit_pct:g}%; "
+               f"{left_out['BLOCK']} macros, {left_out['CORE WELLTAP']} taps and {left_out['CORE SPACER']} fill "
                f"and decap cells left out; {arguments.def_file}, {time.time() - started:.0f} s")
     if share > arguments.limit_pct:
         fail(summary)
