@@ -110,13 +110,14 @@ $(FINAL_GDS): $(ECO_DIR)/6_final.odb
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics and constraints of the final layout, a timing model for each
 # corner, and the pin order and M7 blockage that the top places the block with.
+HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+
 handoff: eco
-	$(MAKE) --no-print-directory $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib
+	$(MAKE) --no-print-directory $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib \
+	  $(HANDOFF_SDCS)
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(ECO_DIR)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(ECO_DIR)/6_final.spef $(HANDOFF)/$(TOP).spef
-	cp constraints/func.sdc $(HANDOFF)/$(TOP)_func.sdc
-	cp constraints/shift.sdc $(HANDOFF)/$(TOP)_shift.sdc
 	@ls -l $(HANDOFF)
 
 $(HANDOFF)/$(TOP).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
@@ -132,6 +133,31 @@ $(HANDOFF)/$(TOP)_ss.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flo
 
 $(HANDOFF)/$(TOP)_ff.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flow/write_timing_view.tcl
 	$(call WRITE_TIMING_VIEW,fast)
+
+# The constraints of each mode at each corner, read as sign-off reads them and written with every port
+# budget resolved to a number, so that they read in a plain session. They are written from the final
+# DEF, since the router's own session resolves the budgets against an SRAM's clock pin where sign-off
+# takes a register.
+$(HANDOFF)/$(TOP)_func_ss.sdc $(HANDOFF)/$(TOP)_func_ff.sdc: constraints/func.sdc
+$(HANDOFF)/$(TOP)_shift_ss.sdc $(HANDOFF)/$(TOP)_shift_ff.sdc: constraints/shift.sdc
+$(HANDOFF_SDCS): $(FINAL_DEF) $(ECO_DIR)/6_final.spef /opt/signoff/sdc.tcl flow/write_handoff_sdc.tcl
+	@mkdir -p $(@D)
+	LDC_CORNER=$(if $(filter %_ss.sdc,$@),slow,fast) LDC_SDC=$(filter constraints/%,$^) LDC_HANDOFF_SDC=$@ \
+	  LDC_DEF=$(FINAL_DEF) LDC_SPEF=$(ECO_DIR)/6_final.spef $(OPENROAD) -exit -no_init -threads $(THREADS) \
+	  flow/write_handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || (tail -20 $(@:.sdc=.log); exit 1)
+
+# Each timing view beside flat timing of the final netlist at its own corner, for a few arcs.
+VIEW_COMPARES = $(HANDOFF)/view_compare_ss.rpt $(HANDOFF)/view_compare_ff.rpt
+.PHONY: view-compare
+view-compare: handoff
+	$(MAKE) --no-print-directory $(VIEW_COMPARES)
+
+$(HANDOFF)/view_compare_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_views.sdc $(FINAL_DEF) \
+  $(ECO_DIR)/6_final.spef flow/compare_views.tcl
+	LDC_CORNER=$(if $(filter ss,$*),slow,fast) LDC_VIEW_LIB=$< LDC_VIEW_SDC=$(HANDOFF)/$(TOP)_views.sdc \
+	  LDC_DEF=$(FINAL_DEF) LDC_SPEF=$(ECO_DIR)/6_final.spef LDC_REPORT=$@ $(OPENROAD) -exit -no_init \
+	  -threads $(THREADS) flow/compare_views.tcl > $(@:.rpt=.log) 2>&1 || (tail -20 $(@:.rpt=.log); exit 1)
+	@cat $@
 
 # A picture of the routed layout, routing layers only; LDC_IMAGE names the file.
 LDC_IMAGE ?= $(BUILD)/$(TOP)_layout.png

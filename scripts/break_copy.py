@@ -146,10 +146,20 @@ def swap_pins(source, target, first="raw_valid", second="raw_ready"):
     Path(target).write_text(text.replace("\0A", new_a).replace("\0B", new_b))
 
 
+# SDC
+def rename_port(source, target, name="raw_valid"):
+    # One port of the constraints takes a name that the netlist does not have.
+    text = Path(source).read_text()
+    braced = "{" + name + "}"
+    if braced not in text:
+        stop(f"{source} does not name the port {name}")
+    Path(target).write_text(text.replace(braced, "{renamed_" + name + "}"))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swap-scan-in", "cut-chain", "drop-reset", "slvt", "m7-wire", "m7-via",
-                                         "m7-abstract", "swap-pins"])
+                                         "m7-abstract", "swap-pins", "rename-port"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains", help="chain listing, for cut-chain")
@@ -171,8 +181,10 @@ def main():
         m7_via(arguments.source, arguments.target)
     elif arguments.kind == "m7-abstract":
         m7_abstract(arguments.source, arguments.target)
-    else:
+    elif arguments.kind == "swap-pins":
         swap_pins(arguments.source, arguments.target)
+    else:
+        rename_port(arguments.source, arguments.target)
 
 
 if __name__ == "__main__":

@@ -11,9 +11,12 @@ SCAN_NETLIST ?= $(FLOW)/ldc_placed.v
 ABSTRACT_LEF ?=
 else
 LAYOUT_DEF ?= $(FLOW)/ldc_final.def
+LAYOUT_SPEF ?= $(FLOW)/handoff/ldc.spef
 SCAN_NETLIST ?= $(FLOW)/handoff/ldc.v
 ABSTRACT_LEF ?= $(FLOW)/handoff/ldc.lef
 endif
+HANDOFF_NETLIST ?= $(FLOW)/handoff/ldc.v
+HANDOFF_SDCS ?= $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW)/handoff/ldc_$(mode)_$(corner).sdc))
 
 WORK ?= build/scripts
 SLVT_LIMIT_PCT = 28
@@ -32,14 +35,18 @@ SLVT_SHARE = python3 scripts/slvt_share.py --limit-pct $(SLVT_LIMIT_PCT)
 M7_RESERVED = python3 scripts/m7_reserved.py --tech-lef $(TECH_LEF)
 PIN_ORDER = scripts/check_pin_order
 BREAK = python3 scripts/break_copy.py
+HANDOFF_SDC = LDC_NETLIST=$(HANDOFF_NETLIST) timeout 600 $(OPENROAD) -exit -no_init -no_splash \
+  scripts/check_handoff_sdc.tcl
+SCAN_ENABLE = LDC_DEF=$(LAYOUT_DEF) LDC_SPEF=$(LAYOUT_SPEF) $(OPENROAD) -exit -no_init -threads 4 scripts/scan_enable_timing.tcl
 
 .PHONY: checks selftests scan-shift-sim four-state-sim four-state-rtl four-state-netlist slvt-share m7-reserved \
   pin-order scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest \
-  pin-order-selftest
+  pin-order-selftest scan-enable scan-enable-selftest handoff-sdc handoff-sdc-selftest
 
-checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order
+checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc
 
-selftests: scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest pin-order-selftest
+selftests: scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest pin-order-selftest \
+  scan-enable-selftest handoff-sdc-selftest
 
 # CHECKS
 scan-shift-sim:
@@ -62,6 +69,15 @@ m7-reserved:
 
 pin-order:
 	$(PIN_ORDER) $(LAYOUT_DEF) $(SCAN_RECORD) $(WORK)/pin_order
+
+# Every hand-off SDC must read in a plain session against the hand-off netlist.
+handoff-sdc:
+	LDC_HANDOFF_SDCS="$(HANDOFF_SDCS)" $(HANDOFF_SDC)
+
+# The enable's setup at the slow corner in shift mode, on the final layout and its extraction.
+scan-enable:
+	@mkdir -p $(WORK)/scan_enable
+	LDC_SDC=constraints/shift.sdc LDC_REPORT=$(WORK)/scan_enable/scan_enable.rpt $(SCAN_ENABLE)
 
 # SELF-TESTS
 # Each check gets a broken copy of its input and must fail on it, for the reason that its verdict names.
@@ -96,3 +112,15 @@ m7-reserved-selftest:
 pin-order-selftest:
 	$(BREAK) swap-pins $(LAYOUT_DEF) $(SELFTEST)/swapped_pins.def
 	@$(call expect_failure,$(PIN_ORDER) $(SELFTEST)/swapped_pins.def $(SCAN_RECORD) $(SELFTEST)/pins,edge W in the order)
+
+handoff-sdc-selftest:
+	$(BREAK) rename-port $(firstword $(HANDOFF_SDCS)) $(SELFTEST)/renamed_port.sdc
+	@$(call expect_failure,LDC_HANDOFF_SDCS=$(SELFTEST)/renamed_port.sdc $(HANDOFF_SDC),port 'renamed_raw_valid' not found)
+
+# The bound from the enable's port cut to 100 ps beyond its input budget, below the delay of its buffer tree.
+scan-enable-selftest:
+	@mkdir -p $(SELFTEST)
+	sed 's/set_max_delay 10000 -from \[get_ports scan_en\]/set_max_delay 2100 -from [get_ports scan_en]/' \
+	  constraints/shift.sdc > $(SELFTEST)/shift_cut.sdc
+	grep -q "set_max_delay 2100 -from" $(SELFTEST)/shift_cut.sdc
+	@$(call expect_failure,LDC_SDC=$(SELFTEST)/shift_cut.sdc LDC_REPORT=$(SELFTEST)/scan_enable_cut.rpt $(SCAN_ENABLE),SCAN ENABLE FAIL: worst setup slack -)
