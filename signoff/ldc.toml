@@ -1,10 +1,14 @@
 include = "signoff/ldc.limits.toml"
 design = "design.json"
 
+# A trial layout in another build folder is judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ldc.v"
-def = "build/flow/ldc_final.def"
-gds = "build/flow/ldc_final.gds"
+synth = "$flow/synth/ldc.v"
+def = "$flow/ldc_final.def"
+gds = "$flow/ldc_final.gds"
 
 # MODES
 [[mode]]
