@@ -17,6 +17,7 @@ ECO_DIR = $(BUILD)/results/asap7/$(TOP)/eco
 FINAL_DEF = $(BUILD)/$(TOP)_final.def
 FINAL_GDS = $(BUILD)/$(TOP)_final.gds
 HANDOFF = $(BUILD)/handoff
+VIEWS_SDC = $(BUILD)/views/$(TOP)_views.sdc
 
 comma := ,
 space := $(subst ,, )
@@ -124,14 +125,14 @@ $(HANDOFF)/$(TOP).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
 	@mkdir -p $(@D)
 	$(WRITE_ABSTRACT)
 
-$(HANDOFF)/$(TOP)_views.sdc: constraints/func.sdc
+$(VIEWS_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(HANDOFF)/$(TOP)_ss.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flow/write_timing_view.tcl
+$(HANDOFF)/$(TOP)_ss.lib: $(ECO_DIR)/6_final.odb $(VIEWS_SDC) flow/write_timing_view.tcl
 	$(call WRITE_TIMING_VIEW,slow)
 
-$(HANDOFF)/$(TOP)_ff.lib: $(ECO_DIR)/6_final.odb $(HANDOFF)/$(TOP)_views.sdc flow/write_timing_view.tcl
+$(HANDOFF)/$(TOP)_ff.lib: $(ECO_DIR)/6_final.odb $(VIEWS_SDC) flow/write_timing_view.tcl
 	$(call WRITE_TIMING_VIEW,fast)
 
 # The constraints of each mode at each corner, read as sign-off reads them and written with every port
@@ -147,14 +148,14 @@ $(HANDOFF_SDCS): $(FINAL_DEF) $(ECO_DIR)/6_final.spef /opt/signoff/sdc.tcl flow/
 	  flow/write_handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || (tail -20 $(@:.sdc=.log); exit 1)
 
 # Each timing view beside flat timing of the final netlist at its own corner, for a few arcs.
-VIEW_COMPARES = $(HANDOFF)/view_compare_ss.rpt $(HANDOFF)/view_compare_ff.rpt
+VIEW_COMPARES = $(BUILD)/views/view_compare_ss.rpt $(BUILD)/views/view_compare_ff.rpt
 .PHONY: view-compare
 view-compare: handoff
 	$(MAKE) --no-print-directory $(VIEW_COMPARES)
 
-$(HANDOFF)/view_compare_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(HANDOFF)/$(TOP)_views.sdc $(FINAL_DEF) \
+$(BUILD)/views/view_compare_%.rpt: $(HANDOFF)/$(TOP)_%.lib $(VIEWS_SDC) $(FINAL_DEF) \
   $(ECO_DIR)/6_final.spef flow/compare_views.tcl
-	LDC_CORNER=$(if $(filter ss,$*),slow,fast) LDC_VIEW_LIB=$< LDC_VIEW_SDC=$(HANDOFF)/$(TOP)_views.sdc \
+	LDC_CORNER=$(if $(filter ss,$*),slow,fast) LDC_VIEW_LIB=$< LDC_VIEW_SDC=$(VIEWS_SDC) \
 	  LDC_DEF=$(FINAL_DEF) LDC_SPEF=$(ECO_DIR)/6_final.spef LDC_REPORT=$@ $(OPENROAD) -exit -no_init \
 	  -threads $(THREADS) flow/compare_views.tcl > $(@:.rpt=.log) 2>&1 || (tail -20 $(@:.rpt=.log); exit 1)
 	@cat $@
@@ -207,11 +208,12 @@ early:
 	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, rebuilt as needed, and then the project's own scripts.
-# SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The whole sign-off run on the final layout, rebuilt as needed, then the project's own scripts and the
+# comparison of the timing views with flat timing. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 signoff: eco
 	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
-	  $(MAKE) --no-print-directory signoff-scripts || status=1; exit $$status
+	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
+	  $(MAKE) --no-print-directory view-compare || status=1; exit $$status
 
 # The project's own sign-off scripts: scan shift, four-state reset, SLVT share, the M7 reservation
 # and the pin order, on the final layout and its hand-off views. Each runs even when another fails.
