@@ -47,7 +47,7 @@ WRITE_ABSTRACT = LDC_ODB=$(ECO_DIR)/6_final.odb LDC_LEF=$@ LDC_M7_BLOCKAGE=$(HAN
   flow/write_abstract.tcl > $(HANDOFF)/abstract.log 2>&1 || (tail -20 $(HANDOFF)/abstract.log; exit 1)
 WRITE_TIMING_VIEW = rm -f $@ && $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/write_timing_view.tcl \
   RUN_LOG_NAME_STEM=view_$(1) LDC_VIEW_CORNER=$(1) LDC_ODB=$(CURDIR)/$(ECO_DIR)/6_final.odb \
-  LDC_SPEF=$(CURDIR)/$(ECO_DIR)/6_final.spef LDC_VIEW_SDC=$(CURDIR)/$(HANDOFF)/$(TOP)_views.sdc \
+  LDC_SPEF=$(CURDIR)/$(ECO_DIR)/6_final.spef LDC_VIEW_SDC=$(CURDIR)/$(VIEWS_SDC) \
   LDC_VIEW_LIB=$(CURDIR)/$@ > $(HANDOFF)/view_$(1).log 2>&1 && test -f $@ || (tail -20 $(HANDOFF)/view_$(1).log; exit 1)
 
 # LAYOUT VIEWS
