@@ -69,7 +69,7 @@
       "+test=configs",
       "+test=tallmesh",
       "+test=window",
-      "+test=conflicts +seed=5",
+      "+test=conflicts +seed=5 +victim_in_flight",
       "+test=meshwrite",
       "+test=core_reset +seed=2",
       "+test=ring_reset +seed=4",

@@ -72,7 +72,9 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - An entry replaced while a pair looked up earlier still has to read it.
      - minor
      - None needed: a fill chosen at t lands at the end of t+2, and every earlier pair reads by then.
-     - RTL assertion in the patch file; the pipeline Murphi model
+     - RTL assertions in the patch file; the pipeline Murphi model; bench ``conflicts``, whose
+       ``victim_in_flight`` case takes 55 entries again while their earlier fill is in flight (cover count,
+       and the run fails at zero)
    * - L2
      - A phase of 31.5/32 or more rounds to 32 and must carry into the integer position.
      - minor

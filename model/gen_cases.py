@@ -6,6 +6,7 @@ import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ldc_model as model  # noqa: E402
+import victim_search  # noqa: E402
 
 ROOT = Path(__file__).resolve().parent.parent
 WINDOW_BLOCK_ROWS = model.WINDOW_BLOCK_ROWS
@@ -122,6 +123,18 @@ def lookup_pattern():
         held = np.where(cell % 2 == 0, base + 2.0 * offset, base + 64.0 - offset) + zero
         hold = (held, zero, zero + 0.75, 0.15 * (x - 64.0) + zero, held + 1.0, zero)
         return tuple(np.where(y < 192.0, first, second) for first, second in zip(spread, hold))
+    return displacement
+
+
+def stretch(slopes, lateral, vertical, limit=120.0):
+    # per channel a horizontal stretch about the image centre plus a lateral offset, held to +-limit pixels,
+    # and a constant vertical offset
+    def displacement(x, y, width, height):
+        zero = 0.0 * x + 0.0 * y
+        fields = []
+        for slope, offset_x, offset_y in zip(slopes, lateral, vertical):
+            fields += [np.clip(slope * (x - width / 2) + offset_x, -limit, limit) + zero, offset_y + zero]
+        return tuple(fields)
     return displacement
 
 
@@ -297,6 +310,15 @@ def case_narrow():
     return dict(seed=110, mesh=mesh, stripes=stripes)
 
 
+def case_victim_in_flight():
+    # Sources move 3.75 pixels a pixel, so most sites hold a stripe edge's blocks while near the centre both
+    # sites sweep about two block columns a pair. The offsets are trial 10049 of model/victim_search.py,
+    # which reaches Bayer phases 0 and 2.
+    mesh = build_mesh(0, stretch((2.75, 2.75, 2.75), (24.0, 48.0, 36.0), (-1.5, -2.0, 0.5)))
+    stripes = [stripe(config(64, 16, 224, 64, 0, bayer, (0x100, 0x100, 0x100), 24)) for bayer in (0, 2)]
+    return dict(seed=111, mesh=mesh, stripes=stripes)
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -308,6 +330,7 @@ CASES = {
     "conflicts": case_conflicts,
     "lookup": case_lookup,
     "narrow": case_narrow,
+    "victim_in_flight": case_victim_in_flight,
 }
 
 
@@ -453,6 +476,10 @@ def check_intent(name, data, results):
         for number, result in enumerate(results):
             if result.config.width > 44 or stale_steps(data["mesh"], result.config):
                 problems.append(f"stripe {number + 1} is wider than 44 or repeats a mesh step")
+    if name == "victim_in_flight":
+        counts = victim_search.count_in_flight(data["mesh"], [result.config for result in results])
+        if not all(counts):
+            problems.append(f"victims chosen again with a fill in flight, per stripe: {counts}")
     if name == "workload":
         if any(e & model.WINDOW_CLAMP for e in expects):
             problems.append("WINDOW_CLAMP raised")
@@ -511,7 +538,7 @@ def main():
     problems = []
     totals = {}
     if not arguments.quiet:
-        print(f"{'case':10} {'stripes':>7} {'raw':>6} {'rgb':>6}  expect per stripe")
+        print(f"{'case':16} {'stripes':>7} {'raw':>6} {'rgb':>6}  expect per stripe")
     for name in CASES:
         data, results, raw_count, rgb_count = generate(name, arguments.out / name)
         for result in results:
@@ -523,7 +550,7 @@ def main():
         problems += [f"{name}: {problem}" for problem in check_intent(name, data, results)]
         if not arguments.quiet:
             expects = " ".join(f"{result.expect:x}" for result in results)
-            print(f"{name:10} {len(results):7} {raw_count:6} {rgb_count:6}  {expects}")
+            print(f"{name:16} {len(results):7} {raw_count:6} {rgb_count:6}  {expects}")
     problems += check_coverage(totals)
     if not arguments.quiet:
         for key, value in totals.items():

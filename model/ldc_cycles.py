@@ -100,7 +100,7 @@ class Pipe:
                 del self.where[key]
                 self.tags[index] = None
 
-    def victim(self, protected):
+    def victim(self, protected, cycle):
         for step in range(self.entries):
             index = (self.pointer + step) % self.entries
             if index not in protected:
@@ -166,7 +166,7 @@ class Pipe:
                         row, column = key >> 8, key & 0xFF
                         assert row * block_columns + column < written
                         assert (row + WINDOW_BLOCK_ROWS) * block_columns + column >= written
-                        index = self.victim(protected)
+                        index = self.victim(protected, cycle)
                         # a fill chosen now lands at the end of cycle + 2; every earlier pair has read by then
                         assert self.last_read[index] <= cycle + 2
                         if self.tags[index] is not None:

@@ -453,4 +453,50 @@ module ldc_patch_file
 
   credits_bounded: assert property (@(posedge clk) disable iff (rst !== 1'b0) credits <= CREDIT_BITS'(OUTPUT_DEPTH));
 
+  // REPEATED VICTIMS
+  // Each bank's data lands in the victim that the bank's own fill took two cycles earlier, and the victims
+  // of one cycle are distinct. So when an entry is chosen again while its earlier fill is in flight, the two
+  // fills land one after the other in issue order, and the later block stays.
+  let bank_choice(bank) = {PATCH_ENTRIES{fill_bank_used[bank]}} & slot_entry[bank_slot[bank]];
+  let fill_in_flight = bank_write[0] | bank_write[1] | bank_write[2] | bank_write[3]
+                     | bank_victim[0] | bank_victim[1] | bank_victim[2] | bank_victim[3];
+
+  victims_distinct: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    ((slot_entry[0] & (slot_entry[1] | slot_entry[2] | slot_entry[3]))
+     | (slot_entry[1] & (slot_entry[2] | slot_entry[3])) | (slot_entry[2] & slot_entry[3])) == '0);
+
+  for (genvar b = 0; b < 4; b++) begin : g_fill_order
+    fill_lands_in_victim: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $past(rst, 1) === 1'b0 && $past(rst, 2) === 1'b0 |-> bank_victim[b] == $past(bank_choice(b), 2));
+
+    // Fills of this bank whose victim still has a fill in flight, chosen one or two cycles earlier. The
+    // count exists in simulation only. Synthesis leaves out a block that only a named event wakes, and the
+    // RTL readers that build it drop assertions, so the increment sits in an assertion's action.
+    event victim_again;
+    int victim_again_count;
+
+    victim_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      |(bank_choice(b) & fill_in_flight) |-> $onehot(bank_choice(b)))
+      if ($sampled(|(bank_choice(b) & fill_in_flight))) -> victim_again;
+
+    always @(victim_again) begin
+      victim_count_bounded: assert (victim_again_count < 32'h7fff_ffff) victim_again_count++;
+    end
+  end
+
+  let victim_again_total = g_fill_order[0].victim_again_count + g_fill_order[1].victim_again_count
+                         + g_fill_order[2].victim_again_count + g_fill_order[3].victim_again_count;
+
+  // STRIPE END AND RUN END
+  // Padding pairs fetch nothing, so the flush at a stripe end meets no fill in flight. The count is printed
+  // at every stripe end, and a run given +victim_in_flight fails at its end if the count is still zero.
+  stripe_end_quiet: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+    clear |-> fill_enable == '0 && bank_victim == '0)
+    if ($sampled(clear)) $display("COVER victim_in_flight %0d", victim_again_total);
+
+  final begin
+    victim_in_flight_reached: assert (victim_again_total != 0 || !$test$plusargs("victim_in_flight"))
+      else $error("no victim was chosen while its earlier fill was in flight");
+  end
+
 endmodule

@@ -8,7 +8,7 @@ RUNS = test=workload \
   test=configs \
   test=tallmesh \
   test=window \
-  test=conflicts,seed=5 \
+  test=conflicts,seed=5,victim_in_flight \
   test=meshwrite \
   test=core_reset,seed=2 \
   test=ring_reset,seed=4 \

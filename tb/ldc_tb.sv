@@ -1880,7 +1880,7 @@ module ldc_tb;
         back_to_back = 1'b1;
       end
       "conflicts": begin
-        case_list = '{"conflicts", "lookup"};
+        case_list = '{"conflicts", "lookup", "victim_in_flight"};
         back_to_back = 1'b1;
         raw_gap_phased = 1'b1;
       end
