@@ -7,23 +7,55 @@ Ports and registers are in the interface specification; the hand-off views are b
 Hand-off views
 --------------
 
+``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout that sign-off judged.
+
 .. list-table::
    :header-rows: 1
 
-   * - View
-     - Use
-   * - GDS
-     - the block's layout, merged with the kit's cells; the SRAM macros are abstract in the kit and stay empty cells
-   * - abstract LEF
-     - the block's outline, pins and obstructions; the M7 tracks that the top owns are free of obstruction
-   * - Liberty, SS and FF
-     - timing views of the block, each written with only its own corner loaded
-   * - netlist, SPEF
-     - for flat timing at the top and for gate-level simulation
-   * - SDC
-     - the block's functional and shift-mode constraints
-   * - pin order and M7 reservation
-     - the pin order by edge, and the reserved M7 tracks as the top's routing blockage for the block
+   * - File
+     - Format
+     - Contents
+     - Corner or mode
+   * - ``ldc.gds``
+     - GDSII
+     - the block's layout, merged with the kit's cells; the SRAM macros are abstract in the kit and stay empty
+       cells
+     - any
+   * - ``ldc.lef``
+     - LEF abstract
+     - outline, pins and obstructions; the M7 tracks that the top owns are free of obstruction
+     - any
+   * - ``ldc.v``
+     - Verilog netlist
+     - the final netlist with scan chains, for flat timing and gate-level simulation
+     - any
+   * - ``ldc.spef``
+     - SPEF
+     - parasitics of the final extraction; the kit has one set of RC rules for all corners
+     - any
+   * - ``ldc_ss.lib``, ``ldc_ff.lib``
+     - Liberty
+     - timing models of the block, each written in a session with only its own corner loaded, ``scan_en``
+       held at 0
+     - SS and FF, functional mode
+   * - ``ldc_func_ss.sdc``, ``ldc_func_ff.sdc``, ``ldc_shift_ss.sdc``, ``ldc_shift_ff.sdc``
+     - SDC
+     - clocks, uncertainty, derates, case analysis, exceptions and port delays, with each port budget resolved to
+       a number from the clock port at that corner; they read in a plain session and source nothing
+     - each mode at SS and FF
+   * - ``ldc_pin_order.txt``
+     - text
+     - the pins in order along each edge
+     - any
+   * - ``ldc_m7_blockage.txt``
+     - text
+     - the reserved M7 tracks as the top's routing blockage over the block
+     - any
+
+The hand-off SDCs follow sign-off's budgets exactly: a ``-max`` port delay holds the budget plus the late clock
+arrival at the register nearest the mean arrival, and a ``-min`` delay the early arrival. They differ between
+corners only in those numbers. ``make signoff-scripts`` reads all four against ``ldc.v`` and fails on any
+warning.
 
 Placement at the top
 --------------------
@@ -32,6 +64,25 @@ The block is a 3:2 rectangle. Raw input pins are on the west edge, RGB output pi
 both clocks and both resets on the north edge, and the scan pins on the south edge. The two copies can stand side
 by side or mirrored about a vertical axis. Mirroring swaps the west and east edges, so it suits only a floorplan
 in which the camera front end sits east of the second copy.
+
+Keep-away at the edges
+----------------------
+
+The block's core is its die, so its rows, rails and macros run to the outline on every edge:
+
+* South: the four line-buffer banks, the mesh SRAM and both row-store register files stand 0.024 um above the
+  outline, and the scan pins lie east of them.
+* West: line-buffer bank 0 stands on the outline, and the ``raw_`` pins lie north of it.
+* North and east: standard-cell rows and their M1 and M2 rails run to the outline, with the ring, clock and reset
+  pins on the north edge and the ``rgb_`` pins on the east edge.
+* Power rails and straps end up to 0.023 um beyond the outline on the north and south edges (M1 to M5 line ends).
+  The abstract LEF's obstruction on M1 to M6 covers that overhang.
+
+The top must therefore keep its own standard cells at least one row (0.27 um) from the outline on every edge, so
+that no row of the top abuts a block row whose rail carries the other supply, and keep its wires on M1 to M6 at
+least 0.1 um from the outline except where they land on the block's pins. That covers the overhang and the
+widest spacing rule of those layers in the kit (0.072 um, between wide and narrow wires). Over the block the top routes only on its reserved M7 tracks. These distances come from the
+block's layout and the kit's rules; no top-level DRC run has checked them.
 
 M7 and the camera-to-fabric buses
 ---------------------------------

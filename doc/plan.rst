@@ -253,9 +253,14 @@ and confirmed that no entry needs a pin.
 
 * Claim deadlock: on a scratch copy of the RTL whose input claims regardless of the window, the bench runs
   ``workload``, ``window`` and ``tallmesh`` each stop at the watchdog, so these runs hold the rule.
-* Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run (with its ``lookup``
-  stripes, which fill four banks at once and hold one site still) drives evictions under stalls, but no run is
-  shown to hit exactly this sequence.
+* Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run ends with the
+  ``victim_in_flight`` case, whose mesh stretches every channel so that most sites hold a stripe edge's blocks
+  while near the centre both sites sweep about two block columns a pair. In it 55 fills take an entry whose
+  earlier fill is still in flight, each two cycles after the earlier choice, since with 16 entries the pointer
+  cannot come back sooner. The patch file counts these fills and fails the run, which passes
+  ``+victim_in_flight``, when the count stays zero. Assertions check that each bank's data lands in the victim
+  that its own fill took two cycles earlier and that the victims of one cycle are distinct, so the later fill
+  lands last.
 * Tag modulus: with legal meshes ``Lb`` climbs at most about five block rows a row (a field changes by at most
   256 pixels over a 32-row cell, 8 rows a row), so no run can reach the model's 15. The invalidation at each row
   start stays as the safeguard that the model needs.
@@ -312,6 +317,13 @@ Clocks, resets and test
   core. Once the clock tree is built, each chain visits its flops leaf by leaf of the tree, so that few scan
   links cross between leaves, where skew would cost a hold cell. Shift runs at 100 MHz on both clock ports, with
   ``scan_en`` held at 1.
+* ``scan_en`` is held in both sign-off modes (0 in ``func``, 1 in ``shift``), so sign-off never times its buffer
+  tree. The tester changes it one shift period ahead of the next shift edge, with 2 ns of the period outside the
+  block, so the tree has 8 ns to reach every scan flop and clock gate. The layout run times it to exactly that
+  (input delay 2 ns, a 10 ns bound from the port) instead of dropping its setup, and ``make signoff-scripts``
+  reports the enable's worst setup slack at the slow corner on the final layout, in the shift constraints with
+  ``scan_en`` free. The repair tools build the enable's fanout as a chain of buffers, about 1.7 ns long, which
+  leaves more than 6 ns.
 
 Throughput
 ----------
@@ -457,7 +469,9 @@ Each channel is sized for the hold buffers of the pins that face it: about five 
 most a quarter of the channel's rows, plus the keep-outs of both macros. The input logic sits north-west behind
 the ``raw_`` pins and reaches the banks through the channels; the patch file sits north of the banks, the
 resamplers east of it near the die's centre, and the demosaic, sharpening and output along the east edge behind the
-``rgb_`` pins. The ring node sits under the north pins. Pins are placed from ``flow/pin_order.cfg``: ``raw_`` on
+``rgb_`` pins. The placer puts the ring node beside the configuration transfer near the die's centre, south of
+the mesh unit, rather than under the north pins, and the ring ports' budgets of 2 ns at 250 MHz cover the wires
+to it (in R9 the worst ring input path kept more than 1.3 ns). Pins are placed from ``flow/pin_order.cfg``: ``raw_`` on
 the west edge, ``rgb_`` on the east edge, the ring, both clocks and both resets on the north edge, and the scan
 pins on the south edge east of the macros. The patch file's read crossbar is the congestion centre, with M7
 thinned above it by the reservation.
@@ -547,11 +561,15 @@ Verification
   after the reset, whose start clears everything it set: 400 core resets at different times gave port traces
   equal to the design's. Two survivors of earlier draws now fail on the framing run's immediate status clear and
   on the third window stripe.
-* Re-victim while a fill is in flight (section Model checking) was not seen on eight runs (``workload``,
-  ``backpressure``, ``widths``, ``configs``, ``tallmesh``, ``window``, ``conflicts`` and ``meshwrite``) with a
-  monitor bound into the RTL for one measurement. With 16 entries the rotating pointer must pass every other entry
-  that the pairs do not hit before it comes back to one whose fill is still on its way, so the order needs pairs
-  that hit many entries and fill many at once, which none of these runs has.
+* Re-victim while a fill is in flight (section Model checking) is reached by the ``victim_in_flight`` case at the
+  end of the ``conflicts`` run, found with the cycle model (``model/victim_search.py``). With 16 entries the
+  rotating pointer must pass every other entry within two cycles, so the pairs must fill four blocks a cycle
+  while hitting the entries just ahead of the pointer. The patch file counts these fills and prints the count at
+  every stripe end: 55 in ``conflicts`` (27 after the case's first stripe) and 0 in the other eleven runs. On a
+  copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
+  copy that drops a fill landing two cycles after another into the same entry it failed on
+  ``fill_lands_at_t2``, while the other eleven runs passed. The count depends on the pipeline's timing, so a
+  change that loses it fails the run and ``make vectors``, and the search must be run again.
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.
