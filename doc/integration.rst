@@ -52,10 +52,10 @@ Hand-off views
      - the reserved M7 tracks as the top's routing blockage over the block
      - any
 
-The hand-off SDCs follow sign-off's budgets exactly: a ``-max`` port delay holds the budget plus the late clock
-arrival at the register nearest the mean arrival, and a ``-min`` delay the early arrival. They differ between
-corners only in those numbers. ``make signoff-scripts`` reads all four against ``ldc.v`` and fails on any
-warning.
+The hand-off SDCs follow sign-off's budgets exactly. Each port delay holds its budget shifted by the clock
+arrival at the register nearest the block's mean arrival, the late arrival for a ``-max`` delay and the early one
+for a ``-min`` delay, so the files differ between corners only in those numbers. ``make signoff-scripts`` reads
+all four against ``ldc.v`` and fails on any warning.
 
 Placement at the top
 --------------------
@@ -98,18 +98,65 @@ Power
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The limit on static IR drop, 3% of the supply
 on each rail, is shared between the levels, because the drops add: the block's own drop, measured from its M9
-pins, is reported with the sign-off run, and the top's grid down to those pins gets the rest. The SRAM macros
-have no power model; the analysis assumes 3 mW for each ``fakeram_256x128`` and 2 mW for each
-``fakeregfile_128x64`` at 1 GHz, so the block's figure is an estimate.
+pins, is reported with the sign-off run (1.55%, 10.8 mV, in R10), and the top's grid down to those pins gets the
+rest.
+
+The SRAM macros have no real power model. The sign-off run counts each macro twice over, and both parts are
+estimates: the macro library's own figure at the workload's activity, and the specification's assumption at
+1 GHz, which the IR analysis adds to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Library figure, each (R10 power report)
+     - Specification's assumption, each
+   * - ``fakeram_256x128``
+     - 5
+     - 2.8 to 2.9 mW
+     - 3 mW
+   * - ``fakeregfile_128x64``
+     - 2
+     - 4.3 mW
+     - 2 mW
+
+Together the seven macros take 42.1 mW of the block's 57.7 mW in R10, in the power figure and in the drop analysis.
 
 Clocks and resets
 -----------------
 
-``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Port budgets count from the block's mean clock
-arrival at its registers, so the top balances its clock to the block's clock pin with the insertion delay given in
-the Liberty views. Both resets are asynchronous at the port and synchronized inside; at power-up they must be
-applied together, overlapping for at least four ``ring_clk`` cycles. Each may be applied alone later, with the
-results that the interface specification gives.
+``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Each Liberty view gives the clock's insertion delay
+from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest input slew (R10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS view, min and max
+     - FF view, min and max
+     - Mean arrival at the registers, SS and FF
+   * - ``clk``
+     - 195.9 and 262.7 ps
+     - 115.5 and 162.4 ps
+     - 243.9 and 140.3 ps
+   * - ``ring_clk``
+     - 126.0 and 139.8 ps
+     - 75.5 and 86.6 ps
+     - 138.7 and 84.1 ps
+
+The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 25 ps earlier at SS. The views'
+delays carry no derate, so the top applies the 5% derate to the block's instance as to its own cells; the view
+comparison of R10 then agrees with flat timing of the netlist within 0.4 ps on clock-to-output and insertion delays.
+The setup and hold arcs of the inputs already include the derate: setup lies up to 5.4 ps on the pessimistic side
+of flat timing, and hold within 0.2 ps of it.
+
+Port budgets count from the block's mean clock arrival at its registers, the last column, which comes from the
+header of each hand-off SDC (the register nearest the mean, between its early and late arrival). The top therefore
+balances its own registers that face the block to that arrival, so that a budget of 450 ps on ``raw_`` inputs
+means 450 ps from the edge at those registers. Both resets are asynchronous at the port and synchronized inside;
+at power-up they must be applied together, overlapping for at least four ``ring_clk`` cycles. Each may be applied
+alone later, with the results that the interface specification gives.
 
 Configuration ring
 ------------------

@@ -471,7 +471,7 @@ the ``raw_`` pins and reaches the banks through the channels; the patch file sit
 resamplers east of it near the die's centre, and the demosaic, sharpening and output along the east edge behind the
 ``rgb_`` pins. The placer puts the ring node beside the configuration transfer near the die's centre, south of
 the mesh unit, rather than under the north pins, and the ring ports' budgets of 2 ns at 250 MHz cover the wires
-to it (in R9 the worst ring input path kept more than 1.3 ns). Pins are placed from ``flow/pin_order.cfg``: ``raw_`` on
+to it with setup met in every sign-off run. Pins are placed from ``flow/pin_order.cfg``: ``raw_`` on
 the west edge, ``rgb_`` on the east edge, the ring, both clocks and both resets on the north edge, and the scan
 pins on the south edge east of the macros. The patch file's read crossbar is the congestion centre, with M7
 thinned above it by the reservation.
@@ -534,7 +534,8 @@ the changes after the RTL freeze added about 750 cells in synthesis, and 7,852 o
 of them on scan-in pins. With an ideal clock a scan link has about 17 ps of hold slack at the fast corner, and
 every one of those 5,500 joined flops on different leaves of the clock tree, while links on one leaf needed
 none. Ordering each chain by clock leaf after the tree (section Clocks, resets and test) took the hold cells of
-the routed block to 2,425, and the block to 49,627 cells (run R9).
+the routed block to 2,425, and the block to 49,627 cells (run R9). With the scan enable timed in the layout run
+the block holds 49,532 cells, 2,344 of them hold cells (run R10).
 
 Verification
 ------------
@@ -550,11 +551,12 @@ Verification
   status bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The
   design's assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
-  no entry replaced before its last reader, no bank both written and filled in one cycle, and every fill reading
-  a block row that is written and not yet overwritten. The last one fired on a copy whose row start opened one
+  no entry replaced before its last reader, no bank both written and filled in one cycle, every fill reading
+  a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two
+  cycles earlier, and distinct victims in one cycle. The last one fired on a copy whose row start opened one
   block row early.
 * Sign-off's coverage check passes (100% of lines, 99.1% of branches), and its mutants check catches 26 of 30 over
-  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 and R9). Of the survivors, one is
+  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 to R10). Of the survivors, one is
   provably equivalent (a bit of the resampler's product that cannot change the rounded result), three change only
   the victim order, a repeated mesh write of the same word, or reads of the row store that no output uses, and
   one removes the core reset of the mesh fetch's second-word flag. That flag is used only under a row that starts
