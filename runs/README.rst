@@ -109,7 +109,25 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,143 with macros, 52.2%
      - ``r09_scan_leaf_order.rst``
+   * - R10
+     - 5694d78
+     - ``make signoff`` from a clean checkout with the scan enable timed, then the release run
+     - +38.1 sign-off
+     - 0
+     - +9.5 sign-off (FF)
+     - 0
+     - 0
+     - 16,104 with macros, 52.1%
+     - ``r10_release.rst``
+
+.. figure:: r10_floorplan.png
+
+   Placement of R10 by unit, without power grid or routing (``make floorplan-picture``).
+
+.. figure:: r10_layout.png
+
+   Routed layout of R10, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.
 
 .. figure:: r09_layout.png
 
-   Routed layout of R9, layers M2 to M7 (``make picture``). The seven SRAMs stand along the south edge.
+   Routed layout of R9, layers M2 to M7 (``make picture``).

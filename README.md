@@ -7,56 +7,79 @@ demosaiced, scaled by channel gains and sharpened, and leave as RGB pixel pairs 
 register ring on the north edge configures it. Seven SRAM macros: four line-buffer banks, the mesh, and two
 register files for the demosaic's row store.
 
-![Routed layout](runs/r09_layout.png)
+![Placement by unit](runs/r10_floorplan.png)
+
+The placement of the signed-off layout, cells coloured by unit and the SRAMs named by role (`make floorplan-picture`).
+The routed layout is in `runs/r10_layout.png`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run R9 (`make signoff` from a clean checkout, recorded in `runs/signoff.csv`)
-unless the row names another source. SRAM figures rest on the kit's typical-only macro views and are estimates.
+Figures are from the whole sign-off run R10 (`make signoff` from a clean checkout of commit 5694d78, recorded in
+`runs/signoff.csv` and `runs/r10_release.rst`) unless the row names another source. SRAM figures rest on the kit's
+typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +60.4 ps | R9 `slack` |
-| ring clock | 250 MHz, setup uncertainty 100 ps | met in both modes | R9 `slack` |
-| hold at SS and FF | 8 ps uncertainty | +30.0 ps (SS), +8.4 ps (FF) | R9 `slack` |
-| scan shift mode | 100 MHz on both clocks | setup +809.6 ps, hold +8.4 ps | R9 `slack` |
-| raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 12 ps | R9 `sdc`, `clocks` |
-| SLVT share | at most 28% of cells | 1.60% (792 of 49,634) | `make signoff-scripts`, R9 |
-| outline | 3:2, 50% starting utilization | 216.27 x 144.18 um; 51.2% at the floorplan, 52.2% after routing (cells, taps and macros) | floorplan check in CI; R9 `placement` |
-| pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | `make signoff-scripts`, R9 |
-| layers | M1 to M7 signal, M8 and M9 power | met | R9 `routing` |
-| M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | `make signoff-scripts`, R9 |
-| static IR drop | 3% per rail | 1.55% (10.8 mV) on the worst rail (estimate) | R9 `ir` |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +38.1 ps | R10 `slack` |
+| ring clock | 250 MHz, setup uncertainty 100 ps | met in both modes | R10 `slack` |
+| hold at SS and FF | 8 ps uncertainty | +27.5 ps (SS), +9.5 ps (FF) | R10 `slack` |
+| scan shift mode | 100 MHz on both clocks | setup +805.0 ps, hold +9.5 ps | R10 `slack` |
+| scan enable to every scan flop and clock gate | shift period less the 2 ns shift input budget | setup +6205.3 ps at SS | R10 `make signoff-scripts` |
+| raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 11 ps | R10 `sdc`, `clocks` |
+| SLVT share | at most 28% of cells | 1.07% (531 of 49,532 standard cells) | R10 `make signoff-scripts` |
+| outline | 3:2, 50% starting utilization; die area 31,181 to 31,183 um2 | 216.27 x 144.18 um, 31,181.8 um2; 51.2% at the floorplan, 52.1% after routing (cells, taps and macros) | R10 `goals`, `placement`; floorplan check in CI |
+| pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | R10 `make signoff-scripts` |
+| layers | M1 to M7 signal, M8 and M9 power | met | R10 `routing` |
+| M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | R10 `make signoff-scripts` |
+| static IR drop | 3% per rail | 1.55% (10.8 mV) on the worst rail (estimate) | R10 `ir` |
 | miss latency | at most 5 cycles | 5 cycles, hit or miss | RTL assertion in every bench run |
-| sustained output | at least 1.8 pixels a cycle | 1.937 on overlapping stripes (RTL and routed netlist) | bench `+test=workload`; R9 `gatesim` |
-| placed cells | about 50,000 (estimate) | 49,627, with 16 patch entries | R9 `placement` |
-| power at 1 GHz | none | 57.7 mW, of it 42.1 mW for the SRAMs (estimate) | R9 `power` |
-| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R9 `drc`, `lvs` |
+| sustained output | at least 1.8 pixels a cycle | 1.937 on overlapping stripes (RTL and routed netlist) | bench `+test=workload`; R10 `gatesim` |
+| placed cells | about 50,000 (estimate) | 49,532, with 16 patch entries | R10 `placement` |
+| power at 1 GHz | none | 57.7 mW, of it 42.1 mW for the SRAMs (estimate) | R10 `power` |
+| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R10 `drc`, `lvs` |
 
+Placed cells are sign-off's count: every standard cell of the final layout but fill, decap and tap cells, and
+without the seven macros. The SLVT share counts the same population, and the size estimate compares with it.
+
+## Release
+
+| Version | Commit | Signed off by | Contents |
+|---|---|---|---|
+| 1.0 | 5694d78 | R10: `make signoff` from a clean checkout (SIGNOFF PASS, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 29 passed`) | RTL, model, bench, constraints, layout flow and sign-off configuration; `make handoff` builds GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, four standalone SDCs (each mode at SS and FF), the pin order and the M7 blockage, listed in `doc/integration.rst` |
+
+Later commits add only the run records and documents of the release.
 
 ## Status
 
-The block is signed off. Run R9, one `make signoff` from a clean checkout of commit 64834c4, rebuilt everything
-from synthesis to GDS and the hand-off views in one pass and gave `SIGNOFF PASS ldc: 28 passed` (frozen, antenna,
-rebuilt, levels, faults and record not applicable), and every project script passed:
+The block is signed off at release 1.0. Run R10 rebuilt everything from synthesis to GDS and the hand-off views
+in one pass, and gave:
 
     SIGNOFF PASS ldc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SCAN SHIFT PASS: 16 chains of 518 to 755 flops, 3462 bits checked in 955 shift cycles
     RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release (RTL and netlist)
-    SLVT SHARE PASS: 792 of 49634 cells are SLVT (1.60%), limit 28%
+    SLVT SHARE PASS: 531 of 49532 standard cells are SLVT (1.07%), limit 28%
     M7 RESERVATION PASS: no shape on or within spacing of 1127 reserved tracks
     PIN ORDER PASS: 281 pins on the sides of the pin order, in order on N, S, E and W
+    SCAN ENABLE PASS: worst setup slack +6205.3 ps, 11941 of 11941 enable pins timed
+    HANDOFF SDC PASS: 4 files read against the hand-off netlist, 8 clocks, 1116 port delays, 26 exceptions
+
+Closed at 1.0: the outline in the locked limits (R10 `goals`), the scan enable timed in the layout run and reported
+on every whole run, the order of a victim chosen again while its fill is in flight reached by the `conflicts` run
+(55 occurrences, and the run fails at zero), standalone hand-off SDCs with a read check, and the timing views
+compared with flat timing (within 0.4 ps on delays once derated, R10).
 
 The RTL was frozen at commit a6dc8eb, with the outline 216.27 x 144.18 um. A second review of the plan then led to
 the output range of each stripe, refused shadow writes while `ARM` is set and a four-phase `HOLD` handshake
-(design review, cases S1 to S6); the outline stays. Points that remain open or unchecked:
+(design review, cases S1 to S6); the outline stays. Open or unchecked at 1.0:
 
-- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default; the others were
-  not checked.
+- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. A second draw of
+  66 windows on the same layout also passed (`runs/r10_release.rst`); the other windows were not checked.
 - One mutant of the draw survives in control logic (the core reset of a flag in the mesh fetch), which 400 resets at
   different times showed to be unobservable at the ports; four more survive over all modules, each analysed in the
   block specification, section Verification.
 - Power, the IR drop and every path through an SRAM rest on the kit's typical-only macro views and are estimates.
+- The keep-away at the block's edges (integration notes) comes from the layout and the kit's rules; no top-level
+  DRC run has checked it.
 
 
 ## Using the repository
@@ -76,9 +99,12 @@ DEF. It took 11.5 minutes on 8 threads in a clean clone with an empty home folde
 | `make vectors` | the reference model's self-test and the regeneration check of `tests/cases/` |
 | `make model` | the Murphi models of the patch file's protocol (about 12 minutes; needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the layout flow stage by stage, in `build/flow/` |
-| `make handoff` | GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, SDC, pin order and M7 blockage |
-| `make signoff` | the whole sign-off run on the final layout, then the project's own sign-off scripts |
-| `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, a standalone SDC for each mode and corner, pin order and M7 blockage |
+| `make signoff` | the whole sign-off run on the final layout, then the project's own sign-off scripts and `make view-compare` |
+| `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order, scan enable setup, hand-off SDC read |
+| `make view-compare` | a few arcs of each Liberty view beside flat timing of the final netlist at its corner |
+| `make picture`, `make floorplan-picture` | the routed layout, and the placement coloured by unit |
+| `make equivalence` | the equivalence proof of the placed netlist against the RTL |
 
 Tools needed: the machine's `signoff` command (version 1.6d), which is the project's sign-off; OpenROAD-flow-scripts
 with the ASAP7 platform; OpenROAD; Verilator 5; Python 3 with numpy. The synthesis, place-and-route, simulation and
