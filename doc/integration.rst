@@ -79,10 +79,11 @@ The block's core is its die, so its rows, rails and macros run to the outline on
   The abstract LEF's obstruction on M1 to M6 covers that overhang.
 
 The top must therefore keep its own standard cells at least one row (0.27 um) from the outline on every edge, so
-that no row of the top abuts a block row whose rail carries the other supply, and keep its wires on M1 to M6 at
-least 0.1 um from the outline except where they land on the block's pins. That covers the overhang and the
-widest spacing rule of those layers in the kit (0.072 um, between wide and narrow wires). Over the block the top routes only on its reserved M7 tracks. These distances come from the
-block's layout and the kit's rules; no top-level DRC run has checked them.
+that no row of the top abuts a block row whose rail carries the other supply. It must keep its wires on M1 to M6
+at least 0.1 um from the outline except where they land on the block's pins, which covers the overhang and the
+widest spacing rule of those layers in the kit (0.072 um, between wide and narrow wires). Over the block the top
+routes only on its reserved M7 tracks. These distances come from the block's layout and the kit's rules; no
+top-level DRC run has checked them.
 
 M7 and the camera-to-fabric buses
 ---------------------------------
@@ -101,9 +102,9 @@ on each rail, is shared between the levels, because the drops add: the block's o
 pins, is reported with the sign-off run (1.55%, 10.8 mV, in R10), and the top's grid down to those pins gets the
 rest.
 
-The SRAM macros have no real power model. The sign-off run counts each macro twice over, and both parts are
-estimates: the macro library's own figure at the workload's activity, and the specification's assumption at
-1 GHz, which the IR analysis adds to it.
+The SRAM macros' power is an estimate. For each macro the sign-off run takes the macro library's own figure at
+the workload's activity, which rests on a typical-only view, and adds the specification's assumption at 1 GHz,
+both in the power figure and in the IR analysis.
 
 .. list-table::
    :header-rows: 1
@@ -153,8 +154,9 @@ of flat timing, and hold within 0.2 ps of it.
 
 Port budgets count from the block's mean clock arrival at its registers, the last column, which comes from the
 header of each hand-off SDC (the register nearest the mean, between its early and late arrival). The top therefore
-balances its own registers that face the block to that arrival, so that a budget of 450 ps on ``raw_`` inputs
-means 450 ps from the edge at those registers. Both resets are asynchronous at the port and synchronized inside;
+balances its own registers that face the block to that arrival. A top register that drives the ``raw_`` inputs
+then has 450 ps from its clock edge to the block's pins, and one that takes the ``rgb_`` outputs has 400 ps from
+the block's pins to its setup time before the next edge. Both resets are asynchronous at the port and synchronized inside;
 at power-up they must be applied together, overlapping for at least four ``ring_clk`` cycles. Each may be applied
 alone later, with the results that the interface specification gives.
 
