@@ -167,10 +167,10 @@ Hand-off files of R10 (``make handoff``, ``build/flow/handoff/``):
 What was not checked
 --------------------
 
-* The DRC check ran the kit's deck on 66 of the die's 330 windows, the sign-off command's default. A second draw
-  (``--only drc --seed 2``) on the same layout, before R10, checked another 66 windows, possibly overlapping the
-  first, and also found no marker beyond the stock classes (45,539 stock markers). The rest of the windows were not
-  checked.
+* The DRC check ran the kit's deck on 66 of the die's 330 windows, the sign-off command's default. Four more
+  draws (``--only drc --seed N`` for N = 2 to 5) on the same layout checked 66 windows each and found no marker
+  beyond the stock classes (45,237 to 46,485 stock markers, so each draw took other windows). Their union was not
+  counted, since the command's windows are not given by place, and some windows were surely left out.
 * Power, the IR drop and every path through an SRAM rest on the kit's typical-only macro views and are estimates.
 * The keep-away distances in the integration notes come from the layout and the kit's rules; no top-level DRC run
   has checked them.

@@ -72,8 +72,9 @@ The RTL was frozen at commit a6dc8eb, with the outline 216.27 x 144.18 um. A sec
 the output range of each stripe, refused shadow writes while `ARM` is set and a four-phase `HOLD` handshake
 (design review, cases S1 to S6); the outline stays. Open or unchecked at 1.0:
 
-- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. A second draw of
-  66 windows on the same layout also passed (`runs/r10_release.rst`); the other windows were not checked.
+- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. Four more draws
+  of 66 windows on the same layout also passed (`runs/r10_release.rst`), but their union was not counted and the
+  die was not checked whole.
 - One mutant of the draw survives in control logic (the core reset of a flag in the mesh fetch), which 400 resets at
   different times showed to be unobservable at the ports; four more survive over all modules, each analysed in the
   block specification, section Verification.
