@@ -434,9 +434,10 @@ with hold buffers in the channels beside the macros.
 Floorplan
 ---------
 
-The die is a 3:2 rectangle sized for 50% utilization of standard cells and macros over the core, with the core
-equal to the die. The cell area is the synthesized area plus the growth of the scan flop swap. Figures are from the
-synthesis of the frozen RTL (run R5 in ``runs/``), and ``LDC_CELL_AREA`` in ``flow/config.mk`` holds them fixed.
+The die is a 3:2 rectangle sized for 50% utilization of standard cells and macros over a core the size of the die.
+The cell area is the synthesized area plus the growth of the scan flop swap. Figures are from the synthesis of the
+frozen RTL (run R5 in ``runs/``), and ``LDC_CELL_AREA`` in ``flow/config.mk`` holds them fixed. The core then
+stands a little inside the die (section Core inset), which the sizing does not count.
 
 .. list-table::
    :header-rows: 1
@@ -456,7 +457,7 @@ synthesis of the frozen RTL (run R5 in ``runs/``), and ``LDC_CELL_AREA`` in ``fl
    * - width, 1.5 x height on the placement grid
      - 216.27 um
 
-Data flow runs west to east. The seven macros stand in one band along the south edge, flush with it, which
+Data flow runs west to east. The seven macros stand in one band along the core's south edge, flush with it, which
 leaves the rows above them unbroken:
 
 * the four banks in the west half as two facing pairs, the west member at R180 and the east member mirrored
@@ -475,6 +476,47 @@ to it with setup met in every sign-off run. Pins are placed from ``flow/pin_orde
 the west edge, ``rgb_`` on the east edge, the ring, both clocks and both resets on the north edge, and the scan
 pins on the south edge east of the macros. The patch file's read crossbar is the congestion centre, with M7
 thinned above it by the reservation.
+
+Core inset
+^^^^^^^^^^
+
+Up to release 1.0 the core was the die. The edge rows' cells, their rails and the strap vias on the rails then
+reached up to 0.023 um beyond the north and south edges, and the cells and rails ran exactly to the west and
+east edges, so a neighbour could not abut the block without spacing or short violations that the block's own
+DRC never sees. From release 1.1 the core stands inside the die on every side, by the smallest margin on the
+placement grid that keeps every shape inside with room for the kit's spacing to a neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edges
+     - Need
+     - Inset
+   * - north and south
+     - 0.023 um of overhang past the row edge plus the widest vertical spacing of the base layers, 0.108 um
+       between wells (WELL.S.1): 0.131 um. Rows, the M2 tracks and the rails stand on a 0.27 um grid from the
+       die's corner, so the inset is a whole row.
+     - one row, 0.27 um
+   * - west and east
+     - no overhang, plus the widest horizontal spacing of the base layers, 0.092 um between source and drain
+       regions (ACTIVE.S.2A). Sites (0.054 um) and the M1 and M3 tracks (0.036 um) coincide every 0.108 um.
+     - two sites, 0.108 um
+
+The metal layers need less: their spacing rules reach 0.040 um at most on M1 to M7. The M8 and M9 straps are
+1.6 um wide, and the kit wants 1.0 um beside such a wire (M8.S.8), so the M8 offset keeps the last strap 1.0 um
+inside the north edge, and the straps end more than 1 um inside the other edges. The M9 straps are the block's
+supply pins and run to the north and south edges, as the signal pins touch theirs. The strap offsets are given
+from the die's corner, so every strap keeps its place of release 1.0, and the M7 straps keep their tracks
+(k = 1 + 42 n and the next track), starting from the first pair inside the core.
+
+The SRAMs stand at the core's corner. The placer snaps them so that their M4 pins are on tracks, which puts the band
+0.312 um above the south edge. The row-store pair keeps its place of release 1.0 on the die, at two thirds of the
+die's width.
+
+The core shrinks from 31,181.8 to 31,034.0 um2 (0.47%), so the same cells read 0.25 points more utilization.
+Measured on the layout of release 1.1, every shape of the GDS but the pins and the M9 straps stands at least
+0.031 um inside the outline, and the cells, wells and rails at least 0.108 um at the sides and 0.24 um at the
+north and south edges (``make signoff-scripts``, edge report).
 
 Power and layers
 ----------------

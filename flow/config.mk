@@ -35,6 +35,9 @@ export SCAN_EN_FREE = 1
 export LDC_CELL_AREA = 7893.9
 export LDC_UTILIZATION = 0.50
 export LDC_ASPECT = 1.5
+# The core stands one row inside the die at the top and bottom and two sites inside at each side.
+export LDC_EDGE_ROWS = 1
+export LDC_EDGE_SITES = 2
 export PRE_FLOORPLAN_TCL = $(LDC_ROOT)/flow/die_size.tcl
 export POST_FLOORPLAN_TCL = $(LDC_ROOT)/flow/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(LDC_ROOT)/flow/macro_place.tcl

@@ -28,8 +28,9 @@ if {[info exists ::env(LDC_CELL_AREA)] && $::env(LDC_CELL_AREA) ne ""} {
 }
 
 # OUTLINE
-# Core and die coincide, so that the macros stand flush with the south edge. The height is a whole
-# number of rail pairs and the width a whole number of sites.
+# The height is a whole number of rail pairs and the width a whole number of sites. The core stands
+# inside the die by whole rows at the top and bottom and whole sites at the sides, so that the rails,
+# the edge rows and the SRAMs keep off the outline while the rows stay on the die's track grid.
 set utilization $::env(LDC_UTILIZATION)
 set aspect $::env(LDC_ASPECT)
 foreach lib [$db getLibs] {
@@ -41,8 +42,10 @@ set site_width [expr {double([$site getWidth]) / $dbu}]
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set height [expr {2 * $row_height * ceil(sqrt($core_area / $aspect) / (2 * $row_height))}]
 set width [expr {$site_width * round($aspect * $height / $site_width)}]
+set inset_x [expr {$::env(LDC_EDGE_SITES) * $site_width}]
+set inset_y [expr {$::env(LDC_EDGE_ROWS) * $row_height}]
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $width $height]
-set ::env(CORE_AREA) $::env(DIE_AREA)
+set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $inset_x $inset_y [expr {$width - $inset_x}] [expr {$height - $inset_y}]]
 
 set report [open $::env(REPORTS_DIR)/die_size.txt w]
 puts $report [format "synthesized_cell_area_um2 %.1f" $synthesized_area]
@@ -55,5 +58,7 @@ puts $report [format "aspect %.3f" $aspect]
 puts $report [format "die_width_um %.3f" $width]
 puts $report [format "die_height_um %.3f" $height]
 puts $report [format "die_area_um2 %.1f" [expr {$width * $height}]]
+puts $report [format "core_inset_um %.3f %.3f" $inset_x $inset_y]
+puts $report [format "core_area_after_inset_um2 %.1f" [expr {($width - 2 * $inset_x) * ($height - 2 * $inset_y)}]]
 close $report
 puts "Die $width x $height um from cell area $cell_area um2 and macro area $macro_area um2"

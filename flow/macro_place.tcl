@@ -1,8 +1,11 @@
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set die [$block getDieArea]
-set die_width [expr {double([$die xMax]) / $dbu}]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
 # MACROS BY ROLE
@@ -74,14 +77,25 @@ proc channel_width {insts} {
 }
 
 # MACRO BAND
-# One band along the south edge, flush with it. The banks sit in the west half in two facing pairs
+# One band along the south edge of the core, flush with it. The banks sit in the west half in two facing pairs
 # (west member R180, east member MX), so that their pins share a channel and their read data pins are
 # at the top, towards the patch file. The mesh SRAM follows with its pins to the west, and the row
 # stores stand as a facing pair at the start of the east third, near the demosaic.
 set channels {}
+# The placer snaps a macro so that its pins are on tracks, which can take it below the core's edge.
+# It then goes up by the snap's step until it is inside.
 proc place_at {inst x orientation} {
-  upvar dbu dbu
-  place_macro -macro_name [$inst getName] -location [list $x 0] -orientation $orientation
+  upvar dbu dbu core_bottom core_bottom
+  set y $core_bottom
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+    set below [expr {$core_bottom - double([[$inst getBBox] yMin]) / $dbu}]
+    if {$below <= 0} break
+    set y [expr {$y + $below}]
+  }
+  if {$below > 0} {
+    error "macro [$inst getName] stays [format %.3f $below] um below the core"
+  }
   $inst setPlacementStatus FIRM
   return [expr {double([[$inst getBBox] xMax]) / $dbu}]
 }
@@ -90,10 +104,10 @@ proc mark_channel {left right top} {
   lappend channels [list $left $right $top]
   puts [format "Hold buffer channel from x %.2f to %.2f um, %.2f um wide" $left $right [expr {$right - $left}]]
 }
-set x 0.0
+set x $core_left
 foreach {west east} $banks {
-  set bank_top [expr {double([[$west getMaster] getHeight]) / $dbu}]
   set x [place_at $west $x R180]
+  set bank_top [expr {double([[$west getBBox] yMax]) / $dbu}]
   set width [channel_width [list $west $east]]
   mark_channel $x [expr {$x + $width}] $bank_top
   set x [place_at $east [expr {$x + $width}] MX]
@@ -104,18 +118,18 @@ mark_channel [expr {$x - 2 * $halo}] [expr {$x + $width - 2 * $halo}] $bank_top
 set x [place_at $mesh [expr {$x + $width - 2 * $halo}] MX]
 set last_bank [lindex $banks 3]
 set banks_end [expr {double([[$last_bank getBBox] xMax]) / $dbu}]
-if {$banks_end > $die_width / 2} {
+if {$banks_end > ($core_left + $core_right) / 2} {
   error "the line buffer banks do not fit in the west half"
 }
 
 set x [expr {max($x + 2 * $halo, $die_width * 2 / 3)}]
-set row_store_top [expr {double([[$row_store_lo getMaster] getHeight]) / $dbu}]
 set x [place_at $row_store_lo $x R180]
+set row_store_top [expr {double([[$row_store_lo getBBox] yMax]) / $dbu}]
 set width [channel_width [list $row_store_lo $row_store_hi]]
 mark_channel $x [expr {$x + $width}] $row_store_top
 set x [place_at $row_store_hi [expr {$x + $width}] MX]
-if {$x + $halo > $die_width} {
-  error "the macro band is wider than the die"
+if {$x + $halo > $core_right} {
+  error "the macro band is wider than the core"
 }
 
 # CHANNEL BLOCKAGES
@@ -123,6 +137,6 @@ if {$x + $halo > $die_width} {
 # arrive, so their density is capped.
 foreach channel $channels {
   lassign $channel left right top
-  create_blockage -region [list [expr {$left + $halo}] 0 [expr {$right - $halo}] $top] -max_density 30
+  create_blockage -region [list [expr {$left + $halo}] $core_bottom [expr {$right - $halo}] $top] -max_density 30
   create_blockage -region [list [expr {$left - $halo}] $top [expr {$right + $halo}] [expr {$top + 10}]] -max_density 50
 }

@@ -96,10 +96,10 @@ foreach {role master pattern orientation} $roles {
   lappend west_to_east [list $role [$box xMin]]
   report [expr {[$inst getOrient] eq $orientation}] "macro $role [$inst getName] is [$inst getOrient], expected $orientation"
   report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro $role is fixed ([$inst getPlacementStatus])"
-  report [expr {[$box yMin] >= [$die yMin] && [um [$box yMin]] <= 0.1}] \
-    [format "macro %s is flush with the south edge (y %.3f um)" $role [um [$box yMin]]]
-  report [expr {[$box xMin] >= [$die xMin] && [$box xMax] <= [$die xMax] && [$box yMax] <= [$die yMax]}] \
-    "macro $role lies inside the die"
+  report [expr {[$box yMin] >= [$core yMin] && [um [$box yMin]] - [um [$core yMin]] <= 0.1}] \
+    [format "macro %s is flush with the core's south edge (y %.3f um)" $role [um [$box yMin]]]
+  report [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
+    "macro $role lies inside the core"
   if {[string match bank* $role]} {
     report [expr {[um [$box xMax]] <= $width / 2}] [format "macro %s ends at x %.2f um, in the west half" $role [um [$box xMax]]]
   }
@@ -184,7 +184,7 @@ set band_east 0
 foreach inst $placed {
   set box [$inst getBBox]
   set band_east [expr {max($band_east, [$box xMax])}]
-  if {[$box xMin] <= [$die xMin] + $dbu} { set band_top [expr {max($band_top, [$box yMax])}] }
+  if {[$box xMin] <= [$core xMin] + $dbu} { set band_top [expr {max($band_top, [$box yMax])}] }
 }
 set wrong {}
 set centres {}
