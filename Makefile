@@ -50,7 +50,7 @@ $(BUILD)/floorplan.inputs.sha: FORCE
 
 $(BUILD)/place.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum flow/global_place.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_record.tcl \
+	@sha256sum flow/global_place.tcl flow/spares.tcl flow/scan_stitch.tcl flow/scan_trace.tcl flow/scan_record.tcl \
 	  flow/place_report.tcl > $@.new
 	@$(call restamp,$(RESULTS)/3_3_place_gp.odb)
 

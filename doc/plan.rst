@@ -579,6 +579,98 @@ none. Ordering each chain by clock leaf after the tree (section Clocks, resets a
 the routed block to 2,425, and the block to 49,627 cells (run R9). With the scan enable timed in the layout run
 the block holds 49,532 cells, 2,344 of them hold cells (run R10).
 
+Spare cells
+-----------
+
+The block carries spare cells so that a late functional fix can be made in metal alone. They are a plan, not a
+stock setting: ``flow/spares.tcl`` places them after global placement and scan stitching, before the clock tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - In each group
+     - Use
+   * - ``inv0``, ``inv1``
+     - INVx2
+     - 2
+     - polarity, a missing inversion
+   * - ``nand2``, ``nor2``
+     - NAND2x2, NOR2x2
+     - 1 each
+     - a qualifying term, an enable
+   * - ``aoi21``, ``oai21``
+     - AOI21x1, OAI21x1
+     - 1 each
+     - a term added to a next-state or select equation
+   * - ``xor2``
+     - XOR2x2
+     - 1
+     - a compare bit, a parity or count correction
+   * - ``buf``
+     - BUFx4
+     - 1
+     - a long wire to a neighbouring group, a fanout split
+   * - ``flop``
+     - SDFHx1
+     - 1
+     - a register of the design's own type, for a missing pipeline stage or state bit
+   * - ``tie``
+     - TIELOx1
+     - 1
+     - ties every input of the group
+
+The x2 and x4 drives carry a wire across one grid pitch (about 18 um) within the slew limit. A group is two
+abutting rows of 2.54 um and 2.32 um, narrow enough for the rows of the SRAM channels (3.7 um). Every spare is
+named ``spare_g<group>_<role>`` and its tie net ``spare_g<group>_lo``.
+
+Placement
+^^^^^^^^^
+
+* The core is cut into a grid of 12 x 10 equal cells (18.0 x 14.4 um, at most ``LDC_SPARE_PITCH_X`` and
+  ``LDC_SPARE_PITCH_Y``), and each cell's centre gets a group at the nearest legal spot. A centre over an SRAM
+  moves to its channel or to the rows above; a spot within half a pitch of a group already placed is dropped, so
+  that groups do not pile up at the SRAMs' edges.
+* Groups are denser over the control logic. Late fixes are far more likely in control (the ring node and the
+  configuration transfer, the patch file's tags and victim choice, the output handshake) than in the arithmetic,
+  where a fix seldom fits a few gates. Every grid cell that holds at least ``LDC_SPARE_CONTROL_REGISTERS`` (60)
+  control registers gets a second group at their centre. The patch store and the output entries count as data.
+* The grid then reaches every standard cell: each spare type lies within 35 um (Manhattan, centre to centre) of
+  every standard cell, and ``make signoff-scripts`` fails above that. The worst cells are hold buffers in the
+  channel between bank 3 and the mesh SRAM, whose rows (1.8 um) cannot hold a group; over the logic the distance is
+  about 20 um at most.
+
+The plan gives about 2% of the placed cells: 115 groups, 1,035 spares and 115 tie cells on the layout of
+release 1.1 (figures in ``runs/``).
+
+Ties and clocks
+^^^^^^^^^^^^^^^
+
+One tie cell drives every input of its group, the flop's D, SI and SE included; every output is open. The spare
+flops are sinks of the ungated core clock tree (``clk``). Each adds a clock pin of about 0.5 fF and about 1 fJ of
+internal energy a cycle, so the 115 spare flops cost about 0.2 mW at 1 GHz (Liberty at TT, an estimate) and some
+leaf capacitance in the tree. In return a fix that needs a core register takes a spare flop that is already
+clocked and balanced, and only its D and Q are rewired. A tied clock would save that power, but every use would
+need a clock connection to a leaf net in metal, with the skew checked by hand. A fix in the ring domain must still
+move a spare flop's clock pin to a ``ring_clk`` leaf net in metal.
+
+Protection
+^^^^^^^^^^
+
+* Spares and tie cells are placed ``LOCKED`` (``FIXED`` in the DEF), so legalization and every later detailed
+  placement leave them where they are.
+* Every spare but the flop, every tie cell and every tie net is dont-touch from its creation, so repair never sizes,
+  buffers or removes them. The flop becomes dont-touch once the clock tree is built, since the tree builder must
+  connect its clock pin.
+* Scan stitching runs before the spares exist, so no chain holds a spare flop.
+* The ECO stage repairs with the same dont-touch settings.
+
+No check of the sign-off command needed an entry for the spares: structure, equivalence with synthesis and with
+the RTL, crossings, clocks and the gate-level runs pass with them (release 1.1, ``runs/``). The spares are in the
+placed-cell count; the block specification's estimate of about 50,000 placed cells is compared with the count
+without them.
+
 Verification
 ------------
 

@@ -57,6 +57,10 @@ export PLACE_DENSITY = 0.60
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(LDC_ROOT)/flow/global_place.tcl
+# Spare cell groups: grid pitch in x and y, and the control registers that earn a grid cell a second group.
+export LDC_SPARE_PITCH_X = 18.9
+export LDC_SPARE_PITCH_Y = 15.12
+export LDC_SPARE_CONTROL_REGISTERS = 60
 export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/place_report.tcl
 export HOLD_SLACK_MARGIN = 10
 

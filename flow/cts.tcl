@@ -59,6 +59,17 @@ detailed_placement
 
 source $::env(LDC_ROOT)/flow/scan_leaf_order.tcl
 
+# SPARE FLOPS
+# The tree builder must be free to connect the spare flops, so they are kept from repair only now.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match spare_g*_flop [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "Spare flops kept from repair: $spare_flops"
+
 # PORT BUDGETS AFTER THE TREE
 # Port delays count from the mean clock arrival at the registers, which exists only now. The
 # constraints are read again with the tree built, before any timing repair.

@@ -35,7 +35,10 @@ MACRO_ROLES = [
 ]
 
 COLOURS = {key: colour for key, _, colour, _ in UNITS}
-COLOURS.update({NO_UNIT: 0x6A6A6A, "macro": 0xDCDCDC, "core": 0xF4F2EC, "ink": 0x1E1E1E})
+COLOURS.update({NO_UNIT: 0x6A6A6A, "macro": 0xDCDCDC, "core": 0xF4F2EC, "ink": 0x1E1E1E, "spare": 0xFF00FF})
+
+# Spare cells stand in groups of one row, named spare_g<group>_<role>.
+SPARE = re.compile(r"^spare_g(\d+)_\w+$")
 
 SYNTHESIZED = re.compile(r"^_\d+_$")
 SCAN_PINS = {"SI", "SE"}
@@ -323,6 +326,13 @@ def main():
     if absent:
         fail(f"no macro for {', '.join(role.replace(chr(10), ' ') for role in absent)}")
 
+    # SPARE GROUPS
+    spare_groups = defaultdict(db.Box)
+    for name, component in components.items():
+        found = SPARE.match(name)
+        if found:
+            spare_groups[found.group(1)] += footprint(component, masters[component["master"]], dbu)
+
     # SHARES
     counted = Counter()
     rules = Counter()
@@ -351,7 +361,7 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("floorplan")
-    order = ["core", NO_UNIT] + [key for key, _, _, _ in UNITS] + ["macro", "ink"]
+    order = ["core", NO_UNIT] + [key for key, _, _, _ in UNITS] + ["macro", "ink"] + (["spare"] if spare_groups else [])
     layer = {key: layout.layer(index + 1, 0) for index, key in enumerate(order)}
 
     # CELLS AND MACROS
@@ -379,6 +389,10 @@ def main():
             label.transform(db.Trans(db.Trans.R90))
         top.shapes(layer["ink"]).insert(label.moved(box.center() - label.bbox().center()))
 
+    # A group is a few pixels high on the page, so its outline stands 5 pixels clear of its cells.
+    for box in spare_groups.values():
+        top.shapes(layer["spare"]).insert(box.enlarged(size(5), size(5)))
+
     # TITLE
     stage = "routed" if design["routed"] else "placed"
     title = (f"{design['design']} placement of the {stage} layout, "
@@ -389,6 +403,7 @@ def main():
     entries = [(key, label, f"{share[key]:.1f}%") for key, label, _, _ in UNITS]
     entries += [(NO_UNIT, "no unit", f"{share[NO_UNIT]:.1f}%"), ("macro", "SRAM macro", ""),
                 ("core", "empty rows, fill", "")]
+    entries += [("spare", "spare cell group", "")] if spare_groups else []
     left = die.right + size(24)
     right = left + size(440 - 24 - 12)
     y = die.top - size(22)
@@ -402,6 +417,8 @@ def main():
 
     notes = (f"Shares are of {cells:,} cells, taps and fill left out. No unit: clock tree, taps, buffers on "
              "scan paths or between units, reset synchronizers and top-level flops. Fill is not drawn.")
+    if spare_groups:
+        notes += f" Unused spare cells have no unit. {len(spare_groups)} spare cell groups are outlined."
     y -= size(6)
     for line in wrap(notes, right - left, size(15), dbu):
         top.shapes(layer["ink"]).insert(text(line, size(15), dbu).moved(left, y))
@@ -418,8 +435,8 @@ def main():
         properties.source = f"{layout.get_info(layer[key]).layer}/0@1"
         properties.fill_color = COLOURS[key]
         properties.frame_color = COLOURS["ink"] if key in ("core", "macro") else COLOURS[key]
-        properties.dither_pattern = 0
-        properties.width = 2 if key in ("core", "macro") else 0
+        properties.dither_pattern = 1 if key == "spare" else 0
+        properties.width = {"core": 2, "macro": 2, "spare": 3}.get(key, 0)
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
     target = db.DBox(die.left / dbu - 12 * pixel, die.bottom / dbu - 12 * pixel,

@@ -8,3 +8,5 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 }
 
 source $::env(LDC_ROOT)/flow/scan_stitch.tcl
+
+source $::env(LDC_ROOT)/flow/spares.tcl

@@ -146,6 +146,21 @@ def swap_pins(source, target, first="raw_valid", second="raw_ready"):
     Path(target).write_text(text.replace("\0A", new_a).replace("\0B", new_b))
 
 
+def drop_spares(source, target, role="xor2"):
+    # Every spare of one role leaves the layout, and its pins leave their nets.
+    text = Path(source).read_text()
+    components = section(text, "COMPONENTS")
+    instance = rf"spare_g\d{{3}}_{role}"
+    body, count = re.subn(rf"^\s*- {instance} .*?;\n", "", components.group(2), flags=re.M | re.S)
+    if not count:
+        stop(f"no spare_g*_{role} instance in the DEF")
+    total = int(components.group(1)) - count
+    text = text[:components.start()] + f"COMPONENTS {total} ;\n" + body + text[components.end(2):]
+    nets = section(text, "NETS")
+    body = re.sub(rf"\(\s*{instance}\s+\S+\s*\)\s*", "", nets.group(2))
+    Path(target).write_text(text[:nets.start(2)] + body + text[nets.end(2):])
+
+
 # SDC
 def rename_port(source, target, name="raw_valid"):
     # One port of the constraints takes a name that the netlist does not have.
@@ -156,10 +171,22 @@ def rename_port(source, target, name="raw_valid"):
     Path(target).write_text(text.replace(braced, "{renamed_" + name + "}"))
 
 
+def edge_gds(source, target, layer=30, datatype=0):
+    # One M3 wire 0.05 um past the south edge of the die.
+    import klayout.db as kdb
+
+    layout = kdb.Layout()
+    layout.read(source)
+    top = layout.top_cells()[0]
+    index = layout.layer(layer, datatype)
+    top.shapes(index).insert(kdb.DBox(10.0, -0.05, 10.018, 0.5))
+    layout.write(target)
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swap-scan-in", "cut-chain", "drop-reset", "slvt", "m7-wire", "m7-via",
-                                         "m7-abstract", "swap-pins", "rename-port"])
+                                         "m7-abstract", "swap-pins", "drop-spares", "rename-port", "edge-gds"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--chains", help="chain listing, for cut-chain")
@@ -183,6 +210,10 @@ def main():
         m7_abstract(arguments.source, arguments.target)
     elif arguments.kind == "swap-pins":
         swap_pins(arguments.source, arguments.target)
+    elif arguments.kind == "drop-spares":
+        drop_spares(arguments.source, arguments.target)
+    elif arguments.kind == "edge-gds":
+        edge_gds(arguments.source, arguments.target)
     else:
         rename_port(arguments.source, arguments.target)
 

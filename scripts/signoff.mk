@@ -11,6 +11,7 @@ SCAN_NETLIST ?= $(FLOW)/ldc_placed.v
 ABSTRACT_LEF ?=
 else
 LAYOUT_DEF ?= $(FLOW)/ldc_final.def
+LAYOUT_GDS ?= $(FLOW)/ldc_final.gds
 LAYOUT_SPEF ?= $(FLOW)/handoff/ldc.spef
 SCAN_NETLIST ?= $(FLOW)/handoff/ldc.v
 ABSTRACT_LEF ?= $(FLOW)/handoff/ldc.lef
@@ -37,16 +38,22 @@ PIN_ORDER = scripts/check_pin_order
 BREAK = python3 scripts/break_copy.py
 HANDOFF_SDC = LDC_NETLIST=$(HANDOFF_NETLIST) timeout 600 $(OPENROAD) -exit -no_init -no_splash \
   scripts/check_handoff_sdc.tcl
+EDGE = python3 scripts/check_edge.py --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp
+SPARE_MAX_DISTANCE_UM = 35
+SPARE_MASTERS = INVx2 NAND2x2 NOR2x2 AOI21x1 OAI21x1 XOR2x2 BUFx4 SDFHx1
+SPARE_REPORT = python3 scripts/spare_report.py --max-distance $(SPARE_MAX_DISTANCE_UM) --group-rows 2 \
+  $(foreach master,$(SPARE_MASTERS),--master $(master)_ASAP7_75t_L)
 SCAN_ENABLE = LDC_DEF=$(LAYOUT_DEF) LDC_SPEF=$(LAYOUT_SPEF) $(OPENROAD) -exit -no_init -threads 4 scripts/scan_enable_timing.tcl
 
 .PHONY: checks selftests scan-shift-sim four-state-sim four-state-rtl four-state-netlist slvt-share m7-reserved \
   pin-order scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest \
-  pin-order-selftest scan-enable scan-enable-selftest handoff-sdc handoff-sdc-selftest
+  pin-order-selftest scan-enable scan-enable-selftest handoff-sdc handoff-sdc-selftest edge edge-selftest \
+  spare-report spare-report-selftest
 
-checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc
+checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc edge spare-report
 
 selftests: scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest pin-order-selftest \
-  scan-enable-selftest handoff-sdc-selftest
+  scan-enable-selftest handoff-sdc-selftest edge-selftest spare-report-selftest
 
 # CHECKS
 scan-shift-sim:
@@ -78,6 +85,16 @@ handoff-sdc:
 scan-enable:
 	@mkdir -p $(WORK)/scan_enable
 	LDC_SDC=constraints/shift.sdc LDC_REPORT=$(WORK)/scan_enable/scan_enable.rpt $(SCAN_ENABLE)
+
+# Every shape of the GDS and of the abstract inside the outline, layer by layer.
+edge:
+	@mkdir -p $(WORK)/edge
+	$(EDGE) --def $(LAYOUT_DEF) --gds $(LAYOUT_GDS) --lef $(ABSTRACT_LEF) --report $(WORK)/edge/edge.rpt
+
+# Spare cells by type and group, and each type within reach of every standard cell.
+spare-report:
+	@mkdir -p $(WORK)/spares
+	$(SPARE_REPORT) --def $(LAYOUT_DEF) --report $(WORK)/spares/spare_report.rpt $(LEFS)
 
 # SELF-TESTS
 # Each check gets a broken copy of its input and must fail on it, for the reason that its verdict names.
@@ -124,3 +141,11 @@ scan-enable-selftest:
 	  constraints/shift.sdc > $(SELFTEST)/shift_cut.sdc
 	grep -q "set_max_delay 2100 -from" $(SELFTEST)/shift_cut.sdc
 	@$(call expect_failure,LDC_SDC=$(SELFTEST)/shift_cut.sdc LDC_REPORT=$(SELFTEST)/scan_enable_cut.rpt $(SCAN_ENABLE),SCAN ENABLE FAIL: worst setup slack -)
+
+edge-selftest:
+	$(BREAK) edge-gds $(LAYOUT_GDS) $(SELFTEST)/edge.gds
+	@$(call expect_failure,$(EDGE) --def $(LAYOUT_DEF) --gds $(SELFTEST)/edge.gds --lef $(ABSTRACT_LEF),gds 30 / 0 M3 drawing 0.050 um beyond the S edge)
+
+spare-report-selftest:
+	$(BREAK) drop-spares $(LAYOUT_DEF) $(SELFTEST)/no_xor2.def
+	@$(call expect_failure,$(SPARE_REPORT) --def $(SELFTEST)/no_xor2.def $(LEFS),no xor2 in any group)
