@@ -22,7 +22,7 @@ VIEWS_SDC = $(BUILD)/views/$(TOP)_views.sdc
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route finish eco handoff picture floorplan-picture signoff signoff-scripts flow-ci equivalence early check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route finish eco handoff picture floorplan-picture signoff signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate equivalence-jobs clean bench vectors model FORCE
 all: flow-ci
 
@@ -104,9 +104,10 @@ $(ECO_DIR)/6_final.odb: $(RESULTS)/6_final.odb $(BUILD)/eco.inputs.sha
 $(FINAL_DEF): $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@
 
-$(FINAL_GDS): $(ECO_DIR)/6_final.odb
+# The stream's time stamps are cleared, so that the GDS digest names the layout alone.
+$(FINAL_GDS): $(ECO_DIR)/6_final.odb flow/gds_zero_time.py
 	$(ECO_GDS)
-	cp $(ECO_DIR)/6_final.gds $@
+	python3 flow/gds_zero_time.py $(ECO_DIR)/6_final.gds $@
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics and constraints of the final layout, a timing model for each
@@ -219,6 +220,15 @@ signoff: eco
 # and the pin order, on the final layout and its hand-off views. Each runs even when another fails.
 signoff-scripts: handoff
 	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final checks
+
+# DIGESTS
+# The final DEF and GDS by content. A rebuild of a release is compared with the digests that its run
+# record holds: make digests RELEASE_DIGESTS=runs/FILE.
+digests: eco
+	cd $(BUILD) && sha256sum $(TOP)_final.def $(TOP)_final.gds > digests.txt
+	@cat $(BUILD)/digests.txt
+	@if [ -n "$(RELEASE_DIGESTS)" ]; then diff $(RELEASE_DIGESTS) $(BUILD)/digests.txt && \
+	  echo "the rebuild gives the release's digests"; fi
 
 clean:
 	rm -rf $(BUILD)
