@@ -68,22 +68,41 @@ in which the camera front end sits east of the second copy.
 Keep-away at the edges
 ----------------------
 
-The block's core is its die, so its rows, rails and macros run to the outline on every edge:
+From release 1.1 the block's core stands inside its die: one row (0.27 um) at the north and south edges and two
+sites (0.108 um) at the west and east edges. Only pins reach the outline: the signal pins on M4 (west and east)
+and M5 (north and south), and the M9 supply straps at the north and south edges. The abstract's obstructions end
+exactly at its ``SIZE``. The edge report of ``make signoff-scripts`` gives, for every layer of the GDS, its least
+distance from the outline; on the release 1.1 layout:
 
-* South: the four line-buffer banks, the mesh SRAM and both row-store register files stand 0.024 um above the
-  outline, and the scan pins lie east of them.
-* West: line-buffer bank 0 stands on the outline, and the ``raw_`` pins lie north of it.
-* North and east: standard-cell rows and their M1 and M2 rails run to the outline, with the ring, clock and reset
-  pins on the north edge and the ``rgb_`` pins on the east edge.
-* Power rails and straps end up to 0.023 um beyond the outline on the north and south edges (M1 to M5 line ends).
-  The abstract LEF's obstruction on M1 to M6 covers that overhang.
+.. list-table::
+   :header-rows: 1
 
-The top must therefore keep its own standard cells at least one row (0.27 um) from the outline on every edge, so
-that no row of the top abuts a block row whose rail carries the other supply. It must keep its wires on M1 to M6
-at least 0.1 um from the outline except where they land on the block's pins, which covers the overhang and the
-widest spacing rule of those layers in the kit (0.072 um, between wide and narrow wires). Over the block the top
-routes only on its reserved M7 tracks. These distances come from the block's layout and the kit's rules; no
-top-level DRC run has checked them.
+   * - Shapes
+     - Least distance from the outline
+   * - cells (wells, diffusion, gates, local interconnect) and the M1 and M2 rails
+     - 0.108 um at the west and east edges, 0.24 um at the north and south edges
+   * - signal wires and vias on M2 to M7, away from the pins
+     - 0.031 um (M2 beside a west pin), 0.036 um on M3, more above
+   * - M8 straps (1.6 um wide)
+     - 1.0 um
+   * - M9 straps
+     - 1.2 um at the west edge; they reach the north and south edges as supply pins
+   * - SRAMs
+     - 0.312 um above the south edge; bank 0 is 0.108 um from the west edge
+
+What the top may therefore place against the block:
+
+* Its own rows, fillers and the cells of another block may abut the outline on every edge. The block's cells keep
+  more than the widest spacing of the base layers (0.108 um between wells, 0.092 um between source and drain
+  regions) from it, even against a neighbour cell's 0.023 um overhang, and the block's first and last rows stand a
+  row inside, so the rail phase of an abutting row does not matter.
+* Its wires on M1 to M7 keep 0.040 um (the widest spacing of those layers) from the outline, except where they land
+  on a pin. Over the block it routes only on its reserved M7 tracks.
+* Its M8 and M9 wider than 1 um keep 1.0 um from the outline, except the top's M9 straps that land on the block's
+  supply pins at the north and south edges.
+
+These distances come from the block's layout and the kit's rules. No top-level DRC run has checked them, and
+the block's own DRC check covers a sample of its windows.
 
 M7 and the camera-to-fabric buses
 ---------------------------------

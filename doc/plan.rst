@@ -641,15 +641,15 @@ Placement
   channel between bank 3 and the mesh SRAM, whose rows (1.8 um) cannot hold a group; over the logic the distance is
   about 20 um at most.
 
-The plan gives about 2% of the placed cells: 115 groups, 1,035 spares and 115 tie cells on the layout of
-release 1.1 (figures in ``runs/``).
+The plan gives about 2% of the placed cells: on the layout of release 1.1, 113 groups (96 on the grid and 17 over
+the control logic), 1,017 spares and 113 tie cells (figures in ``runs/``).
 
 Ties and clocks
 ^^^^^^^^^^^^^^^
 
 One tie cell drives every input of its group, the flop's D, SI and SE included; every output is open. The spare
 flops are sinks of the ungated core clock tree (``clk``). Each adds a clock pin of about 0.5 fF and about 1 fJ of
-internal energy a cycle, so the 115 spare flops cost about 0.2 mW at 1 GHz (Liberty at TT, an estimate) and some
+internal energy a cycle, so the 113 spare flops cost about 0.2 mW at 1 GHz (Liberty at TT, an estimate) and some
 leaf capacitance in the tree. In return a fix that needs a core register takes a spare flop that is already
 clocked and balanced, and only its D and Q are rewired. A tied clock would save that power, but every use would
 need a clock connection to a leaf net in metal, with the skew checked by hand. A fix in the ring domain must still
