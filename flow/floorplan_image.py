@@ -35,7 +35,15 @@ MACRO_ROLES = [
 ]
 
 COLOURS = {key: colour for key, _, colour, _ in UNITS}
-COLOURS.update({NO_UNIT: 0x6A6A6A, "macro": 0xDCDCDC, "core": 0xF4F2EC, "ink": 0x1E1E1E, "spare": 0xFF00FF})
+COLOURS.update({NO_UNIT: 0x6A6A6A, "macro": 0xDCDCDC, "core": 0xF4F2EC, "ink": 0x1E1E1E, "spare": 0xFF00FF,
+                "margin": 0x5A5A5A, "row": 0xBEBEBE, "outline": 0x3C3C3C, "edge": 0xE00000, "frame": 0x1E1E1E})
+HOLLOW = {"spare", "row", "outline", "frame"}
+FRAME_WIDTH = {"core": 2, "macro": 2, "spare": 3, "row": 1, "outline": 1, "frame": 1}
+
+# Corner drawn at high zoom, its window's width and the white band that the window takes beyond the die (um)
+INSET_CORNER = ("north", "west")
+INSET_WIDTH = 2.4
+INSET_BEYOND = 0.25
 
 # Spare cells stand in groups of one row, named spare_g<group>_<role>.
 SPARE = re.compile(r"^spare_g(\d+)_\w+$")
@@ -70,6 +78,19 @@ def read_masters(paths):
     return masters
 
 
+def read_sites(paths):
+    sites = {}
+    for path in paths:
+        with open(path) as stream:
+            text = stream.read()
+        for name, body in re.findall(r"^SITE (\S+)\s*$(.*?)^END \1\s*$", text, re.M | re.S):
+            size = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", body, re.M)
+            if not size:
+                fail(f"{path}: site {name} has no SIZE")
+            sites[name] = (float(size.group(1)), float(size.group(2)))
+    return sites
+
+
 def def_section(text, name):
     found = re.search(rf"^{name} (\d+) ;\n(.*?)^END {name}\s*$", text, re.M | re.S)
     if not found:
@@ -88,6 +109,16 @@ def read_def(path):
     die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
     if not design or not units or not die:
         fail(f"{path} has no DESIGN, UNITS or rectangular DIEAREA")
+
+    rows = []
+    for line in re.findall(r"^ROW\b.*$", text, re.M):
+        row = re.match(r"ROW \S+ (\S+) (-?\d+) (-?\d+) (\w+) DO (\d+) BY (\d+) STEP (\d+) (\d+) ;$", line)
+        if not row:
+            fail(f"unreadable row: {line[:120]}")
+        rows.append({"site": row.group(1), "x": int(row.group(2)), "y": int(row.group(3)), "orientation": row.group(4),
+                     "count": (int(row.group(5)), int(row.group(6))), "step": (int(row.group(7)), int(row.group(8)))})
+    if not rows:
+        fail(f"{path} has no rows")
 
     components = {}
     for statement in def_section(text, "COMPONENTS"):
@@ -109,7 +140,7 @@ def read_def(path):
                      "clock": re.search(r"\+\s+USE\s+CLOCK", statement) is not None})
         routed = routed or re.search(r"\+\s+ROUTED", statement) is not None
     return {"design": design.group(1), "dbu": int(units.group(1)), "die": tuple(int(value) for value in die.groups()),
-            "components": components, "nets": nets, "routed": routed}
+            "rows": rows, "components": components, "nets": nets, "routed": routed}
 
 
 # CONNECTIVITY
@@ -286,6 +317,18 @@ def footprint(component, master, dbu):
     return db.Box(component["x"], component["y"], component["x"] + width, component["y"] + height)
 
 
+def row_box(row, site, dbu):
+    width, height = (round(value * dbu) for value in site)
+    if row["orientation"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return db.Box(row["x"], row["y"], row["x"] + (row["count"][0] - 1) * row["step"][0] + width,
+                  row["y"] + (row["count"][1] - 1) * row["step"][1] + height)
+
+
+def ring(box, width):
+    return db.Region(box) - db.Region(box.enlarged(-width, -width))
+
+
 def text(string, height, dbu):
     # The stock font has capitals only, 0.7 um high at magnification 1.
     region = db.TextGenerator.default_generator().text(string.upper(), 1.0 / dbu, height / dbu / 0.7)
@@ -306,6 +349,7 @@ def wrap(words, width, height, dbu):
 def main():
     design = read_def(os.environ["LDC_DEF"])
     masters = read_masters(os.environ["LDC_LEFS"].split())
+    sites = read_sites(os.environ["LDC_LEFS"].split())
     image = os.environ["LDC_IMAGE"]
     components = design["components"]
     missing = sorted({component["master"] for component in components.values()} - set(masters))
@@ -361,7 +405,8 @@ def main():
     layout = db.Layout()
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("floorplan")
-    order = ["core", NO_UNIT] + [key for key, _, _, _ in UNITS] + ["macro", "ink"] + (["spare"] if spare_groups else [])
+    order = ["core", "margin", "row", NO_UNIT] + [key for key, _, _, _ in UNITS] + ["outline", "macro", "ink"]
+    order += (["spare"] if spare_groups else []) + ["edge", "frame"]
     layer = {key: layout.layer(index + 1, 0) for index, key in enumerate(order)}
 
     # CELLS AND MACROS
@@ -424,6 +469,96 @@ def main():
         top.shapes(layer["ink"]).insert(text(line, size(15), dbu).moved(left, y))
         y -= size(25)
 
+    # CORE EDGE
+    unknown = sorted({row["site"] for row in design["rows"]} - set(sites))
+    if unknown:
+        fail(f"no LEF site {unknown[0]} for the rows")
+    rows = [row_box(row, sites[row["site"]], dbu) for row in design["rows"]]
+    core = db.Box()
+    for box in rows:
+        core += box
+    margins = {"west": core.left - die.left, "south": core.bottom - die.bottom,
+               "east": die.right - core.right, "north": die.top - core.top}
+    print("core inset from the die by the rows: "
+          + ", ".join(f"{side} {margin / dbu:.3f}" for side, margin in margins.items()) + " um")
+
+    # CORNER INSET
+    # The panel spans the legend column, and the window takes the panel's shape.
+    vertical, horizontal = INSET_CORNER
+    panel_height = size(180)
+    magnification = (right - left) / (INSET_WIDTH * dbu)
+    window_width = round(INSET_WIDTH * dbu)
+    window_height = round(panel_height / magnification)
+    beyond = round(INSET_BEYOND * dbu)
+    window_left = die.left - beyond if horizontal == "west" else die.right + beyond - window_width
+    window_bottom = die.bottom - beyond if vertical == "south" else die.top + beyond - window_height
+    window = db.Box(window_left, window_bottom, window_left + window_width, window_bottom + window_height)
+
+    y -= size(14)
+    top.shapes(layer["ink"]).insert(text(f"{vertical}-{horizontal} corner", size(19), dbu).moved(left, y))
+    panel = db.Box(left, y - size(12) - panel_height, right, y - size(12))
+    zoom = db.ICplxTrans(magnification, 0, False, panel.left - window.left * magnification,
+                         panel.bottom - window.bottom * magnification)
+
+    top.shapes(layer["core"]).insert((die & window).transformed(zoom))
+    top.shapes(layer["margin"]).insert(((db.Region(die) - db.Region(core)) & db.Region(window)).transformed(zoom))
+    for box in rows:
+        if box.overlaps(window):
+            top.shapes(layer["row"]).insert((box & window).transformed(zoom))
+    for name, component in components.items():
+        master = masters[component["master"]]
+        box = footprint(component, master, dbu)
+        if not box.overlaps(window):
+            continue
+        box = (box & window).transformed(zoom)
+        if master["class"].startswith("BLOCK"):
+            top.shapes(layer["macro"]).insert(box)
+            continue
+        if reason[name] != "fill":
+            top.shapes(layer[unit[name]]).insert(box)
+        top.shapes(layer["outline"]).insert(box)
+    # The die outline is drawn just outside the die and the core edge just inside the core, so both stay
+    # visible where they coincide.
+    die_outline = die.transformed(zoom).enlarged(size(2), size(2))
+    top.shapes(layer["ink"]).insert(ring(die_outline, size(2)) & db.Region(panel))
+    top.shapes(layer["edge"]).insert(ring(core.transformed(zoom), size(2)) & db.Region(panel))
+    top.shapes(layer["frame"]).insert(panel)
+
+    # MARGIN LABELS
+    # Each label stands in the white band beyond the die, the one of the west or east side turned upright.
+    band = round(beyond * magnification)
+    label = text(f"{margins[vertical] / dbu:.3f} um", size(16), dbu)
+    if horizontal == "west":
+        label_left = panel.left + band + size(10)
+    else:
+        label_left = panel.right - band - size(10) - label.bbox().width()
+    if vertical == "north":
+        label_bottom = panel.top - (band + label.bbox().height()) // 2
+    else:
+        label_bottom = panel.bottom + (band - label.bbox().height()) // 2
+    top.shapes(layer["ink"]).insert(label.moved(label_left, label_bottom))
+
+    label = text(f"{margins[horizontal] / dbu:.3f} um", size(16), dbu).transformed(db.Trans(db.Trans.R90))
+    label.move(-label.bbox().p1)
+    if horizontal == "west":
+        label_left = panel.left + (band - label.bbox().width()) // 2
+    else:
+        label_left = panel.right - (band + label.bbox().width()) // 2
+    if vertical == "north":
+        label_bottom = panel.top - band - size(10) - label.bbox().height()
+    else:
+        label_bottom = panel.bottom + band + size(10)
+    top.shapes(layer["ink"]).insert(label.moved(label_left, label_bottom))
+
+    # The window is a few pixels across on the main picture, so its red mark stands a little outside it.
+    top.shapes(layer["edge"]).insert(ring(window.enlarged(size(3), size(3)), size(2)))
+    caption = ("Die outline black, core edge (rows) red, margin hatched, fill outlined. "
+               "The window is marked red on the plan.")
+    y = panel.bottom - size(30)
+    for line in wrap(caption, right - left, size(15), dbu):
+        top.shapes(layer["ink"]).insert(text(line, size(15), dbu).moved(left, y))
+        y -= size(25)
+
     # IMAGE
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
@@ -435,11 +570,12 @@ def main():
         properties.source = f"{layout.get_info(layer[key]).layer}/0@1"
         properties.fill_color = COLOURS[key]
         properties.frame_color = COLOURS["ink"] if key in ("core", "macro") else COLOURS[key]
-        properties.dither_pattern = 1 if key == "spare" else 0
-        properties.width = {"core": 2, "macro": 2, "spare": 3}.get(key, 0)
+        properties.dither_pattern = 1 if key in HOLLOW else 5 if key == "margin" else 0
+        properties.width = FRAME_WIDTH.get(key, 0)
         view.insert_layer(view.end_layers(), properties)
     view.max_hier()
-    target = db.DBox(die.left / dbu - 12 * pixel, die.bottom / dbu - 12 * pixel,
+    bottom = min(die.bottom, y + size(25))
+    target = db.DBox(die.left / dbu - 12 * pixel, bottom / dbu - 12 * pixel,
                      die.left / dbu + (page_width - 12) * pixel, die.top / dbu + 60 * pixel)
     page_height = round(target.height() / pixel)
     view.save_image_with_options(image, page_width, page_height, 0, 3, 0, target, False)
