@@ -102,13 +102,14 @@ DEF. It took 12 minutes on 8 threads in a clean clone with an empty home folder.
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `finish` | the layout flow stage by stage, in `build/flow/` |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, a standalone SDC for each mode and corner, pin order and M7 blockage |
 | `make signoff` | the whole sign-off run on the final layout, then the project's own sign-off scripts and `make view-compare` |
-| `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order, scan enable setup, hand-off SDC read |
+| `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order, scan enable setup, hand-off SDC read, every shape against the outline, spare-cell report |
 | `make view-compare` | a few arcs of each Liberty view beside flat timing of the final netlist at its corner |
 | `make picture`, `make floorplan-picture` | the routed layout, and the placement coloured by unit |
 | `make equivalence` | the equivalence proof of the placed netlist against the RTL |
+| `make digests` | SHA-256 of the final DEF and GDS; with `RELEASE_DIGESTS=FILE`, compared with a release's |
 
 Tools needed: the machine's `signoff` command (version 1.6d), which is the project's sign-off; OpenROAD-flow-scripts
-with the ASAP7 platform; OpenROAD; Verilator 5; Python 3 with numpy. The synthesis, place-and-route, simulation and
+with the ASAP7 platform; OpenROAD; Verilator 5; Python 3 with numpy and the klayout module. The synthesis, place-and-route, simulation and
 equivalence tools, with their versions and the steps that each runs, are listed in `tools/README.rst`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
