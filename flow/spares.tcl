@@ -245,6 +245,8 @@ foreach cell [lsort [dict keys $control]] {
   incr number
 }
 
+global_connect
+
 set report [open $::env(REPORTS_DIR)/spares.txt w]
 puts $report "grid_pitch_um [expr {double($pitch_x) / $dbu}] [expr {double($pitch_y) / $dbu}]"
 puts $report "grid_points [expr {$columns * $grid_rows}]"

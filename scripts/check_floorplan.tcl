@@ -212,11 +212,15 @@ dict for {edge names} $sequence {
 # Traced in the netlist from each scan output back to its scan input, and held to the record that
 # the scan shift simulation reads.
 source $root/flow/scan_trace.tcl
+# Spare flops stay out of the chains by design (block specification, section Spare cells).
 set scan_flops {}
 set plain_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
-  if {[string match SDF* $name]} {
+  if {[string match spare_g*_flop [$inst getName]]} {
+    incr spare_flops
+  } elseif {[string match SDF* $name]} {
     dict set scan_flops $inst -1
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
     incr plain_flops
@@ -233,6 +237,9 @@ for {set chain 0} {$chain < 16} {incr chain} {
       lappend problems "[$inst getName] is in two chains"
     }
     dict set scan_flops $inst $chain
+    if {[string match spare_g*_flop [$inst getName]]} {
+      lappend problems "spare [$inst getName] is in a chain"
+    }
     if {[clock_source [$inst findITerm CLK]] ne $clock} {
       lappend problems "[$inst getName] is not clocked by $clock"
     }
@@ -249,7 +256,7 @@ for {set chain 0} {$chain < 16} {incr chain} {
     "scan chain $chain: [llength $flops] flops on $clock, $inversions inversions[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
 }
 set orphans [llength [lsearch -all -exact [dict values $scan_flops] -1]]
-report [expr {$orphans == 0}] "every scan flop is in a chain ($orphans are not)"
+report [expr {$orphans == 0}] "every scan flop is in a chain ($orphans are not; $spare_flops spare flops stay out)"
 set recorded {}
 if {[file exists $::env(LDC_RESULTS)/scan_chains.tsv]} {
   set table [open $::env(LDC_RESULTS)/scan_chains.tsv]
