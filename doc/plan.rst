@@ -621,9 +621,10 @@ stock setting: ``flow/spares.tcl`` places them after global placement and scan s
      - 1
      - ties every input of the group
 
-The x2 and x4 drives carry a wire across one grid pitch (about 18 um) within the slew limit. A group is two
-abutting rows of 2.54 um and 2.32 um, narrow enough for the rows of the SRAM channels (3.7 um). Every spare is
-named ``spare_g<group>_<role>`` and its tie net ``spare_g<group>_lo``.
+The drives were chosen to carry a wire to a neighbouring group, one grid pitch or about 18 um away (about 4 fF of
+wire). No such connection has been timed on the layout. A group is two abutting rows of 2.54 um and 2.32 um, narrow
+enough for the rows of the SRAM channels (3.7 um). Every spare is named ``spare_g<group>_<role>`` and its tie net
+``spare_g<group>_lo``.
 
 Placement
 ^^^^^^^^^

@@ -31,8 +31,15 @@ foreach line [split $reading \n] {
 }
 
 # ENABLE PINS
-# Every scan flop's and every clock gate's SE pin must carry a finite setup slack.
-set flops [get_cells -filter "ref_name =~ SDF*"]
+# Every scan flop's and every clock gate's SE pin must carry a finite setup slack. Spare flops have their
+# SE tied low and stay out (block specification, section Spare cells).
+set spares [get_cells -quiet spare_g*_flop]
+set flops {}
+foreach flop [get_cells -filter "ref_name =~ SDF*"] {
+  if {![string match spare_g*_flop [get_full_name $flop]]} {
+    lappend flops $flop
+  }
+}
 set gates [get_cells -filter "ref_name =~ ICG*"]
 set pins [get_pins -of_objects [concat $flops $gates] -filter "lib_pin_name == SE"]
 set flops [llength $flops]
@@ -60,7 +67,8 @@ foreach pin $pins {
 # REPORT
 set report [open $::env(LDC_REPORT) w]
 puts $report "Scan enable setup at the slow corner, shift mode with scan_en free"
-puts $report "Enable pins: [llength $pins] ($flops scan flops, $gates clock gates), untimed: [llength $untimed]"
+puts $report "Enable pins: [llength $pins] ($flops scan flops, $gates clock gates), untimed: [llength $untimed],\
+ spare flops left out: [llength $spares]"
 if {$worst_pin ne ""} {
   with_output_to_variable path [list report_checks -path_delay max -from [get_ports scan_en] -to $worst_pin \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1]
@@ -69,7 +77,8 @@ if {$worst_pin ne ""} {
 close $report
 
 set verdict "worst setup slack [format %+.1f $worst] ps at [get_full_name $worst_pin],\
- [expr {[llength $pins] - [llength $untimed]}] of [llength $pins] enable pins timed ($flops scan flops, $gates clock gates)"
+ [expr {[llength $pins] - [llength $untimed]}] of [llength $pins] enable pins timed ($flops scan flops, $gates clock gates;\
+ [llength $spares] spare flops left out)"
 if {[llength $untimed]} {
   puts "SCAN ENABLE FAIL: $verdict; untimed: [lrange $untimed 0 4]"
   exit 1
