@@ -118,7 +118,7 @@ Power
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The limit on static IR drop, 3% of the supply
 on each rail, is shared between the levels, because the drops add: the block's own drop, measured from its M9
-pins, is reported with the sign-off run (1.55%, 10.8 mV, in R10), and the top's grid down to those pins gets the
+pins, is reported with the sign-off run (1.56%, 10.9 mV, in R11), and the top's grid down to those pins gets the
 rest.
 
 The SRAM macros' power is an estimate. For each macro the sign-off run takes the macro library's own figure at
@@ -130,7 +130,7 @@ both in the power figure and in the IR analysis.
 
    * - Macro
      - Count
-     - Library figure, each (R10 power report)
+     - Library figure, each (R10 power report; R11 gives the same total)
      - Specification's assumption, each
    * - ``fakeram_256x128``
      - 5
@@ -141,13 +141,13 @@ both in the power figure and in the IR analysis.
      - 4.3 mW
      - 2 mW
 
-Together the seven macros take 42.1 mW of the block's 57.7 mW in R10, in the power figure and in the drop analysis.
+Together the seven macros take 42.1 mW of the block's 58.0 mW in R11, in the power figure and in the drop analysis.
 
 Clocks and resets
 -----------------
 
 ``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Each Liberty view gives the clock's insertion delay
-from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest input slew (R10):
+from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest input slew (R11):
 
 .. list-table::
    :header-rows: 1
@@ -157,19 +157,19 @@ from the block's clock pin as a minimum and maximum clock-tree path; at the view
      - FF view, min and max
      - Mean arrival at the registers, SS and FF
    * - ``clk``
-     - 195.9 and 262.7 ps
-     - 115.5 and 162.4 ps
-     - 243.9 and 140.3 ps
+     - 196.6 and 254.6 ps
+     - 118.3 and 157.5 ps
+     - 251.0 and 144.2 ps
    * - ``ring_clk``
-     - 126.0 and 139.8 ps
-     - 75.5 and 86.6 ps
-     - 138.7 and 84.1 ps
+     - 123.2 and 135.0 ps
+     - 75.1 and 84.8 ps
+     - 139.4 and 84.7 ps
 
-The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 25 ps earlier at SS. The views'
+The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 23 ps earlier at SS. The views'
 delays carry no derate, so the top applies the 5% derate to the block's instance as to its own cells; the view
-comparison of R10 then agrees with flat timing of the netlist within 0.4 ps on clock-to-output and insertion delays.
-The setup and hold arcs of the inputs already include the derate: setup lies up to 5.4 ps on the pessimistic side
-of flat timing, and hold within 0.2 ps of it.
+comparison of R11 then agrees with flat timing of the netlist within 0.4 ps on clock-to-output and insertion delays.
+The setup and hold arcs of the inputs already include the derate: setup lies up to 5.5 ps on the pessimistic side
+of flat timing, and hold within 0.1 ps of it.
 
 Port budgets count from the block's mean clock arrival at its registers, the last column, which comes from the
 header of each hand-off SDC (the register nearest the mean, between its early and late arrival). The top therefore
@@ -209,3 +209,12 @@ Scan
 Sixteen chains: chain 0 holds the ring clock domain and chains 1 to 15 the core. ``scan_en`` is also the test
 enable of every clock gate. Scan flops in ASAP7 invert, so a chain may return its input inverted; the chain lengths
 and inversions are written with the layout. Shift runs at up to 100 MHz on both clocks.
+
+Spare cells
+-----------
+
+From release 1.1 the block holds 113 groups of spare cells for metal-only fixes (block specification, section
+Spare cells), named ``spare_g<group>_<role>``. They are outside every chain and drive no output: each group's
+inputs, its spare flop's D, SI and SE included, are tied low by its own tie cell, and the spare flops are clocked
+by ``clk``. A top that runs its own structural or equivalence checks on the block's netlist sees them as unread
+constant logic and unobservable registers, and can take them out by that name.

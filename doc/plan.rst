@@ -577,7 +577,9 @@ of them on scan-in pins. With an ideal clock a scan link has about 17 ps of hold
 every one of those 5,500 joined flops on different leaves of the clock tree, while links on one leaf needed
 none. Ordering each chain by clock leaf after the tree (section Clocks, resets and test) took the hold cells of
 the routed block to 2,425, and the block to 49,627 cells (run R9). With the scan enable timed in the layout run
-the block holds 49,532 cells, 2,344 of them hold cells (run R10).
+the block holds 49,532 cells, 2,344 of them hold cells (run R10). Release 1.1 adds the spare cells (section Spare
+cells): it holds 50,856 placed cells, of them 1,017 spares and 113 tie cells, so 49,726 without them, 2,544 of
+those hold cells (run R11).
 
 Spare cells
 -----------
@@ -638,9 +640,9 @@ Placement
   where a fix seldom fits a few gates. Every grid cell that holds at least ``LDC_SPARE_CONTROL_REGISTERS`` (60)
   control registers gets a second group at their centre. The patch store and the output entries count as data.
 * The grid then reaches every standard cell: each spare type lies within 35 um (Manhattan, centre to centre) of
-  every standard cell, and ``make signoff-scripts`` fails above that. The worst cells are hold buffers in the
-  channel between bank 3 and the mesh SRAM, whose rows (1.8 um) cannot hold a group; over the logic the distance is
-  about 20 um at most.
+  every standard cell, and ``make signoff-scripts`` fails above that. The worst cells, 30.5 um from a spare on the
+  layout of release 1.1, are hold buffers in the channel between bank 3 and the mesh SRAM, whose rows (1.8 um)
+  cannot hold a group.
 
 The plan gives about 2% of the placed cells: on the layout of release 1.1, 113 groups (96 on the grid and 17 over
 the control logic), 1,017 spares and 113 tie cells (figures in ``runs/``).

@@ -119,6 +119,25 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,104 with macros, 52.1%
      - ``r10_release.rst``
+   * - R11
+     - 2783de0
+     - ``make signoff`` from a clean checkout with the core inside the die and spare cells, then the release run
+     - +43.1 sign-off
+     - 0
+     - +9.6 sign-off (FF)
+     - 0
+     - 0
+     - 16,261 with macros, 52.9%
+     - ``r11_release.rst``, ``r11_digests.txt``
+
+.. figure:: r11_floorplan.png
+
+   Placement of R11 by unit, with the spare cell groups outlined and the north-west corner enlarged
+   (``make floorplan-picture``).
+
+.. figure:: r11_layout.png
+
+   Routed layout of R11, layers M2 to M7 (``make picture``).
 
 .. figure:: r10_floorplan.png
 

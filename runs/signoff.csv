@@ -1,16 +1,16 @@
 name,figure,value
 ldc,bench_cycles,76328
 ldc,bench_sustained_pixels_per_cycle,1.937
-ldc,cell_area_um2,8519.98
-ldc,core_area_um2,31181.8
+ldc,cell_area_um2,8676.85
+ldc,core_area_um2,31034
 ldc,die_area_um2,31181.8
 ldc,excepted_endpoints,932
 ldc,exceptions,15
-ldc,hold_slack_ns,0.009459
+ldc,hold_slack_ns,0.009643
 ldc,max_delays_ns,7
 ldc,period_ns,1
-ldc,power_mw,57.7065
-ldc,setup_slack_ns,0.038114
+ldc,power_mw,58.0438
+ldc,setup_slack_ns,0.043118
 ldc,synth_cells,44473
 ldc,timed_endpoints,49090
-ldc,wire_length_um,363048
+ldc,wire_length_um,363740
