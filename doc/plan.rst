@@ -506,8 +506,9 @@ The metal layers need less: their spacing rules reach 0.040 um at most on M1 to 
 1.6 um wide, and the kit wants 1.0 um beside such a wire (M8.S.8), so the M8 offset keeps the last strap 1.0 um
 inside the north edge, and the straps end more than 1 um inside the other edges. The M9 straps are the block's
 supply pins and run to the north and south edges, as the signal pins touch theirs. The strap offsets are given
-from the die's corner, so every strap keeps its place of release 1.0, and the M7 straps keep their tracks
-(k = 1 + 42 n and the next track), starting from the first pair inside the core.
+from the die's corner, so the M5, M6 and M9 straps keep their places of release 1.0 and the M8 straps stand
+0.02 um further south. The M7 straps keep their tracks (k = 1 + 42 n and the next track), less the pair on tracks
+1 and 2, which would lie outside the core.
 
 The SRAMs stand at the core's corner. The placer snaps them so that their M4 pins are on tracks, which puts the band
 0.312 um above the south edge. The row-store pair keeps its place of release 1.0 on the die, at two thirds of the
@@ -653,7 +654,7 @@ Ties and clocks
 One tie cell drives every input of its group, the flop's D, SI and SE included; every output is open. The spare
 flops are sinks of the ungated core clock tree (``clk``). Each adds a clock pin of about 0.5 fF and about 1 fJ of
 internal energy a cycle, so the 113 spare flops cost about 0.2 mW at 1 GHz (Liberty at TT, an estimate) and some
-leaf capacitance in the tree. In return a fix that needs a core register takes a spare flop that is already
+leaf capacitance in the tree; the sign-off power of release 1.1 has 0.18 mW more clock power than that of 1.0. In return a fix that needs a core register takes a spare flop that is already
 clocked and balanced, and only its D and Q are rewired. A tied clock would save that power, but every use would
 need a clock connection to a leaf net in metal, with the skew checked by hand. A fix in the ring domain must still
 move a spare flop's clock pin to a ``ring_clk`` leaf net in metal.
@@ -670,7 +671,9 @@ Protection
 * The ECO stage repairs with the same dont-touch settings.
 
 No check of the sign-off command needed an entry for the spares: structure, equivalence with synthesis and with
-the RTL, crossings, clocks and the gate-level runs pass with them (release 1.1, ``runs/``). The spares are in the
+the RTL, crossings, clocks and the gate-level runs pass with them (release 1.1, ``runs/``). Two of the project's
+own checks name the spare flops and nothing else: the floorplan check counts them apart from the scan chains and
+fails if a chain holds one, and the scan enable report leaves out their tied SE pins. The spares are in the
 placed-cell count; the block specification's estimate of about 50,000 placed cells is compared with the count
 without them.
 
