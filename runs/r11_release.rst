@@ -223,8 +223,11 @@ What was not checked
 --------------------
 
 * The DRC check ran the kit's deck on 66 of the die's 330 windows, the sign-off command's default, so the new
-  edge was checked by the deck only where a window fell on it. The edge report covers every shape, but against
-  the outline alone, not against a neighbour.
+  edge was checked by the deck only where a window fell on it. Two more draws on the R11 layout
+  (``--only drc --seed 2`` and ``--seed 3``, 66 windows each) also found no marker beyond the stock classes
+  (45,031 and 45,588 stock markers). The command does not say where its windows lie, so their union and their
+  share of the edge were not counted. The edge report covers every shape, but against the outline alone, not
+  against a neighbour.
 * No top-level run has placed anything against the block, so the keep-away in the integration notes rests on the
   layout and the kit's rules.
 * No spare has been used. A metal-only change with them, its routing and its timing are untried.

@@ -85,8 +85,8 @@ the output range of each stripe, refused shadow writes while `ARM` is set and a 
 (design review, cases S1 to S6); the outline stays. Open or unchecked at 1.1:
 
 - The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default, so the deck
-  has not seen the whole die or the whole new edge. Four more draws on the 1.0 layout also passed
-  (`runs/r10_release.rst`), but their union was not counted.
+  has not seen the whole die or the whole new edge. Two more draws on the R11 layout also passed
+  (`runs/r11_release.rst`), but their union was not counted.
 - The keep-away at the block's edges (integration notes) comes from the layout and the kit's rules; no top-level
   run has placed anything against the block.
 - No spare has been used yet: a metal-only change with them is untried, and their reach to a neighbouring group
