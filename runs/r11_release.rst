@@ -89,7 +89,13 @@ already placed and were dropped. The farthest cells are in the channel between b
 the spares in place, no check of the sign-off command needed an entry: structure, equivalence, the RTL proof,
 crossings, clocks and the gate-level runs passed. Two project checks did need one, each naming only the spare
 flops: the floorplan check of CI counts them apart from the chains, and the scan enable report leaves out their
-tied SE pins. The equivalence proof of the placed netlist in CI passed with the spares in it.
+tied SE pins. The equivalence proof of the placed netlist in CI passed with the spares in it. On a copy of the
+placed layout with ``spare_g050_flop`` spliced into chain 12, the floorplan check failed as it must:
+
+.. code-block:: text
+
+   FAIL scan chain 12: 755 flops on clk, 755 inversions, {spare spare_g050_flop is in a chain} {spare_g050_flop
+     has SE off scan_en}
 
 Release 1.0 against 1.1
 -----------------------
