@@ -161,6 +161,132 @@ def drop_spares(source, target, role="xor2"):
     Path(target).write_text(text[:nets.start(2)] + body + text[nets.end(2):])
 
 
+class Nets:
+    # The NETS section of a DEF, edited pin by pin. Wiring is left as it is.
+    def __init__(self, text):
+        found = section(text, "NETS")
+        self.before = text[:found.start()]
+        self.count = int(found.group(1))
+        self.body = found.group(2)
+        self.after = text[found.end(2):]
+
+    def text(self):
+        return f"{self.before}NETS {self.count} ;\n{self.body}{self.after}"
+
+    def net_of(self, instance, pin):
+        at = self.body.find(f"( {instance} {pin} )")
+        if at < 0:
+            return None
+        start = self.body.rfind("\n    - ", 0, at) + 1
+        return self.body[start:at].split(None, 2)[1]
+
+    def take(self, instance, pin):
+        reference = f"( {instance} {pin} )"
+        if self.body.count(reference) != 1:
+            stop(f"{instance} {pin} is on {self.body.count(reference)} nets")
+        net = self.net_of(instance, pin)
+        self.body = self.body.replace(reference + " ", "").replace(reference, "")
+        return net
+
+    def put(self, instance, pin, net):
+        head = f"    - {net} "
+        if self.body.startswith(head):
+            at = len(head)
+        else:
+            at = self.body.find("\n" + head)
+            if at < 0:
+                stop(f"no net {net}")
+            at += 1 + len(head)
+        self.body = self.body[:at] + f"( {instance} {pin} ) " + self.body[at:]
+
+    def move(self, instance, pin, net):
+        self.take(instance, pin)
+        self.put(instance, pin, net)
+
+    def add(self, net, pins):
+        if f"\n    - {net} " in "\n" + self.body:
+            stop(f"a net {net} exists already")
+        self.body += f"    - {net} {' '.join(f'( {instance} {pin} )' for instance, pin in pins)} + USE SIGNAL ;\n"
+        self.count += 1
+
+
+def placements(text):
+    found = {}
+    for name, master, x, y in re.findall(r"^\s*- (\S+) (\S+) \+ (?:PLACED|FIXED) \( (-?\d+) (-?\d+) \)",
+                                         section(text, "COMPONENTS").group(2), re.M):
+        found[name] = (master, int(x), int(y))
+    return found
+
+
+def use_spares(source, target, role="xor2", share=1 / 3):
+    # Every spare of one role in the west third of the die drives a net of its own, as if an ECO had
+    # taken it.
+    text = Path(source).read_text()
+    die = re.search(r"^DIEAREA \( (-?\d+) -?\d+ \) \( (-?\d+) -?\d+ \) ;", text, re.M)
+    edge = int(die.group(1)) + share * (int(die.group(2)) - int(die.group(1)))
+    chosen = sorted(name for name, (_, x, _) in placements(text).items()
+                    if re.fullmatch(rf"spare_g\d{{3}}_{role}", name) and x < edge)
+    if not chosen:
+        stop(f"no spare_g*_{role} in the west third of the die")
+    nets = Nets(text)
+    for name in chosen:
+        if nets.net_of(name, "Y"):
+            stop(f"{name} drives a net already")
+        nets.add(f"{name}_y", [(name, "Y")])
+    Path(target).write_text(nets.text())
+    print(f"break_copy: {len(chosen)} {role} spares west of x {edge:.0f} drive a net, {chosen[0]} to {chosen[-1]}")
+
+
+def splice_spare(source, target, listing, use, enable=True, chain=0):
+    # The spare flop nearest the middle of the chain goes in ahead of a flop there: SI from that flop's
+    # scan path, QN to its SI, SE on its enable and CLK on its clock net. With use, D also leaves the tie
+    # net for the flop's own D net, and without enable SE stays tied. The chain record beside the listing
+    # is written again next to the target, one flop and one inversion longer.
+    flops = [line.rstrip("\n").split("\t")[2] for line in open(listing) if line.split("\t")[0] == str(chain)]
+    if len(flops) < 3:
+        stop(f"chain {chain} is not in {listing}")
+    middle = len(flops) // 2
+    while middle < len(flops) - 1 and re.search(r"\.stage[12]", flops[middle - 1] + flops[middle]):
+        middle += 1
+    neighbour = flops[middle]
+    text = Path(source).read_text()
+    placed = placements(text)
+    if neighbour not in placed:
+        stop(f"no placed flop {neighbour}")
+    _, x, y = placed[neighbour]
+    spares = [name for name in placed if re.fullmatch(r"spare_g\d{3}_flop", name)]
+    if not spares:
+        stop("no spare flop in the DEF")
+    spare = min(spares, key=lambda name: abs(placed[name][1] - x) + abs(placed[name][2] - y))
+    tie = spare[:len("spare_g000")] + "_lo"
+
+    nets = Nets(text)
+    for pin in ("SI", "SE", "D"):
+        if nets.net_of(spare, pin) != tie:
+            stop(f"{spare} {pin} is not on {tie}")
+    nets.move(spare, "SI", nets.take(neighbour, "SI"))
+    nets.add(f"{spare}_qn", [(spare, "QN"), (neighbour, "SI")])
+    if enable:
+        nets.move(spare, "SE", nets.net_of(neighbour, "SE"))
+    nets.move(spare, "CLK", nets.net_of(neighbour, "CLK"))
+    if use:
+        nets.move(spare, "D", nets.net_of(neighbour, "D"))
+    Path(target).write_text(nets.text())
+
+    record = Path(listing).with_name("scan_chains.tsv")
+    lines = record.read_text().splitlines()
+    for index, line in enumerate(lines[1:], 1):
+        fields = line.split("\t")
+        if fields[0] == str(chain):
+            fields[2] = str(int(fields[2]) + 1)
+            fields[3] = str(int(fields[3]) + 1)
+            lines[index] = "\t".join(fields)
+    Path(target).with_name("scan_chains.tsv").write_text("\n".join(lines) + "\n")
+    state = "used" if use else "unused"
+    print(f"break_copy: {state} {spare} spliced into chain {chain} ahead of {neighbour}"
+          f"{'' if enable else ', SE left tied'}")
+
+
 # SDC
 def rename_port(source, target, name="raw_valid"):
     # One port of the constraints takes a name that the netlist does not have.
@@ -186,10 +312,11 @@ def edge_gds(source, target, layer=30, datatype=0):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("kind", choices=["swap-scan-in", "cut-chain", "drop-reset", "slvt", "m7-wire", "m7-via",
-                                         "m7-abstract", "swap-pins", "drop-spares", "rename-port", "edge-gds"])
+                                         "m7-abstract", "swap-pins", "drop-spares", "use-spares", "splice-spare",
+                                         "splice-used-spare", "use-spare-tied-enable", "rename-port", "edge-gds"])
     parser.add_argument("source")
     parser.add_argument("target")
-    parser.add_argument("--chains", help="chain listing, for cut-chain")
+    parser.add_argument("--chains", help="chain listing, for cut-chain and the splice modes")
     arguments = parser.parse_args()
     Path(arguments.target).parent.mkdir(parents=True, exist_ok=True)
     if arguments.kind == "swap-scan-in":
@@ -212,6 +339,13 @@ def main():
         swap_pins(arguments.source, arguments.target)
     elif arguments.kind == "drop-spares":
         drop_spares(arguments.source, arguments.target)
+    elif arguments.kind == "use-spares":
+        use_spares(arguments.source, arguments.target)
+    elif arguments.kind in ("splice-spare", "splice-used-spare", "use-spare-tied-enable"):
+        if not arguments.chains:
+            stop(f"{arguments.kind} needs --chains")
+        splice_spare(arguments.source, arguments.target, arguments.chains, use=arguments.kind != "splice-spare",
+                     enable=arguments.kind != "use-spare-tied-enable")
     elif arguments.kind == "edge-gds":
         edge_gds(arguments.source, arguments.target)
     else:

@@ -212,14 +212,59 @@ dict for {edge names} $sequence {
 # Traced in the netlist from each scan output back to its scan input, and held to the record that
 # the scan shift simulation reads.
 source $root/flow/scan_trace.tcl
-# Spare flops stay out of the chains by design (block specification, section Spare cells).
+
+# Whether a net reaches a load other than scan wiring (a scan flop's SI or a scan output port),
+# through buffers and inverters.
+proc functional_load {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" && ![string match scan_out* [$bterm getName]]} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} continue
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$inst findITerm Y] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+        continue
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spare flop is used once its D has left the group's tie net or its QN reaches functional logic. SI,
+# SE, CLK and a QN that feeds only the chain tell nothing, since an ECO must wire them for any use.
+proc spare_flop_used {inst} {
+  set tie [regsub {_flop$} [$inst getName] _lo]
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL" && [$data getName] ne $tie} { return 1 }
+  functional_load [[$inst findITerm QN] getNet]
+}
+
+# Unused spare flops stay out of the chains (block specification, section Spare cells). A used one is a
+# scan flop like any other and must be in a chain.
 set scan_flops {}
 set plain_flops 0
-set spare_flops 0
+set unused_spares 0
+set used_spares {}
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   if {[string match spare_g*_flop [$inst getName]]} {
-    incr spare_flops
+    if {[spare_flop_used $inst]} {
+      dict set used_spares $inst 1
+      dict set scan_flops $inst -1
+    } else {
+      incr unused_spares
+    }
   } elseif {[string match SDF* $name]} {
     dict set scan_flops $inst -1
   } elseif {[regexp {^(DFF|DHL|DLL)} $name]} {
@@ -229,16 +274,20 @@ foreach inst [$block getInsts] {
 report [expr {$plain_flops == 0}] "every register is a scan flop ($plain_flops are not)"
 set scan_enable [[$block findBTerm scan_en] getNet]
 set traced {}
+set chained_spares 0
 for {set chain 0} {$chain < 16} {incr chain} {
   lassign [trace_scan_chain $block $chain] flops inversions problems
   set clock [expr {$chain == 0 ? "ring_clk" : "clk"}]
+  set spares_here 0
   foreach inst $flops {
     if {[dict exists $scan_flops $inst] && [dict get $scan_flops $inst] >= 0} {
       lappend problems "[$inst getName] is in two chains"
     }
     dict set scan_flops $inst $chain
-    if {[string match spare_g*_flop [$inst getName]]} {
-      lappend problems "spare [$inst getName] is in a chain"
+    if {[dict exists $used_spares $inst]} {
+      incr spares_here
+    } elseif {[string match spare_g*_flop [$inst getName]]} {
+      lappend problems "unused spare [$inst getName] is in a chain"
     }
     if {[clock_source [$inst findITerm CLK]] ne $clock} {
       lappend problems "[$inst getName] is not clocked by $clock"
@@ -252,11 +301,14 @@ for {set chain 0} {$chain < 16} {incr chain} {
     lappend problems "ends on the synchronizer stage [[lindex $flops end] getName]"
   }
   lappend traced [list $chain $clock [llength $flops] [expr {$inversions % 2}]]
+  incr chained_spares $spares_here
+  set with_spares [expr {$spares_here ? " ($spares_here used spare)" : ""}]
   report [expr {[llength $flops] && ![llength $problems]}] \
-    "scan chain $chain: [llength $flops] flops on $clock, $inversions inversions[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
+    "scan chain $chain: [llength $flops] flops$with_spares on $clock, $inversions inversions[expr {[llength $problems] ? ", [lrange $problems 0 4]" : ""}]"
 }
 set orphans [llength [lsearch -all -exact [dict values $scan_flops] -1]]
-report [expr {$orphans == 0}] "every scan flop is in a chain ($orphans are not; $spare_flops spare flops stay out)"
+report [expr {$orphans == 0}] "every scan flop is in a chain ($orphans are not; [dict size $used_spares] used spare flops,\
+ $chained_spares of them on chains; $unused_spares unused spare flops stay out)"
 set recorded {}
 if {[file exists $::env(LDC_RESULTS)/scan_chains.tsv]} {
   set table [open $::env(LDC_RESULTS)/scan_chains.tsv]

@@ -30,15 +30,62 @@ foreach line [split $reading \n] {
   }
 }
 
+# SPARE FLOPS
+# Whether a net reaches a load other than scan wiring (a scan flop's SI or a scan output port),
+# through buffers and inverters.
+proc functional_load {net} {
+  set pending [list $net]
+  set seen {}
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} continue
+    dict set seen $net 1
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] ne "INPUT" && ![string match scan_out* [$bterm getName]]} { return 1 }
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match SDF* $master] && $pin eq "SI"} continue
+      if {[regexp {^(BUF|HB|INV|CKINV)} $master] && [$inst findITerm Y] ne "NULL"} {
+        lappend pending [[$inst findITerm Y] getNet]
+        continue
+      }
+      return 1
+    }
+  }
+  return 0
+}
+
+# A spare flop is used once its D has left the group's tie net or its QN reaches functional logic. SI,
+# SE, CLK and a QN that feeds only the chain tell nothing, since an ECO must wire them for any use.
+proc spare_flop_used {inst} {
+  set tie [regsub {_flop$} [$inst getName] _lo]
+  set data [[$inst findITerm D] getNet]
+  if {$data ne "NULL" && [$data getName] ne $tie} { return 1 }
+  functional_load [[$inst findITerm QN] getNet]
+}
+
 # ENABLE PINS
-# Every scan flop's and every clock gate's SE pin must carry a finite setup slack. Spare flops have their
-# SE tied low and stay out (block specification, section Spare cells).
-set spares [get_cells -quiet spare_g*_flop]
+# Every scan flop's and every clock gate's SE pin must carry a finite setup slack. Unused spare flops
+# have their SE tied low and stay out (block specification, section Spare cells). A used spare flop is
+# functional logic, so its SE is timed like any other.
+set block [ord::get_db_block]
+set unused_spares 0
+set used_spares 0
 set flops {}
 foreach flop [get_cells -filter "ref_name =~ SDF*"] {
-  if {![string match spare_g*_flop [get_full_name $flop]]} {
-    lappend flops $flop
+  set name [get_full_name $flop]
+  if {[string match spare_g*_flop $name]} {
+    if {![spare_flop_used [$block findInst $name]]} {
+      incr unused_spares
+      continue
+    }
+    incr used_spares
   }
+  lappend flops $flop
 }
 set gates [get_cells -filter "ref_name =~ ICG*"]
 set pins [get_pins -of_objects [concat $flops $gates] -filter "lib_pin_name == SE"]
@@ -67,8 +114,8 @@ foreach pin $pins {
 # REPORT
 set report [open $::env(LDC_REPORT) w]
 puts $report "Scan enable setup at the slow corner, shift mode with scan_en free"
-puts $report "Enable pins: [llength $pins] ($flops scan flops, $gates clock gates), untimed: [llength $untimed],\
- spare flops left out: [llength $spares]"
+puts $report "Enable pins: [llength $pins] ($flops scan flops, $used_spares of them used spares, $gates clock gates),\
+ untimed: [llength $untimed], unused spare flops left out: $unused_spares"
 if {$worst_pin ne ""} {
   with_output_to_variable path [list report_checks -path_delay max -from [get_ports scan_en] -to $worst_pin \
     -format full_clock_expanded -fields {slew cap fanout} -digits 1]
@@ -77,8 +124,8 @@ if {$worst_pin ne ""} {
 close $report
 
 set verdict "worst setup slack [format %+.1f $worst] ps at [get_full_name $worst_pin],\
- [expr {[llength $pins] - [llength $untimed]}] of [llength $pins] enable pins timed ($flops scan flops, $gates clock gates;\
- [llength $spares] spare flops left out)"
+ [expr {[llength $pins] - [llength $untimed]}] of [llength $pins] enable pins timed ($flops scan flops with $used_spares used\
+ spare flops, $gates clock gates; $unused_spares unused spare flops left out)"
 if {[llength $untimed]} {
   puts "SCAN ENABLE FAIL: $verdict; untimed: [lrange $untimed 0 4]"
   exit 1

@@ -4,6 +4,7 @@ FLOW ?= build/flow
 STAGE ?= final
 RESULTS ?= $(FLOW)/results/asap7/ldc/base
 SCAN_RECORD ?= $(RESULTS)
+RTL_DIR ?= rtl
 SYNTH_NETLIST ?= $(FLOW)/synth/ldc.v
 ifeq ($(STAGE),placed)
 LAYOUT_DEF ?= $(FLOW)/ldc_placed.def
@@ -43,17 +44,24 @@ SPARE_MAX_DISTANCE_UM = 35
 SPARE_MASTERS = INVx2 NAND2x2 NOR2x2 AOI21x1 OAI21x1 XOR2x2 BUFx4 SDFHx1
 SPARE_REPORT = python3 scripts/spare_report.py --max-distance $(SPARE_MAX_DISTANCE_UM) --group-rows 2 \
   $(foreach master,$(SPARE_MASTERS),--master $(master)_ASAP7_75t_L)
-SCAN_ENABLE = LDC_DEF=$(LAYOUT_DEF) LDC_SPEF=$(LAYOUT_SPEF) $(OPENROAD) -exit -no_init -threads 4 scripts/scan_enable_timing.tcl
+scan_enable = LDC_DEF=$(1) LDC_SPEF=$(LAYOUT_SPEF) $(OPENROAD) -exit -no_init -threads 4 scripts/scan_enable_timing.tcl
+SCAN_ENABLE = $(call scan_enable,$(LAYOUT_DEF))
+# The floorplan check prints a line for each rule. The log keeps them all, and only its failures, the
+# count of scan flops and the verdict are shown.
+floorplan_check = LDC_DEF=$(1) LDC_RESULTS=$(2) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+  > $(3)/floorplan.log 2>&1; status=$$?; grep -E '^FAIL|^PASS every scan flop|^FLOORPLAN CHECK' $(3)/floorplan.log; \
+  exit $$status
 
 .PHONY: checks selftests scan-shift-sim four-state-sim four-state-rtl four-state-netlist slvt-share m7-reserved \
   pin-order scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest \
   pin-order-selftest scan-enable scan-enable-selftest handoff-sdc handoff-sdc-selftest edge edge-selftest \
-  spare-report spare-report-selftest
+  spare-report spare-report-selftest floorplan floorplan-selftest
 
-checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc edge spare-report
+checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc edge spare-report \
+  floorplan
 
 selftests: scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest pin-order-selftest \
-  scan-enable-selftest handoff-sdc-selftest edge-selftest spare-report-selftest
+  scan-enable-selftest handoff-sdc-selftest edge-selftest spare-report-selftest floorplan-selftest
 
 # CHECKS
 scan-shift-sim:
@@ -62,7 +70,7 @@ scan-shift-sim:
 four-state-sim: four-state-rtl four-state-netlist
 
 four-state-rtl:
-	$(RESET_X) rtl $(WORK)/four_state/rtl
+	$(RESET_X) $(RTL_DIR) $(WORK)/four_state/rtl
 
 four-state-netlist:
 	$(RESET_X) $(SYNTH_NETLIST) $(WORK)/four_state/netlist
@@ -96,22 +104,33 @@ spare-report:
 	@mkdir -p $(WORK)/spares
 	$(SPARE_REPORT) --def $(LAYOUT_DEF) --report $(WORK)/spares/spare_report.rpt $(LEFS)
 
+# Outline, macros, pins, chains and layers. CI runs it on the placed layout; here it also sees the
+# chains of an ECO.
+floorplan:
+	@mkdir -p $(WORK)/floorplan
+	@$(call floorplan_check,$(LAYOUT_DEF),$(SCAN_RECORD),$(WORK)/floorplan)
+
 # SELF-TESTS
 # Each check gets a broken copy of its input and must fail on it, for the reason that its verdict names.
 SELFTEST = $(WORK)/selftest
 CHAINS = $(SCAN_RECORD)/scan_chains.tsv
+CHAIN_LISTING = $(SCAN_RECORD)/scan_chains.txt
+comma = ,
 expect_failure = verdict=$$($(1)); code=$$?; echo "$$verdict"; \
   if [ $$code -ne 0 ] && echo "$$verdict" | grep -q "$(2)"; then echo "self-test passed: the broken copy fails"; \
   else echo "self-test FAILED: the broken copy was not caught"; exit 1; fi
+expect_pass = verdict=$$($(1)); code=$$?; echo "$$verdict"; \
+  if [ $$code -eq 0 ] && echo "$$verdict" | grep -q "$(2)"; then echo "self-test passed: the sound copy passes"; \
+  else echo "self-test FAILED: the sound copy was not passed"; exit 1; fi
 
 scan-shift-sim-selftest:
 	$(BREAK) swap-scan-in $(SCAN_NETLIST) $(SELFTEST)/scan_swapped.v
 	@$(call expect_failure,$(SCAN_SHIFT) $(SELFTEST)/scan_swapped.v $(CHAINS) $(SELFTEST)/scan_swapped,bits leaving)
-	$(BREAK) cut-chain $(SCAN_NETLIST) $(SELFTEST)/scan_cut.v --chains $(SCAN_RECORD)/scan_chains.txt
+	$(BREAK) cut-chain $(SCAN_NETLIST) $(SELFTEST)/scan_cut.v --chains $(CHAIN_LISTING)
 	@$(call expect_failure,$(SCAN_SHIFT) $(SELFTEST)/scan_cut.v $(CHAINS) $(SELFTEST)/scan_cut,bits leaving)
 
 four-state-sim-selftest:
-	$(BREAK) drop-reset rtl $(SELFTEST)/rtl_no_reset
+	$(BREAK) drop-reset $(RTL_DIR) $(SELFTEST)/rtl_no_reset
 	@$(call expect_failure,$(RESET_X) $(SELFTEST)/rtl_no_reset $(SELFTEST)/four_state,rgb_valid in)
 
 slvt-share-selftest:
@@ -141,11 +160,34 @@ scan-enable-selftest:
 	  constraints/shift.sdc > $(SELFTEST)/shift_cut.sdc
 	grep -q "set_max_delay 2100 -from" $(SELFTEST)/shift_cut.sdc
 	@$(call expect_failure,LDC_SDC=$(SELFTEST)/shift_cut.sdc LDC_REPORT=$(SELFTEST)/scan_enable_cut.rpt $(SCAN_ENABLE),SCAN ENABLE FAIL: worst setup slack -)
+	$(BREAK) use-spare-tied-enable $(LAYOUT_DEF) $(SELFTEST)/spare_tied_enable/ldc.def --chains $(CHAIN_LISTING)
+	@$(call expect_failure,LDC_SDC=constraints/shift.sdc LDC_REPORT=$(SELFTEST)/spare_tied_enable/scan_enable.rpt \
+	  $(call scan_enable,$(SELFTEST)/spare_tied_enable/ldc.def),untimed: spare_g[0-9]*_flop/SE)
+	$(BREAK) splice-used-spare $(LAYOUT_DEF) $(SELFTEST)/spare_used_enable/ldc.def --chains $(CHAIN_LISTING)
+	@$(call expect_pass,LDC_SDC=constraints/shift.sdc LDC_REPORT=$(SELFTEST)/spare_used_enable/scan_enable.rpt \
+	  $(call scan_enable,$(SELFTEST)/spare_used_enable/ldc.def),SCAN ENABLE PASS: .*with 1 used spare flops)
 
 edge-selftest:
 	$(BREAK) edge-gds $(LAYOUT_GDS) $(SELFTEST)/edge.gds
 	@$(call expect_failure,$(EDGE) --def $(LAYOUT_DEF) --gds $(SELFTEST)/edge.gds --lef $(ABSTRACT_LEF),gds 30 / 0 M3 drawing 0.050 um beyond the S edge)
 
+# The XOR2 spares of the west third drive nets of their own, which leaves that third without one.
+XOR2_OUT_OF_REACH = beyond $(SPARE_MAX_DISTANCE_UM) um of their nearest unused spare: 1 of 8 (XOR2x2_ASAP7_75t_L)
 spare-report-selftest:
 	$(BREAK) drop-spares $(LAYOUT_DEF) $(SELFTEST)/no_xor2.def
 	@$(call expect_failure,$(SPARE_REPORT) --def $(SELFTEST)/no_xor2.def $(LEFS),no xor2 in any group)
+	$(BREAK) use-spares $(LAYOUT_DEF) $(SELFTEST)/used_xor2.def
+	@$(call expect_failure,$(SPARE_REPORT) --def $(SELFTEST)/used_xor2.def $(LEFS),$(XOR2_OUT_OF_REACH))
+
+# A spare flop spliced into chain 0 must fail while its D is still tied, and pass once D is on a
+# functional net. Each copy gets a chain record one flop longer.
+floorplan_copy = $(call floorplan_check,$(1)/ldc.def,$(1),$(1))
+UNUSED_CHAIN = $(SELFTEST)/spare_unused_chain
+USED_CHAIN = $(SELFTEST)/spare_used_chain
+UNUSED_IN_CHAIN = unused spare spare_g[0-9]*_flop is in a chain
+USED_IN_CHAIN = 1 used spare flops$(comma) 1 of them on chains
+floorplan-selftest:
+	$(BREAK) splice-spare $(LAYOUT_DEF) $(UNUSED_CHAIN)/ldc.def --chains $(CHAIN_LISTING)
+	@$(call expect_failure,$(call floorplan_copy,$(UNUSED_CHAIN)),$(UNUSED_IN_CHAIN))
+	$(BREAK) splice-used-spare $(LAYOUT_DEF) $(USED_CHAIN)/ldc.def --chains $(CHAIN_LISTING)
+	@$(call expect_pass,$(call floorplan_copy,$(USED_CHAIN)),$(USED_IN_CHAIN))

@@ -15,6 +15,9 @@ ROLES = ("tie", "inv0", "inv1", "nand2", "nor2", "aoi21", "oai21", "xor2", "buf"
 TIE = "tie"
 SPARE_PREFIX = "spare_g"
 SPARE_NAME = re.compile(r"spare_g(\d{3})_([a-z0-9]+)")
+FLOP = "flop"
+SCAN_PINS = ("SI", "SE")
+PASSING = re.compile(r"(BUF|HB|INV|CKINV)")
 
 LEFT_OUT = ("CORE SPACER", "CORE WELLTAP")
 ATTRIBUTES = {"SOURCE", "WEIGHT", "REGION", "HALO", "ROUTEHALO", "EEQMASTER", "PROPERTY", "GENERATE", "MASKSHIFT"}
@@ -36,6 +39,27 @@ def lef_masters(paths):
             if kind and size:
                 masters[name] = (kind.group(1), float(size.group(1)), float(size.group(2)))
     return masters
+
+
+def lef_signal_pins(paths, names):
+    # Signal inputs and outputs of the masters named; clock and supply pins stay out.
+    pins = {}
+    for path in paths:
+        for name, body in re.findall(r"^MACRO (\S+)\s*$(.*?)^END \1\s*$", Path(path).read_text(), re.M | re.S):
+            if name not in names:
+                continue
+            inputs, outputs = [], []
+            for pin, pin_body in re.findall(r"^\s*PIN (\S+)\s*$(.*?)^\s*END \1\s*$", body, re.M | re.S):
+                direction = re.search(r"DIRECTION (\w+) ;", pin_body)
+                use = re.search(r"USE (\w+) ;", pin_body)
+                if use and use.group(1) != "SIGNAL":
+                    continue
+                if direction and direction.group(1) == "INPUT":
+                    inputs.append(pin)
+                elif direction and direction.group(1) == "OUTPUT":
+                    outputs.append(pin)
+            pins[name] = (inputs, outputs)
+    return pins
 
 
 # DEF
@@ -83,6 +107,43 @@ def read_components(text):
     return components
 
 
+def read_connections(text):
+    # The pins of each net, from the part of its statement before the first attribute. A port shows
+    # as instance PIN.
+    section = re.search(r"^NETS (\d+) ;\n(.*?)^END NETS", text, re.M | re.S)
+    if not section:
+        raise Unreadable("the DEF has no NETS section")
+    pin_net = {}
+    net_pins = defaultdict(list)
+    pin = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+    net = None
+    count = 0
+    in_head = False
+    for line in section.group(2).split("\n"):
+        words = line.split(None, 2)
+        if words and words[0] == "-":
+            if len(words) < 2:
+                raise Unreadable(f"unreadable net: {line.strip()[:120]}")
+            net = words[1]
+            count += 1
+            rest = words[2] if len(words) > 2 else ""
+            in_head = True
+        elif in_head:
+            rest = line
+        else:
+            continue
+        ends = [at for at in (rest.find("+"), rest.find(";")) if at >= 0]
+        head = rest[:min(ends)] if ends else rest
+        for instance, terminal in pin.findall(head):
+            pin_net[(instance, terminal)] = net
+            net_pins[net].append((instance, terminal))
+        if ends:
+            in_head = False
+    if count != int(section.group(1)):
+        raise Unreadable(f"NETS announces {section.group(1)} but holds {count}")
+    return pin_net, net_pins
+
+
 def read_design(path, lefs):
     masters = lef_masters(lefs)
     text = Path(path).read_text()
@@ -93,7 +154,7 @@ def read_design(path, lefs):
     unknown = sorted({master for _, master, *_ in components} - set(masters))
     if unknown:
         raise Unreadable(f"no LEF class and size for {len(unknown)} masters, such as {unknown[0]}")
-    return int(units.group(1)), read_rows(text), components, masters
+    return int(units.group(1)), read_rows(text), components, masters, read_connections(text)
 
 
 def row_of(rows, x, y, width, orientation):
@@ -103,6 +164,57 @@ def row_of(rows, x, y, width, orientation):
             if orientation in (row_orientation, MIRRORED.get(row_orientation)):
                 return name
     return None
+
+
+# USE
+def functional_loads(net, pin_net, net_pins, pin_kinds, master_of):
+    # Loads of a net apart from scan wiring, followed through buffers and inverters. A scan flop's SI
+    # and a scan output port are scan wiring.
+    loads = []
+    seen = set()
+    pending = [net]
+    while pending:
+        net = pending.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        for instance, terminal in net_pins.get(net, []):
+            if instance == "PIN":
+                if not terminal.startswith("scan_out"):
+                    loads.append(terminal)
+                continue
+            master = master_of.get(instance, "")
+            if terminal in pin_kinds.get(master, ((), ()))[1]:
+                continue
+            if master.startswith("SDF") and terminal == "SI":
+                continue
+            if PASSING.match(master) and (instance, "Y") in pin_net:
+                pending.append(pin_net[(instance, "Y")])
+                continue
+            loads.append(f"{instance}/{terminal}")
+    return loads
+
+
+def spare_use(component, role, group, pin_kinds, pin_net, net_pins, master_of):
+    # A spare gate is used once its output is on a net or an input has left its group's tie net. The
+    # flop's SI, SE and clock say nothing about use, and neither does a QN that feeds only the chain,
+    # so a flop is used once D has left the tie net or QN reaches a load other than scan wiring. A
+    # spare flop spliced into a chain with D still tied is therefore unused.
+    name, master = component[0], component[1]
+    tie = f"{SPARE_PREFIX}{group}_lo"
+    inputs, outputs = pin_kinds[master]
+    output_nets = [pin_net[(name, pin)] for pin in outputs if (name, pin) in pin_net]
+    moved = [f"{pin}={pin_net[(name, pin)]}" for pin in inputs
+             if (name, pin) in pin_net and pin_net[(name, pin)] != tie]
+    floating = [pin for pin in inputs if (name, pin) not in pin_net]
+    if role == FLOP:
+        functional = [entry for entry in moved if entry.split("=")[0] not in SCAN_PINS]
+        loads = [load for net in output_nets for load in functional_loads(net, pin_net, net_pins, pin_kinds,
+                                                                           master_of)]
+        used = bool(functional or loads)
+    else:
+        used = bool(output_nets or moved)
+    return used, output_nets, moved, floating
 
 
 # DISTANCE
@@ -138,7 +250,8 @@ def main():
     arguments = parser.parse_args()
     started = time.time()
     try:
-        dbu, rows, components, masters = read_design(arguments.def_file, arguments.lefs)
+        dbu, rows, components, masters, (pin_net, net_pins) = read_design(arguments.def_file, arguments.lefs)
+        pin_kinds = lef_signal_pins(arguments.lefs, {component[1] for component in components})
     except (OSError, ValueError, Unreadable) as error:
         print(f"{VERDICT} FAIL: cannot judge: {error}")
         sys.exit(2)
@@ -152,8 +265,8 @@ def main():
         kind = masters[component[1]][0]
         if kind not in LEFT_OUT and not kind.startswith("BLOCK"):
             placed.append(component)
-    design_cells = [component for component in placed if not component[0].startswith(SPARE_PREFIX)]
-    unplaced = [name for name, _, status, *_ in design_cells if status not in ("PLACED", "FIXED")]
+    own_cells = [component for component in placed if not component[0].startswith(SPARE_PREFIX)]
+    unplaced = [name for name, _, status, *_ in own_cells if status not in ("PLACED", "FIXED")]
     if unplaced:
         print(f"{VERDICT} FAIL: cannot judge: {len(unplaced)} cells are not placed, such as {unplaced[0]}")
         sys.exit(2)
@@ -178,6 +291,28 @@ def main():
     ties = [members[TIE] for members in groups.values() if TIE in members]
     if not spares:
         problems.append(f"no spare cells in {arguments.def_file}")
+
+    # USE
+    # A used spare is functional logic from then on: it needs a spare within reach like any other cell,
+    # and gives no reach itself.
+    master_of = {component[0]: component[1] for component in components}
+    used = []
+    unused = []
+    floating = []
+    for number, members in sorted(groups.items()):
+        for role, member in sorted(members.items()):
+            if role == TIE:
+                continue
+            taken, output_nets, moved, open_inputs = spare_use(member, role, number, pin_kinds, pin_net,
+                                                               net_pins, master_of)
+            floating += [f"{member[0]}/{pin}" for pin in open_inputs]
+            if taken:
+                used.append((member, number, output_nets, moved))
+            else:
+                unused.append(member)
+    if floating:
+        problems.append(f"spare inputs on no net: {len(floating)}, such as {floating[0]}")
+    design_cells = own_cells + [member for member, *_ in used]
 
     # ROLES AND TYPES
     # The types expected are the masters of the spare roles. A role that no group holds leaves its type
@@ -236,16 +371,28 @@ def main():
         for master in sorted(role_masters[role]):
             role_names[master].append(role)
     by_master = Counter(member[1] for member in spares + ties)
-    type_rows = [[master, " ".join(role_names[master]), by_master[master]] for master in types]
-    type_rows += [[master, TIE + " (not a spare)", by_master[master]] for master in sorted(role_masters[TIE])]
+    used_by_master = Counter(member[1] for member, *_ in used)
+    type_rows = [[master, " ".join(role_names[master]), by_master[master], used_by_master[master],
+                  by_master[master] - used_by_master[master]] for master in types]
+    type_rows += [[master, TIE + " (not a spare)", by_master[master], "-", "-"] for master in sorted(role_masters[TIE])]
     total = len(placed)
-    own = total - len(spares) - len(ties)
-    tables = table("SPARE CELLS BY TYPE", ["master", "roles", "count"], type_rows)
-    tables += (f"\n{len(groups)} groups, {len(spares)} spares and {len(ties)} tie cells.\n"
+    own = total - len(unused) - len(ties)
+    tables = table("SPARE CELLS BY TYPE", ["master", "roles", "count", "used", "unused"], type_rows)
+    tables += (f"\n{len(groups)} groups, {len(spares)} spares ({len(used)} used, {len(unused)} unused) and "
+               f"{len(ties)} tie cells.\n"
                f"Placed cells as sign-off counts them, spares and ties included: {total}. "
-               f"Spares are {100.0 * len(spares) / max(total, 1):.2f}% of them.\n"
-               f"Placed cells without spares and ties: {own}. "
-               f"Spares are {100.0 * len(spares) / max(own, 1):.2f}% of them.\n\n")
+               f"Unused spares are {100.0 * len(unused) / max(total, 1):.2f}% of them.\n"
+               f"Placed cells without unused spares and ties, used spares counted as logic: {own}. "
+               f"Unused spares are {100.0 * len(unused) / max(own, 1):.2f}% of them.\n\n")
+
+    # USED SPARES
+    used_table = [[member[0], number, member[1], " ".join(output_nets) or "-", " ".join(moved) or "-"]
+                  for member, number, output_nets, moved in used]
+    if used_table:
+        tables += table("USED SPARES (functional logic)", ["spare", "group", "master", "output nets",
+                                                           "inputs off the tie net"], used_table) + "\n"
+    else:
+        tables += "USED SPARES (functional logic)\n\nNone.\n\n"
 
     # TABLE 2
     group_table = []
@@ -270,10 +417,15 @@ def main():
     distance_table = []
     worst = None
     beyond = []
+    exhausted = []
     cells = centres(design_cells) if design_cells else None
     for master in types:
-        placed_spares = [member for member in spares if member[1] == master and member[3] is not None]
-        if not placed_spares or cells is None:
+        placed_spares = [member for member in unused if member[1] == master and member[3] is not None]
+        if not placed_spares:
+            exhausted.append(master)
+            distance_table.append([master, 0, "-", "-", "-"])
+            continue
+        if cells is None:
             continue
         distance, index = farthest(cells, centres(placed_spares))
         name = design_cells[index][0]
@@ -283,18 +435,22 @@ def main():
             worst = (distance, master, name)
         if arguments.max_distance is not None and distance > arguments.max_distance:
             beyond.append(master)
+    if exhausted:
+        problems.append(f"types without an unused spare: {len(exhausted)} of {len(types)} ({', '.join(exhausted)})")
     if beyond:
-        problems.append(f"types with a cell beyond {arguments.max_distance:g} um of their nearest spare: "
+        problems.append(f"types with a cell beyond {arguments.max_distance:g} um of their nearest unused spare: "
                         f"{len(beyond)} of {len(types)} ({', '.join(beyond)})")
-    tables += table("LARGEST DISTANCE TO THE NEAREST SPARE OF EACH TYPE (Manhattan, cell centres)",
-                    ["master", "spares", "um", "farthest cell", "at um"], distance_table)
+    tables += table("LARGEST DISTANCE TO THE NEAREST UNUSED SPARE OF EACH TYPE (Manhattan, cell centres, "
+                    "used spares among the cells)",
+                    ["master", "unused", "um", "farthest cell", "at um"], distance_table)
 
     # VERDICT
     limit = f"limit {arguments.max_distance:g} um" if arguments.max_distance is not None else "no distance limit given"
-    farthest_text = (f"farthest cell {worst[0]:.2f} um from its nearest {worst[1]} spare ({worst[2]}), {limit}"
+    farthest_text = (f"farthest cell {worst[0]:.2f} um from its nearest unused {worst[1]} spare ({worst[2]}), {limit}"
                      if worst else limit)
     summary = (f"{len(groups)} groups, {len(spares)} spares of {len(types)} types "
-               f"({100.0 * len(spares) / max(total, 1):.2f}% of {total} placed cells), {farthest_text}; "
+               f"({100.0 * len(spares) / max(total, 1):.2f}% of {total} placed cells), {len(used)} used, "
+               f"{farthest_text}; "
                f"{arguments.def_file}, {time.time() - started:.0f} s")
     if problems:
         more = f"; {len(problems) - 6} more problems" if len(problems) > 6 else ""
