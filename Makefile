@@ -1,6 +1,7 @@
 TOP = ldc
 BUILD ?= build/flow
-RTL_FILES ?= $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+BASE_RTL_FILES = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+RTL_FILES ?= $(BASE_RTL_FILES)
 SDC = constraints/func.sdc
 THREADS = 8
 EQ_BUDGET_S = 1800
@@ -22,11 +23,13 @@ VIEWS_SDC = $(BUILD)/views/$(TOP)_views.sdc
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route finish eco handoff picture floorplan-picture signoff signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route global-route finish eco handoff picture floorplan-picture signoff signoff-1.1 \
+  signoff-layout signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate equivalence-jobs clean bench vectors model FORCE
 all: flow-ci
 
 include tools/tools.mk
+include eco/eco.mk
 
 # CONTENT STAMPS
 # A stamp changes only when the content of its inputs changes, so a stage runs again only then. The
@@ -90,16 +93,25 @@ cts: place $(BUILD)/cts.inputs.sha
 route: cts $(BUILD)/route.inputs.sha
 	$(ORFS) route
 
+global-route: cts $(BUILD)/route.inputs.sha
+	$(ORFS) $(CURDIR)/$(RESULTS)/5_1_grt.odb
+
 finish: route $(BUILD)/finish.inputs.sha
 	$(ORFS) finish
 
 # The ECO stage repairs what extraction of the routed layout shows and gives the final database, DEF
-# and GDS, which sign-off reads.
+# and GDS, which sign-off reads. In a build of a metal-only release (METAL_ECO=1) the final database
+# comes from the metal ECO on the base release's layout instead.
+ifeq ($(METAL_ECO),)
 eco: finish $(BUILD)/eco.inputs.sha
 	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
 
 $(ECO_DIR)/6_final.odb: $(RESULTS)/6_final.odb $(BUILD)/eco.inputs.sha
 	$(ECO)
+else
+eco: metal-eco
+	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
+endif
 
 $(FINAL_DEF): $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@
@@ -211,15 +223,27 @@ early:
 # SIGN-OFF
 # The whole sign-off run on the final layout, rebuilt as needed, then the project's own scripts and the
 # comparison of the timing views with flat timing. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-signoff: eco
-	signoff run signoff/$(TOP).toml -j $(THREADS) $(SIGNOFF_ARGS); status=$$?; \
+# make signoff judges the current release, 1.2, whose build rebuilds 1.1 first; signoff-1.1 judges the
+# 1.1 layout alone with its own configuration.
+SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_OUT ?=
+SCRIPT_VARS ?=
+
+signoff: signoff-1.2
+
+signoff-1.1:
+	$(MAKE) --no-print-directory signoff-layout
+
+signoff-layout: eco
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_ARGS); \
+	  status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
 	  $(MAKE) --no-print-directory view-compare || status=1; exit $$status
 
 # The project's own sign-off scripts: scan shift, four-state reset, SLVT share, the M7 reservation
 # and the pin order, on the final layout and its hand-off views. Each runs even when another fails.
 signoff-scripts: handoff
-	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final checks
+	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final $(SCRIPT_VARS) checks
 
 # DIGESTS
 # The final DEF and GDS by content. A rebuild of a release is compared with the digests that its run
@@ -245,10 +269,16 @@ model:
 	scripts/run_murphi.sh
 
 # LANDING CHECKS
-# The README's test command: the bench with its coverage and mutants under sign-off, the model's vectors, and
-# the flow through placement with its checks, the equivalence proof and the early sign-off run.
+# The README's test command: the bench with its coverage and mutants under sign-off and the model's vectors,
+# for release 1.1 and for the patched copy of release 1.2, and the flow through placement with its checks,
+# the equivalence proof and the early sign-off run.
+# The bench of release 1.2 runs on the patched copy, with its own vectors.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) --no-print-directory vectors
+	$(MAKE) --no-print-directory eco-source
+	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
+	  --out build/signoff/ci_eco
+	sh $(R12_SRC)/scripts/check_vectors.sh
 	$(MAKE) --no-print-directory flow-ci
-	@echo "ci: 3 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
