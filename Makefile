@@ -123,7 +123,8 @@ $(FINAL_GDS): $(ECO_DIR)/6_final.odb flow/gds_zero_time.py
 
 # HAND-OFF VIEWS
 # GDS, abstract, netlist, parasitics and constraints of the final layout, a timing model for each
-# corner, and the pin order and M7 blockage that the top places the block with.
+# corner, the pin order and M7 blockage that the top places the block with, and the spare report, which
+# names every spare and tells the used ones from the unused.
 HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
 
 handoff: eco
@@ -132,6 +133,8 @@ handoff: eco
 	cp $(FINAL_GDS) $(HANDOFF)/$(TOP).gds
 	cp $(ECO_DIR)/6_final.v $(HANDOFF)/$(TOP).v
 	cp $(ECO_DIR)/6_final.spef $(HANDOFF)/$(TOP).spef
+	python3 scripts/spare_report.py --max-distance 35 --group-rows 2 --def $(FINAL_DEF) \
+	  --report $(HANDOFF)/$(TOP)_spares.rpt $(SPARE_LEFS) > $(HANDOFF)/spares.log; test -s $(HANDOFF)/$(TOP)_spares.rpt
 	@ls -l $(HANDOFF)
 
 $(HANDOFF)/$(TOP).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
