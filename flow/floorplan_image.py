@@ -36,9 +36,10 @@ MACRO_ROLES = [
 
 COLOURS = {key: colour for key, _, colour, _ in UNITS}
 COLOURS.update({NO_UNIT: 0x6A6A6A, "macro": 0xDCDCDC, "core": 0xF4F2EC, "ink": 0x1E1E1E, "spare": 0xFF00FF,
+                "used": 0x00A0FF,
                 "margin": 0x5A5A5A, "row": 0xBEBEBE, "outline": 0x3C3C3C, "edge": 0xE00000, "frame": 0x1E1E1E})
-HOLLOW = {"spare", "row", "outline", "frame"}
-FRAME_WIDTH = {"core": 2, "macro": 2, "spare": 3, "row": 1, "outline": 1, "frame": 1}
+HOLLOW = {"spare", "used", "row", "outline", "frame"}
+FRAME_WIDTH = {"core": 2, "macro": 2, "spare": 3, "used": 3, "row": 1, "outline": 1, "frame": 1}
 
 # Corner drawn at high zoom, its window's width and the white band that the window takes beyond the die (um)
 INSET_CORNER = ("north", "west")
@@ -355,7 +356,8 @@ def main():
     missing = sorted({component["master"] for component in components.values()} - set(masters))
     if missing:
         fail(f"no LEF view for {len(missing)} masters, such as {missing[0]}")
-    unit, reason = assign_units(components, masters, Netlist(design, masters))
+    netlist = Netlist(design, masters)
+    unit, reason = assign_units(components, masters, netlist)
 
     # MACROS BY ROLE
     dbu = design["dbu"]
@@ -371,11 +373,15 @@ def main():
         fail(f"no macro for {', '.join(role.replace(chr(10), ' ') for role in absent)}")
 
     # SPARE GROUPS
+    # A spare whose output drives a net is in use, and its group is outlined in another colour.
     spare_groups = defaultdict(db.Box)
+    used_groups = set()
     for name, component in components.items():
         found = SPARE.match(name)
         if found:
             spare_groups[found.group(1)] += footprint(component, masters[component["master"]], dbu)
+            if netlist.outputs[name] and not name.endswith("_tie"):
+                used_groups.add(found.group(1))
 
     # SHARES
     counted = Counter()
@@ -406,7 +412,7 @@ def main():
     layout.dbu = 1.0 / dbu
     top = layout.create_cell("floorplan")
     order = ["core", "margin", "row", NO_UNIT] + [key for key, _, _, _ in UNITS] + ["outline", "macro", "ink"]
-    order += (["spare"] if spare_groups else []) + ["edge", "frame"]
+    order += (["spare"] if spare_groups else []) + (["used"] if used_groups else []) + ["edge", "frame"]
     layer = {key: layout.layer(index + 1, 0) for index, key in enumerate(order)}
 
     # CELLS AND MACROS
@@ -435,8 +441,8 @@ def main():
         top.shapes(layer["ink"]).insert(label.moved(box.center() - label.bbox().center()))
 
     # A group is a few pixels high on the page, so its outline stands 5 pixels clear of its cells.
-    for box in spare_groups.values():
-        top.shapes(layer["spare"]).insert(box.enlarged(size(5), size(5)))
+    for group, box in spare_groups.items():
+        top.shapes(layer["used" if group in used_groups else "spare"]).insert(box.enlarged(size(5), size(5)))
 
     # TITLE
     stage = "routed" if design["routed"] else "placed"
@@ -449,6 +455,7 @@ def main():
     entries += [(NO_UNIT, "no unit", f"{share[NO_UNIT]:.1f}%"), ("macro", "SRAM macro", ""),
                 ("core", "empty rows, fill", "")]
     entries += [("spare", "spare cell group", "")] if spare_groups else []
+    entries += [("used", "group with spares in use", "")] if used_groups else []
     left = die.right + size(24)
     right = left + size(440 - 24 - 12)
     y = die.top - size(22)
@@ -463,7 +470,8 @@ def main():
     notes = (f"Shares are of {cells:,} cells, taps and fill left out. No unit: clock tree, taps, buffers on "
              "scan paths or between units, reset synchronizers and top-level flops. Fill is not drawn.")
     if spare_groups:
-        notes += f" Unused spare cells have no unit. {len(spare_groups)} spare cell groups are outlined."
+        notes += f" Unused spare cells have no unit. {len(spare_groups)} spare cell groups are outlined"
+        notes += f", {len(used_groups)} of them with spares in use." if used_groups else "."
     y -= size(6)
     for line in wrap(notes, right - left, size(15), dbu):
         top.shapes(layer["ink"]).insert(text(line, size(15), dbu).moved(left, y))
