@@ -21,7 +21,7 @@ CONE_LIBS = $(foreach vt,LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
 
 .PHONY: eco-source eco-base metal-eco release-1.2 signoff-1.2 spin-1.2 handoff-1.2 signoff-scripts-1.2 \
-  eco-reports-1.2 pictures-1.2
+  eco-reports-1.2 pictures-1.2 digests-1.2
 
 # PATCHED SOURCES
 # The copy is made again whenever the patch or a copied file changes in content.
@@ -127,3 +127,7 @@ signoff-scripts-1.2:
 pictures-1.2:
 	$(R12_MAKE) floorplan-picture LDC_FLOORPLAN_IMAGE=$(R12)/ldc_floorplan.png
 	$(R12_MAKE) picture LDC_IMAGE=$(R12)/ldc_layout.png
+
+# The 1.2 DEF and GDS by content; with RELEASE_DIGESTS=FILE, compared with the release's.
+digests-1.2:
+	$(R12_MAKE) digests
