@@ -273,6 +273,13 @@ unless a later event sets it again.
      - a shadow write was refused because ``ARM`` was set
    * -
      -
+     - 5 ``OUTPUT_RANGE_ERROR``
+     - W1C
+     - 0
+     - a write of ``ARM`` found an output range that ends beyond the stripe (section Output range); from
+       release 1.2, and read as 0 in earlier releases
+   * -
+     -
      - 8 ``BUSY``
      - RO
      - 0
@@ -401,6 +408,21 @@ that does not end at the stripe's edge (block specification, section Function). 
 stripe at every width. Values outside the legal ranges are limited by the formulas above and never stop the
 block. The input side is unchanged: a stripe always delivers all its ``H/2 * W/4`` beats.
 
+The range that software asks for is checked when it arms the block. A write to ``CONTROL`` with ``ARM`` = 1 sets
+``OUTPUT_RANGE_ERROR`` in the ring cycle in which it executes, that is when its data word arrives, if the shadow
+registers then hold ``(OUT_START >> 1) + (OUT_WIDTH >> 1) > (WIDTH >> 1)``. The three are the 9-bit fields as
+they stand when the write takes effect, and the two pair counts are added unsigned. With ``WIDTH`` 64 and
+``OUT_START`` 48, for example, ``OUT_WIDTH`` 16 gives 24 + 8 = 32 pairs and leaves the bit clear, while
+``OUT_WIDTH`` 18 gives 33 pairs and sets it. The reset values end exactly at a width of 256, so arming them with
+a narrower stripe sets the bit.
+
+The sum is taken on the fields as written, before the formulas limit them. For values outside the legal ranges
+(an odd value, or ``OUT_WIDTH`` below 16) the bit follows the same sum and does not tell whether the formulas
+moved or widened the range. The arming write itself is unchanged: ``ARM`` and ``HOLD`` are written, the frame
+status is 1, and the stripe's output range still follows the formulas. Writes to ``GEOMETRY`` and ``OUTPUT``, a
+``CONTROL`` write with ``ARM`` = 0 and a ``CONTROL`` frame that is not executed (section Configuration ring)
+never set the bit.
+
 A mesh word has six signed 16-bit fields with 8 fraction bits, in pixels of the image: ``Rx`` in bits 15:0,
 ``Ry`` 31:16, ``Gx`` 47:32, ``Gy`` 63:48, ``Bx`` 79:64 and ``By`` 95:80. The mesh has 17 x 13 points and 221 words.
 The mesh has no reset value.
@@ -470,6 +492,9 @@ Where requests meet
        write first if both arrive in one cycle.
    * - Write of 1 to a ``STATUS`` bit in the cycle its event arrives
      - The bit stays set: the event wins.
+   * - Write of 1 to ``OUTPUT_RANGE_ERROR`` and a write of ``ARM`` that sets it
+     - Never in one cycle, because each is the execution of a frame and a frame takes two words. They take effect
+       in frame order, so an arming write in the frame after the clear sets the bit again.
    * - Ring frames during a core reset
      - Executed. A mesh commit is refused, since ``MESH_OPEN`` is 0 during a core reset.
    * - Ring frames during a ring reset
