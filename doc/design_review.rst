@@ -165,3 +165,56 @@ table keeps the cases that held for the plan, with what the specification alread
      - Already in the specification: the bound uses the displacement rounded up to whole rows, which the
        rounded position never passes, and every fill is clamped to ``Hb(y)``.
      - assertion ``fill_row_written`` in the patch file; bound check in the reference model
+
+Change review
+-------------
+
+The request for ``OUTPUT_RANGE_ERROR`` on the spares of release 1.1 was read before work began, against the
+interface specification, the ring node's RTL and this specification's sections on scan and spare cells, by a
+reader with no part in it. It held five faults, each fixed in the request before the change was made. The
+``range_error`` cases run at the start of the bench run ``test=widths,range_error``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A ``CONTROL`` write header goes out with status 1 and is followed by another header, so the write never
+       executes. A bit set from the status would report a write that did not happen.
+     - serious
+     - The bit is set in the cycle in which the write executes, when its data word arrives.
+     - bench ``range_error`` case: a ``CONTROL`` header followed by a header sets nothing
+   * - C2
+     - ``WIDTH`` 64, ``OUT_START`` 49, ``OUT_WIDTH`` 16 sum to 65 pixels, yet the output is columns 48 to 63 and
+       nothing is cut.
+     - serious
+     - The test is ``(OUT_START >> 1) + (OUT_WIDTH >> 1) > (WIDTH >> 1)``, in column pairs; outside the legal
+       ranges the bit follows that sum alone.
+     - bench ``range_error`` cases: one pair over sets, exactly ``WIDTH`` does not; model self-test
+   * - C3
+     - An event against a clear of bit 5 in one cycle. Both are frame executions and a frame takes two words, so
+       they never meet.
+     - serious
+     - Interface specification, section Where requests meet, says so. A mutant that reverses bit 5's priority
+       cannot be told apart and is listed as such if it is drawn.
+     - bench ``range_error`` case: a clear, then an event in the next frame
+   * - C4
+     - The new flop on the nearest ``ring_clk`` leaf but between two chain-0 flops of another leaf: a scan link
+       across leaves needed a hold cell on earlier layouts, and the spares hold none. The new sink also moves its
+       leaf's arrival.
+     - serious
+     - Leaf and chain place chosen together: the flop takes the leaf of two consecutive chain-0 flops and goes
+       between them. Every path on that leaf is timed in both modes at SS and FF.
+     - sign-off timing of release 1.2 (run R12) on leaf ``clknet_leaf_13_ring_clk``; scan shift simulation
+   * - C5
+     - A used spare keeps its ``spare_g*`` name, so a top that removes spares by that pattern removes the new bit
+       and breaks ``scan_out[0]``. SDFH inverts, so chain 0's inversion parity changes too.
+     - serious
+     - The integration notes list the used and the unused spares by name, withdraw the rule on removing spares by
+       name, and give chain 0's length and inversion count.
+     - scan shift simulation of chain 0 (run R12); integration notes, section Spare cells

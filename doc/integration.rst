@@ -2,12 +2,13 @@ Integration notes
 =================
 
 These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
-Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
+Ports and registers are in the interface specification; the hand-off views are built by ``make handoff-1.2``.
 
 Hand-off views
 --------------
 
-``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout that sign-off judged.
+``make handoff-1.2`` writes these files to ``build/flow-1.2/handoff/``, all from the final layout of release 1.2
+that sign-off judged (``make handoff`` gives the same set for the 1.1 layout in ``build/flow/handoff/``).
 
 .. list-table::
    :header-rows: 1
@@ -50,6 +51,10 @@ Hand-off views
    * - ``ldc_m7_blockage.txt``
      - text
      - the reserved M7 tracks as the top's routing blockage over the block
+     - any
+   * - ``ldc_spares.rpt``
+     - text
+     - every spare group with its place, the used spares with the nets they drive, and each type's reach
      - any
 
 The hand-off SDCs follow sign-off's budgets exactly. Each port delay holds its budget shifted by the clock
@@ -208,13 +213,61 @@ Scan
 
 Sixteen chains: chain 0 holds the ring clock domain and chains 1 to 15 the core. ``scan_en`` is also the test
 enable of every clock gate. Scan flops in ASAP7 invert, so a chain may return its input inverted; the chain lengths
-and inversions are written with the layout. Shift runs at up to 100 MHz on both clocks.
+and inversions are written with the layout (``scan_chains.tsv`` beside the final database). Shift runs at up to
+100 MHz on both clocks.
+
+In release 1.2 chain 0 holds 519 flops, one more than in 1.1, and passes 523 inversions (the flops and the
+inverter pairs of hold repair), so it returns its input inverted, where 1.1 returned it as it came. The new flop,
+``spare_g106_flop``, sits between ``u_config_sync.held_shadow[102]`` and ``u_config_sync.held_shadow[108]``. A
+top that loads or compares chain 0 must use the 1.2 length and parity.
 
 Spare cells
 -----------
 
-From release 1.1 the block holds 113 groups of spare cells for metal-only fixes (block specification, section
-Spare cells), named ``spare_g<group>_<role>``. They are outside every chain and drive no output: each group's
-inputs, its spare flop's D, SI and SE included, are tied low by its own tie cell, and the spare flops are clocked
-by ``clk``. A top that runs its own structural or equivalence checks on the block's netlist sees them as unread
-constant logic and unobservable registers, and can take them out by that name.
+The block holds 113 groups of spare cells for metal-only fixes (block specification, section Spare cells), named
+``spare_g<group>_<role>``, with each group's tie net ``spare_g<group>_lo``. Release 1.2 used 96 of the 1,017
+spares for ``OUTPUT_RANGE_ERROR`` (block specification, section Change record). A used spare keeps its name and is
+functional logic: the flop ``spare_g106_flop`` is a ``ring_clk`` register in chain 0, and the gates drive the
+register's next state and bit 5 of the ring's read data. **No spare may be removed by its name**, neither by a
+pattern such as ``spare_g*`` nor by a top's check that takes unread logic out: removing a used spare breaks the
+``STATUS`` register and ``scan_out[0]``.
+
+The used spares in release 1.2, by group:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Groups
+     - Roles used
+   * - 010, 044, 047
+     - ``aoi21``, ``oai21``
+   * - 011, 020, 037, 048, 055, 108
+     - ``aoi21``
+   * - 019
+     - ``inv0``, ``nand2``, ``aoi21``, ``oai21``
+   * - 026, 105, 111
+     - ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``
+   * - 106
+     - ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``flop``
+   * - 027, 034, 035, 104
+     - ``inv0``, ``inv1``, ``nand2``, ``aoi21``, ``oai21``, ``xor2``
+   * - 028, 045, 066, 103
+     - ``nand2``, ``aoi21``, ``oai21``
+   * - 036
+     - ``nand2``
+   * - 046
+     - ``inv0``, ``inv1``, ``nand2``, ``aoi21``, ``oai21``
+   * - 054
+     - ``inv0``, ``nand2``, ``aoi21``
+   * - 065
+     - ``inv1``, ``nand2``
+   * - 100
+     - ``inv0``, ``aoi21``
+   * - 107
+     - ``nand2``, ``oai21``
+
+Every other spare is unused: its inputs, the flop's D, SI and SE included, are tied low by its group's tie cell,
+its output is open, and the unused spare flops are clocked by ``clk``. The hand-off's ``ldc_spares.rpt`` lists
+them all by group and the used ones with the nets they drive. A top that runs its own structural checks sees the
+unused spares as unread constant logic and unobservable registers, and must waive them by the names of that list,
+not by a pattern.

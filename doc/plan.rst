@@ -667,8 +667,12 @@ Protection
 * Every spare but the flop, every tie cell and every tie net is dont-touch from its creation, so repair never sizes,
   buffers or removes them. The flop becomes dont-touch once the clock tree is built, since the tree builder must
   connect its clock pin.
-* Scan stitching runs before the spares exist, so no chain holds a spare flop.
+* Scan stitching runs before the spares exist, so no chain holds an unused spare flop. A spare flop that a
+  metal ECO takes joins a chain as a register of the design (release 1.2, section Change record).
 * The ECO stage repairs with the same dont-touch settings.
+* A used spare keeps its name, since a rename would count as a removed cell, and is functional logic from then
+  on. The project's checks that name spares tell a used spare from an unused one by its connections: a spare is
+  used when its output drives a net or an input leaves its group's tie net.
 
 No check of the sign-off command needed an entry for the spares: structure, equivalence with synthesis and with
 the RTL, crossings, clocks and the gate-level runs pass with them (release 1.1, ``runs/``). Two of the project's
@@ -712,6 +716,14 @@ Verification
   copy that drops a fill landing two cycles after another into the same entry it failed on
   ``fill_lands_at_t2``, while the other eleven runs passed. The count depends on the pipeline's timing, so a
   change that loses it fails the run and ``make vectors``, and the search must be run again.
+* Release 1.2 adds the ``range_error`` cases for ``OUTPUT_RANGE_ERROR`` at the start of the ``widths`` run
+  (``+test=widths +range_error``), since sign-off takes twelve runs at most: the bit set one pair over and not at
+  exactly ``WIDTH``, no set with ``ARM`` = 0 or by ``GEOMETRY`` and ``OUTPUT`` writes, a ``CONTROL`` header
+  followed by a header, a clear and an event in the next frame, a ring reset while set, and stripes armed with the
+  bit set whose pixels still follow the cut range. The run failed on the 1.1 RTL and in gate simulation of the 1.1
+  synthesized and routed netlists, with the same ten errors, and passes on 1.2 (run R12). With the reset value
+  of ``OUTPUT`` every armed stripe narrower than 256 sets the bit, so the expected status of 32 stripes in nine
+  earlier cases gained it; no pixel changed.
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.
@@ -729,3 +741,68 @@ Changes after the freeze, each from the second review (design review, cases S1 t
 * shadow writes refused while ``ARM`` is set, with ``SHADOW_WRITE_ERROR`` (S3);
 * ``HOLD`` as a four-phase request and answer (S4);
 * the assertion that every fill reads a written block row (S6), which adds no logic.
+
+Change record
+-------------
+
+Release 1.2: ``OUTPUT_RANGE_ERROR`` in metal
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+**Reason.** After the RTL freeze and the release of 1.1, software asked the block to tell it when an armed shadow
+set's output range runs past the stripe, which the formulas of the interface specification (section Output range)
+otherwise cut silently. The answer is ``STATUS`` bit 5, ``OUTPUT_RANGE_ERROR`` (interface specification, sections
+Registers, Output range and Where requests meet). The base layers of 1.1 are taken as fixed, so the change is made
+in metal on the spare cells. A change review found five faults in the first draft of the request, all fixed before
+the work (design review, cases C1 to C5).
+
+**Sources.** The RTL, tests and flow of 1.1 stay in the repository as they are, so that the flow rebuilds the 1.1
+layout, and ``make`` checks its DEF and GDS digests against the release record before any edit. The change to the
+ring node's sticky bits, the model, the vectors and the bench is the patch ``eco/output_range_error.patch``, which
+``make`` applies to a copy in ``build/flow-1.2/src``. The next all-layer spin takes the patched RTL
+(``make spin-1.2``).
+
+**Patch.** We synthesise the new RTL with the flow's synthesis script; its register set differs from 1.1's by
+``u_ring_node.sticky[5]`` alone. ``eco/derive_patch.py`` cuts that register's fan-in cone out of the netlist at
+register outputs and ports (53 cells, 45 sources) and writes each cell as its Liberty function. The read path of
+bit 5 is the one term that the new RTL adds to the next state of ``ring_out_data[5]``, where 1.1 reads 0: a
+``STATUS`` read that executes, with the bit set. ``eco/patch.sv`` joins the two, with the old D of
+``ring_out_data[5]`` as an input, and synthesis maps the whole onto the logic types of a spare group alone. The
+equivalence check of sign-off proves the patched netlist equal to the new RTL's synthesis, and its RTL check
+compares it with the new RTL.
+
+**Choosing spares.** ``eco/choose_spares.py`` places the patch's cells at the mean of what they connect to, then
+gives each the nearest spare of its type whose use still leaves every standard cell, used spares among them,
+within 35 um of an unused spare of that type. Swaps between cells of one type then shorten the patch's nets.
+
+**Flop.** The new register takes a spare ``SDFHx1``. Its clock leaf and chain place are chosen together: among
+pairs of consecutive chain-0 flops that share one ``ring_clk`` leaf net, the pair and spare flop nearest to the
+patch. The flop's ``CLK`` moves from its core leaf to that leaf net, its ``SI`` takes the first flop's scan output
+net and its ``QN`` drives the second flop's ``SI``, and its ``SE`` joins the first flop's enable net. No scan link
+crosses leaves, so the link needs no hold cell. Chain 0 grows by one flop and one inversion.
+
+**Routing.** Only pins change. Every net that gains or loses a pin loses its wires and is routed again, in
+the router's incremental mode, on M2 to M7 and around the M7 reservation; the detailed router may move
+neighbours, which are counted. Fill, taps and every cell keep their places. Timing and slew closed without a
+buffer, so no spare buffer or inverter pair was needed for repair.
+
+**Frozen comparison.** The ECO's sign-off configuration (``signoff/ldc_eco.toml``) compares the final layout with
+the 1.1 final DEF:
+
+* kept: ports, pins, pin order, outline, placement and base layers, so that no cell is added, moved, resized or
+  removed; the clock tree, except the spare flop that moves from the core tree to the ring tree; the layers M8,
+  M9, V7 and V8;
+* not kept: the netlist and the logic, which the change alters by design; the layers M1 to M7 and V1 to V6. M1
+  itself is unchanged in the GDS, but the new VIA12s land on the spares' M1 pins, and the comparison counts a via
+  on its lower layer.
+
+Its targets add ``cells_added``, ``cells_removed`` and ``cells_moved`` of 0 to the block's own, which stay as
+they are.
+
+**Result (run R12).** The ECO used 96 of the 1,017 spares in 28 of the 113 groups: 25 AOI21x1, 22 INVx2,
+18 NAND2x2, 18 OAI21x1, 8 XOR2x2, 4 NOR2x2 and the flop ``spare_g106_flop``, with no BUFx4. Of the 95 logic cells,
+61 form the output range compare, 26 the frame decode, 4 the register's next state and 4 the read path. The flop
+sits on ``clknet_leaf_13_ring_clk`` between ``u_config_sync.held_shadow[102]`` and ``[108]``. 173 nets changed
+pins and the router moved 4 more; no cell was added, moved, resized or removed. Against the 1.1 GDS, the masks
+V1 to V6 and M2 to M7 changed, and every base layer, V0, M1, V7, M8, V8 and M9 did not. Every type of spare still
+lies within 35 um of every cell, the AOI21 and OAI21 within 34.7 um, so the ring node's neighbourhood has little
+reach left for the next change. The integration notes list the used spares by group.
