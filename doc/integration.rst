@@ -192,6 +192,11 @@ as 0, forwarding ``HOP - 1``. With the two pipes chained, a frame for the second
 ``HOP`` = 1. The ring has no back-pressure, so software spaces mesh commits by at least eight ring cycles, or
 retries those answered busy.
 
+From release 1.2, ``STATUS`` bit 5 (``OUTPUT_RANGE_ERROR``) tells software that it armed a shadow set whose
+output range ends beyond the stripe, counted in column pairs (interface specification, section Output range). The
+reset value of ``OUTPUT`` covers 256 columns, so software that leaves it at reset sees the bit on every armed
+stripe narrower than 256. Earlier releases read 0 there.
+
 Stripes of a frame
 ------------------
 
