@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Assign the cells of a mapped patch to spare cells of a routed layout.
-
-Each patch cell takes a spare of its type. A spare is taken only if every standard cell, the used spares
-among them, keeps an unused spare of that type within reach, and the cells are placed so that the patch's
-nets stay short. The spare flop is chosen with its clock leaf and its place in a scan chain: it goes between
-two consecutive flops of the chain that share one leaf net of the chain's clock.
-"""
-
 import argparse
 import re
 import sys

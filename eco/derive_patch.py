@@ -1,12 +1,4 @@
 #!/usr/bin/env python3
-"""Cut the fan-in cones of named registers out of a synthesized netlist.
-
-The cone of each register's D pin is followed back to register outputs, macro outputs, ports and
-constants. It is written as a module of its own, whose inputs are those sources, and a table names the
-source of every input, so that the cone can be mapped again and joined to another database whose
-registers carry the same names.
-"""
-
 import argparse
 import gzip
 import re

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Point the patched copy's design description at the copy, from the project's root."""
-
 import argparse
 import json
 

@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""Count the changed shapes of each GDS layer between two layouts of one top cell."""
-
 import argparse
 import re
 import sys

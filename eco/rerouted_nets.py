@@ -1,6 +1,4 @@
 #!/usr/bin/env python3
-"""List the nets whose wiring differs between two DEFs of one design, apart from the nets an ECO touched."""
-
 import argparse
 import re
 from pathlib import Path
