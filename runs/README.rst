@@ -129,6 +129,26 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,261 with macros, 52.9%
      - ``r11_release.rst``, ``r11_digests.txt``
+   * - R12
+     - cc7f831
+     - ``make signoff`` from a clean checkout: the 1.1 layout rebuilt, the metal ECO of release 1.2 on its spares,
+       sign-off with ``[frozen]``, then the release run
+     - +43.1 sign-off
+     - 0
+     - +9.6 sign-off (FF)
+     - 0
+     - 0 (0 router violations after the ECO)
+     - 16,261 with macros, 52.9% (no cell added)
+     - ``r12_release.rst``, ``r12_digests.txt``
+
+.. figure:: r12_floorplan.png
+
+   Placement of R12 by unit, with the spare cell groups outlined and the 28 groups whose spares release 1.2 uses
+   outlined in blue (``make pictures-1.2``).
+
+.. figure:: r12_layout.png
+
+   Routed layout of R12, layers M2 to M7 (``make pictures-1.2``).
 
 .. figure:: r11_floorplan.png
 
