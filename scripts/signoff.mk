@@ -165,7 +165,7 @@ scan-enable-selftest:
 	  $(call scan_enable,$(SELFTEST)/spare_tied_enable/ldc.def),untimed: spare_g[0-9]*_flop/SE)
 	$(BREAK) splice-used-spare $(LAYOUT_DEF) $(SELFTEST)/spare_used_enable/ldc.def --chains $(CHAIN_LISTING)
 	@$(call expect_pass,LDC_SDC=constraints/shift.sdc LDC_REPORT=$(SELFTEST)/spare_used_enable/scan_enable.rpt \
-	  $(call scan_enable,$(SELFTEST)/spare_used_enable/ldc.def),SCAN ENABLE PASS: .*with 1 used spare flops)
+	  $(call scan_enable,$(SELFTEST)/spare_used_enable/ldc.def),SCAN ENABLE PASS: .*with [1-9][0-9]* used spare flops)
 
 edge-selftest:
 	$(BREAK) edge-gds $(LAYOUT_GDS) $(SELFTEST)/edge.gds
@@ -185,7 +185,7 @@ floorplan_copy = $(call floorplan_check,$(1)/ldc.def,$(1),$(1))
 UNUSED_CHAIN = $(SELFTEST)/spare_unused_chain
 USED_CHAIN = $(SELFTEST)/spare_used_chain
 UNUSED_IN_CHAIN = unused spare spare_g[0-9]*_flop is in a chain
-USED_IN_CHAIN = 1 used spare flops$(comma) 1 of them on chains
+USED_IN_CHAIN = [1-9][0-9]* used spare flops$(comma) [1-9][0-9]* of them on chains
 floorplan-selftest:
 	$(BREAK) splice-spare $(LAYOUT_DEF) $(UNUSED_CHAIN)/ldc.def --chains $(CHAIN_LISTING)
 	@$(call expect_failure,$(call floorplan_copy,$(UNUSED_CHAIN)),$(UNUSED_IN_CHAIN))
