@@ -195,6 +195,13 @@ the floorplan check with an unused spare flop spliced into chain 0 (``unused spa
 chain``), and the scan enable report with a used spare flop whose SE is still tied (``untimed:
 spare_g105_flop/SE``); the same checks passed a copy with a used spare flop spliced in properly.
 
+After R12 every self-test of the project scripts was run on the 1.2 layout
+(``make -f scripts/signoff.mk ... selftests``, with the 1.2 chain record and RTL). Fifteen failed their broken
+copies as they must. Two failed where they must pass: the sound copies of the floorplan and scan enable
+self-tests, with one more used spare flop spliced into chain 0, passed both checks, but the self-tests expected
+the text ``1 used spare flops`` and the 1.2 copy holds two. The patterns now accept any count of one or more, and
+both self-tests then passed on the 1.2 layout; their broken copies still fail.
+
 All-layer spin of the new RTL
 -----------------------------
 
@@ -288,8 +295,12 @@ Hand-off files of R12 (``make handoff-1.2``, ``build/flow-1.2/handoff/``), rebui
 What was not checked
 --------------------
 
-* The DRC check ran on 66 of the die's 330 windows, the command's default; the ECO's wires were checked by the
-  deck only where a window fell on them. The router reported 0 violations on the whole layout.
+* The DRC check runs on 66 of the die's 330 windows, the command's default. Six more draws on the R12 layout
+  (``--only drc --seed 2`` to ``7``) each passed with no marker beyond the stock classes (44,138 to 45,825 stock
+  markers). Read from the window clips that the runs leave (each clip's V1 extent, on a grid of 22 x 15
+  windows inferred from it), the seven draws cover 173 of the 330 windows, and the wires of the 173 nets that the
+  ECO touched lie in 67 windows, of which R12's own draw covered 21 and the seven draws together 48. The other
+  19 windows of ECO wiring were not seen by the deck; the router reported 0 violations on the whole layout.
 * The leaf report uses the flow's extraction and OpenSTA, not sign-off's; sign-off's own timing of every path
   passed.
 * The read path of bit 5 in ``eco/patch.sv`` is written from the new RTL, not cut out of its synthesis, since its

@@ -107,9 +107,10 @@ the output range of each stripe, refused shadow writes while `ARM` is set and a 
   checks prove the result.
 - The next all-layer spin starts from the patched RTL; `make spin-1.2` has taken it through global route only
   (setup +25.4 ps, no overflow beyond 1.1's, `runs/r12_release.rst`).
-- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default, so the deck
-  has not seen the whole die, the whole edge or every ECO wire. Two more draws on the R11 layout also passed
-  (`runs/r11_release.rst`), but their union was not counted.
+- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. Seven draws
+  on the R12 layout all passed and together cover 173 windows, 48 of the 67 that hold ECO wires, counted from
+  the window clips (`runs/r12_release.rst`); the rest of the die and 19 windows of ECO wiring have not been seen
+  by the deck.
 - The keep-away at the block's edges (integration notes) comes from the layout and the kit's rules; no top-level
   run has placed anything against the block.
 - Setup at TT and FF fell by 31 and 24 ps at 1.1 against 1.0, on functional-mode paths into a scan output whose
