@@ -121,20 +121,3 @@ $(REPORTS)/ir_estimate.rpt: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
 	LDC_ODB=$< LDC_SDC=$(SDC) LDC_LIMITS=signoff/$(TOP).limits.toml PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 	@grep -h "^Net \|Percentage drop\|^Total  " $@
-
-# METAL ECO
-# The patch cone is mapped by synthesis onto the logic types of the spare groups alone.
-ECO_MAP = LDC_ECO_MAP_DIR=$(R12_PATCH_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
-  LDC_SPARE_CELLS="$(foreach type,$(SPARE_TYPES),$(type)_ASAP7_75t_L)" \
-  LDC_ECO_SOURCES="$(R12_PATCH_DIR)/cone.v eco/patch.sv" \
-  $(GATESYN) tools/eco_map.tcl > $(R12_PATCH_DIR)/map.log 2>&1 || (tail -20 $(R12_PATCH_DIR)/map.log; exit 1)
-
-# The metal ECO opens the base release's final database in the flow's environment of that build.
-BASE_RESULTS = $(BASE_BUILD)/results/asap7/$(TOP)/base
-METAL_ECO_RUN = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-  WORK_HOME=$(CURDIR)/$(BASE_BUILD) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(BASE_BUILD)/synth/$(TOP).v \
-  CTS_ARGS="$(CTS_ARGS)" -o $(CURDIR)/$(BASE_RESULTS)/1_2_yosys.v -o $(CURDIR)/$(BASE_RESULTS)/1_2_yosys.sdc \
-  FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/eco/metal_eco.tcl RUN_LOG_NAME_STEM=8_metal_eco NUM_CORES=$(THREADS) \
-  LDC_METAL_ECO_DIR=$(CURDIR)/$(R12_ECO_DIR) LDC_ECO_EDITS=$(CURDIR)/$(R12_PATCH_DIR)/edits.tsv \
-  > $(R12)/metal_eco.log 2>&1 && test -f $(R12_ECO_DIR)/metal_eco_electrical.rpt \
-  || (tail -20 $(R12)/metal_eco.log; exit 1)
