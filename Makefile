@@ -23,13 +23,13 @@ VIEWS_SDC = $(BUILD)/views/$(TOP)_views.sdc
 comma := ,
 space := $(subst ,, )
 
-.PHONY: all ci synth floorplan place cts route global-route finish eco handoff picture floorplan-picture signoff signoff-1.1 \
-  signoff-layout signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
+.PHONY: all ci synth floorplan place cts route global-route finish eco handoff picture floorplan-picture signoff \
+  signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
   check-constraints views ir-estimate equivalence-jobs clean bench vectors model FORCE
 all: flow-ci
 
 include tools/tools.mk
-include eco/eco.mk
+include releases.mk
 
 # CONTENT STAMPS
 # A stamp changes only when the content of its inputs changes, so a stage runs again only then. The
@@ -100,18 +100,12 @@ finish: route $(BUILD)/finish.inputs.sha
 	$(ORFS) finish
 
 # The ECO stage repairs what extraction of the routed layout shows and gives the final database, DEF
-# and GDS, which sign-off reads. In a build of a metal-only release (METAL_ECO=1) the final database
-# comes from the metal ECO on the base release's layout instead.
-ifeq ($(METAL_ECO),)
+# and GDS, which sign-off reads.
 eco: finish $(BUILD)/eco.inputs.sha
 	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
 
 $(ECO_DIR)/6_final.odb: $(RESULTS)/6_final.odb $(BUILD)/eco.inputs.sha
 	$(ECO)
-else
-eco: metal-eco
-	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
-endif
 
 $(FINAL_DEF): $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@
@@ -187,6 +181,8 @@ picture: eco
 LDC_FLOORPLAN_IMAGE ?= $(BUILD)/$(TOP)_floorplan.png
 FLOORPLAN_LEFS = $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
   $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+SPARE_LEFS = $(foreach vt,L SL R,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM_DIR)/lef/fakeram_256x128.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
 floorplan-picture: eco
 	LDC_DEF=$(FINAL_DEF) LDC_LEFS="$(FLOORPLAN_LEFS)" LDC_IMAGE=$(LDC_FLOORPLAN_IMAGE) \
 	  python3 flow/floorplan_image.py
@@ -225,19 +221,14 @@ early:
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, rebuilt as needed, then the project's own scripts and the
-# comparison of the timing views with flat timing. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# make signoff judges the current release, 1.2, whose build rebuilds 1.1 first; signoff-1.1 judges the
-# 1.1 layout alone with its own configuration.
+# comparison of the timing views with flat timing. SIGNOFF_ARGS=--record renews runs/signoff.csv. The
+# frozen check compares the interface with release 1.2's final layout, which start-1.2 rebuilds at its
+# own commit; SIGNOFF_CONFIG and SIGNOFF_OUT judge a trial with another configuration or folder.
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 SIGNOFF_OUT ?=
 SCRIPT_VARS ?=
 
-signoff: signoff-1.2
-
-signoff-1.1:
-	$(MAKE) --no-print-directory signoff-layout
-
-signoff-layout: eco
+signoff: eco start-1.2
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_ARGS); \
 	  status=$$?; \
 	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
@@ -273,15 +264,9 @@ model:
 
 # LANDING CHECKS
 # The README's test command: the bench with its coverage and mutants under sign-off and the model's vectors,
-# for release 1.1 and for the patched copy of release 1.2, and the flow through placement with its checks,
-# the equivalence proof and the early sign-off run.
-# The bench of release 1.2 runs on the patched copy, with its own vectors.
+# and the flow through placement with its checks, the equivalence proof and the early sign-off run.
 ci:
 	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
 	$(MAKE) --no-print-directory vectors
-	$(MAKE) --no-print-directory eco-source
-	signoff run signoff/$(TOP)_eco.toml --only lock,design,bench,coverage,mutants -j $(THREADS) \
-	  --out build/signoff/ci_eco
-	sh $(R12_SRC)/scripts/check_vectors.sh
 	$(MAKE) --no-print-directory flow-ci
-	@echo "ci: 5 passed, 0 failed"
+	@echo "ci: 3 passed, 0 failed"

@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=backpressure +seed=3",
-      "+test=widths",
+      "+test=widths +range_error",
       "+test=configs",
       "+test=tallmesh",
       "+test=window",

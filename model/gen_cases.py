@@ -319,6 +319,15 @@ def case_victim_in_flight():
     return dict(seed=111, mesh=mesh, stripes=stripes)
 
 
+def case_range_error():
+    # OUTPUT sums of 33, 32, 32 and 33 pairs against 32: the first and last set OUTPUT_RANGE_ERROR, stripe 3
+    # has odd fields, and the clamps move stripe 4's range back inside the stripe.
+    mesh = build_mesh(0, radial(-4.8, 0.6, -0.6))
+    stripes = [stripe(config(64, 8, 200, 96, 0, bayer, (0x100, 0x100, 0x100), 32, output))
+               for bayer, output in ((0, (48, 18)), (1, (48, 16)), (2, (47, 19)), (3, (60, 6)))]
+    return dict(seed=112, mesh=mesh, stripes=stripes)
+
+
 CASES = {
     "workload": case_workload,
     "small": case_small,
@@ -331,6 +340,7 @@ CASES = {
     "lookup": case_lookup,
     "narrow": case_narrow,
     "victim_in_flight": case_victim_in_flight,
+    "range_error": case_range_error,
 }
 
 
@@ -480,6 +490,12 @@ def check_intent(name, data, results):
         counts = victim_search.count_in_flight(data["mesh"], [result.config for result in results])
         if not all(counts):
             problems.append(f"victims chosen again with a fill in flight, per stripe: {counts}")
+    if name == "range_error":
+        if [e & model.OUTPUT_RANGE_ERROR for e in expects] != [model.OUTPUT_RANGE_ERROR, 0, 0,
+                                                                model.OUTPUT_RANGE_ERROR]:
+            problems.append(f"OUTPUT_RANGE_ERROR per stripe {expects}")
+        if ranges != [(24, 32), (24, 32), (23, 32), (24, 32)]:
+            problems.append(f"output ranges {ranges}")
     if name == "workload":
         if any(e & model.WINDOW_CLAMP for e in expects):
             problems.append("WINDOW_CLAMP raised")

@@ -32,7 +32,8 @@ UNARMED_START = 2
 MESH_WRITE_ERROR = 4
 FRAMING_ERROR = 8
 SHADOW_WRITE_ERROR = 16
-STATUS_STICKY = 0x1F
+OUTPUT_RANGE_ERROR = 32
+STATUS_STICKY = 0x3F
 
 WINDOW_BLOCK_ROWS = 16
 SAMPLE_MAX = 4095
@@ -108,6 +109,11 @@ class Config:
         first = min(self.out_start >> 1, pairs - OUTPUT_MIN_PAIRS)
         end = max(first + OUTPUT_MIN_PAIRS, min(first + (self.out_width >> 1), pairs))
         return first, end
+
+    # Judged on the fields as written, in column pairs, whatever the clamps above make of them.
+    @property
+    def output_range_error(self):
+        return (self.out_start >> 1) + (self.out_width >> 1) > (self.width >> 1)
 
     @property
     def walk_pairs(self):
@@ -532,6 +538,8 @@ def active_configs(stripes):
         status = 0
         if stripe.flags & FLAG_ARM and not stripe.flags & FLAG_HALF:
             active = Config.from_words(shadow)
+            if active.output_range_error:
+                status |= OUTPUT_RANGE_ERROR
         else:
             status |= UNARMED_START
         if active is None:
@@ -782,6 +790,26 @@ def selftest():
     expect("odd OUT_START 21 and OUT_WIDTH 33", ranges(64, 21, 33), (10, 26, 9, 27))
     expect("OUT_WIDTH past the stripe end", ranges(64, 40, 256), (20, 32, 19, 32))
     expect("OUT_START 511, OUT_WIDTH 511, width 16", ranges(16, 511, 511), (0, 8, 0, 8))
+
+    # OUTPUT_RANGE_ERROR on arming: pair sums against WIDTH / 2
+    def range_error(width, out_start, out_width):
+        return int(Config(width=width, out_start=out_start, out_width=out_width).output_range_error)
+
+    expect("range error 24 + 8 pairs of 32", range_error(64, 48, 16), 0)
+    expect("range error 24 + 9 pairs of 32", range_error(64, 48, 18), 1)
+    expect("range error, reset OUTPUT at width 256 and 252", (range_error(256, 0, 256), range_error(252, 0, 256)),
+           (0, 1))
+    expect("range error, odd OUT_START 47 and OUT_WIDTH 19", range_error(64, 47, 19), 0)
+    expect("range error, OUT_START 60 moved by the clamp", range_error(64, 60, 6), 1)
+    expect("range error, OUT_WIDTH 6 widened by the clamp", range_error(64, 0, 6), 0)
+    expect("range error, fields of 0xFFFFFFFF", int(Config.from_words((0x1FF,) + (0,) * 5 + (0xFFFF_FFFF,))
+                                                    .output_range_error), 1)
+    armed = Stripe(FLAG_ARM, Config(width=64, height=8, out_start=48, out_width=18).words())
+    exact = Stripe(FLAG_ARM, Config(width=64, height=8, out_start=48, out_width=16).words())
+    unarmed = Stripe(0, armed.words)
+    half = Stripe(FLAG_ARM | FLAG_HALF, armed.words)
+    raised = [status & OUTPUT_RANGE_ERROR for _, status in active_configs([exact, armed, unarmed, half, exact])]
+    expect("range error raised by arming only", tuple(raised), (0, OUTPUT_RANGE_ERROR, 0, 0, 0))
 
     # output range: pixels and beats against the whole stripe
     generator = np.random.default_rng(11)

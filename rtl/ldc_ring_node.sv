@@ -158,14 +158,24 @@ module ldc_ring_node
     end
   end
 
+  // OUTPUT RANGE CHECK
+  // Judged in column pairs on the shadow set that the arming write finds.
+  logic       arm_write;
+  logic [8:0] range_end_pairs;
+  logic       range_error;
+
+  assign arm_write = write_done & (frame_address == ADDRESS_CONTROL) & ring_in_data[0];
+  assign range_end_pairs = {1'b0, shadow.out_start[8:1]} + {1'b0, shadow.out_width[8:1]};
+  assign range_error = arm_write & (range_end_pairs > {1'b0, shadow.width[8:1]});
+
   // STATUS
   // An event in the cycle of a write of 1 to its bit wins.
-  logic [4:0] sticky;
-  logic [4:0] sticky_set;
-  logic [4:0] sticky_clear;
+  logic [5:0] sticky;
+  logic [5:0] sticky_set;
+  logic [5:0] sticky_clear;
 
-  assign sticky_set = {shadow_failed, status_set | {1'b0, commit_failed, 2'b00}};
-  assign sticky_clear = (write_done && frame_address == ADDRESS_STATUS) ? ring_in_data[4:0] : 5'b00000;
+  assign sticky_set = {range_error, shadow_failed, status_set | {1'b0, commit_failed, 2'b00}};
+  assign sticky_clear = (write_done && frame_address == ADDRESS_STATUS) ? ring_in_data[5:0] : 6'b000000;
 
   always_ff @(posedge ring_clk) begin
     if (ring_rst) begin
@@ -264,7 +274,7 @@ module ldc_ring_node
     case (frame_address)
       ADDRESS_CONTROL: read_value[1:0] = {hold, arm};
       ADDRESS_STATUS: begin
-        read_value[4:0] = sticky;
+        read_value[5:0] = sticky;
         read_value[8] = core_busy;
         read_value[9] = hold & mesh_open_core;
       end

@@ -1,14 +1,42 @@
 include = "signoff/ldc.limits.toml"
 design = "design.json"
 
-# A trial layout in another build folder is judged with -D flow=FOLDER.
+# A trial layout in another build folder is judged with -D flow=FOLDER. start is release 1.2, rebuilt at
+# its own commit by make start-1.2.
 [vars]
 flow = "build/flow"
+start = "build/release-1.2/build/flow-1.2"
 
 [files]
 synth = "$flow/synth/ldc.v"
 def = "$flow/ldc_final.def"
 gds = "$flow/ldc_final.gds"
+
+# FROZEN
+# Release 1.3 is an all-layer spin that is pin-compatible with release 1.2: the same outline, ports, pin
+# shapes and pin order as 1.2's final layout. Everything inside the block may change.
+[frozen]
+start = "$start/ldc_final.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 1.3 keeps the interface of release 1.2, whose final DEF is rebuilt at commit cc7f831 and checked against its digests"
+
+# GOALS
+# Standard-cell energy of the workload: at most 90% of release 1.2's, which run R12 measured at
+# 1,215.45 nJ (4,430.61 nJ of workload energy less 42.1227 mW of SRAM power over 76,328.5 ns).
+[[goal]]
+figure = "std_cell_energy_nj"
+value = "workload_energy_nj - macro_power_mw * workload_ns / 1000"
+max = 1093.9
+
+# No saving may come from a slower pipe: the workload takes at most release 1.2's 76,328 cycles (R12).
+[[goal]]
+figure = "bench_cycles"
+max = 76328
+
+# Reported beside the energy, with no bound.
+[[goal]]
+figure = "std_cell_power_mw"
+value = "power_mw - macro_power_mw"
 
 # MODES
 [[mode]]

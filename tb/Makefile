@@ -4,7 +4,7 @@ BUILD := $(ROOT)/build/tb
 # Each run is named by its plusargs joined with commas; the same list stands in design.json.
 RUNS = test=workload \
   test=backpressure,seed=3 \
-  test=widths \
+  test=widths,range_error \
   test=configs \
   test=tallmesh \
   test=window \

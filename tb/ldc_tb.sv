@@ -18,6 +18,7 @@ module ldc_tb;
   // REGISTER MAP
   localparam logic [7:0] REG_CONTROL      = 8'h00;
   localparam logic [7:0] REG_STATUS       = 8'h01;
+  localparam logic [7:0] REG_GEOMETRY     = 8'h02;
   localparam logic [7:0] REG_POSITION     = 8'h03;
   localparam logic [7:0] REG_GAIN_RG      = 8'h05;
   localparam logic [7:0] REG_SHARPEN      = 8'h07;
@@ -34,7 +35,8 @@ module ldc_tb;
   localparam logic [31:0] MESH_ERROR   = 32'h004;
   localparam logic [31:0] FRAMING      = 32'h008;
   localparam logic [31:0] SHADOW_ERROR = 32'h010;
-  localparam logic [31:0] STICKY       = 32'h01F;
+  localparam logic [31:0] RANGE_ERROR  = 32'h020;
+  localparam logic [31:0] STICKY       = 32'h03F;
   localparam logic [31:0] BUSY         = 32'h100;
   localparam logic [31:0] MESH_OPEN    = 32'h200;
 
@@ -134,6 +136,7 @@ module ldc_tb;
   int    ring_gap_pct = 10;
   bit    framing_test = 1'b0;
   bit    handover_test = 1'b0;
+  bit    range_error_test = 1'b0;
 
   // CASE DATA
   logic [31:0]  case_count [0:2] = '{default: '0};
@@ -994,6 +997,11 @@ module ldc_tb;
     beats = finish - first;
   endfunction
 
+  // OUTPUT_RANGE_ERROR rule of an arming write, in column pairs of the shadow fields
+  function automatic bit range_error_expected(logic [31:0] geometry, logic [31:0] output_word);
+    return int'(output_word[8:1]) + int'(output_word[24:17]) > int'(geometry[8:1]);
+  endfunction
+
   task automatic load_case();
     string folder;
     logic [31:0] geometry = '0;
@@ -1006,8 +1014,17 @@ module ldc_tb;
     int index;
     bit sos;
     bit eol;
+    bit range_flag;
+    int errors_before;
+    string cases_folder;
 
-    folder = $sformatf("tests/cases/%s/", case_name);
+    // A failure in an earlier case of the run must not stop this one from loading
+    errors_before = errors;
+    // A patched copy of the bench reads its own vectors, named by +cases
+    if (!$value$plusargs("cases=%s", cases_folder)) begin
+      cases_folder = "tests/cases";
+    end
+    folder = $sformatf("%s/%s/", cases_folder, case_name);
     foreach (raw_beat[i]) begin
       raw_beat[i] = '0;
     end
@@ -1039,7 +1056,7 @@ module ldc_tb;
     require_lines({folder, "rgb.hex"}, -1);
     require_lines({folder, "mesh.hex"}, -1);
     require_digits({folder, "stripes.hex"}, 72);
-    if (errors != 0) begin
+    if (errors != errors_before) begin
       return;
     end
     foreach (stripe_flags[i]) begin
@@ -1068,6 +1085,11 @@ module ldc_tb;
     for (int k = 0; k < stripe_count; k++) begin
       stripe_flags[k] = stripe_word(k, 0);
       stripe_expect[k] = stripe_word(k, 8) & STICKY;
+      range_flag = stripe_armed(k) && range_error_expected(stripe_word(k, 1), stripe_word(k, 7));
+      if (stripe_expect[k][5] !== range_flag) begin
+        fail($sformatf("case %s: stripe %0d expects OUTPUT_RANGE_ERROR %b, the rule gives %b (GEOMETRY %h, OUTPUT %h)",
+                       case_name, k + 1, stripe_expect[k][5], range_flag, stripe_word(k, 1), stripe_word(k, 7)));
+      end
       if (stripe_armed(k)) begin
         geometry = stripe_word(k, 1);
         position = stripe_word(k, 2);
@@ -1128,7 +1150,7 @@ module ldc_tb;
         end
       end
     end
-    if (errors != 0) begin
+    if (errors != errors_before) begin
       finish_bench();
     end
     $display("NOTE case %s: %0d stripes, %0d raw beats, %0d rgb beats", case_name, stripe_count, raw_total,
@@ -1653,6 +1675,87 @@ module ldc_tb;
     reg_check(REG_STATUS, 32'h0, STICKY | MESH_OPEN, "STATUS after the joint reset");
   endtask
 
+  // OUTPUT_RANGE_ERROR while idle, on WIDTH 64 with OUT_START 48: OUT_WIDTH 16 ends exactly at the stripe's
+  // edge (24 + 8 of 32 pairs) and OUT_WIDTH 18 one pair beyond it
+  task automatic range_error_registers();
+    localparam logic [31:0] GEOMETRY_64 = 32'h0008_0040;
+    localparam logic [31:0] OUTPUT_EXACT = 32'h0010_0030;
+    localparam logic [31:0] OUTPUT_OVER = 32'h0012_0030;
+    int id;
+
+    sequence_step = "OUTPUT_RANGE_ERROR at the stripe's edge";
+    reg_write_ok(REG_STATUS, STICKY);
+    reg_write_ok(REG_GEOMETRY, GEOMETRY_64);
+    reg_write_ok(REG_OUTPUT, OUTPUT_EXACT);
+    reg_write_ok(REG_CONTROL, ARM);
+    reg_check(REG_CONTROL, ARM, 32'hFFFF_FFFF, "CONTROL after arming 24 + 8 pairs of 32");
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, "STATUS after arming 24 + 8 pairs of 32");
+
+    // shadow writes and CONTROL writes without ARM never set it
+    sequence_step = "OUTPUT_RANGE_ERROR without an arming write";
+    reg_write_ok(REG_STATUS, STICKY);
+    reg_write_ok(REG_CONTROL, 32'h0);
+    reg_write_ok(REG_OUTPUT, OUTPUT_OVER);
+    reg_write_ok(REG_GEOMETRY, 32'h0008_0020);
+    reg_write_ok(REG_GEOMETRY, GEOMETRY_64);
+    reg_write_ok(REG_CONTROL, ~ARM);
+    reg_check(REG_CONTROL, HOLD, 32'hFFFF_FFFF, "CONTROL after a write of all ones but ARM");
+    reg_write_ok(REG_CONTROL, 32'h0);
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, "STATUS after shadow writes and CONTROL writes with ARM clear");
+
+    // A CONTROL header followed by a read header is answered done but never executed. The read's data word
+    // carries ARM, so a node that took it for the CONTROL frame would arm.
+    sequence_step = "CONTROL header followed by another header";
+    reg_write_ok(REG_STATUS, STICKY);
+    void'(push_header(1'b1, REG_CONTROL, ST_DONE, 1'b0));
+    void'(push_header(1'b0, REG_STATUS, ST_DONE, 1'b0));
+    id = push_entry(ENTRY_WORD, 1'b0, ARM, 1'b0, CHECK_FORWARD, 32'h0, STICKY, 4'b0000, REG_STATUS);
+    ring_wait(id);
+    reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after a CONTROL header without its data word");
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, "STATUS after a CONTROL header without its data word");
+
+    // one pair beyond the edge
+    sequence_step = "OUTPUT_RANGE_ERROR one pair beyond the stripe's edge";
+    reg_write_ok(REG_CONTROL, ARM);
+    reg_check(REG_STATUS, RANGE_ERROR, STICKY | BUSY, "STATUS after arming 24 + 9 pairs of 32");
+    reg_check(REG_CONTROL, ARM, 32'hFFFF_FFFF, "CONTROL after arming 24 + 9 pairs of 32");
+    reg_check(REG_OUTPUT, OUTPUT_OVER, 32'hFFFF_FFFF, "OUTPUT after arming 24 + 9 pairs of 32");
+
+    // write of 1 to clear, and an event in the frame right after a clear
+    sequence_step = "OUTPUT_RANGE_ERROR cleared";
+    reg_write_ok(REG_STATUS, STICKY & ~RANGE_ERROR);
+    reg_check(REG_STATUS, RANGE_ERROR, STICKY | BUSY, "STATUS after writing 1 to the other sticky bits");
+    reg_write_ok(REG_STATUS, RANGE_ERROR);
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, "STATUS after writing 1 to OUTPUT_RANGE_ERROR");
+    void'(reg_write_queued(REG_STATUS, RANGE_ERROR));
+    id = reg_write_queued(REG_CONTROL, ARM);
+    ring_wait(id);
+    reg_check(REG_STATUS, RANGE_ERROR, STICKY | BUSY, "STATUS after a clear and an arming write in the next frame");
+    void'(reg_write_queued(REG_CONTROL, ARM));
+    id = reg_write_queued(REG_STATUS, RANGE_ERROR);
+    ring_wait(id);
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, "STATUS after an arming write and a clear in the next frame");
+
+    // a ring reset while it is set
+    sequence_step = "ring reset with OUTPUT_RANGE_ERROR set";
+    reg_write_ok(REG_CONTROL, ARM);
+    reg_check(REG_STATUS, RANGE_ERROR, STICKY | BUSY, "STATUS before the ring reset");
+    push_reset(1'b0);
+    ring_idle(8);
+    push_reset(1'b1);
+    ring_idle(8);
+    reg_check(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "STATUS after the ring reset");
+    reg_check(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "CONTROL after the ring reset");
+    reg_check(REG_GEOMETRY, reset_value(int'(REG_GEOMETRY)), 32'hFFFF_FFFF, "GEOMETRY after the ring reset");
+    reg_check(REG_OUTPUT, reset_value(int'(REG_OUTPUT)), 32'hFFFF_FFFF, "OUTPUT after the ring reset");
+
+    // the reset values end exactly at WIDTH 256
+    reg_write_ok(REG_STATUS, STICKY);
+    reg_write_ok(REG_CONTROL, ARM);
+    reg_check(REG_STATUS, 32'h0, STICKY | BUSY, "STATUS after arming the reset values");
+    reg_write_ok(REG_CONTROL, 32'h0);
+  endtask
+
   // RUNS
   task automatic run_stripes();
     logic [31:0] injected [0:MAX_STRIPES-1];
@@ -1766,6 +1869,8 @@ module ldc_tb;
     reg_check(REG_MESH_ADDRESS, 32'(target), 32'hFFFF_FFFF, "MESH_ADDRESS after a commit during core reset");
     reg_write_ok(REG_STATUS, STICKY);
     reg_check(REG_STATUS, 32'h0, STICKY | MESH_OPEN, "STATUS cleared during the core reset");
+    // Stripe 2 was armed before this clear, so its OUTPUT_RANGE_ERROR is not seen after it
+    stripe_expect[1] &= ~RANGE_ERROR;
 
     // stripe 2's first beat is offered in the first cycle after rst_n rises
     raw_go[1] = 1'b1;
@@ -1913,6 +2018,11 @@ module ldc_tb;
     if (case_list.size() == 0) begin
       case_list.push_back(case_name);
     end
+    // The range error test goes first, on its own case, ahead of the run's cases
+    if ($test$plusargs("range_error")) begin
+      range_error_test = 1'b1;
+      case_list.push_front("range_error");
+    end
     $display("NOTE run %s on %0d case(s) from %s, seed %0d, core clock %0.3f ns, ring clock %0.3f ns", test_name,
              case_list.size(), case_list[0], seed, period_ns, ring_period_ns);
 
@@ -1934,11 +2044,16 @@ module ldc_tb;
         register_test();
       end
 
-      case (test_name)
-        "core_reset": run_core_reset();
-        "ring_reset": run_ring_reset();
-        default: run_stripes();
-      endcase
+      if (range_error_test && case_name == "range_error") begin
+        range_error_registers();
+        run_stripes();
+      end else begin
+        case (test_name)
+          "core_reset": run_core_reset();
+          "ring_reset": run_ring_reset();
+          default: run_stripes();
+        endcase
+      end
 
       // END OF CASE
       sequence_step = $sformatf("draining case %s", case_name);
