@@ -239,6 +239,47 @@ signoff: eco start-1.2
 signoff-scripts: handoff
 	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final $(SCRIPT_VARS) checks
 
+# POWER
+# The breakdown of sign-off's power check by unit, cell class, threshold voltage and clock gate, from
+# the output folder of a sign-off run (POWER_SIGNOFF) and the final DEF.
+POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_REPORT = $(BUILD)/power/$(TOP)_power.rst
+.PHONY: power-report stream-window stream-power
+power-report:
+	@mkdir -p $(BUILD)/power
+	python3 scripts/power_report.py --signoff $(POWER_SIGNOFF) --def $(FINAL_DEF) --out $(POWER_REPORT) \
+	  --tsv-prefix $(BUILD)/power/$(TOP)_ $(FLOORPLAN_LEFS) > $(BUILD)/power/power_report.log
+	@cat $(POWER_REPORT)
+
+# The streaming interval of the workload run, from its first raw beat to its last RGB beat, is found in
+# simulation of the RTL by a probe bound into the block. Its times hold for the netlist too, which is
+# proved equal to the RTL. The sign-off power check then runs on that interval alone.
+STREAM = $(BUILD)/stream
+STREAM_SIM = $(STREAM)/obj/stream
+STREAM_OUT ?= build/signoff/$(TOP)_stream
+STREAM_FILES = $(BASE_RTL_FILES) $(sort $(wildcard sim/*.sv)) tb/ldc_tb.sv scripts/stream_window.sv
+
+$(STREAM_SIM): $(STREAM_FILES)
+	@mkdir -p $(STREAM)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j $(THREADS) --top-module ldc_tb \
+	  -Mdir $(STREAM)/obj -o stream $(STREAM_FILES) > $(STREAM)/build.log 2>&1 || (tail -20 $(STREAM)/build.log; exit 1)
+
+$(STREAM)/window.txt: $(STREAM_SIM)
+	$(STREAM_SIM) +test=workload > $(STREAM)/workload.log 2>&1
+	grep -q "^BENCH PASS" $(STREAM)/workload.log
+	grep "^STREAM WINDOW" $(STREAM)/workload.log > $@
+
+$(STREAM)/$(TOP)_stream.toml: $(STREAM)/window.txt
+	printf 'include = "signoff/$(TOP).toml"\nname = "$(TOP)_stream"\n\n[power]\n' > $@
+	awk '{ print "from_ns = " $$4; print "to_ns = " $$6 }' $< >> $@
+	signoff validate $@
+
+stream-window: $(STREAM)/$(TOP)_stream.toml
+	@cat $(STREAM)/window.txt
+
+stream-power: eco $(STREAM)/$(TOP)_stream.toml
+	signoff run $(STREAM)/$(TOP)_stream.toml --only power -D flow=$(BUILD) -j $(THREADS) --out $(STREAM_OUT)
+
 # DIGESTS
 # The final DEF and GDS by content. A rebuild of a release is compared with the digests that its run
 # record holds: make digests RELEASE_DIGESTS=runs/FILE.
