@@ -153,6 +153,7 @@ module ldc
   ldc_input u_input (
     .clk                 (clk),
     .rst                 (rst),
+    .scan_en             (scan_en),
     .raw_valid           (raw_valid),
     .raw_ready           (raw_ready),
     .raw_data            (raw_data),

@@ -4,6 +4,7 @@ module ldc_input
 (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
 
   // RAW INPUT
   input  logic         raw_valid,
@@ -78,6 +79,7 @@ module ldc_input
   logic [5:0]             column_next;
   logic [10:0]            row_next;
   logic                   framing_error;
+  logic                   write_clk;
 
   // STRIPE GEOMETRY
   // The active set is valid from the cycle after start_done; beats wait in the buffer until then.
@@ -199,15 +201,33 @@ module ldc_input
   assign rows_written = {1'b0, row};
 
   // BEAT BUFFER
-  always_ff @(posedge clk) begin
-    if (push) begin
-      beat_data[tail] <= port_data;
-      beat_sos[tail] <= port_sos;
-      beat_eol[tail] <= port_eol;
+  // Each entry has its own clock gate, so that a beat clocks only the entry that takes it.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_beat
+    logic beat_clk;
+
+    ldc_clock_gate u_beat_gate (
+      .clk         (clk),
+      .enable      ((push && tail == 2'(entry)) || rst),
+      .test_enable (scan_en),
+      .gated_clk   (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      beat_data[entry] <= port_data;
+      beat_sos[entry] <= port_sos;
+      beat_eol[entry] <= port_eol;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The line buffer takes the write registers only with write_valid, so they load only on a write
+  ldc_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (write_now || rst),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     write_bank <= head_bank;
     write_address <= {row[3:1], column[5:1]};
     write_data <= beat_data[head];
