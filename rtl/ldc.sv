@@ -109,6 +109,7 @@ module ldc
     .rst                 (rst),
     .ring_clk            (ring_clk),
     .ring_rst            (ring_rst),
+    .scan_en             (scan_en),
     .shadow              (shadow),
     .arm                 (arm),
     .hold                (hold),

@@ -6,6 +6,7 @@ module ldc_config_sync
   input  logic        rst,
   input  logic        ring_clk,
   input  logic        ring_rst,
+  input  logic        scan_en,
 
   // RING SIDE
   input  config_t     shadow,
@@ -199,7 +200,18 @@ module ldc_config_sync
   end
 
   // Active set and the armed flag: held-data captures in the core
-  always_ff @(posedge clk) begin
+  // The active set keeps its values through a core reset, so the gate opens in a reset but the enable
+  // still holds the registers.
+  logic cfg_clk;
+
+  ldc_clock_gate u_cfg_gate (
+    .clk         (clk),
+    .enable      (start_copy || rst),
+    .test_enable (scan_en),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge cfg_clk) begin
     if (start_copy) begin
       cfg <= held_shadow;
       start_armed <= held_armed;
@@ -301,7 +313,17 @@ module ldc_config_sync
   end
 
   // Mesh word: held-data capture in the core
-  always_ff @(posedge clk) begin
+  // A committed word survives a core reset, so here too the enable holds it while the gate is open.
+  logic mesh_word_clk;
+
+  ldc_clock_gate u_mesh_word_gate (
+    .clk         (clk),
+    .enable      (mesh_take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (mesh_word_clk)
+  );
+
+  always_ff @(posedge mesh_word_clk) begin
     if (mesh_take) begin
       mesh_write_address <= held_mesh_address;
       mesh_write_data <= held_mesh_data;
