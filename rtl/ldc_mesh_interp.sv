@@ -76,7 +76,18 @@ module ldc_mesh_interp #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The row registers change only at a stripe start or a taken record, and their gate opens for those
+  // cycles and in a reset. The enables inside still decide the update.
+  logic row_clk;
+
+  ldc_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (start || record_take || rst),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     if (start) begin
       row <= '0;
       row_fy <= fy0;
@@ -442,8 +453,16 @@ module ldc_mesh_interp #(
   // ROW WINDOW
   logic signed [23:0] value_min;
   logic signed [23:0] value_max;
+  logic               window_clk;
 
-  always_ff @(posedge clk) begin
+  ldc_clock_gate u_window_gate (
+    .clk         (clk),
+    .enable      (window_result || rst),
+    .test_enable (scan_en),
+    .gated_clk   (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     if (window_result) begin
       if (sum_first && sum_slot == 3'd1) begin
         value_min <= 24'(sum_value);
@@ -489,7 +508,16 @@ module ldc_mesh_interp #(
   end
 
   // Displacement rounded outward to whole rows, then the reach of both neighbour rows
-  always_ff @(posedge clk) begin
+  logic finish_clk;
+
+  ldc_clock_gate u_finish_gate (
+    .clk         (clk),
+    .enable      (finish != '0 || rst),
+    .test_enable (scan_en),
+    .gated_clk   (finish_clk)
+  );
+
+  always_ff @(posedge finish_clk) begin
     if (finish[0]) begin
       source_low <= $signed({2'b00, row}) + 14'(value_min >>> row_shift) - 14'sd2;
       source_high <= $signed({2'b00, row}) + 14'(value_max >>> row_shift) + 14'sd2 + 14'(round_up);
@@ -510,7 +538,7 @@ module ldc_mesh_interp #(
   assign window_low = capped_low > low_prev ? capped_low : low_prev;
   assign window_high = capped_high > window_low ? capped_high : window_low;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge finish_clk) begin
     if (finish[3]) begin
       record_low <= window_low;
       record_high <= window_high;
