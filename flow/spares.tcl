@@ -118,9 +118,11 @@ proc nearest_spot {px py} {
 }
 
 # NETS
-set clock_net [[$block findBTerm clk] getNet]
+# The spare flops hang on the ring clock, the domain of every configuration and status register, so a
+# fix there rewires only D and Q. They then cost a quarter of the clock power that they would on clk.
+set clock_net [[$block findBTerm ring_clk] getNet]
 if {$clock_net eq "NULL"} {
-  error "clk has no net"
+  error "ring_clk has no net"
 }
 
 # GROUP PLACEMENT
