@@ -132,6 +132,12 @@ module ldc_patch_file
   logic [7:0][3:0]                   read_column;
   logic [3:0][PATCH_ENTRIES-1:0]     bank_victim;
   logic [7:0][11:0]                  read_sample;
+  logic                              fill_clk;
+  logic                              request_load;
+  logic                              request_clk;
+  logic                              bank_clk;
+  logic                              read_clk;
+  logic                              sample_clk;
 
   // TAGS STAGE
   ldc_patch_tags u_tags (
@@ -287,17 +293,21 @@ module ldc_patch_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The address and victims of a fill are used only with its bank's fill enable, and by a read port only
+  // when the port's block was fetched in the same lookup.
+  ldc_clock_gate u_fill_gate (
+    .clk         (clk),
+    .enable      (rst || fill_bank_used != 4'b0000),
+    .test_enable (scan_en),
+    .gated_clk   (fill_clk)
+  );
+
+  always_ff @(posedge fill_clk) begin
     for (int b = 0; b < 4; b++) begin
       fill_address[b] <= {fill_block[b][9:7], fill_block[b][5:1]};
     end
     request_bank_slot <= bank_slot;
     request_slot_entry <= slot_entry;
-    request_hit_index <= hit_index;
-    request_filled <= filled;
-    for (int k = 0; k < 8; k++) begin
-      request_block_bank[k] <= {head.block_id[k][6], head.block_id[k][0]};
-    end
   end
 
   // Entries of the fills and of every read port, resolved a cycle after the lookup
@@ -345,7 +355,41 @@ module ldc_patch_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  // STAGE CLOCK GATES
+  // A stage loads only when a pair enters it, and every later use of its registers is qualified by the
+  // pair's valid. The request stage loads whenever the lookup may pass, also for a pair that then stalls
+  // on a bank, so that the tag compare stays off the gate's enable.
+  assign request_load = rst || (head_valid && !lookup_hold);
+
+  ldc_clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (request_load),
+    .test_enable (scan_en),
+    .gated_clk   (request_clk)
+  );
+
+  ldc_clock_gate u_bank_gate (
+    .clk         (clk),
+    .enable      (rst || request_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bank_clk)
+  );
+
+  ldc_clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (rst || bank_valid),
+    .test_enable (scan_en),
+    .gated_clk   (read_clk)
+  );
+
+  ldc_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (rst || read_valid),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
     request_carry.phase_x <= head.phase_x;
     request_carry.phase_y <= head.phase_y;
     request_carry.odd_row <= head.odd_row;
@@ -358,14 +402,22 @@ module ldc_patch_file
     request_carry.out_sos <= head.out_sos;
     request_carry.out_eol <= head.out_eol;
     request_column <= head.sample_column;
+    request_hit_index <= hit_index;
+    request_filled <= filled;
+    for (int k = 0; k < 8; k++) begin
+      request_block_bank[k] <= {head.block_id[k][6], head.block_id[k][0]};
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
     bank_carry <= request_carry;
     bank_column <= request_column;
     bank_port_index <= port_index;
-    read_carry <= bank_carry;
   end
 
   // One-hot selects are decoded a stage ahead of the read, so the read is a flat AND-OR
-  always_ff @(posedge clk) begin
+  always_ff @(posedge read_clk) begin
+    read_carry <= bank_carry;
     for (int port = 0; port < 8; port++) begin
       for (int e = 0; e < PATCH_ENTRIES; e++) begin
         read_entry[port][e] <= bank_port_index[port] == INDEX_BITS'(e);
@@ -411,7 +463,7 @@ module ldc_patch_file
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     for (int site = 0; site < 2; site++) begin
       for (int corner = 0; corner < 4; corner++) begin
         sample[site][corner] <= read_sample[4*site+corner];
