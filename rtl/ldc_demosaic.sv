@@ -354,10 +354,23 @@ module ldc_demosaic
     end
   end
 
+  // SITE REGISTERS
+  // They take a pair that makes output in the cycle after its window shift, and hold otherwise
+  logic              emit;
+  logic              site_clk;
   logic [12:0][11:0] chroma_site;
   logic [12:0][11:0] green_site;
 
-  always_ff @(posedge clk) begin
+  assign emit = shifted & window_tag[1].valid & window_tag[1].makes_output;
+
+  ldc_clock_gate u_site_gate (
+    .clk         (clk),
+    .enable      (rst | emit),
+    .test_enable (scan_en),
+    .gated_clk   (site_clk)
+  );
+
+  always_ff @(posedge site_clk) begin
     chroma_site <= {chroma_span[2][2], chroma_span[2][1], chroma_span[2][0], chroma_span[2][3], chroma_span[2][4],
                     chroma_span[1][2], chroma_span[0][2], chroma_span[3][2], chroma_span[4][2],
                     chroma_span[1][1], chroma_span[1][3], chroma_span[3][1], chroma_span[3][3]};
@@ -377,9 +390,14 @@ module ldc_demosaic
   logic [11:0] green_vertical;
   logic [14:0] green_high_pass;
   logic [12:0] green_gradient;
+  logic        a_clk;
+  logic        b_clk;
+  logic        c_clk;
 
   ldc_demosaic_chroma u_chroma (
-    .clk        (clk),
+    .a_clk      (a_clk),
+    .b_clk      (b_clk),
+    .c_clk      (c_clk),
     .center     (chroma_site[12]),
     .west1      (chroma_site[11]),
     .west2      (chroma_site[10]),
@@ -401,7 +419,9 @@ module ldc_demosaic
   );
 
   ldc_demosaic_green u_green (
-    .clk            (clk),
+    .a_clk          (a_clk),
+    .b_clk          (b_clk),
+    .c_clk          (c_clk),
     .center         (green_site[12]),
     .west1          (green_site[11]),
     .west2          (green_site[10]),
@@ -431,9 +451,7 @@ module ldc_demosaic
   logic [SITE_STAGES-1:0] stage_eol;
   logic [SITE_STAGES-1:0] stage_green_left;
   logic [SITE_STAGES-1:0] stage_red_row;
-  logic                   emit;
-
-  assign emit = shifted & window_tag[1].valid & window_tag[1].makes_output;
+  logic                   out_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -449,6 +467,36 @@ module ldc_demosaic
     stage_green_left <= {stage_green_left[SITE_STAGES-2:0], window_tag[1].green_left};
     stage_red_row <= {stage_red_row[SITE_STAGES-2:0], window_tag[1].red_row};
   end
+
+  // STAGE CLOCK GATES
+  // Each stage of both site pipelines, and the output register, loads only when the stage before it holds a pair
+  ldc_clock_gate u_a_gate (
+    .clk         (clk),
+    .enable      (rst | stage_valid[0]),
+    .test_enable (scan_en),
+    .gated_clk   (a_clk)
+  );
+
+  ldc_clock_gate u_b_gate (
+    .clk         (clk),
+    .enable      (rst | stage_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (b_clk)
+  );
+
+  ldc_clock_gate u_c_gate (
+    .clk         (clk),
+    .enable      (rst | stage_valid[2]),
+    .test_enable (scan_en),
+    .gated_clk   (c_clk)
+  );
+
+  ldc_clock_gate u_out_gate (
+    .clk         (clk),
+    .enable      (rst | stage_valid[SITE_STAGES-1]),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
 
   // PIXEL ASSEMBLY
   logic             last_green_left;
@@ -513,7 +561,7 @@ module ldc_demosaic
     sharpen_gain <= stripe_sharpen_gain;
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge out_clk) begin
     out_red <= red;
     out_green <= green;
     out_blue <= blue;

@@ -1,6 +1,9 @@
 // Green interpolation, opposite chroma and high-pass at a red or blue site, in three stages.
 module ldc_demosaic_chroma (
-  input  logic        clk,
+  // STAGE CLOCKS, EACH GATED BY THE VALID OF THE PAIR IT TAKES
+  input  logic        a_clk,
+  input  logic        b_clk,
+  input  logic        c_clk,
 
   // SITE WINDOW
   input  logic [11:0] center,
@@ -50,7 +53,7 @@ module ldc_demosaic_chroma (
   logic [12:0] a_diagonal_north;
   logic [12:0] a_diagonal_south;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a_clk) begin
     a_center <= center;
     a_step_h <= distance(west1, east1);
     a_step_v <= distance(north1, south1);
@@ -99,7 +102,7 @@ module ldc_demosaic_chroma (
   logic [13:0]        b_cross;
   logic [12:0]        b_gradient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge b_clk) begin
     b_center <= a_center;
     b_gradient_h <= (twice_center < outer_h) ? fall_h : rise_h;
     b_gradient_v <= (twice_center < outer_v) ? fall_v : rise_v;
@@ -125,7 +128,7 @@ module ldc_demosaic_chroma (
   logic [13:0] c_cross;
   logic [12:0] c_gradient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge c_clk) begin
     c_less_h <= b_gradient_h < b_gradient_v;
     c_less_v <= b_gradient_v < b_gradient_h;
     c_green_h <= saturate((b_estimate_h + 16'sd2) >>> 2);

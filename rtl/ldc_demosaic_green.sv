@@ -1,6 +1,9 @@
 // Horizontal and vertical chroma and high-pass at a green site, in three stages.
 module ldc_demosaic_green (
-  input  logic        clk,
+  // STAGE CLOCKS, EACH GATED BY THE VALID OF THE PAIR IT TAKES
+  input  logic        a_clk,
+  input  logic        b_clk,
+  input  logic        c_clk,
 
   // SITE WINDOW
   input  logic [11:0] center,
@@ -50,7 +53,7 @@ module ldc_demosaic_green (
   logic [11:0] a_falling;       // |m(-1,-1) - m(1,1)|
   logic [11:0] a_rising;        // |m(1,-1) - m(-1,1)|
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge a_clk) begin
     a_center <= center;
     a_inner_h <= west1 + east1;
     a_inner_v <= north1 + south1;
@@ -83,7 +86,7 @@ module ldc_demosaic_green (
   logic [13:0]        b_diagonal;
   logic [12:0]        b_gradient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge b_clk) begin
     b_center <= a_center;
     b_estimate_h <= 2 * inner_h + twice_center - outer_h;
     b_estimate_v <= 2 * inner_v + twice_center - outer_v;
@@ -98,7 +101,7 @@ module ldc_demosaic_green (
   logic [14:0] c_high_pass;
   logic [12:0] c_gradient;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge c_clk) begin
     c_center <= b_center;
     c_horizontal <= saturate((b_estimate_h + 16'sd2) >>> 2);
     c_vertical <= saturate((b_estimate_v + 16'sd2) >>> 2);
