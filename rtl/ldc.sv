@@ -267,6 +267,8 @@ module ldc
 
   ldc_resampler u_resampler0 (
     .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (sample_valid),
     .p00       (sample[0][0]),
     .p01       (sample[0][1]),
@@ -280,6 +282,8 @@ module ldc
 
   ldc_resampler u_resampler1 (
     .clk       (clk),
+    .rst       (rst),
+    .scan_en   (scan_en),
     .in_valid  (sample_valid),
     .p00       (sample[1][0]),
     .p01       (sample[1][1]),

@@ -1,6 +1,8 @@
 // Bilinear resampler of one site over its four same-colour neighbours, two cycles from samples to result.
 module ldc_resampler (
   input  logic        clk,
+  input  logic        rst,
+  input  logic        scan_en,
   input  logic        in_valid,
   input  logic [11:0] p00,
   input  logic [11:0] p01,
@@ -22,6 +24,8 @@ module ldc_resampler (
   logic               middle_valid;
   logic signed [17:0] vertical_step;
   logic signed [23:0] sum;
+  logic               horizontal_clk;
+  logic               vertical_clk;
 
   // HORIZONTAL
   // p0 * (32 - px) + p1 * px is taken as p0 * 32 + (p1 - p0) * px, one narrow product per row
@@ -32,10 +36,21 @@ module ldc_resampler (
     bottom_next = $signed({2'b00, p10, 5'b00000}) + bottom_step * $signed({1'b0, phase_x});
   end
 
-  always_ff @(posedge clk) begin
+  // Each stage loads only with the samples of a pair, and the demosaic takes the result only with out_valid
+  ldc_clock_gate u_horizontal_gate (
+    .clk         (clk),
+    .enable      (rst | in_valid),
+    .test_enable (scan_en),
+    .gated_clk   (horizontal_clk)
+  );
+
+  always_ff @(posedge horizontal_clk) begin
     top <= top_next[16:0];
     bottom <= bottom_next[16:0];
     phase_y_held <= phase_y;
+  end
+
+  always_ff @(posedge clk) begin
     middle_valid <= in_valid;
   end
 
@@ -46,8 +61,18 @@ module ldc_resampler (
     sum = $signed({2'b00, top, 5'b00000}) + vertical_step * $signed({1'b0, phase_y_held}) + 24'sd512;
   end
 
-  always_ff @(posedge clk) begin
+  ldc_clock_gate u_vertical_gate (
+    .clk         (clk),
+    .enable      (rst | middle_valid),
+    .test_enable (scan_en),
+    .gated_clk   (vertical_clk)
+  );
+
+  always_ff @(posedge vertical_clk) begin
     sample <= sum[21:10];
+  end
+
+  always_ff @(posedge clk) begin
     out_valid <= middle_valid;
   end
 
