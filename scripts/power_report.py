@@ -593,9 +593,10 @@ def main():
 
     # OUTPUT
     heading = f"Power breakdown of {run_name}"
-    sources = [f"- Sign-off output: {signoff.resolve()}", f"- Layout: {def_path.resolve()}"]
+    sources = [f"- Sign-off output: {signoff}", f"- Layout: {def_path}"]
     sources += [f"- LEF: {path}" for path in lefs]
-    text = "\n".join([heading, "=" * len(heading), "", *sources, ""] + [table.text() for table in tables])
+    written = "Written by scripts/power_report.py (make power-report) from these files:"
+    text = "\n".join([heading, "=" * len(heading), "", written, "", *sources, ""] + [table.text() for table in tables])
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text(text)
     if arguments.tsv_prefix:
