@@ -218,3 +218,57 @@ reader with no part in it. It held five faults, each fixed in the request before
      - The integration notes list the used and the unused spares by name, withdraw the rule on removing spares by
        name, and give chain 0's length and inversion count.
      - scan shift simulation of chain 0 (run R12); integration notes, section Spare cells
+
+Change review of release 1.3
+----------------------------
+
+The request for the all-layer spin of release 1.3, which folds ``OUTPUT_RANGE_ERROR`` into the RTL and recovers
+standard-cell energy, was read before work began against the requirements, this specification, the README, the
+run record of release 1.2, the sign-off configurations and the locked testbench, by a reader with no part in it.
+It held five faults, each fixed in the request before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A bound on average power is met by a slower or idler pipe: a wake-up bubble per row stretches the
+       76,328-cycle workload, and the same energy then reads lower as power.
+     - serious
+     - The bound is on the standard-cell energy of the workload, ``workload_energy_nj`` less the SRAMs'
+       ``macro_power_mw`` over ``workload_ns``, and a second goal holds ``bench_cycles`` at or below 1.2's 76,328.
+       The power of the streaming interval alone is reported beside it.
+     - sign-off goals ``std_cell_energy_nj`` and ``bench_cycles`` in run R13; ``make stream-power``
+   * - P2
+     - A goal missed after three attempts stays pending, the run ends open, and the only road to a pass is to move
+       the bound.
+     - serious
+     - The bound never moves. A miss stays in ``signoff/pending`` beside the best figure, the run is not
+       released and the README says what is not signed off.
+     - run R13 and the README's release table
+   * - P3
+     - After the fold-in, ``make release-1.2`` at the head rebuilds "1.1" from the new RTL, and a start made by this
+       tree's own floorplan would compare 1.3's pins with themselves.
+     - serious
+     - The start of ``[frozen]`` is the final DEF of 1.2, built by 1.2's own ``make release-1.2`` in a worktree of
+       cc7f831 and checked against its digests (``make start-1.2``). The 1.2 legs of CI and sign-off are retired.
+     - sign-off ``frozen`` in run R13, with that start
+   * - P4
+     - A mutant that only holds a new gate's enable open changes no output and can survive, the locked bench
+       cannot gain a test, and a flop whose new gate is shut during its synchronous reset shows only after layout.
+     - serious
+     - Each RTL change ran coverage, mutants and the four-state reset check before any layout; every new gate is
+       open while the core reset is asserted; a change whose draw left a new survivor was weighed and left out.
+     - per-change runs in the run record of R13 (section RTL changes); gate-level runs and reset check in R13
+   * - P5
+     - A new multicycle or false path both forbidden and allowed would change the hand-off SDCs and the recorded
+       exception counts.
+     - serious
+     - No new timing exception in 1.3.
+     - sign-off ``exceptions`` in run R13: 15 exceptions, as in 1.2, and the excepted endpoints compared with 1.2's
+       932

@@ -755,11 +755,12 @@ Registers, Output range and Where requests meet). The base layers of 1.1 are tak
 in metal on the spare cells. A change review found five faults in the first draft of the request, all fixed before
 the work (design review, cases C1 to C5).
 
-**Sources.** The RTL, tests and flow of 1.1 stay in the repository as they are, so that the flow rebuilds the 1.1
-layout, and ``make`` checks its DEF and GDS digests against the release record before any edit. The change to the
-ring node's sticky bits, the model, the vectors and the bench is the patch ``eco/output_range_error.patch``, which
-``make`` applies to a copy in ``build/flow-1.2/src``. The next all-layer spin takes the patched RTL
-(``make spin-1.2``).
+**Sources.** At release 1.2 the RTL, tests and flow of 1.1 stayed in the repository as they were, so that the flow
+rebuilt the 1.1 layout, and ``make`` checked its DEF and GDS digests against the release record before any edit.
+The change to the ring node's sticky bits, the model, the vectors and the bench was a patch, which ``make`` applied
+to a copy of the sources. Release 1.3 folds the change into the RTL, so the patch, the scripts named below and
+their make targets stand at the release's commit, cc7f831, where ``make release-1.2`` still runs them; this tree
+rebuilds 1.2 there (``make start-1.2``).
 
 **Patch.** We synthesise the new RTL with the flow's synthesis script; its register set differs from 1.1's by
 ``u_ring_node.sticky[5]`` alone. ``eco/derive_patch.py`` cuts that register's fan-in cone out of the netlist at
@@ -785,7 +786,7 @@ the router's incremental mode, on M2 to M7 and around the M7 reservation; the de
 neighbours, which are counted. Fill, taps and every cell keep their places. Timing and slew closed without a
 buffer, so no spare buffer or inverter pair was needed for repair.
 
-**Frozen comparison.** The ECO's sign-off configuration (``signoff/ldc_eco.toml``) compares the final layout with
+**Frozen comparison.** The ECO's sign-off configuration (``signoff/ldc_eco.toml`` at cc7f831) compares the final layout with
 the 1.1 final DEF:
 
 * kept: ports, pins, pin order, outline, placement and base layers, so that no cell is added, moved, resized or
