@@ -2,13 +2,29 @@ Integration notes
 =================
 
 These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
-Ports and registers are in the interface specification; the hand-off views are built by ``make handoff-1.2``.
+Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
+
+Release 1.3
+-----------
+
+Release 1.3 is an all-layer spin of release 1.2's function, made to save power (block specification, section
+Power). For the top:
+
+* The interface is unchanged: the same ports, pin shapes, pin order and outline as release 1.2, which sign-off's
+  frozen check compared with 1.2's own final layout (run R13). The registers and their behaviour are 1.2's.
+* Every hand-off view is new, since every cell was placed and routed again: GDS, abstract, netlist, parasitics,
+  timing models and SDCs. The clock insertion delays moved (section Clocks and resets), ``ring_clk``'s by about
+  40 ps, because the spare flops now hang on its tree.
+* The power is new: 56.0 mW at TT on the bench's workload, of it 13.8 mW in standard cells (1.2: 15.9 mW) and
+  the same SRAM estimate. The static drop is 1.55% (10.8 mV).
+* The spares are new: 111 groups, all unused, their flops on ``ring_clk``. Release 1.2's list of used spares no
+  longer applies, and chain 0 holds 519 flops with 519 inversions.
 
 Hand-off views
 --------------
 
-``make handoff-1.2`` writes these files to ``build/flow-1.2/handoff/``, all from the final layout of release 1.2
-that sign-off judged (``make handoff`` gives the same set for the 1.1 layout in ``build/flow/handoff/``).
+``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout of release 1.3 that
+sign-off judged.
 
 .. list-table::
    :header-rows: 1
@@ -123,7 +139,7 @@ Power
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The limit on static IR drop, 3% of the supply
 on each rail, is shared between the levels, because the drops add: the block's own drop, measured from its M9
-pins, is reported with the sign-off run (1.56%, 10.9 mV, in R11), and the top's grid down to those pins gets the
+pins, is reported with the sign-off run (1.55%, 10.8 mV, in R13), and the top's grid down to those pins gets the
 rest.
 
 The SRAM macros' power is an estimate. For each macro the sign-off run takes the macro library's own figure at
@@ -146,13 +162,14 @@ both in the power figure and in the IR analysis.
      - 4.3 mW
      - 2 mW
 
-Together the seven macros take 42.1 mW of the block's 58.0 mW in R11, in the power figure and in the drop analysis.
+Together the seven macros take 42.2 mW of the block's 56.0 mW in R13, in the power figure and in the drop
+analysis. The standard cells take 13.8 mW on the bench's workload and 16.7 mW while the pipe streams.
 
 Clocks and resets
 -----------------
 
 ``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Each Liberty view gives the clock's insertion delay
-from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest input slew (R11):
+from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest input slew (R13):
 
 .. list-table::
    :header-rows: 1
@@ -162,19 +179,19 @@ from the block's clock pin as a minimum and maximum clock-tree path; at the view
      - FF view, min and max
      - Mean arrival at the registers, SS and FF
    * - ``clk``
-     - 196.6 and 254.6 ps
-     - 118.3 and 157.5 ps
-     - 251.0 and 144.2 ps
+     - 201.2 and 270.3 ps
+     - 119.4 and 172.5 ps
+     - 225.9 and 134.3 ps
    * - ``ring_clk``
-     - 123.2 and 135.0 ps
-     - 75.1 and 84.8 ps
-     - 139.4 and 84.7 ps
+     - 162.3 and 179.6 ps
+     - 96.7 and 111.4 ps
+     - 170.7 and 101.4 ps
 
-The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 23 ps earlier at SS. The views'
+The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 27 ps earlier at SS. The views'
 delays carry no derate, so the top applies the 5% derate to the block's instance as to its own cells; the view
-comparison of R11 then agrees with flat timing of the netlist within 0.4 ps on clock-to-output and insertion delays.
-The setup and hold arcs of the inputs already include the derate: setup lies up to 5.5 ps on the pessimistic side
-of flat timing, and hold within 0.1 ps of it.
+comparison of R13 then agrees with flat timing of the netlist within 0.5 ps on clock-to-output and insertion delays.
+The setup and hold arcs of the inputs already include the derate and lie up to 5.3 ps on the pessimistic side of
+flat timing at SS (setup of ``ring_in_data[0]``, hold of ``rgb_ready``) and up to 2.7 ps at FF.
 
 Port budgets count from the block's mean clock arrival at its registers, the last column, which comes from the
 header of each hand-off SDC (the register nearest the mean, between its early and late arrival). The top therefore
@@ -221,58 +238,20 @@ enable of every clock gate. Scan flops in ASAP7 invert, so a chain may return it
 and inversions are written with the layout (``scan_chains.tsv`` beside the final database). Shift runs at up to
 100 MHz on both clocks.
 
-In release 1.2 chain 0 holds 519 flops, one more than in 1.1, and passes 523 inversions (the flops and the
-inverter pairs of hold repair), so it returns its input inverted, where 1.1 returned it as it came. The new flop,
-``spare_g106_flop``, sits between ``u_config_sync.held_shadow[102]`` and ``u_config_sync.held_shadow[108]``. A
-top that loads or compares chain 0 must use the 1.2 length and parity.
+In release 1.3 chain 0 holds 519 flops, every ``ring_clk`` register, and passes 519 inversions, so it returns its
+input inverted; chains 1 to 15 hold 754 or 755 flops each. A top that loads or compares the chains must use the
+lengths and parities of the release it holds, from ``scan_chains.tsv``.
 
 Spare cells
 -----------
 
-The block holds 113 groups of spare cells for metal-only fixes (block specification, section Spare cells), named
-``spare_g<group>_<role>``, with each group's tie net ``spare_g<group>_lo``. Release 1.2 used 96 of the 1,017
-spares for ``OUTPUT_RANGE_ERROR`` (block specification, section Change record). A used spare keeps its name and is
-functional logic: the flop ``spare_g106_flop`` is a ``ring_clk`` register in chain 0, and the gates drive the
-register's next state and bit 5 of the ring's read data. **No spare may be removed by its name**, neither by a
-pattern such as ``spare_g*`` nor by a top's check that takes unread logic out: removing a used spare breaks the
-``STATUS`` register and ``scan_out[0]``.
+The block holds 111 groups of spare cells for metal-only fixes (block specification, section Spare cells), named
+``spare_g<group>_<role>``, with each group's tie net ``spare_g<group>_lo``. In release 1.3 every spare is unused:
+its inputs, the flop's D, SI and SE included, are tied low by its group's tie cell, and its output is open. The
+spare flops are clocked by ``ring_clk``, the domain of the configuration and status registers; in releases 1.1
+and 1.2 they were on ``clk``. The hand-off's ``ldc_spares.rpt`` lists every spare by group.
 
-The used spares in release 1.2, by group:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Groups
-     - Roles used
-   * - 010, 044, 047
-     - ``aoi21``, ``oai21``
-   * - 011, 020, 037, 048, 055, 108
-     - ``aoi21``
-   * - 019
-     - ``inv0``, ``nand2``, ``aoi21``, ``oai21``
-   * - 026, 105, 111
-     - ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``
-   * - 106
-     - ``inv0``, ``inv1``, ``nand2``, ``nor2``, ``aoi21``, ``oai21``, ``xor2``, ``flop``
-   * - 027, 034, 035, 104
-     - ``inv0``, ``inv1``, ``nand2``, ``aoi21``, ``oai21``, ``xor2``
-   * - 028, 045, 066, 103
-     - ``nand2``, ``aoi21``, ``oai21``
-   * - 036
-     - ``nand2``
-   * - 046
-     - ``inv0``, ``inv1``, ``nand2``, ``aoi21``, ``oai21``
-   * - 054
-     - ``inv0``, ``nand2``, ``aoi21``
-   * - 065
-     - ``inv1``, ``nand2``
-   * - 100
-     - ``inv0``, ``aoi21``
-   * - 107
-     - ``nand2``, ``oai21``
-
-Every other spare is unused: its inputs, the flop's D, SI and SE included, are tied low by its group's tie cell,
-its output is open, and the unused spare flops are clocked by ``clk``. The hand-off's ``ldc_spares.rpt`` lists
-them all by group and the used ones with the nets they drive. A top that runs its own structural checks sees the
-unused spares as unread constant logic and unobservable registers, and must waive them by the names of that list,
-not by a pattern.
+A top that runs its own structural checks sees the unused spares as unread constant logic and unobservable
+registers, and must waive them by the names of that list, not by a pattern. **No spare may be removed by its
+name**: a later metal fix makes a spare functional logic under its old name, as release 1.2 did, and removing it
+then breaks the block.

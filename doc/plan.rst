@@ -300,7 +300,12 @@ Clocks, resets and test
 * ``clk`` feeds the core, the macros and the clock gates. ``ring_clk`` feeds only the ring node and the ring side of
   the configuration transfer.
 * Clock gates (``ldc_clock_gate``, the kit's integrated clock gate) cover each patch entry, the mesh steppers and
-  idle units. Their test enable is ``scan_en``.
+  idle units. Since release 1.3 they also cover every register group that loads on an enable in few cycles (the
+  input's beat buffer and write registers, the core copies of the active set and the mesh word, the row registers
+  of the mesh interpolation) and each stage of the pipe from the patch file's lookup to the demosaic, which loads
+  only when a pair enters it (section Power). Their test enable is ``scan_en``. Every gate added in 1.3 is also
+  open while the core reset is asserted, so that a synchronous reset reaches its flops; where a register must keep
+  its value through a core reset (the active set, a committed mesh word), its own enable still holds it.
 * Ring-to-core traffic (the shadow set at stripe start, mesh words) and core-to-ring traffic (status events, the
   core's busy and open levels) cross in ``ldc_config_sync`` only, by synchronized request and acknowledge with held
   data, each synchronized bit through a two-flop ``ldc_sync``. Nothing else crosses.
@@ -538,6 +543,255 @@ of the grid. The static drop limit is 3% of the supply on each rail, with 3 mW f
 2 mW for each ``fakeregfile_128x64`` at 1 GHz. The block's share of the top's drop budget is its own drop from the
 M9 pins.
 
+Power
+-----
+
+The block's power bar is the standard-cell energy of the bench's workload run (``+test=workload``, two
+overlapping stripes, 76,328 core cycles): ``workload_energy_nj`` less the SRAMs' ``macro_power_mw`` over
+``workload_ns``. Release 1.3 must bring it to at most 90% of release 1.2's without adding a cycle to the run, so
+that no saving comes from a slower or idler pipe. Sign-off computes the power at TT from the activity of a
+gate-level run of the final netlist with its parasitics; glitches are not counted, and the SRAM figures are
+estimates, so they are left out of the bar. About 22% of the run is reset, ring loading and drain, so we also
+report the power of the streaming interval alone, from the first raw beat to the last RGB beat (16,696.5 to
+75,902.5 ns, 59,206 cycles), with ``make stream-power``.
+
+Baseline
+^^^^^^^^
+
+Release 1.2 as signed off (run R12). ``runs/r12_power.rst`` holds the whole breakdown, written by
+``make power-report`` from R12's sign-off output.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Workload
+     - Streaming interval
+   * - power, of it SRAMs (mW)
+     - 58.05, 42.12
+     - 62.90, 44.66
+   * - standard-cell power (mW)
+     - 15.92
+     - 18.24
+   * - standard-cell energy (nJ)
+     - 1,215.5
+     - 1,080.0
+   * - clock network, flops, other logic (mW)
+     - 3.73, 8.59, 3.60
+     - 3.97, 9.65, 4.62
+   * - leakage, of it standard cells (mW)
+     - 0.98, 0.08
+     - 0.98, 0.08
+
+By class, the flops draw 8.45 mW, the clock buffers 3.66 mW and the synthesized logic 2.93 mW. Leakage is
+small at TT: 0.07 mW in LVT cells and 0.01 mW in the 1,198 SLVT cells. Flops are nearly all of it because
+4,335 of the 11,834 flops were clocked in every cycle and drew 6.04 mW, against 2.42 mW for the 7,499 behind
+the 107 clock gates. A flop clocked every cycle draws about 1.2 uW whatever its data does, and one behind a
+shut gate about 0.1 uW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Standard-cell power (mW)
+     - Flops behind a gate
+     - Flops clocked every cycle, their power (mW)
+   * - input
+     - 0.98
+     - 0
+     - 684, 0.87
+   * - mesh
+     - 1.09
+     - 2,393
+     - 269, 0.32
+   * - patch file
+     - 2.91
+     - 2,182
+     - 720, 1.13
+   * - resamplers
+     - 0.57
+     - 0
+     - 104, 0.18
+   * - demosaic
+     - 3.16
+     - 556
+     - 1,033, 1.84
+   * - sharpening
+     - 1.54
+     - 0
+     - 652, 1.06
+   * - output
+     - 1.06
+     - 2,368
+     - 88, 0.15
+   * - ring and configuration
+     - 0.51
+     - 0
+     - 767, 0.47
+   * - clock tree
+     - 3.66
+     -
+     -
+
+The register groups clocked every cycle tell where the clock goes to waste: 202 groups, 2,099 flops, change in
+fewer than one cycle of 20 and draw 2.13 mW. The largest are the input's beat buffer (384 flops, 0.46 mW, data
+changing in 2% of cycles), the core copies of the active set and the mesh word (206 flops, 0.25 mW, never
+changing during the run), the patch file's decoded read selects (128 flops, 0.18 mW) and the row registers of the
+mesh interpolation (190 flops). The pipeline from the patch file's lookup to the sharpening unit loads every
+stage in every cycle, though a pair enters a stage in only about three cycles of four.
+
+Release 1.1 had placed 667 more SLVT cells and 200 more hold cells than 1.0 on the same netlist. Both came from the
+router's repair at global route, which in 1.1 resized 819 cells on paths that already met (516 of them to another
+threshold, most in the patch file's lookup) and started hold repair from 332 endpoints at -13.3 ps. Estimated on
+the 1.1 layout with its wires unchanged, 994 of its 1,198 SLVT cells could return to LVT with setup at SS still
++10 ps, and 1,094 of its 2,544 hold cells could go with hold at FF still 10 ps; neither growth was needed, but the
+part that could go draws only about 0.06 mW (run record of R13).
+
+Ranking
+^^^^^^^
+
+Each lever's saving is estimated from the baseline before any change, at 1.2 uW for each flop-cycle that a gate
+removes and 0.3 uW more for its share of the clock tree's leaf load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lever
+     - Evidence (R12)
+     - Estimated saving (mW)
+     - Decision
+   * - clock gates on register groups that seldom change
+     - 2,099 flops change in fewer than 1 cycle of 20, 2.13 mW; most sit behind one enable each
+     - 1.0 to 1.5
+     - taken: input, configuration transfer, mesh interpolation
+   * - stage gates on the pipe by its valids
+     - about 2,900 flops in the patch file, resamplers, demosaic and sharpening load every cycle; a pair is in a
+       stage in 75% to 77% of cycles
+     - 0.6 to 0.9
+     - taken but for the sharpening unit (section Changes)
+   * - the spare flops' clock
+     - 113 spare flops on ``clk`` draw 0.14 mW
+     - 0.1
+     - taken: the spares hang on ``ring_clk`` (section Spare cells)
+   * - the clock tree's buffers
+     - 3.66 mW, of it 1.41 mW the buffers' own; the kit's buffers cost about 0.1 fJ a transition per unit of drive
+       whatever their size (BUFx4 0.39, BUFx8 0.77, BUFx12 1.15 fJ at TT), and the rest is the leaf load
+     - little from sizing; the gates above remove leaf load
+     - no change to the tree's settings
+   * - hold cells
+     - 2,544 cells draw 0.14 mW in all
+     - at most 0.14
+     - not pursued
+   * - SLVT cells back to LVT
+     - 1,198 cells draw 0.21 mW in all, of it 0.01 mW leakage
+     - about 0.01
+     - not pursued
+   * - RVT cells on paths with slack
+     - standard-cell leakage at TT is 0.07 mW; an RVT flop's clock energy is about 2.5% below the LVT one's
+       (Liberty at TT), and it is slower at SS
+     - under 0.2
+     - not pursued; the flow's libraries and the hand-off views stay LVT and SLVT
+   * - switching on wide buses
+     - the synthesized logic draws 2.93 mW, 1.68 mW of it switching, spread over the datapaths
+     - not estimated
+     - not pursued; the stage gates hold the pipe's buses still when no pair passes
+
+Changes of release 1.3
+^^^^^^^^^^^^^^^^^^^^^^
+
+Every lever that the ranking justified went into one layout run (R13). The RTL gains 24 clock gates, each behind
+``ldc_clock_gate`` with ``scan_en`` as its test enable and each open while the core reset is asserted. A register
+behind a new gate is held only in cycles in which nothing uses its value: each stage of the pipe is read only by
+the next stage, which loads on the following valid, and the fill registers of the patch file are read only under
+a fill enable or by a port whose block that fill fetched. The spare flops moved to ``ring_clk`` (section Spare
+cells). The clock tree's settings did not change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Registers and enable
+     - Flops
+     - Estimate (mW)
+   * - input
+     - the four beat-buffer entries, each on its push; the line-buffer write registers on a write
+     - 498
+     - 0.55
+   * - configuration transfer
+     - the core copies of the active set and of the mesh word, on their copy and take strobes; their own enables
+       still hold them through a core reset
+     - 215
+     - 0.25
+   * - mesh interpolation
+     - row registers on a stripe start or a taken record, the row window's extremes on a window result, the row
+       record on the finish steps
+     - 190
+     - 0.20
+   * - patch file
+     - the request, bank, read and sample stages on the pair's valid at each stage, the fill registers on a fill
+     - 594
+     - 0.27
+   * - demosaic
+     - the site registers and the three stages of the green and chroma estimates on their stage valids, the output
+       register on its valid
+     - 980
+     - 0.37
+   * - resamplers
+     - the horizontal and vertical stage registers on their valids
+     - 102
+     - 0.04
+
+Each change ran the bench, coverage, mutants and the four-state reset check of the RTL before any layout, on its
+own commit. Every one passed with 100% of lines and 99.1% of branches, 26 of 30 mutants caught over all modules
+and 19 of 20 in control logic, the same five survivors as release 1.2 (section Verification), and the reset check.
+
+The same stage gates on the sharpening unit (598 flops, about 0.27 mW) were written and left out. With them the
+mutant draw moved onto an inverted bit 0 of the blue low product in the sharpening unit's first stage, which no run
+of the locked bench can see, since every blue gain in the test vectors is even; the same mutation on release 1.2's
+RTL passes all twelve runs as well. It would have been a new survivor, 25 of 30 against the bar of 26, and the
+bench cannot gain a test, so the change would have left the mutants bar open for 1.7% of the energy. The goal was
+met without it.
+
+Result (run R13)
+^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (mW unless named)
+     - Release 1.2 (R12)
+     - Release 1.3 (R13)
+   * - standard-cell energy of the workload (nJ)
+     - 1,215.5
+     - 1,050.8 (-13.5%, bound 1,093.9)
+   * - workload cycles
+     - 76,328
+     - 76,328
+   * - standard-cell power
+     - 15.92
+     - 13.77
+   * - standard-cell power, streaming interval
+     - 18.24
+     - 16.71 (-8.4%)
+   * - clock network, flops, other logic
+     - 3.73, 8.59, 3.60
+     - 3.21, 6.97, 3.59
+   * - leakage, of it standard cells
+     - 0.98, 0.08
+     - 0.98, 0.08
+   * - flops clocked in every cycle, their power
+     - 4,335, 6.04
+     - 1,755, 2.00
+   * - clock gates, hold cells, spares
+     - 0.07, 0.14, 0.14
+     - 0.10, 0.16, 0.04
+
+The saving is 2.16 mW, of it 1.51 mW in the flops and 0.52 mW in the clock network; the new gates draw 0.03 mW
+more. The streaming interval gains less, 8.4%, since the pipe is full there and the stage gates shut mostly in the
+rows' gaps and in the 22% of the run outside it. The new gated branches took 410 more hold cells (2,954) and the
+SLVT cells rose from 1,198 to 1,423, which together cost 0.09 mW. The unit breakdown of R13 is written by
+``make power-report`` from its sign-off output.
+
 Cell estimate
 -------------
 
@@ -646,18 +900,21 @@ Placement
   cannot hold a group.
 
 The plan gives about 2% of the placed cells: on the layout of release 1.1, 113 groups (96 on the grid and 17 over
-the control logic), 1,017 spares and 113 tie cells (figures in ``runs/``).
+the control logic), 1,017 spares and 113 tie cells; on the layout of release 1.3, whose placement differs, 111
+groups, 999 spares (1.96%) and 111 tie cells, with every type within 30.6 um of every cell (run R13). No spare of
+1.3 is used.
 
 Ties and clocks
 ^^^^^^^^^^^^^^^
 
-One tie cell drives every input of its group, the flop's D, SI and SE included; every output is open. The spare
-flops are sinks of the ungated core clock tree (``clk``). Each adds a clock pin of about 0.5 fF and about 1 fJ of
-internal energy a cycle, so the 113 spare flops cost about 0.2 mW at 1 GHz (Liberty at TT, an estimate) and some
-leaf capacitance in the tree; the sign-off power of release 1.1 has 0.18 mW more clock power than that of 1.0. In return a fix that needs a core register takes a spare flop that is already
-clocked and balanced, and only its D and Q are rewired. A tied clock would save that power, but every use would
-need a clock connection to a leaf net in metal, with the skew checked by hand. A fix in the ring domain must still
-move a spare flop's clock pin to a ``ring_clk`` leaf net in metal.
+One tie cell drives every input of its group, the flop's D, SI and SE included; every output is open. Since
+release 1.3 the spare flops are sinks of the ``ring_clk`` tree. Every configuration and status register is in the
+ring domain, and release 1.2's fix, a ``STATUS`` bit, had to move a spare flop's clock pin from a ``clk`` leaf to a
+``ring_clk`` leaf in metal and choose its leaf and chain place together (design review, case C4). On ``ring_clk`` a
+fix of that kind rewires only D and Q. A spare flop costs a clock pin of about 0.5 fF and about 1 fJ of internal
+energy a cycle, so at 250 MHz the spare flops draw a quarter of what they drew on ``clk``: 0.14 mW in R12, 0.035 mW
+in R13. A fix that needs a core register must now move the flop's clock pin to a ``clk`` leaf in metal, with the
+skew checked by hand, as 1.2 did the other way.
 
 Protection
 ^^^^^^^^^^

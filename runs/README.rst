@@ -140,15 +140,35 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0 (0 router violations after the ECO)
      - 16,261 with macros, 52.9% (no cell added)
      - ``r12_release.rst``, ``r12_digests.txt``
+   * - R13
+     - 5d05d2c
+     - ``make signoff`` from a clean checkout: release 1.2 rebuilt at cc7f831 for the frozen check, the all-layer
+       layout of release 1.3 with its power changes, sign-off, then the release run
+     - +72.6 sign-off
+     - 0
+     - +8.7 sign-off (FF)
+     - 0
+     - 0
+     - 16,259 with macros, 52.8%
+     - ``r13_release.rst``, ``r13_digests.txt``, ``r12_power.rst``
+
+.. figure:: r13_floorplan.png
+
+   Placement of R13 by unit, with the spare cell groups outlined and the north-west corner enlarged
+   (``make floorplan-picture``).
+
+.. figure:: r13_layout.png
+
+   Routed layout of R13, layers M2 to M7 (``make picture``).
 
 .. figure:: r12_floorplan.png
 
    Placement of R12 by unit, with the spare cell groups outlined and the 28 groups whose spares release 1.2 uses
-   outlined in blue (``make pictures-1.2``).
+   outlined in blue (``make pictures-1.2`` at cc7f831).
 
 .. figure:: r12_layout.png
 
-   Routed layout of R12, layers M2 to M7 (``make pictures-1.2``).
+   Routed layout of R12, layers M2 to M7 (``make pictures-1.2`` at cc7f831).
 
 .. figure:: r11_floorplan.png
 

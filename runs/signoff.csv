@@ -1,19 +1,21 @@
 name,figure,value
 ldc,bench_cycles,76328
 ldc,bench_sustained_pixels_per_cycle,1.937
-ldc,cell_area_um2,8676.85
+ldc,cell_area_um2,8674.9
 ldc,core_area_um2,31034
 ldc,die_area_um2,31181.8
 ldc,excepted_endpoints,932
 ldc,exceptions,15
-ldc,hold_slack_ns,0.009643
+ldc,hold_slack_ns,0.008734
 ldc,max_delays_ns,7
 ldc,period_ns,1
-ldc,power_mw,58.0438
-ldc,setup_slack_ns,0.043118
-ldc,synth_cells,44473
-ldc,timed_endpoints,49090
-ldc,wire_length_um,363740
+ldc,power_mw,55.995
+ldc,setup_slack_ns,0.072623
+ldc,std_cell_energy_nj,1050.85
+ldc,std_cell_power_mw,13.7674
+ldc,synth_cells,44211
+ldc,timed_endpoints,49146
+ldc,wire_length_um,368383
 ldc_eco,bench_cycles,76328
 ldc_eco,bench_sustained_pixels_per_cycle,1.937
 ldc_eco,cell_area_um2,8676.85
