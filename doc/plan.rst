@@ -1002,6 +1002,16 @@ Changes after the freeze, each from the second review (design review, cases S1 t
 Change record
 -------------
 
+Release 1.3: all-layer spin for power
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3 folds release 1.2's ``OUTPUT_RANGE_ERROR`` into the RTL, the model and the tests, which become the
+locked bench of 1.2 with its run list and vectors, and rebuilds every layer of the layout with the power changes
+of section Power. The interface stays 1.2's: the sign-off configuration keeps the ports, pin shapes, pin order and
+outline against 1.2's final DEF, which ``make start-1.2`` rebuilds at cc7f831 and checks against the release's
+digests (design review, case P3). No timing exception was added (case P5). Run R13 signed it off with the
+standard-cell energy of the workload 13.5% below 1.2's in the same number of cycles.
+
 Release 1.2: ``OUTPUT_RANGE_ERROR`` in metal
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

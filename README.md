@@ -7,45 +7,67 @@ demosaiced, scaled by channel gains and sharpened, and leave as RGB pixel pairs 
 register ring on the north edge configures it. Seven SRAM macros: four line-buffer banks, the mesh, and two
 register files for the demosaic's row store.
 
-![Placement by unit](runs/r12_floorplan.png)
+![Placement by unit](runs/r13_floorplan.png)
 
-The placement of the signed-off layout of release 1.2, cells coloured by unit, the SRAMs named by role, the spare
-cell groups outlined and the 28 groups whose spares the metal ECO of 1.2 uses outlined in blue, with the north-west
-corner enlarged to show the core's inset from the die (`make pictures-1.2`). The routed layout is in
-`runs/r12_layout.png`.
+The placement of the signed-off layout of release 1.3, cells coloured by unit, the SRAMs named by role and the
+spare cell groups outlined, with the north-west corner enlarged to show the core's inset from the die
+(`make floorplan-picture`). The routed layout is in `runs/r13_layout.png`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run R12 of release 1.2 (`make signoff` from a clean checkout of commit cc7f831,
-recorded in `runs/signoff.csv` and `runs/r12_release.rst`) unless the row names another source. SRAM figures rest on
+Figures are from the whole sign-off run R13 of release 1.3 (`make signoff` from a clean checkout of commit 5d05d2c,
+recorded in `runs/signoff.csv` and `runs/r13_release.rst`) unless the row names another source. SRAM figures rest on
 the kit's typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +43.1 ps | R12 `slack` |
-| ring clock | 250 MHz, setup uncertainty 100 ps | met in both modes | R12 `slack` |
-| hold at SS and FF | 8 ps uncertainty | +29.6 ps (SS), +9.6 ps (FF) | R12 `slack` |
-| scan shift mode | 100 MHz on both clocks | setup +813.2 ps, hold +9.6 ps | R12 `slack` |
-| scan enable to every scan flop and clock gate | shift period less the 2 ns shift input budget | setup +6399.5 ps at SS | R12 `make signoff-scripts-1.2` |
-| raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 12.9 ps | R12 `sdc`, `clocks` |
-| SLVT share | at most 28% of cells | 2.36% (1,198 of 50,856 standard cells) | R12 `make signoff-scripts-1.2` |
-| outline | 3:2, 50% starting utilization; die area 31,181 to 31,183 um2 | 216.27 x 144.18 um, 31,181.8 um2; core 216.05 x 143.64 um, 52.9% after routing (cells, taps and macros) | R12 `goals`, `placement`; floorplan check |
-| block edge | every shape inside the outline | every layer of the GDS and the abstract inside | R12 `make signoff-scripts-1.2` |
-| pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | R12 `make signoff-scripts-1.2` |
-| layers | M1 to M7 signal, M8 and M9 power | met | R12 `routing` |
-| M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | R12 `make signoff-scripts-1.2` |
-| static IR drop | 3% per rail | 1.56% (10.9 mV) on the worst rail (estimate) | R12 `ir` |
+| core clock at SS, 0.63 V, 100 C | 1.0 GHz, setup uncertainty 30 ps, 5% OCV | setup slack +72.6 ps | R13 `slack` |
+| ring clock | 250 MHz, setup uncertainty 100 ps | met in both modes | R13 `slack` |
+| hold at SS and FF | 8 ps uncertainty | +28.4 ps (SS), +8.7 ps (FF) | R13 `slack` |
+| scan shift mode | 100 MHz on both clocks | setup +820.5 ps, hold +8.7 ps | R13 `slack` |
+| scan enable to every scan flop and clock gate | shift period less the 2 ns shift input budget | setup +5848.2 ps at SS | R13 `make signoff-scripts` |
+| raw input, RGB output, ring budgets | 450 ps, 400 ps, 2.0 ns | met; port skew 17.8 ps | R13 `sdc`, `clocks` |
+| SLVT share | at most 28% of cells | 2.79% (1,423 of 50,997 standard cells) | R13 `make signoff-scripts` |
+| outline | 3:2, 50% starting utilization; die area 31,181 to 31,183 um2 | 216.27 x 144.18 um, 31,181.8 um2; core 216.05 x 143.64 um, 52.8% after routing (cells, taps and macros) | R13 `goals`, `placement`; floorplan check |
+| interface of release 1.2 | same ports, pin shapes, pin order and outline | no change against 1.2's final DEF, rebuilt at cc7f831 | R13 `frozen` |
+| block edge | every shape inside the outline | every layer of the GDS and the abstract inside | R13 `make signoff-scripts` |
+| pin edges | raw west, RGB east, ring and clocks north | in order on all four edges | R13 `make signoff-scripts` |
+| layers | M1 to M7 signal, M8 and M9 power | met | R13 `routing` |
+| M7 reservation (k mod 3 = 0) | no block wire, via or pin | none on the routed layout or in the abstract LEF | R13 `make signoff-scripts` |
+| static IR drop | 3% per rail | 1.55% (10.8 mV) on the worst rail (estimate) | R13 `ir` |
 | miss latency | at most 5 cycles | 5 cycles, hit or miss | RTL assertion in every bench run |
-| sustained output | at least 1.8 pixels a cycle | 1.937 on overlapping stripes (RTL and routed netlist) | bench `+test=workload`; R12 `gatesim` |
-| placed cells | about 50,000 (estimate) | 50,856 with 16 patch entries: 49,726 without the spares, 1,017 spares and 113 tie cells | R12 `placement`, spare report |
-| spare cells | about 2% of placed cells; every type near every cell | 113 groups, 2.00%, 96 spares used by 1.2; each type within 34.7 um of every cell (limit 35 um) | R12 `make signoff-scripts-1.2` |
-| metal-only change (1.2) | no cell added, removed or moved; M8, M9, V7, V8 and base layers unchanged | 0, 0 and 0 cells; 12 masks changed (V1 to V6, M2 to M7) | R12 `frozen`, `goals`, `make eco-reports-1.2` |
-| power at 1 GHz | none | 58.0 mW, of it 42.1 mW for the SRAMs (estimate) | R12 `power` |
-| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R12 `drc`, `lvs` |
+| sustained output | at least 1.8 pixels a cycle | 1.937 on overlapping stripes (RTL and routed netlist) | bench `+test=workload`; R13 `gatesim` |
+| standard-cell energy of the workload (1.3) | at most 90% of 1.2's 1,215.5 nJ (R12), so 1,093.9 nJ | 1,050.8 nJ, 13.5% below 1.2 | R13 `goals` |
+| workload cycles (1.3) | at most 1.2's 76,328 | 76,328 | R13 `goals` |
+| timing exceptions (1.3) | none new: 15, as in 1.2 | 15, on 932 endpoints as in 1.2 | R13 `exceptions` |
+| placed cells | about 50,000 (estimate) | 50,997 with 16 patch entries: 49,887 without the spares, 999 spares and 111 tie cells | R13 `placement`, spare report |
+| spare cells | about 2% of placed cells; every type near every cell | 111 groups, 1.96%; each type within 30.6 um of every cell (limit 35 um) | R13 `make signoff-scripts` |
+| power at 1 GHz | none | 56.0 mW, of it 42.2 mW for the SRAMs (estimate) and 13.8 mW in standard cells | R13 `power` |
+| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R13 `drc`, `lvs` |
 
 Placed cells are sign-off's count: every standard cell of the final layout but fill, decap and tap cells, and
 without the seven macros. The SLVT share counts the same population. The size estimate compares with the count
 without the spare and tie cells, which the plan adds on top.
+
+### Power, 1.2 against 1.3
+
+Sign-off's power at TT on the bench's workload run (76,328 cycles), and on its streaming interval alone (first raw
+beat to last RGB beat, 59,206 cycles, `make stream-power`). Groups are sign-off's own; the classes come from
+`make power-report` (`runs/r12_power.rst`, and the same report on R13's output). 1.2 is run R12, 1.3 run R13.
+
+| Figure (mW unless named) | 1.2 | 1.3 | Change |
+|---|---|---|---|
+| standard-cell energy of the workload (nJ) | 1,215.5 | 1,050.8 | -13.5% |
+| standard-cell power | 15.92 | 13.77 | -13.5% |
+| standard-cell power, streaming interval | 18.24 | 16.71 | -8.4% |
+| clock network (buffers and gates) | 3.73 | 3.21 | -14.0% |
+| sequential (flops) | 8.59 | 6.97 | -18.8% |
+| combinational | 3.60 | 3.59 | -0.4% |
+| leakage, of it standard cells | 0.981, 0.079 | 0.984, 0.082 | +0.3% |
+| flops clocked in every cycle, their power | 4,335, 6.04 | 1,755, 2.00 | |
+| spares | 0.143 | 0.036 | |
+| hold cells | 0.143 | 0.159 | |
+| SRAMs (estimate) | 42.12 | 42.23 | |
 
 ## Release
 
@@ -53,74 +75,77 @@ without the spare and tie cells, which the plan adds on top.
 |---|---|---|---|
 | 1.0 | 5694d78 | R10: `make signoff` from a clean checkout (SIGNOFF PASS, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 29 passed`) | RTL, model, bench, constraints, layout flow and sign-off configuration; `make handoff` builds GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, four standalone SDCs (each mode at SS and FF), the pin order and the M7 blockage, listed in `doc/integration.rst` |
 | 1.1 | 2783de0 | R11: `make signoff` from a clean checkout (SIGNOFF PASS, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 29 passed`) | 1.0 with the same RTL, outline and ports, and a new base layout: the core stands inside the die so that every shape keeps off the outline, 113 spare-cell groups for metal-only fixes, an edge report and a spare report, and a GDS without time stamps whose digests (`runs/r11_digests.txt`) a second clean build reproduced |
-| 1.2 | cc7f831 | R12: `make signoff` from a clean checkout (`SIGNOFF PASS ldc_eco: 29 passed`, `frozen` among them, every project script passed), then `signoff run signoff/ldc_eco.toml --release` on the same layout (`SIGNOFF PASS ldc_eco: 30 passed`) | 1.1 with `STATUS` bit 5, `OUTPUT_RANGE_ERROR`, made in metal on 96 spares of the 1.1 layout: no cell added, moved or removed, masks V1 to V6 and M2 to M7 changed; its own sign-off configuration with `[frozen]`; the hand-off views and a spare report rebuilt from the patched layout (`make handoff-1.2`); digests `runs/r12_digests.txt`, reproduced by a second clean build |
+| 1.2 | cc7f831 | R12: `make signoff` from a clean checkout (`SIGNOFF PASS ldc_eco: 29 passed`, `frozen` among them, every project script passed), then `signoff run signoff/ldc_eco.toml --release` on the same layout (`SIGNOFF PASS ldc_eco: 30 passed`) | 1.1 with `STATUS` bit 5, `OUTPUT_RANGE_ERROR`, made in metal on 96 spares of the 1.1 layout: no cell added, moved or removed, masks V1 to V6 and M2 to M7 changed; its own sign-off configuration with `[frozen]`; the hand-off views and a spare report rebuilt from the patched layout; digests `runs/r12_digests.txt`, reproduced by a second clean build |
+| 1.3 | 5d05d2c | R13: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, `frozen` and the energy goal among them, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | an all-layer spin, pin-compatible with 1.2: `OUTPUT_RANGE_ERROR` folded into the RTL, model and tests, which are the locked bench of 1.2; 24 new clock gates and the spare flops on `ring_clk`, for 13.5% less standard-cell energy on the workload at the same cycle count; a new spare plan (111 groups) with no spare used; new hand-off views; digests `runs/r13_digests.txt`, reproduced by a second clean build |
 
-Release 1.0 stays buildable at its commit: `make signoff` there rebuilds its layout, with the core equal to the
-die and no spares. Release 1.1 stays buildable at 2783de0, and the committed RTL, tests and flow of every later
-commit are still those of 1.1: `make eco` rebuilds its database in `build/flow`, and
-`make digests RELEASE_DIGESTS=runs/r11_digests.txt` confirms it byte for byte.
+Each earlier release is rebuilt at its own commit:
 
-Release 1.2 is a metal-only change on that layout (block specification, section Change record). `make release-1.2`
-rebuilds 1.1, stops unless its digests match the release's, applies `eco/output_range_error.patch` to a copy of the
-RTL, model and tests, synthesises the new RTL, maps the patch onto spare cells and routes it, in `build/flow-1.2`.
-`make spin-1.2` starts the next all-layer spin: the whole flow on the new RTL through global route, in
-`build/spin-1.2`. The tool-specific steps are in `tools/`. Later commits than cc7f831 add the run records,
-documents, pictures and make targets of the release, and drop the ECO scripts' file headers.
+| Version | Rebuild at its commit |
+|---|---|
+| 1.0 | `make signoff` at 5694d78 rebuilds its layout, with the core equal to the die and no spares |
+| 1.1 | `make eco` at 2783de0, and `make digests RELEASE_DIGESTS=runs/r11_digests.txt` confirms it byte for byte |
+| 1.2 | `make release-1.2` at cc7f831; `make start-1.2` in this tree runs it in a worktree of that commit under `build/release-1.2` and checks it against `runs/r12_digests.txt` |
+
+The bench of 1.2 is now locked, with its run list and vectors, so a sign-off of 1.0, 1.1 or 1.2 at its own commit
+fails the `lock` check: the tree there holds the bench of 1.1, or the bench of 1.2 only as a patch. Their layouts
+and digests still rebuild as the table says. The frozen check of 1.3 takes 1.2's final DEF from `make start-1.2`,
+whose build stops unless the digests match.
 
 ## Status
 
-The block is signed off at release 1.2, a metal-only change on the 1.1 layout. Run R12 rebuilt 1.1 from synthesis
-to GDS, checked its digests, made the metal ECO and the hand-off views in one pass, and gave:
+The block is signed off at release 1.3, an all-layer spin of the 1.2 function for power. Run R13 built the layout
+from synthesis to GDS, rebuilt 1.2 at its commit for the frozen interface check, and gave:
 
-    the rebuild gives the release's digests
-    SIGNOFF PASS ldc_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SCAN SHIFT PASS: 16 chains of 519 to 755 flops, 3461 bits checked in 955 shift cycles
+    SIGNOFF PASS ldc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+    SCAN SHIFT PASS: 16 chains of 519 to 755 flops, 3460 bits checked in 955 shift cycles
     RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release (RTL and netlist)
-    SLVT SHARE PASS: 1198 of 50856 standard cells are SLVT (2.36%), limit 28%
+    SLVT SHARE PASS: 1423 of 50997 standard cells are SLVT (2.79%), limit 28%
     M7 RESERVATION PASS: no shape on or within spacing of 1127 reserved tracks
     PIN ORDER PASS: 281 pins on the sides of the pin order, in order on N, S, E and W
-    SCAN ENABLE PASS: worst setup slack +6399.5 ps, 11942 of 11942 enable pins timed (1 used spare flop)
+    SCAN ENABLE PASS: worst setup slack +5848.2 ps, 11967 of 11967 enable pins timed (131 clock gates)
     HANDOFF SDC PASS: 4 files read against the hand-off netlist, 8 clocks, 1116 port delays, 26 exceptions
     EDGE PASS: every shape of the GDS (42 layers) and of the abstract (12 layers) lies inside the outline
-    SPARE CELLS PASS: 113 groups, 1017 spares of 8 types, 96 used, farthest cell 34.72 um from an unused spare
-    FLOORPLAN CHECK PASSED (1 used spare flop, on chain 0; 112 unused spare flops stay out)
+    SPARE CELLS PASS: 111 groups, 999 spares of 8 types, 0 used, farthest cell 30.59 um from an unused spare
+    FLOORPLAN CHECK PASSED (111 unused spare flops stay out of the chains)
 
-Closed at 1.2: `OUTPUT_RANGE_ERROR` specified, modelled and tested (the new cases failed on the 1.1 RTL and on
-the 1.1 netlists in gate simulation), and made in metal on the 1.1 spares with no cell added, moved or removed,
-signed off with `frozen` run and passed; the change review's five cases (design review, C1 to C5) each covered;
-the project checks that name spares count a used spare as logic; the 1.2 DEF and GDS rebuilt byte for byte by a
-second clean build. Closed at 1.1: every shape inside the outline, spare cells as a plan, the 1.1 layout rebuilt
-byte for byte. Closed at 1.0: the outline in the locked limits, the scan enable timed in the layout run, the
-order of a victim chosen again while its fill is in flight, standalone hand-off SDCs with a read check, and the
-timing views compared with flat timing (within 0.5 ps on delays once derated, R12).
+Closed at 1.3: `OUTPUT_RANGE_ERROR` in the RTL, with the locked bench of 1.2; standard-cell energy 13.5% below
+1.2's on the same workload and cycle count; the baseline of 1.2's power broken down and every lever ranked before
+any change (block specification, section Power); each RTL change checked by coverage, mutants and the four-state
+reset check before layout (`runs/r13_release.rst`); the interface of 1.2 kept, against 1.2's own rebuilt layout;
+no new timing exception; the change review's five cases (design review, P1 to P5) each covered. Closed at 1.2:
+`OUTPUT_RANGE_ERROR` in metal on the 1.1 spares. Closed at 1.1: every shape inside the outline, spare cells as a
+plan, the layout rebuilt byte for byte. Closed at 1.0: the outline in the locked limits, the scan enable timed in
+the layout run, the order of a victim chosen again while its fill is in flight, standalone hand-off SDCs with a
+read check, and the timing views compared with flat timing.
 
-The RTL was frozen at commit a6dc8eb, with the outline 216.27 x 144.18 um. A second review of the plan then led to
-the output range of each stripe, refused shadow writes while `ARM` is set and a four-phase `HOLD` handshake
-(design review, cases S1 to S6); the outline stays. Open or unchecked at 1.2:
+Open or unchecked at 1.3:
 
-- The AOI21 and OAI21 spares now reach every cell within 34.7 um of the 35 um limit, near the ring node: the 1.2
-  patch took 25 and 18 of them. A change of that size in the control logic again would have to reach farther or
-  miss the plan's reach.
-- The spare buffers and inverter pairs have not been used for repair, since the ECO needed none; the reach of a
-  spare to a neighbouring group is timed only for the nets of the 1.2 patch.
-- The read path of bit 5 in the patch is written from the new RTL, not cut out of its synthesis; the equivalence
-  checks prove the result.
-- The next all-layer spin starts from the patched RTL; `make spin-1.2` has taken it through global route only
-  (setup +25.4 ps, no overflow beyond 1.1's, `runs/r12_release.rst`).
-- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. Seven draws
-  on the R12 layout all passed and together cover 173 windows, 48 of the 67 that hold ECO wires, counted from
-  the window clips (`runs/r12_release.rst`); the rest of the die and 19 windows of ECO wiring have not been seen
-  by the deck.
+- The sharpening unit's stage gates (about 0.27 mW, 1.7% of the energy) were written and left out: with them the
+  mutant draw lands on bit 0 of a blue low product, which the locked vectors cannot show because every blue gain
+  in them is even (block specification, section Power).
+- The streaming interval saved 8.4%, against 13.5% over the whole workload: while the pipe is full most stage gates
+  stay open.
+- The new gated branches brought 410 more hold cells and 225 more SLVT cells than 1.2 (0.09 mW in all); no path
+  was traced.
+- The SLVT and hold-cell growth of 1.1 is now traced to the router's repair at global route, which sized cells on
+  paths that already met and padded hold beyond the flow's margin; neither was needed, and the part that could go
+  draws about 0.06 mW (`runs/r13_release.rst`, estimates on the 1.1 layout with its wires unchanged). The repair
+  settings were left as they are, and 1.3 has 1,423 SLVT and 2,954 hold cells from the same pass.
+- The spare buffers and inverter pairs have never been used for repair. No spare of 1.3 is used, and a fix that
+  needs a core register must now move a spare flop's clock pin from `ring_clk` to a `clk` leaf in metal.
+- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. R13's draw and eight
+  seeded draws (seeds 11 to 18) on the R13 layout all passed and together cover 183 windows, counted from the
+  window clips (`runs/r13_release.rst`). Of the 147 never seen, 80 lie mostly over the SRAMs and 67 over
+  standard-cell rows, most along the south edge and in the north-east corner.
 - The keep-away at the block's edges (integration notes) comes from the layout and the kit's rules; no top-level
   run has placed anything against the block.
-- Setup at TT and FF fell by 31 and 24 ps at 1.1 against 1.0, on functional-mode paths into a scan output whose
-  chain end moved (`runs/r11_release.rst`); hold repair placed 200 more cells and repair 667 more SLVT cells at
-  1.1, neither traced further.
-- One mutant of the draw survives in control logic (the core reset of a flag in the mesh fetch), which 400 resets at
-  different times showed to be unobservable at the ports; four more survive over all modules, each analysed in the
-  block specification, section Verification. The draw of 1.2 holds no mutant in the new logic; one that reverses
-  bit 5's priority cannot be told apart, since its event and its clear never meet.
+- The `rtl` check rests 443 of 36,606 compare points, in the demosaic's chroma estimate, on random runs; `equiv`
+  proves every point against synthesis.
+- Five mutants of the draw survive, the same as in 1.2, one in control logic (the core reset of a flag in the mesh
+  fetch, unobservable at the ports in 400 resets at different times); each is analysed in the block specification,
+  section Verification.
 - Power, the IR drop and every path through an SRAM rest on the kit's typical-only macro views and are estimates.
+  Glitch power is not counted.
 
 ## Using the repository
 
@@ -128,33 +153,33 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`)
-and the regeneration check of the test vectors, then both again for release 1.2 on the patched copy
-(`signoff/ldc_eco.toml`), and the flow from synthesis through placement with its constraint and floorplan checks,
-the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the placed DEF.
-It took 12 minutes on 8 threads in a clean clone with an empty home folder (commit 6015315, which records release 1.2).
+It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`),
+the regeneration check of the test vectors, and the flow from synthesis through placement with its constraint and
+floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the
+placed DEF. It took 15 minutes on 8 threads in a clean clone with an empty home folder (commit 6540259), on a
+machine shared with other runs.
 
 | Command | Result |
 |---|---|
 | `make bench` | every testbench run in Verilator (`make -C tb simulator` runs them in the simulator) |
 | `make vectors` | the reference model's self-test and the regeneration check of `tests/cases/` |
 | `make model` | the Murphi models of the patch file's protocol (about 12 minutes; needs the Debian package `rumur`) |
-| `make synth`, `floorplan`, `place`, `cts`, `route`, `finish`, `eco` | the layout flow of release 1.1 stage by stage, in `build/flow/` |
-| `make release-1.2` | release 1.2: the 1.1 layout, its digest check and the metal ECO, in `build/flow-1.2/` |
-| `make spin-1.2` | the flow on the new RTL through global route, the start of the next all-layer spin |
-| `make signoff` | the whole sign-off run on the 1.2 layout (`signoff/ldc_eco.toml`), the project's own sign-off scripts, `make view-compare` and the ECO reports |
-| `make signoff-1.1` | the same for the 1.1 layout with its own configuration (`signoff/ldc.toml`) |
-| `make handoff-1.2`, `make handoff` | GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, a standalone SDC for each mode and corner, pin order, M7 blockage and spare report, of 1.2 and of 1.1 |
-| `make signoff-scripts-1.2`, `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order, scan enable setup, hand-off SDC read, every shape against the outline, spare-cell report, floorplan and chain check |
-| `make eco-reports-1.2` | the masks that changed, the nets that the router moved, and the timing of every register on the new flop's clock leaf |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish`, `eco` | the layout flow stage by stage, in `build/flow/` |
+| `make signoff` | the whole sign-off run (`signoff/ldc.toml`), after `make start-1.2`, with the project's own sign-off scripts and `make view-compare` |
+| `make start-1.2` | release 1.2 rebuilt at cc7f831 in `build/release-1.2`, checked against its digests: the start of the frozen interface check |
+| `make handoff` | GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, a standalone SDC for each mode and corner, pin order, M7 blockage and spare report |
+| `make signoff-scripts` | scan shift simulation, four-state reset check, SLVT share, M7 reservation, pin order, scan enable setup, hand-off SDC read, every shape against the outline, spare-cell report, floorplan and chain check |
+| `make power-report` | the breakdown of a sign-off run's power (`POWER_SIGNOFF`, default `build/signoff/ldc`) by unit, class, threshold voltage and clock gate |
+| `make stream-power` | sign-off's power check on the workload's streaming interval alone, found by a probe in RTL simulation |
 | `make view-compare` | a few arcs of each Liberty view beside flat timing of the final netlist at its corner |
-| `make pictures-1.2`, `make picture`, `make floorplan-picture` | the placement coloured by unit and the routed layout, of 1.2 and of 1.1 |
+| `make picture`, `make floorplan-picture` | the routed layout, and the placement coloured by unit |
 | `make equivalence` | the equivalence proof of the placed netlist against the RTL |
-| `make digests-1.2`, `make digests` | SHA-256 of the final DEF and GDS; with `RELEASE_DIGESTS=FILE`, compared with a release's |
+| `make digests` | SHA-256 of the final DEF and GDS; with `RELEASE_DIGESTS=FILE`, compared with a release's |
 
 Tools needed: the machine's `signoff` command (version 1.6d), which is the project's sign-off; OpenROAD-flow-scripts
-with the ASAP7 platform; OpenROAD; Verilator 5; Python 3 with numpy and the klayout module. The synthesis, place-and-route, simulation and
-equivalence tools, with their versions and the steps that each runs, are listed in `tools/README.rst`.
+with the ASAP7 platform; OpenROAD; Verilator 5; git (for `make start-1.2`); Python 3 with numpy and the klayout
+module. The synthesis, place-and-route, simulation and equivalence tools, with their versions and the steps that
+each runs, are listed in `tools/README.rst`.
 
 The block is flat, so flat timing across a hierarchy does not apply.
 
