@@ -1,115 +1,0 @@
-include = "signoff/ldc.limits.toml"
-design = "build/flow-1.2/design.json"
-
-# Release 1.2: the metal ECO on the layout of release 1.1, judged against the patched RTL and the
-# synthesis of it.
-[vars]
-flow = "build/flow-1.2"
-base = "build/flow"
-
-[files]
-synth = "$flow/synth/ldc.v"
-def = "$flow/ldc_final.def"
-gds = "$flow/ldc_final.gds"
-
-# FROZEN
-# Against the final layout of release 1.1. The netlist and the logic change by design, so they are not
-# kept. The clock tree is kept but for the spare flop that moves from the core tree to the ring tree.
-# M1 is left out of the layers although its mask does not change: the new VIA12s land on the M1 pins of
-# the used spares, and the comparison counts a via on its lower layer.
-[frozen]
-start = "$base/ldc_final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-layers = ["M8", "M9", "V7", "V8"]
-except = ["spare_g106_flop"]
-reason = "a metal-only change on the spares of release 1.1; spare_g106_flop becomes the ring-domain register OUTPUT_RANGE_ERROR, so its clock pin moves from a core leaf to a ring_clk leaf"
-
-# ECO TARGETS
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# MACROS
-# The kit's views stand, with our own simulation models.
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-# CROSSINGS
-# Every crossing is inside the configuration transfer. Each flag passes a two-flop synchronizer
-# (ldc_sync), and the held words are taken only on an enable that follows from one of them.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
-reason = "asynchronous port resets, each through its own two-flop reset synchronizer (ldc_reset_sync)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.start_request_core", "u_config_sync.recovery_flag", "u_config_sync.core_reset_flag",
-  "u_config_sync.mesh_written", "u_config_sync.status_request", "u_config_sync.busy_flag",
-  "u_config_sync.mesh_open_flag"]
-to = ["u_config_sync.u_sync_start_request.stage1", "u_config_sync.u_sync_recovery_flag.stage1",
-  "u_config_sync.u_sync_core_reset.stage1", "u_config_sync.u_sync_mesh_written.stage1",
-  "u_config_sync.u_sync_status_request.stage1", "u_config_sync.u_sync_busy.stage1",
-  "u_config_sync.u_sync_mesh_open.stage1"]
-reason = "core-domain request, acknowledge and state levels into the ring domain, each held until its answer returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.start_answer", "u_config_sync.recovery_echo", "u_config_sync.ring_reset_flag",
-  "u_config_sync.mesh_request", "u_config_sync.hold_request", "u_config_sync.status_taken"]
-to = ["u_config_sync.u_sync_start_answer.stage1", "u_config_sync.u_sync_recovery_echo.stage1",
-  "u_config_sync.u_sync_ring_reset.stage1", "u_config_sync.u_sync_mesh_request.stage1",
-  "u_config_sync.u_sync_hold.stage1", "u_config_sync.u_sync_status_taken.stage1"]
-reason = "ring-domain request, acknowledge and state levels into the core domain, each held until its answer returns"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.held_shadow", "u_config_sync.held_armed"]
-to = ["u_config_sync.cfg", "u_config_sync.start_armed"]
-reason = "shadow set and arm bit held in the ring domain from the start request until its answer; the core copies them on start_copy, which follows from u_sync_start_answer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.held_mesh_address", "u_config_sync.held_mesh_data"]
-to = ["u_config_sync.mesh_write_address", "u_config_sync.mesh_write_data"]
-reason = "staged mesh word held in the ring domain while mesh_request is raised; the core takes it on mesh_take, which follows from u_sync_mesh_request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.status_held"]
-to = ["u_config_sync.status_word"]
-reason = "status events held in the core domain while status_request is raised; the ring takes them on status_take, which follows from u_sync_status_request"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# POWER
-# Macro powers for the drop analysis come from the limits. The block's supply pins are its M9
-# straps, which is where the top's grid feeds it, so the drop analysis needs no sources of its own.
