@@ -156,8 +156,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`),
 the regeneration check of the test vectors, and the flow from synthesis through placement with its constraint and
 floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the
-placed DEF. It took 15 minutes on 8 threads in a clean clone with an empty home folder (commit 6540259), on a
-machine shared with other runs.
+placed DEF. It took 10 minutes on 8 threads in a clean clone with an empty home folder (commit 8bf535f, which records
+release 1.3).
 
 | Command | Result |
 |---|---|
