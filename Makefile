@@ -25,7 +25,7 @@ space := $(subst ,, )
 
 .PHONY: all ci synth floorplan place cts route global-route finish eco handoff picture floorplan-picture signoff \
   signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
-  check-constraints views ir-estimate equivalence-jobs clean bench vectors model FORCE
+  check-constraints views ir-estimate equivalence-jobs clean bench vectors bench-probes model FORCE
 all: flow-ci
 
 include tools/tools.mk
@@ -298,6 +298,12 @@ bench:
 
 vectors:
 	$(MAKE) -C tb vectors
+
+# Each bug of tb/probes.tsv is planted in a copy of the RTL, and the run named beside it must fail.
+# PROBE_ARGS=--cases DIR --expect pass shows that earlier vectors miss them.
+PROBE_ARGS ?=
+bench-probes:
+	python3 scripts/bench_probes.py --build $(BUILD)/probes --jobs 2 --jobs-per-build 4 $(PROBE_ARGS)
 
 # The Murphi models take about twelve minutes, so they stay outside CI.
 model:
