@@ -5,7 +5,7 @@ module ldc_tb;
 
   // SIZES
   localparam int MAX_STRIPES = 32;
-  localparam int MAX_RAW     = 32768;
+  localparam int MAX_RAW     = 131072;    // the tallest stripe of tallmesh alone has 66,048 beats
   localparam int MAX_RGB     = 131072;
   localparam int MESH_WORDS  = 221;
   localparam int MAX_ERRORS  = 10;
