@@ -14,6 +14,9 @@ MASK = (1 << 64) - 1
 GOLDEN = 0x9E3779B97F4A7C15
 MIX1 = 0xBF58476D1CE4E5B9
 MIX2 = 0x94D049BB133111EB
+FIELD_MAX = 32767
+FIELD_MIN = -32768
+TALLEST = 12 * 256                  # Y0 + HEIGHT <= 12 * 2^(5 + CELL) at CELL 3, below the 4094 of HEIGHT
 
 
 # RANDOM NUMBERS
@@ -233,6 +236,20 @@ def case_widths():
         stripe(config(16, 16, 16 * size - 16, bottom, 0, 2, (0x100, 0x120, 0x100), 32)),
         stripe(config(256, 16, 0, bottom, 0, 3, (0x140, 0x100, 0x0C0), 32, (0, 254))),
     ]
+
+    # The x fields swing from +127.996 to -128 px across one mesh cell at CELL 3 and two at CELL 2, under
+    # mesh rows that the CELL 0 stripes never read. Each stripe starts on the swing's first mesh column, where
+    # the accumulator, the interpolated value, the column difference and the start pass's products need every
+    # bit that a legal mesh can ask of them.
+    mesh[6:8, 10, 0::2] = FIELD_MAX
+    mesh[6:8, 11, 0::2] = FIELD_MIN
+    mesh[9:11, 12, 0::2] = FIELD_MAX
+    mesh[9:11, 13, 0::2] = FIELD_MIN
+    mesh[9:11, 14, 0::2] = FIELD_MAX
+    stripes += [
+        stripe(config(256, 8, 10 * 256, 6 * 256, 3, 0, (0x100, 0x100, 0x100), 32)),
+        stripe(config(256, 8, 12 * 128, 9 * 128, 2, 1, (0x100, 0x100, 0x100), 32)),
+    ]
     return dict(seed=103, mesh=mesh, stripes=stripes)
 
 
@@ -255,6 +272,12 @@ def case_tallmesh():
     stripes = [
         stripe(config(64, 48, 480, 0, 1, 0, (0x100, 0x100, 0x100), 64)),
         stripe(config(64, 48, 896, 12 * 64 - 48, 1, 0, (0x100, 0x100, 0x100), 64)),
+        # The tallest legal stripe, which only CELL 3 allows. At 172 pixels its 66,048 beats reach bit 16 of the
+        # beat count, and its output range of 16 pixels keeps it as short as a 16-wide stripe. The walk
+        # crosses a mesh column on odd pixels.
+        stripe(config(172, TALLEST, 3 * 256 - 11, 0, 3, 0, (0x100, 0x100, 0x100), 64, (0, 16))),
+        # HEIGHT 0x286 sets the bits that no other stripe sets
+        stripe(config(16, 0x286, 9 * 64 - 7, 12 * 64 - 0x286, 1, 2, (0x100, 0x100, 0x100), 64)),
     ]
     return dict(seed=105, mesh=mesh, stripes=stripes)
 
@@ -307,6 +330,19 @@ def case_narrow():
     stripes = [stripe(config(width, 8, 36 + width, 40, 0, 0, (0x100, 0x100, 0x100), 24))
                for width in (28, 32, 36, 40, 44)]
     stripes += [stripe(config(36, 8, 300, 200, cell, cell, (0x100, 0x100, 0x100), 24)) for cell in (1, 2, 3)]
+
+    # odd first columns: the walk crosses a mesh column at CELL 0, 2 and 3, and starts on a cell's last
+    # pixel at CELL 1
+    odd_starts = ((161, 72, 0, 1), (383, 264, 1, 2), (613, 520, 2, 3), (1005, 1040, 3, 0))
+    stripes += [stripe(config(36, 8, x0, y0, cell, bayer, (0x100, 0x100, 0x100), 24))
+                for x0, y0, cell, bayer in odd_starts]
+
+    # the first stripe of a frame at the reset CELL, which starts on a mesh column
+    stripes.append(stripe(config(36, 8, 0, 0, 3, 0, (0x100, 0x100, 0x100), 24)))
+
+    # Sources 40 rows below the whole walk on the first row, so the row window starts capped at 15 block rows
+    mesh[8:10, 14:16, 1::2] = 40 * 256
+    stripes.append(stripe(config(16, 40, 14 * 256, 8 * 256, 3, 0, (0x100, 0x100, 0x100), 24)))
     return dict(seed=110, mesh=mesh, stripes=stripes)
 
 
@@ -421,6 +457,76 @@ def vertical_extremes(mesh, cfg):
     return displacement[:, :, 1::2].min() / 256, displacement[:, :, 1::2].max() / 256
 
 
+def signed_bits(low, high):
+    # two's complement width that holds every value from low to high
+    return max(int(low).bit_length() + 1 if low >= 0 else int(~low).bit_length() + 1,
+               int(high).bit_length() + 1 if high >= 0 else int(~high).bit_length() + 1)
+
+
+def mesh_unit_values(vertical, cfg):
+    # The mesh unit's intermediate values over one stripe, in the RTL's order of work: V at the fetched mesh
+    # columns, their column differences, the start pass's two weight-digit products, and D with its rounding
+    # offsets (the stepping accumulator) with the lattice position taken from it.
+    shift = cfg.shift
+    size = 1 << shift
+    walk_first, walk_end = cfg.walk_pairs
+    x_start = cfg.x0 + 2 * walk_first
+    x_end = cfg.x0 + 2 * walk_end
+    first = x_start >> shift
+    last = ((x_end - 1) >> shift) + 1
+    fx0 = x_start & (size - 1)
+    colour = model.colour_map(cfg.bayer, 2, cfg.height)
+    fields = np.stack([2 * colour, 2 * colour + 1], axis=2).reshape(cfg.height, 4)
+    rows = np.arange(cfg.height)[:, None]
+    fetched = np.stack([vertical[rows, column, fields] for column in range(first, last + 1)], axis=2)
+    difference = fetched[:, :, 1:] - fetched[:, :, :-1]
+
+    weight = size - fx0 - np.array([0, 0, 1, 1])[None, :]
+    operand = -difference[:, :, 0]
+    low = operand * (weight & 15)
+    high = np.where(weight == 256, operand * 16, operand * ((weight >> 4) & 15))
+
+    rounding = (1 << (2 * shift - 1)) + (1 << (2 * shift + 3))
+    columns = x_start + np.arange(x_end - x_start)
+    mesh_column = columns >> shift
+    fx = columns & (size - 1)
+    site = (columns - x_start) & 1
+    site_fields = fields[:, 2 * site][:, :, None] + np.array([0, 1])
+    left = vertical[rows[:, :, None], mesh_column[None, :, None], site_fields]
+    right = vertical[rows[:, :, None], mesh_column[None, :, None] + 1, site_fields]
+    accumulator = left * (size - fx)[None, :, None] + right * fx[None, :, None] + rounding
+    lattice = accumulator >> (2 * shift + 4)
+    return dict(interpolated=fetched, difference=difference, low_product=low, high_product=high,
+                accumulator=accumulator, lattice=lattice)
+
+
+def mesh_unit_widths(mesh, cfg):
+    vertical = model.vertical_interpolation(mesh, cfg.cell, cfg.y0 + np.arange(cfg.height))
+    return {key: signed_bits(value.min(), value.max()) for key, value in mesh_unit_values(vertical, cfg).items()}
+
+
+def legal_widths(cell):
+    # the same values at the limits of a 16-bit field, with every weight that a stripe can start on
+    shift = 5 + cell
+    size = 1 << shift
+    rounding = (1 << (2 * shift - 1)) + (1 << (2 * shift + 3))
+    difference = (FIELD_MAX - FIELD_MIN) * size
+    extremes = dict(interpolated=(FIELD_MIN * size, FIELD_MAX * size),
+                    difference=(-difference, difference),
+                    low_product=(-15 * difference, 15 * difference),
+                    high_product=(-(size >> 4) * difference, (size >> 4) * difference),
+                    accumulator=(FIELD_MIN * size * size + rounding, FIELD_MAX * size * size + rounding))
+    extremes["lattice"] = tuple(value >> (2 * shift + 4) for value in extremes["accumulator"])
+    return {key: signed_bits(*value) for key, value in extremes.items()}
+
+
+def last_pixel_pairs(cfg):
+    # pairs whose odd site is the first pixel of the next mesh cell
+    walk_first, walk_end = cfg.walk_pairs
+    even = cfg.x0 + 2 * np.arange(walk_first, walk_end)
+    return int(np.count_nonzero((even & ((1 << cfg.shift) - 1)) == (1 << cfg.shift) - 1))
+
+
 def check_intent(name, data, results):
     stats = [result.stats for result in results]
     expects = [result.expect for result in results]
@@ -430,6 +536,11 @@ def check_intent(name, data, results):
         for key in ("left_clamps", "right_clamps", "top_clamps", "bottom_clamps"):
             if not sum(s[key] for s in stats):
                 problems.append(f"no {key}")
+        for cell in (2, 3):
+            reached = [mesh_unit_widths(data["mesh"], r.config) for r in results if r.config.cell == cell]
+            best = {key: max((widths[key] for widths in reached), default=0) for key in legal_widths(cell)}
+            if best != legal_widths(cell):
+                problems.append(f"CELL {cell} mesh unit widths {best}, legal fields need {legal_widths(cell)}")
         if ranges[1] != (1, 128) or ranges[3] != (0, 127):
             problems.append(f"256-wide output ranges {ranges[1]} and {ranges[3]}")
         if any(e & model.WINDOW_CLAMP for e in expects):
@@ -448,6 +559,15 @@ def check_intent(name, data, results):
                 last.out_start + last.out_width) // 2):
             problems.append(f"stripe 5 output range {ranges[4]} is not one that the clamps change")
     if name == "tallmesh":
+        configs = [result.config for result in results]
+        tallest = [cfg for cfg in configs if cfg.height == TALLEST and cfg.cell == 3
+                   and cfg.block_rows * cfg.block_columns >= 1 << 16
+                   and cfg.output_pairs[1] - cfg.output_pairs[0] <= 8]
+        if not tallest:
+            problems.append(f"no stripe of {TALLEST} rows with 65,536 beats or more and eight output pairs")
+        height_bits = np.bitwise_or.reduce([cfg.height for cfg in configs])
+        if height_bits & 0xE86 != 0xE86:
+            problems.append(f"HEIGHT bits {height_bits:#x} leave some of 1, 2, 7, 9, 10 and 11 clear")
         for result in results:
             low, high = vertical_extremes(data["mesh"], result.config)
             if max(abs(low), abs(high)) <= 13:
@@ -486,6 +606,22 @@ def check_intent(name, data, results):
         for number, result in enumerate(results):
             if result.config.width > 44 or stale_steps(data["mesh"], result.config):
                 problems.append(f"stripe {number + 1} is wider than 44 or repeats a mesh step")
+        configs = [result.config for result in results]
+        walk_starts = [(cfg, cfg.x0 + 2 * cfg.walk_pairs[0]) for cfg in configs]
+        for cell in range(4):
+            if not any(cfg.cell == cell and start & 1 and last_pixel_pairs(cfg) for cfg, start in walk_starts):
+                problems.append(f"no walk at CELL {cell} from an odd column onto a mesh column")
+        if not any(start & ((1 << cfg.shift) - 1) == (1 << cfg.shift) - 1 for cfg, start in walk_starts):
+            problems.append("no walk that starts on the last pixel of a mesh cell")
+        if not any(cfg.cell == 3 and start % 256 == 0 for cfg, start in walk_starts):
+            problems.append("no CELL 3 walk that starts on a mesh column")
+        capped = []
+        for cfg in configs:
+            vertical = model.vertical_interpolation(data["mesh"], cfg.cell, cfg.y0 + np.arange(cfg.height))
+            first = model.row_window(vertical, cfg).source_low[0] >> 1
+            capped.append(first > WINDOW_BLOCK_ROWS - 1 and cfg.block_rows > WINDOW_BLOCK_ROWS)
+        if not any(capped):
+            problems.append("no first row whose low block row lies beyond the window's 15")
     if name == "victim_in_flight":
         counts = victim_search.count_in_flight(data["mesh"], [result.config for result in results])
         if not all(counts):
