@@ -944,7 +944,7 @@ Verification
 * The reference model (``model/``) defines every output bit and writes the bench's vectors; CI regenerates
   them and compares byte for byte.
 * The top-level bench (``tb/``) was written from this specification and the interface specification. Its
-  twelve runs take about 10 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run
+  twelve runs take about 16 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run
   measures 1.937 pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the
   others cover back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes,
   unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp
@@ -956,8 +956,9 @@ Verification
   a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two
   cycles earlier, and distinct victims in one cycle. The last one fired on a copy whose row start opened one
   block row early.
-* Sign-off's coverage check passes (100% of lines, 99.1% of branches), and its mutants check catches 26 of 30 over
-  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 to R10). Of the survivors, one is
+* Sign-off's coverage check passes (100% of lines, and 99.1% of branches up to 1.3, 100% from 1.3.1 in run
+  R14), and its mutants check catches 26 of 30 over all modules and 19 of 20 in control logic, with one more
+  proved equivalent (runs R8 to R10). Of the survivors, one is
   provably equivalent (a bit of the resampler's product that cannot change the rounded result), three change only
   the victim order, a repeated mesh write of the same word, or reads of the row store that no output uses, and
   one removes the core reset of the mesh fetch's second-word flag. That flag is used only under a row that starts
@@ -981,6 +982,12 @@ Verification
   synthesized and routed netlists, with the same ten errors, and passes on 1.2 (run R12). With the reset value
   of ``OUTPUT`` every armed stripe narrower than 256 sets the bit, so the expected status of 32 stripes in nine
   earlier cases gained it; no pixel changed.
+* Release 1.3.1 adds stripes at the limits of the geometry and the mesh fields, with the RTL of 1.3 (run R14).
+  ``narrow`` gains walks that start on an odd column at every ``CELL``, so that the odd site of a pair opens the
+  next mesh cell, and a ``CELL`` 3 stripe at X0 = 0, whose start pass takes a weight of 256. ``widths`` gains x
+  fields that swing from +127.996 to -128 px at ``CELL`` 2 and 3, on which each value of the mesh unit needs every
+  bit that a legal mesh can ask of it. ``tallmesh`` gains the tallest legal stripe, 3,072 rows at ``CELL`` 3 with
+  66,048 beats. Bugs planted in a copy of the RTL (``tb/probes.tsv``) that the 1.3 vectors pass fail these runs.
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.
