@@ -121,3 +121,7 @@ $(REPORTS)/ir_estimate.rpt: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
 	LDC_ODB=$< LDC_SDC=$(SDC) LDC_LIMITS=signoff/$(TOP).limits.toml PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 	@grep -h "^Net \|Percentage drop\|^Total  " $@
+
+# SPEED STUDY
+# Run B of the speed study lets repair swap to SLVT without a power price (tools/slvt_free.tcl).
+STUDY_SLVT_FREE = PRE_FLOORPLAN_TCL=$(CURDIR)/tools/slvt_free.tcl
