@@ -30,6 +30,7 @@ all: flow-ci
 
 include tools/tools.mk
 include releases.mk
+include study.mk
 
 # CONTENT STAMPS
 # A stamp changes only when the content of its inputs changes, so a stage runs again only then. The

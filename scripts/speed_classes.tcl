@@ -1,0 +1,286 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+set stage $::env(LDC_STUDY_STAGE)
+load_design $stage.odb $stage.sdc
+if {$stage ne "3_place"} {
+  set_propagated_clock [all_clocks]
+}
+
+# Wires come from extraction where the stage has it, else from global routes, else from placement.
+if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+  set wires extraction
+} elseif {$stage eq "5_1_grt"} {
+  read_guides $::env(RESULTS_DIR)/route.guide
+  set wires global_routing
+  estimate_parasitics -global_routing
+} else {
+  set wires placement
+  estimate_parasitics -placement
+}
+
+set block [ord::get_db_block]
+set report [open $::env(LDC_STUDY_REPORT) w]
+set period [expr {[get_property [get_clocks clk] period]}]
+puts $report "stage $stage, core period [format %.1f $period] ps, wires from $wires"
+
+proc ps {value} {
+  format %.1f $value
+}
+
+# CELLS
+# The population of the SLVT share: every standard cell but taps, fill and decap cells, without macros.
+set cells 0
+set slvt 0
+set hold_cells 0
+set masters {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_SPACER CORE_WELLTAP}} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_cells
+  }
+  dict set masters [string map {\\ {}} [$inst getName]] [$master getName]
+}
+puts $report [format "cells %d, SLVT %d (%.2f%%), hold cells %d" $cells $slvt [expr {100.0 * $slvt / $cells}] $hold_cells]
+
+# PATH CLASSES
+# The first rule that a path matches names its class. Start and end are instance names, or port names.
+set classes {
+  crossing       "clock crossing bound"
+  port           "port path, functional"
+  scan_port      "port path, scan"
+  sram_read      "SRAM read"
+  sram_write     "SRAM write"
+  gate_enable    "clock-gate enable"
+  lookup         "lookup loop"
+  sample_read    "patch-file sample read"
+  patch_other    "patch file, other"
+  sharpen_mult   "sharpening multiplier"
+  sharpen_other  "sharpening, other"
+  resampler      "resampler products"
+  mesh           "mesh interpolation and stepping"
+  other          "other"
+}
+
+proc owner {pin} {
+  if {[get_property $pin is_port]} {
+    return [list port [get_full_name $pin]]
+  }
+  set inst [get_cells -of_objects $pin]
+  list [get_property $inst ref_name] [get_full_name $inst]
+}
+
+proc unit_of {name} {
+  if {[regexp {^(u_[a-z0-9_]+)\.} $name -> unit]} {
+    return $unit
+  }
+  return "top"
+}
+
+proc class_of {path_end} {
+  set start_clock [get_property $path_end startpoint_clock]
+  set end_clock [get_property $path_end endpoint_clock]
+  lassign [owner [get_property $path_end startpoint]] start_cell start
+  lassign [owner [get_property $path_end endpoint]] end_cell end
+  if {$start_clock ne "" && $end_clock ne "" && [get_name $start_clock] ne [get_name $end_clock]} {
+    return crossing
+  }
+  if {$start_cell eq "port" || $end_cell eq "port"} {
+    if {[string match scan_* $start] || [string match scan_* $end]} {
+      return scan_port
+    }
+    return port
+  }
+  if {[string match fake* $start_cell]} {
+    return sram_read
+  }
+  if {[string match fake* $end_cell]} {
+    return sram_write
+  }
+  if {[string match ICG* $end_cell]} {
+    return gate_enable
+  }
+  if {[string match u_patch_file.* $end]} {
+    if {[regexp {^u_patch_file\.(u_lookup\.|head|back|credits|pair_ready|window_low_prev)} $start]} {
+      return lookup
+    }
+    if {[string match u_patch_file.sample* $end]} {
+      return sample_read
+    }
+    return patch_other
+  }
+  if {[string match u_sharpen.* $end]} {
+    if {[string match u_sharpen.p1_product* $end] || [string match u_sharpen.gain* $start]} {
+      return sharpen_mult
+    }
+    return sharpen_other
+  }
+  if {[string match u_resampler* $end]} {
+    return resampler
+  }
+  if {[string match u_mesh.* $end]} {
+    return mesh
+  }
+  return other
+}
+
+# Logic depth counts the cells between the launching register or port and the endpoint. Cell delay
+# holds the launch arc, wire delay every net arc.
+proc path_profile {path_end} {
+  set depth 0
+  set cell_delay 0.0
+  set wire_delay 0.0
+  set previous_inst ""
+  set previous_arrival ""
+  set first ""
+  foreach point [get_property $path_end points] {
+    set pin [get_property $point pin]
+    set arrival [get_property $point arrival]
+    set inst_name [expr {[get_property $pin is_port] ? "" : [get_full_name [get_cells -of_objects $pin]]}]
+    if {$previous_arrival ne ""} {
+      set step [expr {$arrival - $previous_arrival}]
+      if {$inst_name ne "" && $inst_name eq $previous_inst} {
+        set cell_delay [expr {$cell_delay + $step}]
+        if {$first ne $inst_name} {
+          incr depth
+        }
+      } else {
+        set wire_delay [expr {$wire_delay + $step}]
+      }
+    } else {
+      set first $inst_name
+    }
+    set previous_inst $inst_name
+    set previous_arrival $arrival
+  }
+  list $depth $cell_delay $wire_delay
+}
+
+# SETUP AT SS
+# One path to every endpoint, failing or not, so that each class and unit shows its worst path.
+set failing {}
+set totals {}
+set worst {}
+set units {}
+set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
+  -unique_paths_to_endpoint]
+set failing_ends 0
+foreach path_end $ends {
+  set slack [get_property $path_end slack]
+  set class [class_of $path_end]
+  lassign [owner [get_property $path_end endpoint]] end_cell end
+  set unit [expr {$end_cell eq "port" ? "ports" : [unit_of $end]}]
+  set negative [expr {min($slack, 0.0)}]
+  incr failing_ends [expr {$slack < 0}]
+  dict incr failing $class [expr {$slack < 0}]
+  dict set totals $class [expr {[dict exists $totals $class] ? [dict get $totals $class] + $negative : $negative}]
+  if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
+    dict set worst $class [list $slack $path_end]
+  }
+  if {![dict exists $units $unit]} {
+    dict set units $unit [list 0 0.0 $slack]
+  }
+  lassign [dict get $units $unit] count total least
+  dict set units $unit [list [expr {$count + ($slack < 0)}] [expr {$total + $negative}] [expr {min($least, $slack)}]]
+}
+
+puts $report "setup at SS: WNS [ps [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
+  TNS [ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, $failing_ends failing endpoints"
+
+puts $report "\nsetup at SS by class"
+puts $report [format "%-32s %8s %10s %10s %6s %9s %9s  %s" class failing "TNS (ps)" "worst" depth "cell" "wire" "worst path"]
+foreach {class label} $classes {
+  set count [expr {[dict exists $failing $class] ? [dict get $failing $class] : 0}]
+  set total [expr {[dict exists $totals $class] ? [dict get $totals $class] : 0.0}]
+  if {![dict exists $worst $class]} {
+    puts $report [format "%-32s %8d %10s %10s" $label $count [ps $total] "no path"]
+    continue
+  }
+  lassign [dict get $worst $class] slack path_end
+  lassign [path_profile $path_end] depth cell_delay wire_delay
+  lassign [owner [get_property $path_end startpoint]] -> start
+  lassign [owner [get_property $path_end endpoint]] -> end
+  puts $report [format "%-32s %8d %10s %10s %6d %9s %9s  %s -> %s" $label $count [ps $total] [ps $slack] \
+    $depth [ps $cell_delay] [ps $wire_delay] $start $end]
+}
+
+puts $report "\nsetup at SS by unit of the endpoint"
+puts $report [format "%-20s %8s %10s %10s" unit failing "TNS (ps)" "WNS (ps)"]
+foreach unit [lsort [dict keys $units]] {
+  lassign [dict get $units $unit] count total least
+  puts $report [format "%-20s %8d %10s %10s" $unit $count [ps $total] [ps $least]]
+}
+
+# HOLD
+foreach scene {fast slow} {
+  set hold_ends [find_timing_paths -path_delay min -scenes $scene -group_path_count 1000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint -slack_max 0]
+  set total 0.0
+  set least 0.0
+  foreach path_end $hold_ends {
+    set slack [get_property $path_end slack]
+    set total [expr {$total + $slack}]
+    set least [expr {min($least, $slack)}]
+  }
+  set worst_hold [lindex [find_timing_paths -path_delay min -scenes $scene -group_path_count 1] 0]
+  lassign [owner [get_property $worst_hold startpoint]] -> start
+  lassign [owner [get_property $worst_hold endpoint]] -> end
+  puts $report "hold at $scene: worst [ps [get_property $worst_hold slack]] ps, TNS [ps $total] ps,\
+    [llength $hold_ends] failing endpoints; worst path $start -> $end"
+}
+
+# RESIZED CELLS
+# The placement's masters and slacks stand in a table written on the placed database. A cell counts as
+# resized when its master changed, and as on a path that met when its worst slack at placement was not
+# negative.
+set table $::env(LDC_STUDY_PLACED_CELLS)
+if {$stage eq "3_place"} {
+  set out [open $table w]
+  set written 0
+  foreach inst [get_cells *] {
+    set name [string map {\\ {}} [get_full_name $inst]]
+    if {![dict exists $masters $name]} continue
+    set least ""
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+      set slack [get_property $pin slack_max]
+      if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+      set least [expr {$least eq "" ? $slack : min($least, $slack)}]
+    }
+    puts $out "$name\t[dict get $masters $name]\t[expr {$least eq "" ? "none" : $least}]"
+    incr written
+  }
+  close $out
+  # Timing and database names must meet for every cell, or later counts would quietly fall short.
+  if {$written != $cells} {
+    error "placed cell table holds $written of $cells cells"
+  }
+} else {
+  set placed [open $table r]
+  set resized 0
+  set resized_met 0
+  set to_slvt 0
+  set to_slvt_met 0
+  while {[gets $placed line] >= 0} {
+    lassign [split $line \t] name master slack
+    if {![dict exists $masters $name]} continue
+    set now [dict get $masters $name]
+    if {$now eq $master} continue
+    incr resized
+    set met [expr {$slack eq "none" || $slack >= 0}]
+    incr resized_met $met
+    if {[string match *_SL $now] && ![string match *_SL $master]} {
+      incr to_slvt
+      incr to_slvt_met $met
+    }
+  }
+  close $placed
+  puts $report "cells resized since placement: $resized, $resized_met of them on paths that met at placement;\
+    $to_slvt to SLVT, $to_slvt_met of them on paths that met"
+}
+
+close $report
+puts "speed classes written to $::env(LDC_STUDY_REPORT)"
