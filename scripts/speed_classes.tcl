@@ -18,6 +18,8 @@ if {[file exists $::env(RESULTS_DIR)/$stage.spef]} {
   estimate_parasitics -placement
 }
 
+report_opt_config
+
 set block [ord::get_db_block]
 set report [open $::env(LDC_STUDY_REPORT) w]
 set period [expr {[get_property [get_clocks clk] period]}]
@@ -169,6 +171,9 @@ set units {}
 set ends [find_timing_paths -path_delay max -scenes slow -group_path_count 1000000 -endpoint_path_count 1 \
   -unique_paths_to_endpoint]
 set failing_ends 0
+set near {}
+set near_ends 0
+set near_margin [expr {0.05 * $period}]
 foreach path_end $ends {
   set slack [get_property $path_end slack]
   set class [class_of $path_end]
@@ -177,6 +182,8 @@ foreach path_end $ends {
   set negative [expr {min($slack, 0.0)}]
   incr failing_ends [expr {$slack < 0}]
   dict incr failing $class [expr {$slack < 0}]
+  dict incr near $class [expr {$slack < $near_margin}]
+  incr near_ends [expr {$slack < $near_margin}]
   dict set totals $class [expr {[dict exists $totals $class] ? [dict get $totals $class] + $negative : $negative}]
   if {![dict exists $worst $class] || $slack < [lindex [dict get $worst $class] 0]} {
     dict set worst $class [list $slack $path_end]
@@ -189,24 +196,39 @@ foreach path_end $ends {
 }
 
 puts $report "setup at SS: WNS [ps [sta::time_sta_ui [sta::worst_slack_cmd max]]] ps,\
-  TNS [ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, $failing_ends failing endpoints"
+  TNS [ps [sta::time_sta_ui [sta::total_negative_slack_cmd max]]] ps, $failing_ends failing endpoints,\
+  $near_ends under [ps $near_margin] ps"
 
 puts $report "\nsetup at SS by class"
-puts $report [format "%-32s %8s %10s %10s %6s %9s %9s  %s" class failing "TNS (ps)" "worst" depth "cell" "wire" "worst path"]
+puts $report [format "%-32s %8s %10s %6s %10s %6s %9s %9s  %s" class failing "TNS (ps)" near "worst" depth "cell" "wire" \
+  "worst path"]
 foreach {class label} $classes {
   set count [expr {[dict exists $failing $class] ? [dict get $failing $class] : 0}]
   set total [expr {[dict exists $totals $class] ? [dict get $totals $class] : 0.0}]
+  set close [expr {[dict exists $near $class] ? [dict get $near $class] : 0}]
   if {![dict exists $worst $class]} {
-    puts $report [format "%-32s %8d %10s %10s" $label $count [ps $total] "no path"]
+    puts $report [format "%-32s %8d %10s %6d %10s" $label $count [ps $total] $close "no path"]
     continue
   }
   lassign [dict get $worst $class] slack path_end
   lassign [path_profile $path_end] depth cell_delay wire_delay
   lassign [owner [get_property $path_end startpoint]] -> start
   lassign [owner [get_property $path_end endpoint]] -> end
-  puts $report [format "%-32s %8d %10s %10s %6d %9s %9s  %s -> %s" $label $count [ps $total] [ps $slack] \
+  puts $report [format "%-32s %8d %10s %6d %10s %6d %9s %9s  %s -> %s" $label $count [ps $total] $close [ps $slack] \
     $depth [ps $cell_delay] [ps $wire_delay] $start $end]
 }
+
+set paths [open $::env(LDC_STUDY_PATHS) w]
+foreach {class label} $classes {
+  if {![dict exists $worst $class]} continue
+  set path_end [lindex [dict get $worst $class] 1]
+  puts $paths "== $label"
+  close $paths
+  report_checks -from [get_property $path_end startpoint] -to [get_property $path_end endpoint] -scenes slow \
+    -format full_clock_expanded -fields {fanout capacitance slew} -digits 1 >> $::env(LDC_STUDY_PATHS)
+  set paths [open $::env(LDC_STUDY_PATHS) a]
+}
+close $paths
 
 puts $report "\nsetup at SS by unit of the endpoint"
 puts $report [format "%-20s %8s %10s %10s" unit failing "TNS (ps)" "WNS (ps)"]
@@ -234,52 +256,61 @@ foreach scene {fast slow} {
 }
 
 # RESIZED CELLS
-# The placement's masters and slacks stand in a table written on the placed database. A cell counts as
-# resized when its master changed, and as on a path that met when its worst slack at placement was not
-# negative.
-set table $::env(LDC_STUDY_PLACED_CELLS)
-if {$stage eq "3_place"} {
-  set out [open $table w]
-  set written 0
-  foreach inst [get_cells *] {
-    set name [string map {\\ {}} [get_full_name $inst]]
-    if {![dict exists $masters $name]} continue
-    set least ""
-    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
-      set slack [get_property $pin slack_max]
-      if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-      set least [expr {$least eq "" ? $slack : min($least, $slack)}]
-    }
-    puts $out "$name\t[dict get $masters $name]\t[expr {$least eq "" ? "none" : $least}]"
-    incr written
+# Each stage writes a table of its cells' masters and worst setup slacks, and compares itself with the
+# table of the stage before. A cell counts as resized when its master changed, and as on a path that met
+# when its worst slack at the stage before was not negative. The earlier slack is the one that the
+# repair of this stage started from, as far as the stages' wire estimates agree.
+set out [open $::env(LDC_STUDY_TABLE) w]
+set written 0
+foreach inst [get_cells *] {
+  set name [string map {\\ {}} [get_full_name $inst]]
+  if {![dict exists $masters $name]} continue
+  set least ""
+  foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+    set least [expr {$least eq "" ? $slack : min($least, $slack)}]
   }
-  close $out
-  # Timing and database names must meet for every cell, or later counts would quietly fall short.
-  if {$written != $cells} {
-    error "placed cell table holds $written of $cells cells"
-  }
-} else {
-  set placed [open $table r]
-  set resized 0
-  set resized_met 0
-  set to_slvt 0
-  set to_slvt_met 0
-  while {[gets $placed line] >= 0} {
+  puts $out "$name\t[dict get $masters $name]\t[expr {$least eq "" ? "none" : $least}]"
+  incr written
+}
+close $out
+# Timing and database names must meet for every cell, or the counts below would quietly fall short.
+if {$written != $cells} {
+  error "cell table holds $written of $cells cells"
+}
+
+set previous $::env(LDC_STUDY_PREVIOUS)
+if {$previous ne ""} {
+  set margin [expr {0.05 * $period}]
+  set counts [dict create resized 0 met 0 ample 0 up 0 down 0 to_slvt 0 to_slvt_met 0 to_lvt 0]
+  set table [open $previous r]
+  while {[gets $table line] >= 0} {
     lassign [split $line \t] name master slack
     if {![dict exists $masters $name]} continue
     set now [dict get $masters $name]
     if {$now eq $master} continue
-    incr resized
     set met [expr {$slack eq "none" || $slack >= 0}]
-    incr resized_met $met
-    if {[string match *_SL $now] && ![string match *_SL $master]} {
-      incr to_slvt
-      incr to_slvt_met $met
+    dict incr counts resized
+    dict incr counts met $met
+    dict incr counts ample [expr {$slack eq "none" || $slack >= $margin}]
+    set was_slvt [string match *_SL $master]
+    set is_slvt [string match *_SL $now]
+    if {$is_slvt && !$was_slvt} {
+      dict incr counts to_slvt
+      dict incr counts to_slvt_met $met
+    } elseif {$was_slvt && !$is_slvt} {
+      dict incr counts to_lvt
+    } elseif {[regexp {x([0-9p]+)_} $master -> before] && [regexp {x([0-9p]+)_} $now -> after]} {
+      dict incr counts [expr {[string map {p .} $after] > [string map {p .} $before] ? "up" : "down"}]
     }
   }
-  close $placed
-  puts $report "cells resized since placement: $resized, $resized_met of them on paths that met at placement;\
-    $to_slvt to SLVT, $to_slvt_met of them on paths that met"
+  close $table
+  dict with counts {
+    puts $report "cells resized since [regsub {^cells_} [file rootname [file tail $previous]] {}]: $resized, $met of them on paths that met\
+      there and $ample with [ps $margin] ps or more; $to_slvt to SLVT ($to_slvt_met on paths that met), $to_lvt back\
+      to LVT, $up sized up and $down down within their threshold"
+  }
 }
 
 close $report
