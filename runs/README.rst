@@ -151,6 +151,16 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,259 with macros, 52.8%
      - ``r13_release.rst``, ``r13_digests.txt``, ``r12_power.rst``
+   * - R14
+     - 329fb9a (flows), 73eaff1 (class reports)
+     - timing study at 833 ps, runs A and B through the ECO stage on the flow's extraction, no sign-off
+     - +23.1 A, +53.2 B (flow, SS)
+     - 0
+     - +9.8 A, +10.0 B (flow, FF)
+     - none short of tracks (1 and 52 edges over the adjusted capacity)
+     - 0 router violations
+     - 16,562 A, 16,573 B with macros after detailed routing (R13: 16,400 there), 53%
+     - ``r14_speed_study.rst``
 
 .. figure:: r13_floorplan.png
 
