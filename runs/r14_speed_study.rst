@@ -77,7 +77,7 @@ Both runs went through synthesis, floorplan, placement with its repair, the cloc
 8 threads. The tree stage took 30 s in A and 34 s in B. ``make speed-study`` (``study.mk``) builds both runs
 and writes ``build/study-a/study`` and ``build/study-b/study``. Run A was first built by hand with the make
 command that the target issues, and the target then found it up to date but for the GDS merge. Run B was
-built by the target. A second ``make speed-study STUDY_NAME=repro`` in empty folders is listed at the end.
+built by the target. A second run of the target in empty folders gave the same layouts (section Reproduction).
 
 The class reports (``scripts/speed_classes.tcl``) time one path to every endpoint at SS on each stage's
 database, and each stage counts the cells whose master changed since the stage before. For R13 the same
@@ -585,6 +585,20 @@ pins, latency or rate to close in the flow. What it does need:
 
 Of the RTL fixes, moving the tag write out of the lookup loop is the one that would matter for a faster
 grade still, because that loop held the most near endpoints at both 833 and 770 ps.
+
+Reproduction
+------------
+
+``make speed-study STUDY_NAME=repro`` at 73eaff1, in empty build folders, took 14 minutes for both runs on the
+shared machine. It gave the same synthesized netlist, the same final DEF and GDS and the same class reports at
+every stage as runs A and B:
+
+.. code-block:: text
+
+   3e78be1c29a591c4c807e18de99d6364557f77ee294b0869215786901f528678  A, ldc_final.def
+   d8acafaf9d7670af1e458ee809a7fc364ee05ef22348f29e16414b067dbc8e4f  A, ldc_final.gds
+   e120c3921b51e4d694bcb53f1790e9a282307f1b894dfd0721fa25a8eb64cd6d  B, ldc_final.def
+   b64bab8807288a922693a0f788b33fdb6629838d94ae3298cf730fa6f9669345  B, ldc_final.gds
 
 Not run or not checked
 ----------------------
