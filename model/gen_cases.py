@@ -1,4 +1,5 @@
 import argparse
+import dataclasses
 import sys
 from pathlib import Path
 
@@ -240,12 +241,14 @@ def case_configs():
     mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
     half = config(32, 16, 40, 300, 1)
     # Stripe 5 asks for OUT_START 23 and OUT_WIDTH 6, which the clamps turn into columns 16 to 31.
+    # The armed gains are odd, and together they set every bit of each channel, so that each bit stuck at 0
+    # changes some output pixel.
     stripes = [
-        stripe(config(32, 16, 448, 8, 0, 0, (0x100, 0x100, 0x100), 0, (8, 16))),
-        stripe(config(32, 16, 1600, 1200, 2, 1, (0x1C0, 0x0E0, 0x200), 200, (4, 20))),
+        stripe(config(32, 16, 448, 8, 0, 0, (0x0D7, 0xA01, 0x17B), 0, (8, 16))),
+        stripe(config(32, 16, 1600, 1200, 2, 1, (0x32B, 0x4F5, 0x885), 200, (4, 20))),
         stripe(config(32, 16, 100, 50, 1, 3, (0x080, 0x100, 0x300), 17, (10, 16)), flags=0),
         model.Stripe(model.FLAG_HALF, half.words()[0:2] + (0, 0, 0, 0, 0)),
-        stripe(config(32, 16, 3000, 200, 3, 2, (0x155, 0xFFF, 0x0AA), 255, (23, 6))),
+        stripe(config(32, 16, 3000, 200, 3, 2, (0xC05, 0x30B, 0x6A5), 255, (23, 6))),
     ]
     return dict(seed=104, mesh=mesh, stripes=stripes)
 
@@ -421,6 +424,42 @@ def vertical_extremes(mesh, cfg):
     return displacement[:, :, 1::2].min() / 256, displacement[:, :, 1::2].max() / 256
 
 
+def gain_reach(data, results):
+    # Per channel over the armed stripes: the union of the gains, the output pixels whose scaled value is above
+    # 8,191, and per gain bit the most output beats of one stripe that change when that bit is stuck at 0.
+    # the raw stripes are drawn again, in the order that generate() draws them
+    random = Random(data["seed"])
+    raws = [raw_stripe(random, cfg.width, cfg.height) for cfg, _ in model.active_configs(data["stripes"])]
+    fields = ("gain_r", "gain_g", "gain_b")
+    union = [0, 0, 0]
+    scaled_high = [0, 0, 0]
+    changed = np.zeros((3, 12), dtype=np.int64)
+    mesh = data["mesh"]
+    for item, result, raw in zip(data["stripes"], results, raws):
+        if item.flags & model.FLAG_MESH2:
+            mesh = data["mesh2"]
+        if not item.flags & model.FLAG_ARM or item.flags & model.FLAG_HALF:
+            continue
+        cfg = result.config
+        neutral = dataclasses.replace(cfg, gain_r=0x100, gain_g=0x100, gain_b=0x100, sharpen=0)
+        mosaic = model.resample(raw, model.stripe_geometry(mesh, cfg, check_stepping=False))
+        walk_first, _ = cfg.walk_pairs
+        first, end = cfg.output_pairs
+        output = slice(2 * (first - walk_first), 2 * (end - walk_first))
+        channels = model.demosaic_sharpen(mosaic, neutral)[0:3]
+        for channel, field in enumerate(fields):
+            gain = getattr(cfg, field)
+            union[channel] |= gain
+            scaled_high[channel] += int(np.count_nonzero((channels[channel][:, output] * gain + 128) >> 8 > 8191))
+            for bit in range(12):
+                if gain >> bit & 1:
+                    stuck = dataclasses.replace(cfg, **{field: gain & ~(1 << bit)})
+                    beats, _, _ = model.run_stripe(mesh, stuck, raw, check_stepping=False)
+                    count = sum(beat != other for beat, other in zip(result.beats, beats))
+                    changed[channel, bit] = max(changed[channel, bit], count)
+    return union, scaled_high, changed
+
+
 def check_intent(name, data, results):
     stats = [result.stats for result in results]
     expects = [result.expect for result in results]
@@ -447,6 +486,18 @@ def check_intent(name, data, results):
         if last.out_start <= last.width - 16 or last.out_width >= 16 or ranges[4] == (last.out_start // 2, (
                 last.out_start + last.out_width) // 2):
             problems.append(f"stripe 5 output range {ranges[4]} is not one that the clamps change")
+        armed = [result.config for item, result in zip(data["stripes"], results)
+                 if item.flags & model.FLAG_ARM and not item.flags & model.FLAG_HALF]
+        if any(not getattr(cfg, field) & 1 for cfg in armed for field in ("gain_r", "gain_g", "gain_b")):
+            problems.append("an armed gain is even")
+        union, scaled_high, changed = gain_reach(data, results)
+        for channel, colour in enumerate(("red", "green", "blue")):
+            if union[channel] != 0xFFF or not scaled_high[channel]:
+                problems.append(f"{colour} gains set bits {union[channel]:03x} and scale {scaled_high[channel]} "
+                                f"pixels above 8,191")
+            weak = [bit for bit in range(12) if changed[channel, bit] < 8]
+            if weak:
+                problems.append(f"{colour} gain bits {weak} stuck at 0 change fewer than 8 beats of any stripe")
     if name == "tallmesh":
         for result in results:
             low, high = vertical_extremes(data["mesh"], result.config)
