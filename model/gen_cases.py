@@ -6,6 +6,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ldc_cycles as cycles  # noqa: E402
 import ldc_model as model  # noqa: E402
 import victim_search  # noqa: E402
 
@@ -216,10 +217,13 @@ def case_workload():
 
 
 def case_small():
-    mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
+    # Red and blue sit two block columns and two block rows to either side of green, so the sites of a pair
+    # often miss twice in one bank. Stripe 1 has a margin pair at both ends of a row, stripe 2 at the right only.
+    # The stripes are tall, so that the back-pressure run reaches many row ends with no output credit left.
+    mesh = build_mesh(1, radial(-6.4, 0.8, -0.8, red_offset=(8.0, 4.0), blue_offset=(-8.0, -4.0)))
     stripes = [
-        stripe(config(64, 32, 64, 32, 1, 0, (0x180, 0x100, 0x140), 48)),
-        stripe(config(64, 32, 896, 704, 1, 3, (0x120, 0x0F0, 0x1C0), 128)),
+        stripe(config(64, 96, 64, 32, 1, 0, (0x180, 0x100, 0x140), 48, (8, 48))),
+        stripe(config(64, 64, 896, 672, 1, 3, (0x120, 0x0F0, 0x1C0), 128, (0, 40))),
     ]
     return dict(seed=102, mesh=mesh, stripes=stripes)
 
@@ -424,6 +428,20 @@ def vertical_extremes(mesh, cfg):
     return displacement[:, :, 1::2].min() / 256, displacement[:, :, 1::2].max() / 256
 
 
+def fill_stalls(mesh, configs):
+    # pairs and cycles of fill stalls (a second miss in one bank, or a bank that the input claims) per stripe,
+    # from the cycle model with the output always ready
+    pipe = cycles.Pipe(victim_search.ENTRIES)
+    counts = []
+    beat = 0
+    for cfg in configs:
+        before = pipe.counters.stall_bank + pipe.counters.stall_claim
+        work = cycles.stripe_work(mesh, cfg)
+        beat = pipe.run_stripe(work, beat)
+        counts.append((len(work.pairs), pipe.counters.stall_bank + pipe.counters.stall_claim - before))
+    return counts
+
+
 def gain_reach(data, results):
     # Per channel over the armed stripes: the union of the gains, the output pixels whose scaled value is above
     # 8,191, and per gain bit the most output beats of one stripe that change when that bit is stuck at 0.
@@ -498,6 +516,17 @@ def check_intent(name, data, results):
             weak = [bit for bit in range(12) if changed[channel, bit] < 8]
             if weak:
                 problems.append(f"{colour} gain bits {weak} stuck at 0 change fewer than 8 beats of any stripe")
+    if name == "small":
+        configs = [result.config for result in results]
+        margins = [(cfg.walk_pairs[0] < first, end < cfg.walk_pairs[1]) for cfg, (first, end) in zip(configs, ranges)]
+        if (True, True) not in margins or not any(left != right for left, right in margins):
+            problems.append(f"margin pairs at the left and right ends of the rows, per stripe: {margins}")
+        margin_pairs = sum(cfg.height * (left + right) for cfg, (left, right) in zip(configs, margins))
+        if margin_pairs < 200:
+            problems.append(f"only {margin_pairs} margin pairs in output rows")
+        for number, (pairs, stalls) in enumerate(fill_stalls(data["mesh"], configs)):
+            if 3 * stalls < pairs:
+                problems.append(f"stripe {number + 1} has {stalls} fill stalls in {pairs} pairs")
     if name == "tallmesh":
         for result in results:
             low, high = vertical_extremes(data["mesh"], result.config)
