@@ -1995,7 +1995,7 @@ module ldc_tb;
       "core_reset": begin
         case_name = "small";
         raw_gap_pct = 60;
-        rgb_ready_pct = 80;
+        rgb_ready_pct = 50;
       end
       "ring_reset": begin
         case_name = "small";
