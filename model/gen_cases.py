@@ -1,10 +1,12 @@
 import argparse
+import dataclasses
 import sys
 from pathlib import Path
 
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
+import ldc_cycles as cycles  # noqa: E402
 import ldc_model as model  # noqa: E402
 import victim_search  # noqa: E402
 
@@ -218,10 +220,13 @@ def case_workload():
 
 
 def case_small():
-    mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
+    # Red and blue sit two block columns and two block rows to either side of green, so the sites of a pair
+    # often miss twice in one bank. Stripe 1 has a margin pair at both ends of a row, stripe 2 at the right only.
+    # The stripes are tall, so that the back-pressure run reaches many row ends with no output credit left.
+    mesh = build_mesh(1, radial(-6.4, 0.8, -0.8, red_offset=(8.0, 4.0), blue_offset=(-8.0, -4.0)))
     stripes = [
-        stripe(config(64, 32, 64, 32, 1, 0, (0x180, 0x100, 0x140), 48)),
-        stripe(config(64, 32, 896, 704, 1, 3, (0x120, 0x0F0, 0x1C0), 128)),
+        stripe(config(64, 96, 64, 32, 1, 0, (0x180, 0x100, 0x140), 48, (8, 48))),
+        stripe(config(64, 64, 896, 672, 1, 3, (0x120, 0x0F0, 0x1C0), 128, (0, 40))),
     ]
     return dict(seed=102, mesh=mesh, stripes=stripes)
 
@@ -257,12 +262,14 @@ def case_configs():
     mesh = build_mesh(1, radial(-6.4, 0.8, -0.8))
     half = config(32, 16, 40, 300, 1)
     # Stripe 5 asks for OUT_START 23 and OUT_WIDTH 6, which the clamps turn into columns 16 to 31.
+    # The armed gains are odd, and together they set every bit of each channel, so that each bit stuck at 0
+    # changes some output pixel.
     stripes = [
-        stripe(config(32, 16, 448, 8, 0, 0, (0x100, 0x100, 0x100), 0, (8, 16))),
-        stripe(config(32, 16, 1600, 1200, 2, 1, (0x1C0, 0x0E0, 0x200), 200, (4, 20))),
+        stripe(config(32, 16, 448, 8, 0, 0, (0x0D7, 0xA01, 0x17B), 0, (8, 16))),
+        stripe(config(32, 16, 1600, 1200, 2, 1, (0x32B, 0x4F5, 0x885), 200, (4, 20))),
         stripe(config(32, 16, 100, 50, 1, 3, (0x080, 0x100, 0x300), 17, (10, 16)), flags=0),
         model.Stripe(model.FLAG_HALF, half.words()[0:2] + (0, 0, 0, 0, 0)),
-        stripe(config(32, 16, 3000, 200, 3, 2, (0x155, 0xFFF, 0x0AA), 255, (23, 6))),
+        stripe(config(32, 16, 3000, 200, 3, 2, (0xC05, 0x30B, 0x6A5), 255, (23, 6))),
     ]
     return dict(seed=104, mesh=mesh, stripes=stripes)
 
@@ -526,6 +533,55 @@ def last_pixel_pairs(cfg):
     even = cfg.x0 + 2 * np.arange(walk_first, walk_end)
     return int(np.count_nonzero((even & ((1 << cfg.shift) - 1)) == (1 << cfg.shift) - 1))
 
+def fill_stalls(mesh, configs):
+    # pairs and cycles of fill stalls (a second miss in one bank, or a bank that the input claims) per stripe,
+    # from the cycle model with the output always ready
+    pipe = cycles.Pipe(victim_search.ENTRIES)
+    counts = []
+    beat = 0
+    for cfg in configs:
+        before = pipe.counters.stall_bank + pipe.counters.stall_claim
+        work = cycles.stripe_work(mesh, cfg)
+        beat = pipe.run_stripe(work, beat)
+        counts.append((len(work.pairs), pipe.counters.stall_bank + pipe.counters.stall_claim - before))
+    return counts
+
+
+def gain_reach(data, results):
+    # Per channel over the armed stripes: the union of the gains, the output pixels whose scaled value is above
+    # 8,191, and per gain bit the most output beats of one stripe that change when that bit is stuck at 0.
+    # the raw stripes are drawn again, in the order that generate() draws them
+    random = Random(data["seed"])
+    raws = [raw_stripe(random, cfg.width, cfg.height) for cfg, _ in model.active_configs(data["stripes"])]
+    fields = ("gain_r", "gain_g", "gain_b")
+    union = [0, 0, 0]
+    scaled_high = [0, 0, 0]
+    changed = np.zeros((3, 12), dtype=np.int64)
+    mesh = data["mesh"]
+    for item, result, raw in zip(data["stripes"], results, raws):
+        if item.flags & model.FLAG_MESH2:
+            mesh = data["mesh2"]
+        if not item.flags & model.FLAG_ARM or item.flags & model.FLAG_HALF:
+            continue
+        cfg = result.config
+        neutral = dataclasses.replace(cfg, gain_r=0x100, gain_g=0x100, gain_b=0x100, sharpen=0)
+        mosaic = model.resample(raw, model.stripe_geometry(mesh, cfg, check_stepping=False))
+        walk_first, _ = cfg.walk_pairs
+        first, end = cfg.output_pairs
+        output = slice(2 * (first - walk_first), 2 * (end - walk_first))
+        channels = model.demosaic_sharpen(mosaic, neutral)[0:3]
+        for channel, field in enumerate(fields):
+            gain = getattr(cfg, field)
+            union[channel] |= gain
+            scaled_high[channel] += int(np.count_nonzero((channels[channel][:, output] * gain + 128) >> 8 > 8191))
+            for bit in range(12):
+                if gain >> bit & 1:
+                    stuck = dataclasses.replace(cfg, **{field: gain & ~(1 << bit)})
+                    beats, _, _ = model.run_stripe(mesh, stuck, raw, check_stepping=False)
+                    count = sum(beat != other for beat, other in zip(result.beats, beats))
+                    changed[channel, bit] = max(changed[channel, bit], count)
+    return union, scaled_high, changed
+
 
 def check_intent(name, data, results):
     stats = [result.stats for result in results]
@@ -558,6 +614,29 @@ def check_intent(name, data, results):
         if last.out_start <= last.width - 16 or last.out_width >= 16 or ranges[4] == (last.out_start // 2, (
                 last.out_start + last.out_width) // 2):
             problems.append(f"stripe 5 output range {ranges[4]} is not one that the clamps change")
+        armed = [result.config for item, result in zip(data["stripes"], results)
+                 if item.flags & model.FLAG_ARM and not item.flags & model.FLAG_HALF]
+        if any(not getattr(cfg, field) & 1 for cfg in armed for field in ("gain_r", "gain_g", "gain_b")):
+            problems.append("an armed gain is even")
+        union, scaled_high, changed = gain_reach(data, results)
+        for channel, colour in enumerate(("red", "green", "blue")):
+            if union[channel] != 0xFFF or not scaled_high[channel]:
+                problems.append(f"{colour} gains set bits {union[channel]:03x} and scale {scaled_high[channel]} "
+                                f"pixels above 8,191")
+            weak = [bit for bit in range(12) if changed[channel, bit] < 8]
+            if weak:
+                problems.append(f"{colour} gain bits {weak} stuck at 0 change fewer than 8 beats of any stripe")
+    if name == "small":
+        configs = [result.config for result in results]
+        margins = [(cfg.walk_pairs[0] < first, end < cfg.walk_pairs[1]) for cfg, (first, end) in zip(configs, ranges)]
+        if (True, True) not in margins or not any(left != right for left, right in margins):
+            problems.append(f"margin pairs at the left and right ends of the rows, per stripe: {margins}")
+        margin_pairs = sum(cfg.height * (left + right) for cfg, (left, right) in zip(configs, margins))
+        if margin_pairs < 200:
+            problems.append(f"only {margin_pairs} margin pairs in output rows")
+        for number, (pairs, stalls) in enumerate(fill_stalls(data["mesh"], configs)):
+            if 3 * stalls < pairs:
+                problems.append(f"stripe {number + 1} has {stalls} fill stalls in {pairs} pairs")
     if name == "tallmesh":
         configs = [result.config for result in results]
         tallest = [cfg for cfg in configs if cfg.height == TALLEST and cfg.cell == 3
