@@ -272,3 +272,69 @@ It held five faults, each fixed in the request before the work.
      - No new timing exception in 1.3.
      - sign-off ``exceptions`` in run R13: 15 exceptions, as in 1.2, and the excepted endpoints compared with 1.2's
        932
+
+Bench review of release 1.3
+---------------------------
+
+The bench of release 1.3, the decoded vectors of its twelve cases (armed stripes and mesh words) and the RTL were
+read for values, geometry and interleavings that no run exercises, by a reader with no part in the bench. Nothing
+was simulated in that review. We checked each finding against the decoded 1.3 vectors, and each held. Release
+1.3.1 closes them with the RTL and layout of 1.3. Every fix planted the bug that the finding names in a copy of
+the RTL (``tb/probes.tsv``, ``make bench-probes``), and the run named below failed on it while the 1.3 vectors
+passed (run R15).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Every X0 is a multiple of 4, so no walk starts on an odd column and no ``CELL`` 3 walk starts on a mesh
+       column. ``site_last_pixel`` stuck at 0, or a start weight of 256 read as 0, passes every run, while the
+       first stripe of a real frame (X0 = 0, reset ``CELL``) takes that weight.
+     - serious
+     - ``narrow`` gains four stripes with odd walk starts, one per ``CELL``, and a ``CELL`` 3 stripe at X0 = 0;
+       ``window`` gains three stripes at odd X0 and Y0 on cells of 32, 64 and 128 pixels. The branch coverage of
+       the stepper's odd-site path and the start pass's weight-256 arm, missed in 1.3, is now reached.
+     - bench ``widths`` and ``window``; probes ``last_pixel_stuck_0``, ``weight_256_as_0``
+   * - B2
+     - The tallest stripe has 256 rows, so ``HEIGHT`` bits 9 to 11 are never set and the row and beat counters
+       never use their high bits. Bit 8 of the input's row counter stuck at 0, or a row compare narrowed to
+       8 bits, passes.
+     - serious
+     - ``tallmesh`` gains a 172 x 3072 stripe at ``CELL`` 3 (the largest height that ``Y0 + HEIGHT <= 3072``
+       allows, 66,048 beats) and a 16 x 646 stripe, so every ``HEIGHT`` bit is set; ``window`` gains stripes of
+       2,064 and 2,200 rows. The bench's raw beat store grows to 131,072 beats.
+     - bench ``tallmesh`` and ``window``; probes ``input_row_bit8_stuck_0``, ``row_gate_compare_8_bits``
+   * - B3
+     - Red gains stay at or below 0x1C0 and blue at or below 0x200, so red bits 1, 3 and 9 to 11 and blue bits 0, 2,
+       10 and 11 are never 1, and only one green stripe scales a value above 8,191. A red gain bit 9 stuck at 0, or
+       an upper gain digit cut to three bits, passes, on the multiplier of R13's worst setup path.
+     - serious
+     - The three armed stripes of ``configs`` take odd gains that set every bit of each channel, up to 0xC05
+       (red), 0xA01 (green) and 0x885 (blue), with values above 8,191 in every channel.
+     - bench ``configs`` and ``reset_handover``; probes ``gain_red_bit9_stuck``, ``gain_red_digit_3bit``,
+       ``gain_blue_bit0_stuck``
+   * - B4
+     - Large displacements stand only at ``CELL`` 0, so at ``CELL`` 2 and 3 the mesh unit's interpolated value,
+       column difference, start products and stepping accumulator stay 3 to 6 bits short of what legal fields
+       need. A retiming that cuts any of them by a bit passes.
+     - serious
+     - ``widths`` gains 256-wide stripes at ``CELL`` 2 and 3 that start on a mesh column whose x fields are
+       +127.996 px beside a column of -128 px. Each width is reached, except the high product's top bit, which no
+       legal mesh needs.
+     - bench ``widths``; probes ``accumulator_32_bits``, ``interpolated_23_bits``, ``difference_24_bits``,
+       ``high_product_28_bits``
+   * - B5
+     - Only the back-pressure and core reset runs lower ``rgb_ready``, both on the small case with the full output
+       range, so no margin pair ever meets zero credits. A credit hold that lets the first pair after a margin
+       pair pass at zero credits overwrites an output FIFO entry unseen.
+     - serious
+     - The small case's stripes cut their output ranges on both ends and on one end, and its red and blue
+       sources stand apart from green so fills stall densely. The core reset run's ``rgb_ready`` falls from 80%
+       to 50%, so that its reset still lands with the output FIFO holding beats.
+     - bench ``backpressure`` and ``core_reset``; probes ``credit_after_margin``, ``credit_after_margin_reset``
