@@ -746,11 +746,13 @@ own commit. Every one passed with 100% of lines and 99.1% of branches, 26 of 30 
 and 19 of 20 in control logic, the same five survivors as release 1.2 (section Verification), and the reset check.
 
 The same stage gates on the sharpening unit (598 flops, about 0.27 mW) were written and left out. With them the
-mutant draw moved onto an inverted bit 0 of the blue low product in the sharpening unit's first stage, which no run
-of the locked bench can see, since every blue gain in the test vectors is even; the same mutation on release 1.2's
-RTL passes all twelve runs as well. It would have been a new survivor, 25 of 30 against the bar of 26, and the
-bench cannot gain a test, so the change would have left the mutants bar open for 1.7% of the energy. The goal was
-met without it.
+mutant draw moved onto an inverted bit 0 of the blue low product in the sharpening unit's first stage, which
+sign-off's analysis left undecided, so it counted as a new survivor, 25 of 30 against the bar of 26. The mutant
+is equivalent: bits 5:0 of a low product never carry into the bits that the next stage keeps (section Mutant
+survivors), so no test can catch it, and none of the five survivors of the draw without the gates can be caught
+by a check that follows the specifications either. The change would have left the mutants bar open for 1.7% of
+the energy, and the goal was met without it. The gates come back at the next all-layer spin, not in release
+1.3.1, which keeps the RTL and layout of 1.3.
 
 Result (run R13)
 ^^^^^^^^^^^^^^^^
@@ -957,13 +959,10 @@ Verification
   cycles earlier, and distinct victims in one cycle. The last one fired on a copy whose row start opened one
   block row early.
 * Sign-off's coverage check passes (100% of lines, 99.1% of branches), and its mutants check catches 26 of 30 over
-  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 to R10). Of the survivors, one is
-  provably equivalent (a bit of the resampler's product that cannot change the rounded result), three change only
-  the victim order, a repeated mesh write of the same word, or reads of the row store that no output uses, and
-  one removes the core reset of the mesh fetch's second-word flag. That flag is used only under a row that starts
-  after the reset, whose start clears everything it set: 400 core resets at different times gave port traces
-  equal to the design's. Two survivors of earlier draws now fail on the framing run's immediate status clear and
-  on the third window stripe.
+  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 to R13). Its own analysis
+  leaves the five survivors undecided. Four of them cannot change a port in any cycle, and one changes only the
+  lookup's cycle timing, which neither specification fixes (section Mutant survivors). Two survivors of earlier
+  draws now fail on the framing run's immediate status clear and on the third window stripe.
 * Re-victim while a fill is in flight (section Model checking) is reached by the ``victim_in_flight`` case at the
   end of the ``conflicts`` run, found with the cycle model (``model/victim_search.py``). With 16 entries the
   rotating pointer must pass every other entry within two cycles, so the pairs must fill four blocks a cycle
@@ -984,6 +983,59 @@ Verification
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.
+
+Mutant survivors
+^^^^^^^^^^^^^^^^
+
+Every survivor of sign-off's own draw was run again with all twelve runs and read against the RTL. A mutant in
+the table below with no port effect is one that no legal input can show, so the bench gains no test for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Class
+     - Argument
+   * - ``u_mesh.write_taken`` stuck at 0 (``ldc_mesh.sv``)
+     - no port effect
+     - The staged mesh word is written three times instead of once, each time to the same address with the same
+       data, because ``mesh_write_address`` and ``mesh_write_data`` load only on a take, and the next take waits
+       until ``mesh_written`` falls after a round trip through the ring domain. The repeats need the mesh unit
+       idle and end in the cycle after ``mesh_write_valid`` falls, while a stripe's first mesh read comes at least
+       eight cycles after its start. The two extra ``mesh_write_done`` pulses arrive while ``mesh_written`` is
+       set, which blocks a take, so they change nothing.
+   * - bit 1 of the resampler's vertical product inverted (``ldc_resampler.sv``)
+     - equivalent
+     - In ``top * 32 + product + 512`` the other addends have bits 4:0 at zero, so product bits 4:0 reach the sum
+       with no carry out of bit 4, and the sample takes bits 21:10. Bits 0 to 4 of the product never show.
+   * - read enable of the lower row-store macro held at 1 (``ldc_rf_128x64.sv``)
+     - no port effect
+     - The extra reads fall on the row store's clock edges that carry only a write from the column stage. The
+       column stage loads the read word only on ``read_valid``, which follows a cycle with ``in_valid``, and in
+       that cycle the read is enabled in the design as well.
+   * - ``at_or_after[e] | pointer[i]`` inverted (``ldc_patch_lookup.sv``)
+     - timing only, not caught
+     - The candidates are still ranked once each, so the victims are distinct entries that the pair does not
+       hit, and any such order is legal (section Lookup rules): pixels, flags and status stay the same. The stalls
+       do change: with the draw's own bench build, the ``conflicts`` run takes 81,941 core cycles instead of 81,289. Neither specification
+       fixes the cycle timing beyond the workload's sustained figure, and the workload keeps its 76,328 cycles,
+       so no check that follows them can catch it.
+   * - core reset of ``u_mesh.u_interp.fetch_second`` lost (``ldc_mesh_interp.sv``)
+     - no port effect under a legal reset
+     - During a reset the flag follows ``read_first``, which is low from the second reset cycle on because
+       ``row_active`` is reset. A core reset lasts at least four cycles (interface specification, section Clocks
+       and resets), so the flag is low when it ends. What it moved in the first cycles (``fetch_column``,
+       ``tag1_second``) is read only in a row, and the next stripe start clears it.
+
+The sharpening unit's stage gates, left out of release 1.3 (section Power), move the draw onto an inverted bit 0
+of the blue low product of the first stage, ``p1_product_low``. That mutant is equivalent too. The product is
+unsigned and 18 bits wide, and the next stage forms ``((high << 6) + low + 128) >> 8`` in 30 bits, in which the
+other two addends have bits 5:0 at zero. Bits 5:0 of ``low`` therefore reach the sum with no carry into bit 6,
+and the shift drops them, so no input shows the mutant, whatever the gains. The earlier account, that the vectors
+hide it because every blue gain in them is even, was wrong, and no test can catch the mutant. Sign-off's analysis
+left it undecided, so it would still count as a survivor. Release 1.3.1 keeps the RTL and layout of 1.3, so the
+stage gates come back only at the next all-layer spin, where the draw with them is weighed against the mutant
+bars.
 
 RTL freeze
 ----------

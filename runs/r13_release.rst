@@ -308,3 +308,18 @@ Not checked or left open
   repair at global route only in outline; no path was traced.
 * 147 of the 330 DRC windows, 67 of them over standard cells, were not seen by any of the ten draws.
 * No top-level run has placed anything against the block's edges.
+
+Correction
+----------
+
+The account above of the sharpening mutant is wrong. ``u_sharpen.p1_product_low[90]`` is bit 0 of the unsigned
+18-bit blue low product of pixel 1, and the next stage forms ``((high << 6) + low + 128) >> 8`` in 30 bits. The
+other two addends have bits 5:0 at zero, so bits 5:0 of ``low`` reach the sum with no carry into bit 6 and the
+shift drops them. The mutant changes no output under any input and any gain, odd or even, so it is equivalent and
+not a blind spot of the vectors. Sign-off's analysis left it undecided, which is why it counted as a survivor, and
+no test can catch it. We checked the argument against ``rtl/ldc_sharpen.sv`` and by sweeping every 12-bit sample
+against every 12-bit gain with each of bits 0 to 7 of ``low`` inverted: bits 0 to 5 changed no result, and bits 6
+and 7 changed 2,097,152 and 10,485,760 of the 16,777,216 pairs.
+
+The stage gates stay out of release 1.3.1, which keeps the RTL and layout of 1.3. Their return is weighed at the
+next all-layer spin against the mutant bars (block specification, section Mutant survivors).

@@ -121,8 +121,9 @@ read check, and the timing views compared with flat timing.
 Open or unchecked at 1.3:
 
 - The sharpening unit's stage gates (about 0.27 mW, 1.7% of the energy) were written and left out: with them the
-  mutant draw lands on bit 0 of a blue low product, which the locked vectors cannot show because every blue gain
-  in them is even (block specification, section Power).
+  mutant draw lands on bit 0 of a blue low product, which sign-off leaves undecided and so counts as a survivor.
+  The mutant is equivalent, since that bit never carries into the kept bits, so no test can catch it. The gates
+  come back at the next all-layer spin (block specification, sections Power and Mutant survivors).
 - The streaming interval saved 8.4%, against 13.5% over the whole workload: while the pipe is full most stage gates
   stay open.
 - The new gated branches brought 410 more hold cells and 225 more SLVT cells than 1.2 (0.09 mW in all); no path
