@@ -950,7 +950,7 @@ Verification
   measures 1.937 pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the
   others cover back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes,
   unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp
-  late in a row, the lookup's bank conflicts, mesh writes with ``HOLD`` cleared and set again, framing errors and a
+  late in a row, stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, the lookup's bank conflicts, mesh writes with ``HOLD`` cleared and set again, framing errors and a
   status bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The
   design's assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,

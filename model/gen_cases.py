@@ -270,6 +270,10 @@ def case_window():
         stripe(config(64, 64, 256, 160, 0, 0, (0x100, 0x100, 0x100), 32)),
         stripe(config(256, 64, 1024, 160, 2, 0, (0x100, 0x100, 0x100), 32)),
     ]
+    # Odd X0 and Y0 at cells of 32, 64 and 128 pixels, so that odd sites start a mesh cell, one of them at
+    # the row's first pair
+    stripes += [stripe(config(64, 16, x0, y0, cell, cell + 1, (0x100, 0x100, 0x100), 32))
+                for x0, y0, cell in ((31, 161, 0), (127, 33, 1), (199, 67, 2))]
     return dict(seed=106, mesh=mesh, stripes=stripes)
 
 
@@ -416,6 +420,11 @@ def late_top_clamps(mesh, cfg):
     return count
 
 
+def odd_site_cell_starts(cfg):
+    size = 32 << cfg.cell
+    return sum(1 for pair in range(cfg.width // 2) if (cfg.x0 + 2 * pair + 1) % size == 0)
+
+
 def vertical_extremes(mesh, cfg):
     _, displacement = model.stripe_displacements(mesh, cfg, check_stepping=False)
     return displacement[:, :, 1::2].min() / 256, displacement[:, :, 1::2].max() / 256
@@ -470,6 +479,12 @@ def check_intent(name, data, results):
         late = late_top_clamps(data["mesh"], results[2].config)
         if late < 8 or not expects[2] & model.WINDOW_CLAMP:
             problems.append(f"stripe 3 has {late} rows that clamp at the window's top late in the row")
+        for number, result in enumerate(results[3:], 4):
+            cfg = result.config
+            if cfg.x0 % 2 == 0 or cfg.y0 % 2 == 0 or not odd_site_cell_starts(cfg):
+                problems.append(f"stripe {number} has no odd site that starts a mesh cell")
+        if results[3].config.x0 % (32 << results[3].config.cell) != (32 << results[3].config.cell) - 1:
+            problems.append("stripe 4 does not start its rows on a cell's last pixel")
     if name == "meshwrite" and results[0].beats == results[1].beats:
         problems.append("mesh2 gives the same output")
     if name == "conflicts":
