@@ -73,7 +73,7 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - minor
      - None needed: a fill chosen at t lands at the end of t+2, and every earlier pair reads by then.
      - RTL assertions in the patch file; the pipeline Murphi model; bench ``conflicts``, whose
-       ``victim_in_flight`` case takes 55 entries again while their earlier fill is in flight (cover count,
+       ``victim_in_flight`` case takes 53 entries again while their earlier fill is in flight (cover count,
        and the run fails at zero)
    * - L2
      - A phase of 31.5/32 or more rounds to 32 and must carry into the integer position.
@@ -84,7 +84,9 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - Tags modulo 64 alias the next stripe's rows.
      - minor
      - Every entry is invalidated at stripe end, and entries that leave the window at each row start.
-     - bench ``configs`` (back-to-back stripes)
+     - bench ``conflicts``, whose ``lookup`` case ends with eight short stripes that share tags with the
+       stripe before, and ``widths``; both fail on a copy without the invalidation at stripe end (bench
+       probes), while ``configs`` passes on it
    * - L4
      - The last rows and the demosaic's two-row delay need an end condition.
      - minor

@@ -255,7 +255,7 @@ and confirmed that no entry needs a pin.
   ``workload``, ``window`` and ``tallmesh`` each stop at the watchdog, so these runs hold the rule.
 * Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run ends with the
   ``victim_in_flight`` case, whose mesh stretches every channel so that most sites hold a stripe edge's blocks
-  while near the centre both sites sweep about two block columns a pair. In it 55 fills take an entry whose
+  while near the centre both sites sweep about two block columns a pair. In it 53 fills take an entry whose
   earlier fill is still in flight, each two cycles after the earlier choice, since with 16 entries the pointer
   cannot come back sooner. The patch file counts these fills and fails the run, which passes
   ``+victim_in_flight``, when the count stays zero. Assertions check that each bank's data lands in the victim
@@ -945,14 +945,15 @@ Verification
 
 * The reference model (``model/``) defines every output bit and writes the bench's vectors; CI regenerates
   them and compares byte for byte.
-* The top-level bench (``tb/``) was written from this specification and the interface specification. Its
-  twelve runs take about 10 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run
-  measures 1.937 pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the
-  others cover back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes,
-  unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp
-  late in a row, stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, the lookup's bank conflicts, mesh writes with ``HOLD`` cleared and set again, framing errors and a
-  status bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The
-  design's assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
+* The top-level bench (``tb/``) was written from this specification and the interface specification. Its twelve runs
+  take about 10 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
+  pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the others cover
+  back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes, unarmed starts and
+  shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp late in a row,
+  stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, the lookup's bank conflicts, short stripes
+  whose tags alias the stripe before, mesh writes with ``HOLD`` cleared and set again, framing errors and a status
+  bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The design's
+  assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
   no entry replaced before its last reader, no bank both written and filled in one cycle, every fill reading
   a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two
@@ -967,7 +968,7 @@ Verification
   end of the ``conflicts`` run, found with the cycle model (``model/victim_search.py``). With 16 entries the
   rotating pointer must pass every other entry within two cycles, so the pairs must fill four blocks a cycle
   while hitting the entries just ahead of the pointer. The patch file counts these fills and prints the count at
-  every stripe end: 55 in ``conflicts`` (27 after the case's first stripe) and 0 in the other eleven runs. On a
+  every stripe end: 53 in ``conflicts`` (26 after the case's first stripe) and 0 in the other eleven runs. On a
   copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
   copy that drops a fill landing two cycles after another into the same entry it failed on
   ``fill_lands_at_t2``, while the other eleven runs passed. The count depends on the pipeline's timing, so a

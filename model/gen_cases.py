@@ -303,6 +303,9 @@ def case_lookup():
     mesh = build_mesh(0, lookup_pattern())
     stripes = [stripe(config(128, 32, x0, 64, 0, 0, (0x100, 0x100, 0x100), 16)) for x0 in (0, 4, 8, 12)]
     stripes += [stripe(config(160, 16, 0, y0, 0, 0, (0x100, 0x100, 0x100), 16)) for y0 in (200, 216, 232, 248)]
+    # Short narrow stripes whose tags alias the previous stripe's, so that an entry left valid across a
+    # stripe end would hit with the previous stripe's data
+    stripes += [stripe(config(20, 8, 16 + 32 * k, 8 * k, 0, k % 4, (0x100, 0x100, 0x100), 16)) for k in range(8)]
     return dict(seed=109, mesh=mesh, stripes=stripes)
 
 
@@ -367,6 +370,12 @@ def site_blocks(geometry, y, x):
     rows = (geometry.row_a[y, x], geometry.row_b[y, x])
     columns = (geometry.column_a[y, x] >> 1, geometry.column_b[y, x] >> 1)
     return {(row, column) for row in rows for column in columns}
+
+
+def stripe_blocks(mesh, cfg):
+    geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
+    return {(row % 64, column) for y in range(cfg.height) for x in range(geometry.column_a.shape[1])
+            for row, column in site_blocks(geometry, y, x)}
 
 
 def lookup_pairs(mesh, cfg):
@@ -492,11 +501,15 @@ def check_intent(name, data, results):
         if pairs < 500:
             problems.append(f"only {pairs} pairs with two blocks in one bank")
     if name == "lookup":
-        counts = [lookup_pairs(data["mesh"], result.config) for result in results]
+        counts = [lookup_pairs(data["mesh"], result.config) for result in results[:8]]
         spread = sum(count[0] for count, result in zip(counts, results) if result.config.y0 < 192)
         held = sum(count[1] for count, result in zip(counts, results) if result.config.y0 >= 192)
         if spread < 600 or held < 1000:
             problems.append(f"{spread} spread pairs and {held} held pairs")
+        shared = [len(stripe_blocks(data["mesh"], before.config) & stripe_blocks(data["mesh"], after.config))
+                  for before, after in zip(results[8:], results[9:])]
+        if min(shared, default=0) < 4:
+            problems.append(f"stripes 9 to 16 share only {shared} tags with the stripe before")
     if name == "narrow":
         for number, result in enumerate(results):
             if result.config.width > 44 or stale_steps(data["mesh"], result.config):
