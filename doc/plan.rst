@@ -946,14 +946,15 @@ Verification
 * The reference model (``model/``) defines every output bit and writes the bench's vectors; CI regenerates
   them and compares byte for byte.
 * The top-level bench (``tb/``) was written from this specification and the interface specification. Its twelve runs
-  take about 10 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
+  take about 15 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
   pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the others cover
   back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes, unarmed starts and
   shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp late in a row,
-  stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, the lookup's bank conflicts, short stripes
-  whose tags alias the stripe before, mesh writes with ``HOLD`` cleared and set again, framing errors and a status
-  bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The design's
-  assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
+  stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, a stripe of 2,064 rows, the lookup's bank
+  conflicts, short stripes whose tags alias the stripe before, mesh writes with ``HOLD`` cleared and set again,
+  framing errors and a status bit cleared at once, and each reset alone in mid-traffic with an access in the first
+  cycle after it. The design's assertions start once both resets have acted, and the runs also pass from all-ones
+  and random starts.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
   no entry replaced before its last reader, no bank both written and filled in one cycle, every fill reading
   a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two

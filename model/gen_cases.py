@@ -274,6 +274,8 @@ def case_window():
     # the row's first pair
     stripes += [stripe(config(64, 16, x0, y0, cell, cell + 1, (0x100, 0x100, 0x100), 32))
                 for x0, y0, cell in ((31, 161, 0), (127, 33, 1), (199, 67, 2))]
+    # A narrow stripe of 1,032 block rows sets every bit of the row counts
+    stripes.append(stripe(config(16, 2064, 64, 0, 3, 0, (0x100, 0x100, 0x100), 32)))
     return dict(seed=106, mesh=mesh, stripes=stripes)
 
 
@@ -488,12 +490,14 @@ def check_intent(name, data, results):
         late = late_top_clamps(data["mesh"], results[2].config)
         if late < 8 or not expects[2] & model.WINDOW_CLAMP:
             problems.append(f"stripe 3 has {late} rows that clamp at the window's top late in the row")
-        for number, result in enumerate(results[3:], 4):
+        for number, result in enumerate(results[3:6], 4):
             cfg = result.config
             if cfg.x0 % 2 == 0 or cfg.y0 % 2 == 0 or not odd_site_cell_starts(cfg):
                 problems.append(f"stripe {number} has no odd site that starts a mesh cell")
         if results[3].config.x0 % (32 << results[3].config.cell) != (32 << results[3].config.cell) - 1:
             problems.append("stripe 4 does not start its rows on a cell's last pixel")
+        if results[6].config.height // 2 <= 1024:
+            problems.append(f"stripe 7 has only {results[6].config.height // 2} block rows")
     if name == "meshwrite" and results[0].beats == results[1].beats:
         problems.append("mesh2 gives the same output")
     if name == "conflicts":
