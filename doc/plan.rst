@@ -950,7 +950,7 @@ Verification
   pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the others cover
   back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes, unarmed starts and
   shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp late in a row,
-  stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, a stripe of 2,064 rows, the lookup's bank
+  stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, a stripe of 2,200 rows, the lookup's bank
   conflicts, short stripes whose tags alias the stripe before, mesh writes with ``HOLD`` cleared and set again,
   framing errors and a status bit cleared at once, and each reset alone in mid-traffic with an access in the first
   cycle after it. The design's assertions start once both resets have acted, and the runs also pass from all-ones

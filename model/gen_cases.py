@@ -274,8 +274,9 @@ def case_window():
     # the row's first pair
     stripes += [stripe(config(64, 16, x0, y0, cell, cell + 1, (0x100, 0x100, 0x100), 32))
                 for x0, y0, cell in ((31, 161, 0), (127, 33, 1), (199, 67, 2))]
-    # A narrow stripe of 1,032 block rows sets every bit of the row counts
-    stripes.append(stripe(config(16, 2064, 64, 0, 3, 0, (0x100, 0x100, 0x100), 32)))
+    # A narrow stripe of 1,100 block rows sets every bit of the row counts, and its window passes block row
+    # 1,024 with more than a window of rows still to come in
+    stripes.append(stripe(config(16, 2200, 64, 0, 3, 0, (0x100, 0x100, 0x100), 32)))
     return dict(seed=106, mesh=mesh, stripes=stripes)
 
 
@@ -496,7 +497,7 @@ def check_intent(name, data, results):
                 problems.append(f"stripe {number} has no odd site that starts a mesh cell")
         if results[3].config.x0 % (32 << results[3].config.cell) != (32 << results[3].config.cell) - 1:
             problems.append("stripe 4 does not start its rows on a cell's last pixel")
-        if results[6].config.height // 2 <= 1024:
+        if results[6].config.height // 2 <= 1024 + 2 * WINDOW_BLOCK_ROWS:
             problems.append(f"stripe 7 has only {results[6].config.height // 2} block rows")
     if name == "meshwrite" and results[0].beats == results[1].beats:
         problems.append("mesh2 gives the same output")
