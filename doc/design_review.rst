@@ -26,7 +26,8 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - ``rgb_ready`` seen only through a flop: when it falls under a valid beat, the beat is dropped or sent twice.
      - serious
      - ``rgb_ready`` drives the output register's hold mux and the FIFO pop directly.
-     - bench ``backpressure`` (scoreboard for loss and duplication, hold check)
+     - bench ``backpressure`` (scoreboard for loss and duplication, hold check, and a stall of every stripe's
+       last beat, with nothing queued behind it, which a copy whose ``rgb_valid`` follows the FIFO alone fails)
    * - R3
      - A full mesh is 663 ring words; staging it during a stripe needs 21,216 flops, and the ring cannot push back.
      - serious

@@ -207,6 +207,7 @@ module ldc_tb;
   int rgb_transfers = 0;
   int last_rgb_edge = -1;
   bit rgb_previous_stalled = 1'b0;
+  int last_beat_held = -1;
   logic [73:0] rgb_previous = '0;
 
   // ring side
@@ -453,6 +454,13 @@ module ldc_tb;
 
     // rgb back-pressure
     rgb_ready = chance(STREAM_RGB, rgb_ready_phased ? phase_rgb_pct : rgb_ready_pct);
+
+    // A stripe's last beat has nothing queued behind it, so holding it once tests the output register alone
+    if (rgb_ready_phased && rgb_valid === 1'b1 && rgb_pointer != last_beat_held
+        && rgb_pointer == rgb_start[stripe_of_rgb(rgb_pointer) + 1] - 1) begin
+      rgb_ready = 1'b0;
+      last_beat_held = rgb_pointer;
+    end
   endtask
 
   // Flags that disagree with the beat count, on the first stripe of the framing run
