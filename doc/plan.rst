@@ -948,20 +948,22 @@ Verification
 * The top-level bench (``tb/``) was written from this specification and the interface specification. Its twelve runs
   take about 15 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
   pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the others cover
-  back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes, unarmed starts and
-  shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp late in a row,
-  stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, a stripe of 2,200 rows, the lookup's bank
-  conflicts, short stripes whose tags alias the stripe before, mesh writes with ``HOLD`` cleared and set again,
-  framing errors and a status bit cleared at once, and each reset alone in mid-traffic with an access in the first
-  cycle after it. The design's assertions start once both resets have acted, and the runs also pass from all-ones
-  and random starts.
+  back-pressure and gaps with a stall of every stripe's last beat, stripe widths and output ranges at their limits,
+  configuration changes, unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row
+  window and its clamp late in a row, stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, a stripe
+  of 2,200 rows, the lookup's bank conflicts, short stripes whose tags alias the stripe before, mesh writes with
+  ``HOLD`` cleared and set again, framing errors and a status bit cleared at once, and each reset alone in
+  mid-traffic with an access in the first cycle after it. The design's assertions start once both resets have acted,
+  and the runs of release 1.3 also passed from all-ones and random starts in gate simulation (run R13). The vectors
+  and the last-beat stall added since have run on the RTL only.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
   no entry replaced before its last reader, no bank both written and filled in one cycle, every fill reading
   a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two
   cycles earlier, and distinct victims in one cycle. The last one fired on a copy whose row start opened one
   block row early.
-* Sign-off's coverage check passes (100% of lines, 99.1% of branches), and its mutants check catches 26 of 30 over
-  all modules and 19 of 20 in control logic, with one more proved equivalent (runs R8 to R13). Its own analysis
+* Sign-off's coverage check passes (100% of lines, and 99.6% of branches with the vectors added for release 1.3.1,
+  against 99.1% before), and its mutants check catches 26 of 30 over all modules and 19 of 20 in control logic, with
+  one more proved equivalent (runs R8 to R13, and ``--only bench,coverage,mutants`` on the 1.3.1 vectors). Its own analysis
   leaves the five survivors undecided. Four of them cannot change a port in any cycle, and one changes only the
   lookup's cycle timing, which neither specification fixes (section Mutant survivors). Two survivors of earlier
   draws now fail on the framing run's immediate status clear and on the third window stripe.
@@ -1028,6 +1030,25 @@ the table below with no port effect is one that no legal input can show, so the 
        ``row_active`` is reset. A core reset lasts at least four cycles (interface specification, section Clocks
        and resets), so the flag is low when it ends. What it moved in the first cycles (``fetch_column``,
        ``tag1_second``) is read only in a row, and the next stripe start clears it.
+
+Eight seeded draws (``--seed 1`` to ``8``) of the release 1.3 bench met both bars, with 26 to 29 of 30 caught
+over all modules and 17 to 20 of 20 in control logic. Their 31 survivors led to the vectors and the stimulus
+added since, each of which fails on the survivor that it answers:
+
+* stripes at odd ``X0``, where the stepper's flag for an odd site that starts a mesh cell is set (no earlier
+  vector had an odd ``X0``);
+* a stripe of 2,200 rows, where the input's row count passes bit 7 and the row window passes block row 1,024;
+* short stripes whose tags alias the stripe before, where an entry left valid across a stripe end hits;
+* a stall of every stripe's last beat in the ``backpressure`` run, where nothing is queued behind the output
+  register. A copy whose ``rgb_valid`` follows the FIFO alone passed all twelve runs before it.
+
+Most of the others have no port effect for the reasons in the table above: stage registers and clock gates held
+open, repeated writes of one value, lost resets that a legal reset clears. The rest are open. Several change only
+the cycle timing (the victim order, the stripe-start copy one cycle late, the mesh fetch released a slot early),
+which neither specification fixes. Two could change the mesh after a ring reset that lands between a commit and
+the core's take of the word, and one removes the busy answer to a commit while the previous word is on its way,
+which the bench never sends because it keeps 18 ring cycles between commits. One term of the victim ranking's
+prefix count was not analysed. None of these has a test yet.
 
 The sharpening unit's stage gates, left out of release 1.3 (section Power), move the draw onto an inverted bit 0
 of the blue low product of the first stage, ``p1_product_low``. That mutant is equivalent too. The product is
