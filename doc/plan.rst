@@ -963,9 +963,9 @@ Verification
   block row early.
 * Sign-off's coverage check passes (100% of lines, and 99.6% of branches with the vectors added for release 1.3.1,
   against 99.1% before), and its mutants check catches 26 of 30 over all modules and 19 of 20 in control logic, with
-  one more proved equivalent (runs R8 to R13, and ``--only bench,coverage,mutants`` on the 1.3.1 vectors). Its own analysis
-  leaves the five survivors undecided. Four of them cannot change a port in any cycle, and one changes only the
-  lookup's cycle timing, which neither specification fixes (section Mutant survivors). Two survivors of earlier
+  one more proved equivalent (runs R8 to R13, and ``--only bench,coverage,mutants`` on the 1.3.1 vectors). Its own
+  analysis leaves the five survivors undecided. Four of them cannot change a port in any cycle, and one changes only
+  the lookup's cycle timing, which neither specification fixes (section Mutant survivors). Two survivors of earlier
   draws now fail on the framing run's immediate status clear and on the third window stripe.
 * Re-victim while a fill is in flight (section Model checking) is reached by the ``victim_in_flight`` case at the
   end of the ``conflicts`` run, found with the cycle model (``model/victim_search.py``). With 16 entries the
@@ -1002,12 +1002,12 @@ the table below with no port effect is one that no legal input can show, so the 
      - Argument
    * - ``u_mesh.write_taken`` stuck at 0 (``ldc_mesh.sv``)
      - no port effect
-     - The staged mesh word is written three times instead of once, each time to the same address with the same
-       data, because ``mesh_write_address`` and ``mesh_write_data`` load only on a take, and the next take waits
-       until ``mesh_written`` falls after a round trip through the ring domain. The repeats need the mesh unit
-       idle and end in the cycle after ``mesh_write_valid`` falls, while a stripe's first mesh read comes at least
-       eight cycles after its start. The two extra ``mesh_write_done`` pulses arrive while ``mesh_written`` is
-       set, which blocks a take, so they change nothing.
+     - The staged mesh word is written again in the cycles that follow while ``mesh_write_valid`` is still high,
+       each time to the same address with the same data, because ``mesh_write_address`` and ``mesh_write_data``
+       load only on a take, and the next take waits until ``mesh_written`` falls after a round trip through the
+       ring domain. The repeats need the mesh unit idle and end in the cycle after ``mesh_write_valid`` falls,
+       while a stripe's first mesh read comes at least eight cycles after its start. The extra
+       ``mesh_write_done`` pulses arrive while ``mesh_written`` is set, which blocks a take, so they change nothing.
    * - bit 1 of the resampler's vertical product inverted (``ldc_resampler.sv``)
      - equivalent
      - In ``top * 32 + product + 512`` the other addends have bits 4:0 at zero, so product bits 4:0 reach the sum
@@ -1021,9 +1021,9 @@ the table below with no port effect is one that no legal input can show, so the 
      - timing only, not caught
      - The candidates are still ranked once each, so the victims are distinct entries that the pair does not
        hit, and any such order is legal (section Lookup rules): pixels, flags and status stay the same. The stalls
-       do change: with the draw's own bench build, the ``conflicts`` run takes 81,941 core cycles instead of 81,289. Neither specification
-       fixes the cycle timing beyond the workload's sustained figure, and the workload keeps its 76,328 cycles,
-       so no check that follows them can catch it.
+       do change: with the draw's own bench build and the 1.3 vectors, the ``conflicts`` run takes 81,941 core
+       cycles instead of 81,289. Neither specification fixes the cycle timing beyond the workload's sustained
+       figure, and the workload keeps its 76,328 cycles, so no check that follows them can catch it.
    * - core reset of ``u_mesh.u_interp.fetch_second`` lost (``ldc_mesh_interp.sv``)
      - no port effect under a legal reset
      - During a reset the flag follows ``read_first``, which is low from the second reset cycle on because
@@ -1031,9 +1031,9 @@ the table below with no port effect is one that no legal input can show, so the 
        and resets), so the flag is low when it ends. What it moved in the first cycles (``fetch_column``,
        ``tag1_second``) is read only in a row, and the next stripe start clears it.
 
-Eight seeded draws (``--seed 1`` to ``8``) of the release 1.3 bench met both bars, with 26 to 29 of 30 caught
-over all modules and 17 to 20 of 20 in control logic. Their 31 survivors led to the vectors and the stimulus
-added since, each of which fails on the survivor that it answers:
+Eight seeded draws of the release 1.3 bench (``--only mutants --seed N``, N from 1 to 8, at 251f72c) met both bars,
+with 26 to 29 of 30 caught over all modules and 17 to 20 of 20 in control logic. Their 31 survivors led to the
+vectors and the stimulus added since, each of which fails on the survivor that it answers:
 
 * stripes at odd ``X0``, where the stepper's flag for an odd site that starts a mesh cell is set (no earlier
   vector had an odd ``X0``);
