@@ -33,7 +33,7 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - serious
      - Mesh writes only while idle and held; one staged word; a commit while closed is refused with status 2 and a
        sticky bit.
-     - bench ``meshwrite``
+     - bench ``meshwrite``, with a commit right behind the previous one at two words that the stripe uses
    * - R4
      - A ring reset in mid-stripe, or ``raw_sos`` between two shadow writes, gives the next stripe defaults or a mix.
      - serious

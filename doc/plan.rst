@@ -952,10 +952,10 @@ Verification
   configuration changes, unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row
   window and its clamp late in a row, stripes at odd ``X0`` and ``Y0`` whose odd sites start a mesh cell, a stripe
   of 2,200 rows, the lookup's bank conflicts, short stripes whose tags alias the stripe before, mesh writes with
-  ``HOLD`` cleared and set again, framing errors and a status bit cleared at once, and each reset alone in
-  mid-traffic with an access in the first cycle after it. The design's assertions start once both resets have acted,
-  and the runs of release 1.3 also passed from all-ones and random starts in gate simulation (run R13). The vectors
-  and the last-beat stall added since have run on the RTL only.
+  ``HOLD`` cleared and set again and a commit right behind another, framing errors and a status bit cleared at once,
+  and each reset alone in mid-traffic with an access in the first cycle after it. The design's assertions start once
+  both resets have acted, and the runs of release 1.3 also passed from all-ones and random starts in gate simulation
+  (run R13). The vectors and the last-beat stall added since have run on the RTL only.
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
   no entry replaced before its last reader, no bank both written and filled in one cycle, every fill reading
   a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two
@@ -1033,22 +1033,25 @@ the table below with no port effect is one that no legal input can show, so the 
 
 Eight seeded draws of the release 1.3 bench (``--only mutants --seed N``, N from 1 to 8, at 251f72c) met both bars,
 with 26 to 29 of 30 caught over all modules and 17 to 20 of 20 in control logic. Their 31 survivors led to the
-vectors and the stimulus added since, each of which fails on the survivor that it answers:
+vectors and the stimulus added since, each of which fails on the survivor that it answers or on a copy of the RTL
+with the same change (``tb/probes.tsv``):
 
 * stripes at odd ``X0``, where the stepper's flag for an odd site that starts a mesh cell is set (no earlier
   vector had an odd ``X0``);
 * a stripe of 2,200 rows, where the input's row count passes bit 7 and the row window passes block row 1,024;
 * short stripes whose tags alias the stripe before, where an entry left valid across a stripe end hits;
 * a stall of every stripe's last beat in the ``backpressure`` run, where nothing is queued behind the output
-  register. A copy whose ``rgb_valid`` follows the FIFO alone passed all twelve runs before it.
+  register. A copy whose ``rgb_valid`` follows the FIFO alone passed all twelve runs before it;
+* in the ``meshwrite`` run, a commit of the next word right behind the previous one, at two words that the
+  stripe uses. It is answered busy and committed again, or accepted, when it must land, so a copy that accepts
+  it while the previous word is on its way and loses it fails on the pixels.
 
 Most of the others have no port effect for the reasons in the table above: stage registers and clock gates held
 open, repeated writes of one value, lost resets that a legal reset clears. The rest are open. Several change only
 the cycle timing (the victim order, the stripe-start copy one cycle late, the mesh fetch released a slot early),
-which neither specification fixes. Two could change the mesh after a ring reset that lands between a commit and
-the core's take of the word, and one removes the busy answer to a commit while the previous word is on its way,
-which the bench never sends because it keeps 18 ring cycles between commits. One term of the victim ranking's
-prefix count was not analysed. None of these has a test yet.
+which neither specification fixes. Two could change the mesh after a ring reset that lands between a commit and the
+core's take of the word, a window of a few core cycles that no run aims at. One term of the victim ranking's prefix
+count was not analysed. None of these has a test yet.
 
 The sharpening unit's stage gates, left out of release 1.3 (section Power), move the draw onto an inverted bit 0
 of the blue low product of the first stage, ``p1_product_low``. That mutant is equivalent too. The product is

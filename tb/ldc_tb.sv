@@ -1376,6 +1376,7 @@ module ldc_tb;
   task automatic mesh_load(bit second, int stripe, bit busy_test);
     logic [31:0] value;
     logic [95:0] word;
+    logic [95:0] next_word;
     int status;
     int last_commit;
     int data_id;
@@ -1407,10 +1408,14 @@ module ldc_tb;
       void'(push_header(1'b1, REG_MESH_DATA2, ST_DONE, 1'b0));
       data_id = push_entry(ENTRY_WORD, 1'b0, word[95:64], 1'b0, CHECK_FORWARD, word[95:64], 32'hFFFF_FFFF,
                            4'b0000, REG_MESH_DATA2);
-      if (busy_test && (w == 5 || w == 100)) begin
-        // a second commit of the same word right behind the first: busy, or accepted if the first has landed
+      if (busy_test && (w == target || w == target + 17)) begin
+        // The next word, which the stripe uses, is committed right behind: busy and committed again later, or
+        // accepted, when it must land like any other
+        next_word = second ? mesh2_word[w + 1] : mesh_word[w + 1];
+        void'(reg_write_queued(REG_MESH_DATA0, next_word[31:0]));
+        void'(reg_write_queued(REG_MESH_DATA1, next_word[63:32]));
         void'(push_header(1'b1, REG_MESH_DATA2, ST_DONE_OR_BUSY, 1'b0));
-        id = push_entry(ENTRY_WORD, 1'b0, word[95:64], 1'b0, CHECK_FORWARD, word[95:64], 32'hFFFF_FFFF,
+        id = push_entry(ENTRY_WORD, 1'b0, next_word[95:64], 1'b0, CHECK_FORWARD, next_word[95:64], 32'hFFFF_FFFF,
                         4'b0000, REG_MESH_DATA2);
         ring_wait(id);
         last_commit = ring_word_edge[data_id];
@@ -1421,9 +1426,11 @@ module ldc_tb;
         end else begin
           last_commit = ring_word_edge[id];
           reg_check(REG_MESH_ADDRESS, 32'(w + 2), 32'hFF, "MESH_ADDRESS after two accepted commits");
-          reg_write_ok(REG_MESH_ADDRESS, 32'(w + 1));
         end
-        $display("NOTE commit right behind a commit at word %0d: STATUS %0d", w, status);
+        $display("NOTE commit of word %0d right behind word %0d: STATUS %0d", w + 1, w, status);
+        if (status != 3) begin
+          w++;
+        end
       end else begin
         ring_wait(data_id);
         last_commit = ring_word_edge[data_id];
