@@ -26,13 +26,14 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - ``rgb_ready`` seen only through a flop: when it falls under a valid beat, the beat is dropped or sent twice.
      - serious
      - ``rgb_ready`` drives the output register's hold mux and the FIFO pop directly.
-     - bench ``backpressure`` (scoreboard for loss and duplication, hold check)
+     - bench ``backpressure`` (scoreboard for loss and duplication, hold check, and a stall of every stripe's
+       last beat, with nothing queued behind it, which a copy whose ``rgb_valid`` follows the FIFO alone fails)
    * - R3
      - A full mesh is 663 ring words; staging it during a stripe needs 21,216 flops, and the ring cannot push back.
      - serious
      - Mesh writes only while idle and held; one staged word; a commit while closed is refused with status 2 and a
        sticky bit.
-     - bench ``meshwrite``
+     - bench ``meshwrite``, with a commit right behind the previous one at two words that the stripe uses
    * - R4
      - A ring reset in mid-stripe, or ``raw_sos`` between two shadow writes, gives the next stripe defaults or a mix.
      - serious
@@ -73,7 +74,7 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - minor
      - None needed: a fill chosen at t lands at the end of t+2, and every earlier pair reads by then.
      - RTL assertions in the patch file; the pipeline Murphi model; bench ``conflicts``, whose
-       ``victim_in_flight`` case takes 55 entries again while their earlier fill is in flight (cover count,
+       ``victim_in_flight`` case takes 53 entries again while their earlier fill is in flight (cover count,
        and the run fails at zero)
    * - L2
      - A phase of 31.5/32 or more rounds to 32 and must carry into the integer position.
@@ -84,7 +85,9 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - Tags modulo 64 alias the next stripe's rows.
      - minor
      - Every entry is invalidated at stripe end, and entries that leave the window at each row start.
-     - bench ``configs`` (back-to-back stripes)
+     - bench ``conflicts``, whose ``lookup`` case ends with eight short stripes that share tags with the
+       stripe before, and ``widths``; both fail on a copy without the invalidation at stripe end (bench
+       probes), while ``configs`` passes on it
    * - L4
      - The last rows and the demosaic's two-row delay need an end condition.
      - minor

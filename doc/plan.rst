@@ -255,7 +255,7 @@ and confirmed that no entry needs a pin.
   ``workload``, ``window`` and ``tallmesh`` each stop at the watchdog, so these runs hold the rule.
 * Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run ends with the
   ``victim_in_flight`` case, whose mesh stretches every channel so that most sites hold a stripe edge's blocks
-  while near the centre both sites sweep about two block columns a pair. In it 55 fills take an entry whose
+  while near the centre both sites sweep about two block columns a pair. In it 53 fills take an entry whose
   earlier fill is still in flight, each two cycles after the earlier choice, since with 16 entries the pointer
   cannot come back sooner. The patch file counts these fills and fails the run, which passes
   ``+victim_in_flight``, when the count stays zero. Assertions check that each bank's data lands in the victim
@@ -746,11 +746,13 @@ own commit. Every one passed with 100% of lines and 99.1% of branches, 26 of 30 
 and 19 of 20 in control logic, the same five survivors as release 1.2 (section Verification), and the reset check.
 
 The same stage gates on the sharpening unit (598 flops, about 0.27 mW) were written and left out. With them the
-mutant draw moved onto an inverted bit 0 of the blue low product in the sharpening unit's first stage, which no run
-of the locked bench can see, since every blue gain in the test vectors is even; the same mutation on release 1.2's
-RTL passes all twelve runs as well. It would have been a new survivor, 25 of 30 against the bar of 26, and the
-bench cannot gain a test, so the change would have left the mutants bar open for 1.7% of the energy. The goal was
-met without it.
+mutant draw moved onto an inverted bit 0 of the blue low product in the sharpening unit's first stage, which
+sign-off's analysis left undecided, so it counted as a new survivor, 25 of 30 against the bar of 26. The mutant
+is equivalent: bits 5:0 of a low product never carry into the bits that the next stage keeps (section Mutant
+survivors), so no test can catch it, and none of the five survivors of the draw without the gates can be caught
+by a check that follows the specifications either. The change would have left the mutants bar open for 1.7% of
+the energy, and the goal was met without it. The gates come back at the next all-layer spin, not in release
+1.3.1, which keeps the RTL and layout of 1.3.
 
 Result (run R13)
 ^^^^^^^^^^^^^^^^
@@ -943,33 +945,35 @@ Verification
 
 * The reference model (``model/``) defines every output bit and writes the bench's vectors; CI regenerates
   them and compares byte for byte.
-* The top-level bench (``tb/``) was written from this specification and the interface specification. Its
-  twelve runs take about 16 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run
-  measures 1.937 pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the
-  others cover back-pressure and gaps, stripe widths and output ranges at their limits, configuration changes,
-  unarmed starts and shadow writes while armed, a tall mesh down to -39 rows, the largest row window and its clamp
-  late in a row, the lookup's bank conflicts, mesh writes with ``HOLD`` cleared and set again, framing errors and a
-  status bit cleared at once, and each reset alone in mid-traffic with an access in the first cycle after it. The
-  design's assertions start once both resets have acted, and the runs also pass from all-ones and random starts.
+* The top-level bench (``tb/``) was written from this specification and the interface specification. Its twelve runs
+  take about 20 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
+  pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the others cover
+  back-pressure and gaps with margin pairs at zero credits, dense fill stalls and a stall of every stripe's last
+  beat, stripe widths and output ranges at their limits, configuration changes, unarmed starts and shadow writes
+  while armed, odd gains that set every gain bit of each channel, a tall mesh down to -39 rows, a stripe of the
+  largest legal height (3,072 rows), the largest row window and its clamp late in a row, walks that start on an odd
+  column at every cell size and a ``CELL`` 3 walk on a mesh column, mesh fields at the limits of the field at cell
+  sizes 2 and 3, the lookup's bank conflicts, short stripes whose tags alias the stripe before, mesh writes with
+  ``HOLD`` cleared and set again and a commit right behind another, framing errors and a status bit cleared at
+  once, and each reset alone in mid-traffic with an access in the first cycle after it. The design's assertions
+  start once both resets have acted, and the runs also pass from all-ones and random starts in gate simulation of
+  the synthesized and routed netlists (run R15).
 * The RTL carries assertions for the five-cycle miss latency, one fill a bank a cycle, no fill on a claimed bank,
   no entry replaced before its last reader, no bank both written and filled in one cycle, every fill reading
   a block row that is written and not yet overwritten, each bank's fill landing in the victim that it took two
   cycles earlier, and distinct victims in one cycle. The last one fired on a copy whose row start opened one
   block row early.
-* Sign-off's coverage check passes (100% of lines, and 99.1% of branches up to 1.3, 100% from 1.3.1 in run
-  R14), and its mutants check catches 26 of 30 over all modules and 19 of 20 in control logic, with one more
-  proved equivalent (runs R8 to R10). Of the survivors, one is
-  provably equivalent (a bit of the resampler's product that cannot change the rounded result), three change only
-  the victim order, a repeated mesh write of the same word, or reads of the row store that no output uses, and
-  one removes the core reset of the mesh fetch's second-word flag. That flag is used only under a row that starts
-  after the reset, whose start clears everything it set: 400 core resets at different times gave port traces
-  equal to the design's. Two survivors of earlier draws now fail on the framing run's immediate status clear and
-  on the third window stripe.
+* Sign-off's coverage check passes (100% of lines, and 100% of branches with the vectors of release 1.3.1 in run
+  R15, against 99.1% before), and its mutants check catches 26 of 30 over all modules and 19 of 20 in control
+  logic, with one more proved equivalent (runs R8 to R13 and R15). Its own analysis leaves the five survivors
+  undecided. Four of them cannot change a port in any cycle, and one changes only the lookup's cycle timing, which
+  neither specification fixes (section Mutant survivors). Two survivors of earlier draws now fail on the framing
+  run's immediate status clear and on the third window stripe.
 * Re-victim while a fill is in flight (section Model checking) is reached by the ``victim_in_flight`` case at the
   end of the ``conflicts`` run, found with the cycle model (``model/victim_search.py``). With 16 entries the
   rotating pointer must pass every other entry within two cycles, so the pairs must fill four blocks a cycle
   while hitting the entries just ahead of the pointer. The patch file counts these fills and prints the count at
-  every stripe end: 55 in ``conflicts`` (27 after the case's first stripe) and 0 in the other eleven runs. On a
+  every stripe end: 53 in ``conflicts`` (26 after the case's first stripe) and 0 in the other eleven runs. On a
   copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
   copy that drops a fill landing two cycles after another into the same entry it failed on
   ``fill_lands_at_t2``, while the other eleven runs passed. The count depends on the pipeline's timing, so a
@@ -982,15 +986,95 @@ Verification
   synthesized and routed netlists, with the same ten errors, and passes on 1.2 (run R12). With the reset value
   of ``OUTPUT`` every armed stripe narrower than 256 sets the bit, so the expected status of 32 stripes in nine
   earlier cases gained it; no pixel changed.
-* Release 1.3.1 adds stripes at the limits of the geometry and the mesh fields, with the RTL of 1.3 (run R14).
+* Release 1.3.1 adds stripes at the limits of the geometry and the mesh fields, with the RTL of 1.3 (run R15).
   ``narrow`` gains walks that start on an odd column at every ``CELL``, so that the odd site of a pair opens the
   next mesh cell, and a ``CELL`` 3 stripe at X0 = 0, whose start pass takes a weight of 256. ``widths`` gains x
   fields that swing from +127.996 to -128 px at ``CELL`` 2 and 3, on which each value of the mesh unit needs every
   bit that a legal mesh can ask of it. ``tallmesh`` gains the tallest legal stripe, 3,072 rows at ``CELL`` 3 with
-  66,048 beats. Bugs planted in a copy of the RTL (``tb/probes.tsv``) that the 1.3 vectors pass fail these runs.
+  66,048 beats. ``configs`` takes odd gains that set every bit of each channel, up to 0xC05, with scaled values
+  above 8,191 in every channel. ``small`` cuts its output ranges and sets red and blue apart from green, so that
+  the ``backpressure`` and ``core_reset`` runs meet margin pairs at zero credits among dense fill stalls; the
+  ``core_reset`` run holds ``rgb_ready`` high half the time, so its reset still lands with beats in the output
+  FIFO. Bugs planted in a copy of the RTL (``tb/probes.tsv``, ``make bench-probes``) that the 1.3 vectors pass fail
+  these runs.
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.
+
+Mutant survivors
+^^^^^^^^^^^^^^^^
+
+Every survivor of sign-off's own draw was run again with all twelve runs and read against the RTL. A mutant in
+the table below with no port effect is one that no legal input can show, so the bench gains no test for it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mutant
+     - Class
+     - Argument
+   * - ``u_mesh.write_taken`` stuck at 0 (``ldc_mesh.sv``)
+     - no port effect
+     - The staged mesh word is written again in the cycles that follow while ``mesh_write_valid`` is still high,
+       each time to the same address with the same data, because ``mesh_write_address`` and ``mesh_write_data``
+       load only on a take, and the next take waits until ``mesh_written`` falls after a round trip through the
+       ring domain. The repeats need the mesh unit idle and end in the cycle after ``mesh_write_valid`` falls,
+       while a stripe's first mesh read comes at least eight cycles after its start. The extra
+       ``mesh_write_done`` pulses arrive while ``mesh_written`` is set, which blocks a take, so they change nothing.
+   * - bit 1 of the resampler's vertical product inverted (``ldc_resampler.sv``)
+     - equivalent
+     - In ``top * 32 + product + 512`` the other addends have bits 4:0 at zero, so product bits 4:0 reach the sum
+       with no carry out of bit 4, and the sample takes bits 21:10. Bits 0 to 4 of the product never show.
+   * - read enable of the lower row-store macro held at 1 (``ldc_rf_128x64.sv``)
+     - no port effect
+     - The extra reads fall on the row store's clock edges that carry only a write from the column stage. The
+       column stage loads the read word only on ``read_valid``, which follows a cycle with ``in_valid``, and in
+       that cycle the read is enabled in the design as well.
+   * - ``at_or_after[e] | pointer[i]`` inverted (``ldc_patch_lookup.sv``)
+     - timing only, not caught
+     - The candidates are still ranked once each, so the victims are distinct entries that the pair does not
+       hit, and any such order is legal (section Lookup rules): pixels, flags and status stay the same. The stalls
+       do change: with the draw's own bench build and the 1.3 vectors, the ``conflicts`` run takes 81,941 core
+       cycles instead of 81,289. Neither specification fixes the cycle timing beyond the workload's sustained
+       figure, and the workload keeps its 76,328 cycles, so no check that follows them can catch it.
+   * - core reset of ``u_mesh.u_interp.fetch_second`` lost (``ldc_mesh_interp.sv``)
+     - no port effect under a legal reset
+     - During a reset the flag follows ``read_first``, which is low from the second reset cycle on because
+       ``row_active`` is reset. A core reset lasts at least four cycles (interface specification, section Clocks
+       and resets), so the flag is low when it ends. What it moved in the first cycles (``fetch_column``,
+       ``tag1_second``) is read only in a row, and the next stripe start clears it.
+
+Eight seeded draws of the release 1.3 bench (``--only mutants --seed N``, N from 1 to 8, at 251f72c) met both bars,
+with 26 to 29 of 30 caught over all modules and 17 to 20 of 20 in control logic. Their 31 survivors led to the
+vectors and the stimulus added since, each of which fails on the survivor that it answers or on a copy of the RTL
+with the same change (``tb/probes.tsv``):
+
+* stripes at odd ``X0``, where the stepper's flag for an odd site that starts a mesh cell is set (no earlier
+  vector had an odd ``X0``);
+* a stripe of 2,200 rows, where the input's row count passes bit 7 and the row window passes block row 1,024;
+* short stripes whose tags alias the stripe before, where an entry left valid across a stripe end hits;
+* a stall of every stripe's last beat in the ``backpressure`` run, where nothing is queued behind the output
+  register. A copy whose ``rgb_valid`` follows the FIFO alone passed all twelve runs before it;
+* in the ``meshwrite`` run, a commit of the next word right behind the previous one, at two words that the
+  stripe uses. It is answered busy and committed again, or accepted, when it must land, so a copy that accepts
+  it while the previous word is on its way and loses it fails on the pixels.
+
+Most of the others have no port effect for the reasons in the table above: stage registers and clock gates held
+open, repeated writes of one value, lost resets that a legal reset clears. The rest are open. Several change only
+the cycle timing (the victim order, the stripe-start copy one cycle late, the mesh fetch released a slot early),
+which neither specification fixes. Two could change the mesh after a ring reset that lands between a commit and the
+core's take of the word, a window of a few core cycles that no run aims at. One term of the victim ranking's prefix
+count was not analysed. None of these has a test yet.
+
+The sharpening unit's stage gates, left out of release 1.3 (section Power), move the draw onto an inverted bit 0
+of the blue low product of the first stage, ``p1_product_low``. That mutant is equivalent too. The product is
+unsigned and 18 bits wide, and the next stage forms ``((high << 6) + low + 128) >> 8`` in 30 bits, in which the
+other two addends have bits 5:0 at zero. Bits 5:0 of ``low`` therefore reach the sum with no carry into bit 6,
+and the shift drops them, so no input shows the mutant, whatever the gains. The earlier account, that the vectors
+hide it because every blue gain in them is even, was wrong, and no test can catch the mutant. Sign-off's analysis
+left it undecided, so it would still count as a survivor. Release 1.3.1 keeps the RTL and layout of 1.3, so the
+stage gates come back only at the next all-layer spin, where the draw with them is weighed against the mutant
+bars.
 
 RTL freeze
 ----------

@@ -300,6 +300,13 @@ def case_window():
         stripe(config(64, 64, 256, 160, 0, 0, (0x100, 0x100, 0x100), 32)),
         stripe(config(256, 64, 1024, 160, 2, 0, (0x100, 0x100, 0x100), 32)),
     ]
+    # Odd X0 and Y0 at cells of 32, 64 and 128 pixels, so that odd sites start a mesh cell, one of them at
+    # the row's first pair
+    stripes += [stripe(config(64, 16, x0, y0, cell, cell + 1, (0x100, 0x100, 0x100), 32))
+                for x0, y0, cell in ((31, 161, 0), (127, 33, 1), (199, 67, 2))]
+    # A narrow stripe of 1,100 block rows sets every bit of the row counts, and its window passes block row
+    # 1,024 with more than a window of rows still to come in
+    stripes.append(stripe(config(16, 2200, 64, 0, 3, 0, (0x100, 0x100, 0x100), 32)))
     return dict(seed=106, mesh=mesh, stripes=stripes)
 
 
@@ -329,6 +336,9 @@ def case_lookup():
     mesh = build_mesh(0, lookup_pattern())
     stripes = [stripe(config(128, 32, x0, 64, 0, 0, (0x100, 0x100, 0x100), 16)) for x0 in (0, 4, 8, 12)]
     stripes += [stripe(config(160, 16, 0, y0, 0, 0, (0x100, 0x100, 0x100), 16)) for y0 in (200, 216, 232, 248)]
+    # Short narrow stripes whose tags alias the previous stripe's, so that an entry left valid across a
+    # stripe end would hit with the previous stripe's data
+    stripes += [stripe(config(20, 8, 16 + 32 * k, 8 * k, 0, k % 4, (0x100, 0x100, 0x100), 16)) for k in range(8)]
     return dict(seed=109, mesh=mesh, stripes=stripes)
 
 
@@ -408,6 +418,12 @@ def site_blocks(geometry, y, x):
     return {(row, column) for row in rows for column in columns}
 
 
+def stripe_blocks(mesh, cfg):
+    geometry = model.stripe_geometry(mesh, cfg, check_stepping=False)
+    return {(row % 64, column) for y in range(cfg.height) for x in range(geometry.column_a.shape[1])
+            for row, column in site_blocks(geometry, y, x)}
+
+
 def lookup_pairs(mesh, cfg):
     # spread: the even site needs four blocks that the previous pair did not, and the odd site a block of the
     # same block row eight block columns to the left; held: one site keeps the previous pair's four blocks
@@ -457,6 +473,11 @@ def late_top_clamps(mesh, cfg):
         if high[line + 1] > high[line] and np.any(row[line, width // 2:] + 1 > high[line]):
             count += 1
     return count
+
+
+def odd_site_cell_starts(cfg):
+    size = 32 << cfg.cell
+    return sum(1 for pair in range(cfg.width // 2) if (cfg.x0 + 2 * pair + 1) % size == 0)
 
 
 def vertical_extremes(mesh, cfg):
@@ -669,6 +690,14 @@ def check_intent(name, data, results):
         late = late_top_clamps(data["mesh"], results[2].config)
         if late < 8 or not expects[2] & model.WINDOW_CLAMP:
             problems.append(f"stripe 3 has {late} rows that clamp at the window's top late in the row")
+        for number, result in enumerate(results[3:6], 4):
+            cfg = result.config
+            if cfg.x0 % 2 == 0 or cfg.y0 % 2 == 0 or not odd_site_cell_starts(cfg):
+                problems.append(f"stripe {number} has no odd site that starts a mesh cell")
+        if results[3].config.x0 % (32 << results[3].config.cell) != (32 << results[3].config.cell) - 1:
+            problems.append("stripe 4 does not start its rows on a cell's last pixel")
+        if results[6].config.height // 2 <= 1024 + 2 * WINDOW_BLOCK_ROWS:
+            problems.append(f"stripe 7 has only {results[6].config.height // 2} block rows")
     if name == "meshwrite" and results[0].beats == results[1].beats:
         problems.append("mesh2 gives the same output")
     if name == "conflicts":
@@ -676,11 +705,15 @@ def check_intent(name, data, results):
         if pairs < 500:
             problems.append(f"only {pairs} pairs with two blocks in one bank")
     if name == "lookup":
-        counts = [lookup_pairs(data["mesh"], result.config) for result in results]
+        counts = [lookup_pairs(data["mesh"], result.config) for result in results[:8]]
         spread = sum(count[0] for count, result in zip(counts, results) if result.config.y0 < 192)
         held = sum(count[1] for count, result in zip(counts, results) if result.config.y0 >= 192)
         if spread < 600 or held < 1000:
             problems.append(f"{spread} spread pairs and {held} held pairs")
+        shared = [len(stripe_blocks(data["mesh"], before.config) & stripe_blocks(data["mesh"], after.config))
+                  for before, after in zip(results[8:], results[9:])]
+        if min(shared, default=0) < 4:
+            problems.append(f"stripes 9 to 16 share only {shared} tags with the stripe before")
     if name == "narrow":
         for number, result in enumerate(results):
             if result.config.width > 44 or stale_steps(data["mesh"], result.config):
