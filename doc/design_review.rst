@@ -341,3 +341,14 @@ passed (run R15).
        sources stand apart from green so fills stall densely. The core reset run's ``rgb_ready`` falls from 80%
        to 50%, so that its reset still lands with the output FIFO holding beats.
      - bench ``backpressure`` and ``core_reset``; probes ``credit_after_margin``, ``credit_after_margin_reset``
+   * - B6
+     - The run record of 1.3 says that inverting bit 0 of the blue low product in the sharpening unit's first stage
+       cannot be seen because every blue gain is even. In ``((high << 6) + low + 128) >> 8`` the other addends have
+       bits 5:0 at zero, so bits 5:0 of ``low`` never carry into the kept bits: the mutant is equivalent under any
+       gain, and the stage gates were dropped for it.
+     - serious
+     - The block specification (sections Power and Mutant survivors) and the run record of R13 (section Correction)
+       give the argument. A sweep of every 12-bit sample against every 12-bit gain changed no result with any of
+       bits 0 to 5 of ``low`` inverted. The stage gates return at the next all-layer spin, not in 1.3.1, which
+       keeps 1.3's RTL.
+     - the specification's argument and the sweep; B3's odd blue gains, on which the mutant still passes
