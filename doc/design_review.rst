@@ -351,4 +351,4 @@ passed (run R15).
        give the argument. A sweep of every 12-bit sample against every 12-bit gain changed no result with any of
        bits 0 to 5 of ``low`` inverted. The stage gates return at the next all-layer spin, not in 1.3.1, which
        keeps 1.3's RTL.
-     - the specification's argument and the sweep; B3's odd blue gains, on which the mutant still passes
+     - the specification's argument and the sweep; no run can catch an equivalent mutant
