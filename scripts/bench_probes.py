@@ -88,7 +88,7 @@ def run(probe, binary, folder, cases, limit):
     failed = any("BENCH FAIL" in line for line in lines) or any("assertion failed" in line.lower() for line in lines)
     if code == 0 and own and own[-1] == "BENCH PASS" and not failed:
         return "pass", "", time.time() - start
-    first = next((line for line in lines if "ERROR" in line or "FAIL" in line or "rror" in line), own[-1] if own
+    first = next((line for line in lines if "ERROR" in line or "FAIL" in line or "%Error" in line), own[-1] if own
                  else "no output")
     return "fail", first[:150], time.time() - start
 
