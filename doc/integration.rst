@@ -4,6 +4,12 @@ Integration notes
 These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
 Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
 
+Release 1.3.1
+-------------
+
+Release 1.3.1 has the RTL, constraints, layout and hand-off views of release 1.3: its final DEF and GDS have 1.3's
+digests (run R15). Only the testbench and its vectors changed, so the top need not take anything new.
+
 Release 1.3
 -----------
 

@@ -1093,6 +1093,16 @@ Changes after the freeze, each from the second review (design review, cases S1 t
 Change record
 -------------
 
+Release 1.3.1: a stronger bench on the layout of 1.3
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.3.1 keeps the RTL, constraints and flow of 1.3, so its layout and hand-off views are 1.3's, and
+strengthens the bench against the bench review of release 1.3 (design review, cases B1 to B6) and the survivors
+of eight seeded mutant draws (section Verification). The vectors gain odd walk starts, mesh fields at the widths'
+limits, the tallest legal stripe, odd gains on every bit and back-pressure against margin pairs, still in twelve
+runs and with the workload's vectors unchanged. The bench of 1.3.1 is the one against which the next change of
+the RTL, the faster grade that run R14 studied, is to be checked. Run R15 signed it off.
+
 Release 1.3: all-layer spin for power
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 

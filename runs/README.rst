@@ -161,6 +161,17 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0 router violations
      - 16,562 A, 16,573 B with macros after detailed routing (R13: 16,400 there), 53%
      - ``r14_speed_study.rst``
+   * - R15
+     - 3c073b8
+     - ``make signoff`` from a clean checkout: release 1.3.1, 1.3's layout with the bench of 1.3.1, sign-off, then
+       the release run; eight more DRC draws on the same layout
+     - +72.6 sign-off
+     - 0
+     - +8.7 sign-off (FF)
+     - 0
+     - 0
+     - 16,259 with macros, 52.8% (the DEF and GDS of R13)
+     - ``r15_release.rst``, ``r15_bench.rst``
 
 .. figure:: r13_floorplan.png
 
