@@ -310,8 +310,8 @@ passed (run R15).
        8 bits, passes.
      - serious
      - ``tallmesh`` gains a 172 x 3072 stripe at ``CELL`` 3 (the largest height that ``Y0 + HEIGHT <= 3072``
-       allows, 66,048 beats) and a 16 x 646 stripe, so every ``HEIGHT`` bit is set; ``window`` gains stripes of
-       2,064 and 2,200 rows. The bench's raw beat store grows to 131,072 beats.
+       allows, 66,048 beats) and a 16 x 646 stripe, so every ``HEIGHT`` bit is set; ``window`` gains a 16-pixel
+       stripe of 2,200 rows. The bench's raw beat store grows to 131,072 beats.
      - bench ``tallmesh`` and ``window``; probes ``input_row_bit8_stuck_0``, ``row_gate_compare_8_bits``
    * - B3
      - Red gains stay at or below 0x1C0 and blue at or below 0x200, so red bits 1, 3 and 9 to 11 and blue bits 0, 2,

@@ -946,7 +946,7 @@ Verification
 * The reference model (``model/``) defines every output bit and writes the bench's vectors; CI regenerates
   them and compares byte for byte.
 * The top-level bench (``tb/``) was written from this specification and the interface specification. Its twelve runs
-  take about 20 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
+  take about 23 s in Verilator and pass in Verilator and in the simulator: the ``workload`` run measures 1.937
   pixels a cycle on overlapping stripes (the limit is 1.8, and the run fails below it), and the others cover
   back-pressure and gaps with margin pairs at zero credits, dense fill stalls and a stall of every stripe's last
   beat, stripe widths and output ranges at their limits, configuration changes, unarmed starts and shadow writes

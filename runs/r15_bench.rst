@@ -530,3 +530,205 @@ by gains or back-pressure.
 
 Not done here: gate-level runs of the new vectors, and a bench counter of margin pairs or credits that would last,
 for the reason given above.
+
+The merged bench
+----------------
+
+The sections above give each part's figures on its own branch. The merged bench (commit 3c073b8) holds all of
+them with the answers to the seeded draws' survivors (block specification, section Verification): stripes at odd
+``X0`` and ``Y0`` and a stripe of 2,200 rows in ``window``, short stripes whose tags alias the stripe before in
+``lookup``, a stall of every stripe's last beat in ``backpressure``, and a commit right behind another in
+``meshwrite``. Whole-bench figures of the merged tree come from run R15 and the runs below.
+
+Sign-off's coverage in R15 reached every line and every branch (1,455 of 1,455 and 454 of 454), and nothing is left
+in its list of what was not reached. ``make bench`` at 3c073b8 passed the twelve runs in 22.7 s on the loaded
+machine (cycles of 1.3 from R13's bench logs):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, 1.3
+     - Cycles, 1.3.1
+   * - ``workload``
+     - 76,328
+     - 76,328
+   * - ``backpressure``
+     - 20,325
+     - 25,101
+   * - ``widths`` with ``range_error``
+     - 63,040
+     - 70,044
+   * - ``configs``
+     - 19,824
+     - 19,824
+   * - ``tallmesh``
+     - 21,028
+     - 144,980
+   * - ``window``
+     - 31,476
+     - 95,792
+   * - ``conflicts``
+     - 81,289
+     - 83,849
+   * - ``meshwrite``
+     - 35,904
+     - 35,920
+   * - ``core_reset``
+     - 19,593
+     - 21,765
+   * - ``ring_reset``
+     - 19,821
+     - 23,285
+   * - ``framing``
+     - 19,833
+     - 23,282
+   * - ``reset_handover``
+     - 20,980
+     - 20,980
+
+Probes on the merged bench
+^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+``make bench-probes`` at 3c073b8 (two builds at a time): every one of the 17 planted bugs fails its run.
+
+.. code-block:: text
+
+   probe                        finding  run                                    verdict
+   last_pixel_stuck_0           B1       test=widths,range_error                fail
+   weight_256_as_0              B1       test=widths,range_error                fail
+   input_row_bit8_stuck_0       B2       test=tallmesh                          fail
+   window_compare_8_bits        B2       test=tallmesh                          fail
+   row_gate_compare_8_bits      B2       test=tallmesh                          fail (watchdog)
+   accumulator_32_bits          B4       test=widths,range_error                fail
+   interpolated_23_bits         B4       test=widths,range_error                fail
+   difference_24_bits           B4       test=widths,range_error                fail
+   high_product_28_bits         B4       test=widths,range_error                fail
+   gain_red_bit9_stuck          B3       test=configs                           fail
+   gain_red_digit_3bit          B3       test=configs                           fail
+   gain_blue_bit0_stuck         B3       test=configs                           fail
+   credit_after_margin          B5       test=backpressure,seed=3               fail (credits_bounded assertion)
+   credit_after_margin_reset    B5       test=core_reset,seed=2                 fail (credits_bounded assertion)
+   no_stripe_clear              L3       test=conflicts,seed=5,victim_in_flight fail
+   hold_last_beat               R2       test=backpressure,seed=3               fail
+   mesh_full_never              R3       test=meshwrite                         fail
+   bench probes: 17 of 17 as expected (fail)
+
+The same probes with the 1.3 vectors in place of the new ones (``make bench-probes PROBE_ARGS="--cases DIR
+--expect pass"``, DIR holding ``tests/cases`` of 251f72c, with the 1.3.1 bench) gave 14 of 17 passing runs, so
+the 1.3 vectors miss those 14 bugs. The script exits with 1 on the other three, which fail there too:
+
+* ``window_compare_8_bits``: the input's window compare wraps at the padding rows, where the lower bound is all
+  ones, and 1.3's ``tallmesh`` stripe 2 already hangs on it (section Stripe geometry above). The row-start
+  compare, ``row_gate_compare_8_bits``, is the one that shows the blind spot;
+* ``hold_last_beat`` and ``mesh_full_never``: these are caught by the bench's new stimulus (the last-beat stall in
+  ``backpressure`` and the back-to-back commit in ``meshwrite``), not by vectors, so they fail with any vectors.
+  On the bench of 1.3 the first passed all twelve runs, and the second is close to seed 7's mutant 90
+  (``mesh_full`` cleared every ring cycle), which survived that bench's draw.
+
+Seeded mutant draws
+^^^^^^^^^^^^^^^^^^^
+
+``signoff run signoff/ldc.toml --only mutants --seed N``, each with its own output folder, on the release 1.3
+bench (commit 251f72c, "before") and on the merged bench ("after"), with the RTL of 1.3 in both. Caught of 30
+over all modules (bar 26) and of 20 in control logic (bar 14); in brackets the mutants that sign-off proved
+equivalent and drew again. Seed "none" is sign-off's own draw (before: the CI run of 251f72c; after: the same draw
+on the merged bench, which R15 repeats).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All, before
+     - All, after
+     - Control, before
+     - Control, after
+   * - none
+     - 26 (0)
+     - 26 (0)
+     - 19 (1)
+     - 19 (1)
+   * - 1
+     - 26 (1)
+     - 26 (1)
+     - 18 (2)
+     - 18 (2)
+   * - 2
+     - 27 (1)
+     - 27 (1)
+     - 19 (2)
+     - 19 (2)
+   * - 3
+     - 27 (1)
+     - 28 (1)
+     - 20 (0)
+     - 20 (0)
+   * - 4
+     - 29 (0)
+     - 29 (0)
+     - 20 (0)
+     - 20 (0)
+   * - 5
+     - 26 (1)
+     - 27 (1)
+     - 18 (0)
+     - 19 (0)
+   * - 6
+     - 28 (2)
+     - 28 (2)
+     - 19 (0)
+     - 19 (0)
+   * - 7
+     - 28 (0)
+     - 28 (0)
+     - 17 (1)
+     - 19 (1)
+   * - 8
+     - 28 (1)
+     - 29 (1)
+     - 19 (1)
+     - 19 (1)
+   * - seeds 1 to 8
+     - 219 of 240
+     - 222 of 240
+     - 150 of 160
+     - 153 of 160
+
+Every draw met both bars before and after. The six survivors of the seeded draws that the merged bench catches
+are seed 3's mutant 14 (the stepper's odd-site compare, caught by the odd ``X0`` stripes), seed 5's 31 (a tag
+valid bit held, caught by the aliasing stripes) and 100 (bit 7 of the input's row, caught by the 2,200-row
+stripe), seed 7's 90 (``mesh_full`` cleared every ring cycle, caught by the back-to-back commit) and 96
+(``rgb_valid`` following the FIFO alone, caught by the last-beat stall), and seed 8's 31 (bit 10 of the row
+window, caught by the 2,200-row stripe). Sign-off's own analysis left every survivor below undecided; none was
+proved equivalent by it. The 25 survivors of the after-runs, by class:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 50 36
+
+   * - Class
+     - Survivors (seed, number)
+     - Reason
+   * - no port effect (argued, not proved)
+     - 1: 14, 19, 27, 106; 2: 3, 104; 3: 5, 7; 4: 4; 5: 101; 6: 6, 29, 98; 7: 14, 93
+     - a row-store read that no stage loads, a stage or clock-gate enable held open whose extra loads nothing
+       reads, a repeated mesh write of the same word, a reset term that a legal four-cycle reset covers, the
+       stripe-start answer seen one cycle early with the same held set, a fetch that stops at its column count
+       anyway, and a victim candidate that always has four candidates ahead of it (2: 104, equivalent)
+   * - timing only, observable and not caught
+     - 1: 30, 92; 2: 4, 27; 5: 10; 7: 6; 8: 33
+     - the victim order, a claim never raised, a false bank conflict, the stripe-start copy one cycle late and
+       the mesh fetch buffer released a slot early change only when beats move; neither specification fixes
+       cycle timing beyond the workload's sustained figure, so no check that follows them catches these
+   * - observable, not caught (misses)
+     - 5: 24; 8: 92
+     - a ring reset alone that drops a committed mesh word and the ``HOLD`` request as a joint reset would. A data
+       effect needs a ring reset between a commit and the core's take of the word, a window of a few core
+       cycles that no run tries
+   * - not classified (miss)
+     - 5: 26
+     - ``a[3] | b[3]`` inverted in one inlined copy of the victim ranking's prefix adder; which copy was not
+       traced, so whether it can change a victim is open
+
+The arguments for the default draw's five survivors, and for each class above, are in the block specification
+(section Mutant survivors).

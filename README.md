@@ -9,14 +9,16 @@ register files for the demosaic's row store.
 
 ![Placement by unit](runs/r13_floorplan.png)
 
-The placement of the signed-off layout of release 1.3, cells coloured by unit, the SRAMs named by role and the
+The placement of the signed-off layout of releases 1.3 and 1.3.1, which are the same layout, cells coloured by unit, the SRAMs named by role and the
 spare cell groups outlined, with the north-west corner enlarged to show the core's inset from the die
 (`make floorplan-picture`). The routed layout is in `runs/r13_layout.png`.
 
 ## Targets and results
 
 Figures are from the whole sign-off run R13 of release 1.3 (`make signoff` from a clean checkout of commit 5d05d2c,
-recorded in `runs/signoff.csv` and `runs/r13_release.rst`) unless the row names another source. SRAM figures rest on
+recorded in `runs/signoff.csv` and `runs/r13_release.rst`) unless the row names another source. Run R15 of release
+1.3.1 (commit 3c073b8) rebuilt the same layout, with the same DEF and GDS digests, and sign-off gave the same
+figures. SRAM figures rest on
 the kit's typical-only macro views and are estimates.
 
 | Target | Limit | Measured | Source |
@@ -77,6 +79,7 @@ beat to last RGB beat, 59,206 cycles, `make stream-power`). Groups are sign-off'
 | 1.1 | 2783de0 | R11: `make signoff` from a clean checkout (SIGNOFF PASS, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 29 passed`) | 1.0 with the same RTL, outline and ports, and a new base layout: the core stands inside the die so that every shape keeps off the outline, 113 spare-cell groups for metal-only fixes, an edge report and a spare report, and a GDS without time stamps whose digests (`runs/r11_digests.txt`) a second clean build reproduced |
 | 1.2 | cc7f831 | R12: `make signoff` from a clean checkout (`SIGNOFF PASS ldc_eco: 29 passed`, `frozen` among them, every project script passed), then `signoff run signoff/ldc_eco.toml --release` on the same layout (`SIGNOFF PASS ldc_eco: 30 passed`) | 1.1 with `STATUS` bit 5, `OUTPUT_RANGE_ERROR`, made in metal on 96 spares of the 1.1 layout: no cell added, moved or removed, masks V1 to V6 and M2 to M7 changed; its own sign-off configuration with `[frozen]`; the hand-off views and a spare report rebuilt from the patched layout; digests `runs/r12_digests.txt`, reproduced by a second clean build |
 | 1.3 | 5d05d2c | R13: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, `frozen` and the energy goal among them, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | an all-layer spin, pin-compatible with 1.2: `OUTPUT_RANGE_ERROR` folded into the RTL, model and tests, which are the locked bench of 1.2; 24 new clock gates and the spare flops on `ring_clk`, for 13.5% less standard-cell energy on the workload at the same cycle count; a new spare plan (111 groups) with no spare used; new hand-off views; digests `runs/r13_digests.txt`, reproduced by a second clean build |
+| 1.3.1 | 3c073b8 | R15: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | the RTL, constraints, layout and hand-off views of 1.3, with the same DEF and GDS digests (`runs/r13_digests.txt`), and a stronger bench: odd walk starts, mesh fields at the widths' limits, the tallest legal stripe, odd gains on every bit, back-pressure against margin pairs and the answers to eight seeded mutant draws, in the same twelve runs, with the workload's vectors unchanged; bugs planted in a copy of the RTL that the 1.3 vectors pass fail it (`make bench-probes`) |
 
 Each earlier release is rebuilt at its own commit:
 
@@ -86,15 +89,15 @@ Each earlier release is rebuilt at its own commit:
 | 1.1 | `make eco` at 2783de0, and `make digests RELEASE_DIGESTS=runs/r11_digests.txt` confirms it byte for byte |
 | 1.2 | `make release-1.2` at cc7f831; `make start-1.2` in this tree runs it in a worktree of that commit under `build/release-1.2` and checks it against `runs/r12_digests.txt` |
 
-The bench of 1.2 is now locked, with its run list and vectors, so a sign-off of 1.0, 1.1 or 1.2 at its own commit
-fails the `lock` check: the tree there holds the bench of 1.1, or the bench of 1.2 only as a patch. Their layouts
-and digests still rebuild as the table says. The frozen check of 1.3 takes 1.2's final DEF from `make start-1.2`,
+A sign-off of 1.0, 1.1 or 1.2 at its own commit was not run against the present locked limits; their layouts and
+digests rebuild as the table says. The frozen check of 1.3 and 1.3.1 takes 1.2's final DEF from `make start-1.2`,
 whose build stops unless the digests match.
 
 ## Status
 
-The block is signed off at release 1.3, an all-layer spin of the 1.2 function for power. Run R13 built the layout
-from synthesis to GDS, rebuilt 1.2 at its commit for the frozen interface check, and gave:
+The block is signed off at release 1.3.1, the layout of release 1.3 (an all-layer spin of the 1.2 function for
+power) with a stronger bench. Run R15 built the layout from synthesis to GDS with 1.3's digests, rebuilt 1.2 at its
+commit for the frozen interface check, and gave:
 
     SIGNOFF PASS ldc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SCAN SHIFT PASS: 16 chains of 519 to 755 flops, 3460 bits checked in 955 shift cycles
@@ -108,7 +111,13 @@ from synthesis to GDS, rebuilt 1.2 at its commit for the frozen interface check,
     SPARE CELLS PASS: 111 groups, 999 spares of 8 types, 0 used, farthest cell 30.59 um from an unused spare
     FLOORPLAN CHECK PASSED (111 unused spare flops stay out of the chains)
 
-Closed at 1.3: `OUTPUT_RANGE_ERROR` in the RTL, with the locked bench of 1.2; standard-cell energy 13.5% below
+Closed at 1.3.1: the bench review of release 1.3 (design review, B1 to B6), each finding checked against the
+decoded vectors and closed in the existing cases, with the bug that it names planted in a copy of the RTL and failing
+a run that passed on the 1.3 vectors (`runs/r15_bench.rst`); coverage of every line and branch; the sharpening
+mutant that kept the stage gates out of 1.3 shown equivalent; every survivor of sign-off's own draw argued in the
+block specification; eight seeded draws before and after, 219 to 222 of 240 over all modules and 150 to 153 of 160
+in control logic, with six of their survivors caught; eight more DRC draws. Closed at 1.3: `OUTPUT_RANGE_ERROR` in
+the RTL, with the bench of 1.2; standard-cell energy 13.5% below
 1.2's on the same workload and cycle count; the baseline of 1.2's power broken down and every lever ranked before
 any change (block specification, section Power); each RTL change checked by coverage, mutants and the four-state
 reset check before layout (`runs/r13_release.rst`); the interface of 1.2 kept, against 1.2's own rebuilt layout;
@@ -118,7 +127,7 @@ plan, the layout rebuilt byte for byte. Closed at 1.0: the outline in the locked
 the layout run, the order of a victim chosen again while its fill is in flight, standalone hand-off SDCs with a
 read check, and the timing views compared with flat timing.
 
-Open or unchecked at 1.3:
+Open or unchecked at 1.3.1:
 
 - The sharpening unit's stage gates (about 0.27 mW, 1.7% of the energy) were written and left out: with them the
   mutant draw lands on bit 0 of a blue low product, which sign-off leaves undecided and so counts as a survivor.
@@ -134,17 +143,26 @@ Open or unchecked at 1.3:
   settings were left as they are, and 1.3 has 1,423 SLVT and 2,954 hold cells from the same pass.
 - The spare buffers and inverter pairs have never been used for repair. No spare of 1.3 is used, and a fix that
   needs a core register must now move a spare flop's clock pin from `ring_clk` to a `clk` leaf in metal.
-- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. R13's draw and eight
-  seeded draws (seeds 11 to 18) on the R13 layout all passed and together cover 183 windows, counted from the
-  window clips (`runs/r13_release.rst`). Of the 147 never seen, 80 lie mostly over the SRAMs and 67 over
-  standard-cell rows, most along the south edge and in the north-east corner.
+- The DRC check runs the kit's deck on 66 of the die's 330 windows, the sign-off command's default. R13's draw and
+  sixteen seeded draws (seeds 11 to 26) on the layout of 1.3 and 1.3.1 all passed and together cover 206 windows,
+  counted from the window clips (`runs/r15_release.rst`). Of the 124 never seen, 76 lie mostly over the SRAMs and 48
+  over standard-cell rows, most along the north-east corner and the south edge.
 - The keep-away at the block's edges (integration notes) comes from the layout and the kit's rules; no top-level
   run has placed anything against the block.
 - The `rtl` check rests 443 of 36,606 compare points, in the demosaic's chroma estimate, on random runs; `equiv`
   proves every point against synthesis.
-- Five mutants of the draw survive, the same as in 1.2, one in control logic (the core reset of a flag in the mesh
-  fetch, unobservable at the ports in 400 resets at different times); each is analysed in the block specification,
-  section Verification.
+- Five mutants of sign-off's own draw survive, the same as in 1.2; sign-off leaves each undecided. One is
+  equivalent, three change no port in any cycle, and one changes only the victim order and so the cycle timing,
+  which neither specification fixes (block specification, section Mutant survivors).
+- Of the 25 survivors of the eight seeded draws on the 1.3.1 bench, ten are misses: seven change only the cycle
+  timing, two need a ring reset between a mesh commit and the core's take of the word, which no run tries, and one
+  (seed 5, mutant 26, in the victim ranking's prefix adder) was not classified. The other fifteen are argued to
+  change no port, not proved (`runs/r15_bench.rst`).
+- The bench is 1.3.1's; the 1.2 GHz grade that run R14 studied will restructure the logic it checks. R14 found that
+  1.3's RTL meets 833 ps in the flow's own timing after the tree with the flow's settings (+23.1 ps at the ECO stage,
+  2.70% SLVT) and with SLVT free (+53.2 ps, 12.5%), with no failing path class; no sign-off ran at 833 ps, and the
+  grade still needs its own sign-off configuration, SLVT aimed at the lookup loop, resamplers and mesh, a decision
+  on the scan ports' functional budget, and an IR check at 3.6 and 2.4 mW (`runs/r14_speed_study.rst`).
 - Power, the IR drop and every path through an SRAM rest on the kit's typical-only macro views and are estimates.
   Glitch power is not counted.
 
@@ -164,6 +182,8 @@ release 1.3).
 |---|---|
 | `make bench` | every testbench run in Verilator (`make -C tb simulator` runs them in the simulator) |
 | `make vectors` | the reference model's self-test and the regeneration check of `tests/cases/` |
+| `make bench-probes` | each bug of `tb/probes.tsv` planted in a copy of the RTL, with the run that must fail on it; `PROBE_ARGS="--cases DIR --expect pass"` shows that older vectors miss them |
+| `make speed-study` | the 1.2 GHz timing study of run R14: the flow at 833 ps in two runs (the flow's settings, and SLVT free), with paths reported by class |
 | `make model` | the Murphi models of the patch file's protocol (about 12 minutes; needs the Debian package `rumur`) |
 | `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish`, `eco` | the layout flow stage by stage, in `build/flow/` |
 | `make signoff` | the whole sign-off run (`signoff/ldc.toml`), after `make start-1.2`, with the project's own sign-off scripts and `make view-compare` |
