@@ -175,8 +175,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`),
 the regeneration check of the test vectors, and the flow from synthesis through placement with its constraint and
 floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the
-placed DEF. It took 10 minutes on 8 threads in a clean clone with an empty home folder (commit 8bf535f, which records
-release 1.3).
+placed DEF. It took 19 minutes on 8 threads in a clean clone with an empty home folder, on a machine shared with
+sign-off runs (commit 1471262, with the bench of release 1.3.1).
 
 | Command | Result |
 |---|---|
