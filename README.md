@@ -111,10 +111,10 @@ commit for the frozen interface check, and gave:
     SPARE CELLS PASS: 111 groups, 999 spares of 8 types, 0 used, farthest cell 30.59 um from an unused spare
     FLOORPLAN CHECK PASSED (111 unused spare flops stay out of the chains)
 
-Closed at 1.3.1: the bench review of release 1.3 (design review, B1 to B6), each finding checked against the
-decoded vectors and closed in the existing cases, with the bug that it names planted in a copy of the RTL and failing
-a run that passed on the 1.3 vectors (`runs/r15_bench.rst`); coverage of every line and branch; the sharpening
-mutant that kept the stage gates out of 1.3 shown equivalent; every survivor of sign-off's own draw argued in the
+Closed at 1.3.1: the bench review of release 1.3 (design review, B1 to B6). B1 to B5 were checked against the
+decoded vectors and closed in the existing cases, and the bugs that they name, planted in a copy of the RTL, fail
+the new runs while the 1.3 vectors pass them, with one exception noted in `runs/r15_bench.rst`. B6, the sharpening
+mutant that kept the stage gates out of 1.3, is shown equivalent. Coverage reaches every line and branch; every survivor of sign-off's own draw argued in the
 block specification; eight seeded draws before and after, 219 to 222 of 240 over all modules and 150 to 153 of 160
 in control logic, with six of their survivors caught; eight more DRC draws. Closed at 1.3: `OUTPUT_RANGE_ERROR` in
 the RTL, with the bench of 1.2; standard-cell energy 13.5% below
