@@ -3,6 +3,10 @@ BUILD ?= build/flow
 BASE_RTL_FILES = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(BASE_RTL_FILES)
 SDC = constraints/func.sdc
+# SPEED GRADE
+# The layout is built for the 1.2 GHz grade, and the functional constraints take the core period in ps
+# from this variable. Checks of the base grade set it to 1000.
+export LDC_CLK_PERIOD ?= 833
 THREADS = 8
 EQ_BUDGET_S = 1800
 export FLOW_HOME ?= /opt/orfs/flow
@@ -41,12 +45,12 @@ restamp = cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(1))
 
 $(BUILD)/synth.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@sha256sum $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl > $@.new
+	@(echo "LDC_CLK_PERIOD=$(LDC_CLK_PERIOD)"; sha256sum $(RTL_FILES) $(SDC) /opt/signoff/sdc.tcl) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 $(BUILD)/floorplan.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA)"; sed '/^# CLOCK TREE$$/,$$d' flow/config.mk | sha256sum; \
+	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA) LDC_CLK_PERIOD=$(LDC_CLK_PERIOD)"; sed '/^# CLOCK TREE$$/,$$d' flow/config.mk | sha256sum; \
 	  sha256sum flow/die_size.tcl flow/floorplan.tcl \
 	  flow/m7_reserve.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg \
 	  flow/pdn.tcl flow/pdn_pins.tcl flow/pdn_post.tcl) > $@.new
@@ -71,7 +75,7 @@ $(BUILD)/route.inputs.sha: FORCE
 
 $(BUILD)/eco.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(sed -n '/^# ECO$$/,$$p' flow/config.mk | sha256sum; sha256sum flow/eco.tcl) > $@.new
+	@(sed -n '/^# ECO$$/,$$p' flow/config.mk | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl) > $@.new
 	@$(call restamp,$(ECO_DIR)/6_final.odb)
 
 $(BUILD)/finish.inputs.sha: FORCE
@@ -120,7 +124,12 @@ $(FINAL_GDS): $(ECO_DIR)/6_final.odb flow/gds_zero_time.py
 # GDS, abstract, netlist, parasitics and constraints of the final layout, a timing model for each
 # corner, the pin order and M7 blockage that the top places the block with, and the spare report, which
 # names every spare and tells the used ones from the unused.
-HANDOFF_SDCS = $(foreach mode,func shift,$(foreach corner,ss ff,$(HANDOFF)/$(TOP)_$(mode)_$(corner).sdc))
+HANDOFF_GRADES = 1200 1000
+GRADE_PERIOD_1200 = 833
+GRADE_PERIOD_1000 = 1000
+HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,\
+  $(HANDOFF)/$(TOP)_$(grade)_$(mode)_$(corner).sdc)))
+handoff_field = $(word $(1),$(subst _, ,$(notdir $(basename $(2)))))
 
 handoff: eco
 	$(MAKE) --no-print-directory $(HANDOFF)/$(TOP).lef $(HANDOFF)/$(TOP)_ss.lib $(HANDOFF)/$(TOP)_ff.lib \
@@ -136,6 +145,8 @@ $(HANDOFF)/$(TOP).lef: $(ECO_DIR)/6_final.odb flow/write_abstract.tcl
 	@mkdir -p $(@D)
 	$(WRITE_ABSTRACT)
 
+# The timing views hold arcs and the registers' own checks, which no period changes, so one pair serves
+# both grades. They are written from the 1.2 GHz grade's constraints.
 $(VIEWS_SDC): constraints/func.sdc
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
@@ -146,15 +157,16 @@ $(HANDOFF)/$(TOP)_ss.lib: $(ECO_DIR)/6_final.odb $(VIEWS_SDC) flow/write_timing_
 $(HANDOFF)/$(TOP)_ff.lib: $(ECO_DIR)/6_final.odb $(VIEWS_SDC) flow/write_timing_view.tcl
 	$(call WRITE_TIMING_VIEW,fast)
 
-# The constraints of each mode at each corner, read as sign-off reads them and written with every port
-# budget resolved to a number, so that they read in a plain session. They are written from the final
+# The constraints of each grade and mode at each corner, read as sign-off reads them and written with every
+# port budget resolved to a number, so that they read in a plain session. They are written from the final
 # DEF, since the router's own session resolves the budgets against an SRAM's clock pin where sign-off
-# takes a register.
-$(HANDOFF)/$(TOP)_func_ss.sdc $(HANDOFF)/$(TOP)_func_ff.sdc: constraints/func.sdc
-$(HANDOFF)/$(TOP)_shift_ss.sdc $(HANDOFF)/$(TOP)_shift_ff.sdc: constraints/shift.sdc
-$(HANDOFF_SDCS): $(FINAL_DEF) $(ECO_DIR)/6_final.spef /opt/signoff/sdc.tcl flow/write_handoff_sdc.tcl
+# takes a register. The file's name gives the grade, mode and corner.
+$(HANDOFF_SDCS): $(FINAL_DEF) $(ECO_DIR)/6_final.spef /opt/signoff/sdc.tcl flow/write_handoff_sdc.tcl \
+  constraints/func.sdc constraints/shift.sdc
 	@mkdir -p $(@D)
-	LDC_CORNER=$(if $(filter %_ss.sdc,$@),slow,fast) LDC_SDC=$(filter constraints/%,$^) LDC_HANDOFF_SDC=$@ \
+	LDC_CLK_PERIOD=$(GRADE_PERIOD_$(call handoff_field,2,$@)) \
+	  LDC_CORNER=$(if $(filter ss,$(call handoff_field,4,$@)),slow,fast) \
+	  LDC_SDC=constraints/$(call handoff_field,3,$@).sdc LDC_HANDOFF_SDC=$@ \
 	  LDC_DEF=$(FINAL_DEF) LDC_SPEF=$(ECO_DIR)/6_final.spef $(OPENROAD) -exit -no_init -threads $(THREADS) \
 	  flow/write_handoff_sdc.tcl > $(@:.sdc=.log) 2>&1 || (tail -20 $(@:.sdc=.log); exit 1)
 
@@ -218,22 +230,31 @@ ir-estimate: place
 	$(MAKE) --no-print-directory $(REPORTS)/ir_estimate.rpt
 
 early:
-	signoff run signoff/$(TOP).toml --early $(PLACED_DEF)
+	signoff run signoff/$(TOP)_1200.toml --early $(PLACED_DEF)
 
 # SIGN-OFF
-# The whole sign-off run on the final layout, rebuilt as needed, then the project's own scripts and the
-# comparison of the timing views with flat timing. SIGNOFF_ARGS=--record renews runs/signoff.csv. The
-# frozen check compares the interface with release 1.2's final layout, which start-1.2 rebuilds at its
-# own commit; SIGNOFF_CONFIG and SIGNOFF_OUT judge a trial with another configuration or folder.
-SIGNOFF_CONFIG ?= signoff/$(TOP).toml
-SIGNOFF_OUT ?=
+# The 1.4 layout is signed off at both grades, each configuration in its own folder and side by side:
+# 1.2 GHz by signoff/ldc_1200.toml and 1.0 GHz by signoff/ldc.toml. The project's own scripts and the
+# comparison of the timing views with flat timing follow. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# The frozen check compares the interface with release 1.3's final layout, which start-1.3 rebuilds at its
+# own commit. SIGNOFF_CONFIGS and SIGNOFF_OUT judge a trial with other configurations or folders.
+SIGNOFF_CONFIGS ?= signoff/$(TOP)_1200.toml signoff/$(TOP).toml
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_THREADS ?= 7
 SCRIPT_VARS ?=
+signoff_name = $(basename $(notdir $(1)))
 
-signoff: eco start-1.2
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) $(if $(SIGNOFF_OUT),--out $(SIGNOFF_OUT)) $(SIGNOFF_ARGS); \
-	  status=$$?; \
-	  $(MAKE) --no-print-directory signoff-scripts || status=1; \
-	  $(MAKE) --no-print-directory view-compare || status=1; exit $$status
+signoff: eco start-1.3
+	@mkdir -p $(SIGNOFF_OUT)
+	status=0; \
+	$(foreach config,$(SIGNOFF_CONFIGS),(signoff run $(config) -j $(SIGNOFF_THREADS) \
+	  --out $(SIGNOFF_OUT)/$(call signoff_name,$(config)) $(SIGNOFF_ARGS) > $(SIGNOFF_OUT)/$(call signoff_name,$(config)).log 2>&1; \
+	  echo $$? > $(SIGNOFF_OUT)/$(call signoff_name,$(config)).status) & ) wait; \
+	$(foreach config,$(SIGNOFF_CONFIGS),tail -1 $(SIGNOFF_OUT)/$(call signoff_name,$(config)).log; \
+	  test "$$(cat $(SIGNOFF_OUT)/$(call signoff_name,$(config)).status)" = 0 || status=1; ) \
+	$(MAKE) --no-print-directory signoff-scripts SCRIPT_VARS="SIGNOFF_DIR_1200=$(SIGNOFF_OUT)/$(TOP)_1200 \
+	  SIGNOFF_DIR_1000=$(SIGNOFF_OUT)/$(TOP) $(SCRIPT_VARS)" || status=1; \
+	$(MAKE) --no-print-directory view-compare || status=1; exit $$status
 
 # The project's own sign-off scripts: scan shift, four-state reset, SLVT share, the M7 reservation
 # and the pin order, on the final layout and its hand-off views. Each runs even when another fails.
@@ -243,7 +264,7 @@ signoff-scripts: handoff
 # POWER
 # The breakdown of sign-off's power check by unit, cell class, threshold voltage and clock gate, from
 # the output folder of a sign-off run (POWER_SIGNOFF) and the final DEF.
-POWER_SIGNOFF ?= build/signoff/$(TOP)
+POWER_SIGNOFF ?= build/signoff/$(TOP)_1200
 POWER_REPORT = $(BUILD)/power/$(TOP)_power.rst
 .PHONY: power-report stream-window stream-power
 power-report:

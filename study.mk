@@ -1,10 +1,10 @@
 # SPEED STUDY
-# The RTL at a faster core clock, in two runs of the stock flow, each in its own build folder: run A with
-# the flow's settings, run B with repair free to swap to SLVT. Both run on constraints derived from the
-# functional ones, and each stage's paths are then reported by class.
+# The RTL at another core clock, in two runs of the flow, each in its own build folder: run A with the
+# flow's settings, run B with repair free to swap to SLVT. The functional constraints take the study's
+# period, and each stage's paths are then reported by class. make study-classes reports a build folder's
+# own stages the same way (BUILD=folder).
 STUDY_PERIOD ?= 833
 STUDY_NAME ?= study
-STUDY_SDC = build/study/func_$(STUDY_PERIOD).sdc
 STUDY_TARGET ?= eco
 STUDY_RUNS ?= a b
 STUDY_SETTINGS_a =
@@ -12,13 +12,9 @@ STUDY_SETTINGS_b = $(STUDY_SLVT_FREE)
 
 .PHONY: speed-study study-run study-classes
 
-$(STUDY_SDC): constraints/func.sdc scripts/scale_sdc.py
-	@mkdir -p $(@D)
-	python3 scripts/scale_sdc.py --period $(STUDY_PERIOD) $< $@
-
-speed-study: $(STUDY_SDC)
-	$(foreach run,$(STUDY_RUNS),$(MAKE) --no-print-directory BUILD=build/$(STUDY_NAME)-$(run) SDC=$(STUDY_SDC) \
-	  SDC_FILE=$(CURDIR)/$(STUDY_SDC) $(STUDY_SETTINGS_$(run)) study-run || exit 1;)
+speed-study:
+	$(foreach run,$(STUDY_RUNS),$(MAKE) --no-print-directory BUILD=build/$(STUDY_NAME)-$(run) \
+	  LDC_CLK_PERIOD=$(STUDY_PERIOD) $(STUDY_SETTINGS_$(run)) study-run || exit 1;)
 	@$(foreach run,$(STUDY_RUNS),echo "== run $(run)"; cat build/$(STUDY_NAME)-$(run)/study/summary.txt;)
 
 study-run:

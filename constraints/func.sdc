@@ -1,5 +1,21 @@
+# CORE PERIOD
+# The core period in ps is the speed grade's: 833 for the 1.2 GHz grade and 1000 for the base grade. It
+# comes from the variable LDC_CLK_PERIOD, a Tcl variable or else the environment, and the constraints stop
+# without it. The core clock, the crossing bounds and the rst_n bound below take it; every other figure is
+# absolute and is the same at both grades.
+if {[info exists ::LDC_CLK_PERIOD]} {
+  set clk_period $::LDC_CLK_PERIOD
+} elseif {[info exists ::env(LDC_CLK_PERIOD)]} {
+  set clk_period $::env(LDC_CLK_PERIOD)
+} else {
+  error "the functional constraints need LDC_CLK_PERIOD, the core period in ps"
+}
+if {![string is double -strict $clk_period] || $clk_period < 500 || $clk_period > 1000} {
+  error "LDC_CLK_PERIOD is $clk_period: the core period must lie between 500 and 1000 ps"
+}
+
 # CLOCKS
-create_clock -name clk -period 1000 [get_ports clk]
+create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period 4000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -setup 100 [get_clocks ring_clk]
@@ -83,8 +99,8 @@ if {[info exists ::env(SCAN_EN_FREE)] && $::env(SCAN_EN_FREE)} {
 # Ring and core exchange held data behind a request and acknowledge that pass two-flop synchronizers.
 # One core period bounds every crossing path, so the held data settles before the synchronized request
 # lets the other side sample it.
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
-set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
 # The receiving side samples only after synchronization, so a hold check between the clocks means nothing.
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
@@ -94,7 +110,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]
 # is launched by its synchronizer's clock, and one period of that clock bounds the path.
 set_input_delay -clock clk 0 [get_ports rst_n]
 set_input_delay -clock ring_clk 0 [get_ports ring_rst_n]
-set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports ring_rst_n]
 # The synchronizer takes the reset at any time, so it has no hold requirement.
 set_false_path -hold -from [get_ports {rst_n ring_rst_n}]

@@ -1,116 +1,22 @@
-include = "signoff/ldc.limits.toml"
-design = "design.json"
+# SIGN-OFF OF THE 1.0 GHz GRADE
+# The 1.4 layout at the core clock of 1000 ps. The common part, with the layout's files, the frozen
+# interface, the energy and cycle bounds, macros, crossings and scan, is signoff/ldc_layout.toml.
+include = ["signoff/ldc.limits.toml", "signoff/ldc_layout.toml"]
 
-# A trial layout in another build folder is judged with -D flow=FOLDER. start is release 1.2, rebuilt at
-# its own commit by make start-1.2.
-[vars]
-flow = "build/flow"
-start = "build/release-1.2/build/flow-1.2"
-
-[files]
-synth = "$flow/synth/ldc.v"
-def = "$flow/ldc_final.def"
-gds = "$flow/ldc_final.gds"
-
-# FROZEN
-# Release 1.3 is an all-layer spin that is pin-compatible with release 1.2: the same outline, ports, pin
-# shapes and pin order as 1.2's final layout. Everything inside the block may change.
-[frozen]
-start = "$start/ldc_final.def"
-keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.3 keeps the interface of release 1.2, whose final DEF is rebuilt at commit cc7f831 and checked against its digests"
-
-# GOALS
-# Standard-cell energy of the workload: at most 90% of release 1.2's, which run R12 measured at
-# 1,215.45 nJ (4,430.61 nJ of workload energy less 42.1227 mW of SRAM power over 76,328.5 ns).
+# A period in the limits is only an upper bound: this goal pins the grade's own, so that constraints left at
+# another grade's period cannot pass here.
 [[goal]]
-figure = "std_cell_energy_nj"
-value = "workload_energy_nj - macro_power_mw * workload_ns / 1000"
-max = 1093.9
-
-# No saving may come from a slower pipe: the workload takes at most release 1.2's 76,328 cycles (R12).
-[[goal]]
-figure = "bench_cycles"
-max = 76328
-
-# Reported beside the energy, with no bound.
-[[goal]]
-figure = "std_cell_power_mw"
-value = "power_mw - macro_power_mw"
+figure = "period_ns"
+min = 0.999
+max = 1.0
 
 # MODES
+# The functional constraints take the core period in ps from LDC_CLK_PERIOD.
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
+vars = { LDC_CLK_PERIOD = "1000" }
 
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
-
-# MACROS
-# The kit's views stand, with our own simulation models.
-[[macro]]
-name = "fakeram_256x128"
-model = ["sim/fakeram_256x128.sv"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["sim/fakeregfile_128x64.sv"]
-
-# CROSSINGS
-# Every crossing is inside the configuration transfer. Each flag passes a two-flop synchronizer
-# (ldc_sync), and the held words are taken only on an enable that follows from one of them.
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "ring_rst_n"]
-to = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
-reason = "asynchronous port resets, each through its own two-flop reset synchronizer (ldc_reset_sync)"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.start_request_core", "u_config_sync.recovery_flag", "u_config_sync.core_reset_flag",
-  "u_config_sync.mesh_written", "u_config_sync.status_request", "u_config_sync.busy_flag",
-  "u_config_sync.mesh_open_flag"]
-to = ["u_config_sync.u_sync_start_request.stage1", "u_config_sync.u_sync_recovery_flag.stage1",
-  "u_config_sync.u_sync_core_reset.stage1", "u_config_sync.u_sync_mesh_written.stage1",
-  "u_config_sync.u_sync_status_request.stage1", "u_config_sync.u_sync_busy.stage1",
-  "u_config_sync.u_sync_mesh_open.stage1"]
-reason = "core-domain request, acknowledge and state levels into the ring domain, each held until its answer returns"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_config_sync.start_answer", "u_config_sync.recovery_echo", "u_config_sync.ring_reset_flag",
-  "u_config_sync.mesh_request", "u_config_sync.hold_request", "u_config_sync.status_taken"]
-to = ["u_config_sync.u_sync_start_answer.stage1", "u_config_sync.u_sync_recovery_echo.stage1",
-  "u_config_sync.u_sync_ring_reset.stage1", "u_config_sync.u_sync_mesh_request.stage1",
-  "u_config_sync.u_sync_hold.stage1", "u_config_sync.u_sync_status_taken.stage1"]
-reason = "ring-domain request, acknowledge and state levels into the core domain, each held until its answer returns"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.held_shadow", "u_config_sync.held_armed"]
-to = ["u_config_sync.cfg", "u_config_sync.start_armed"]
-reason = "shadow set and arm bit held in the ring domain from the start request until its answer; the core copies them on start_copy, which follows from u_sync_start_answer"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.held_mesh_address", "u_config_sync.held_mesh_data"]
-to = ["u_config_sync.mesh_write_address", "u_config_sync.mesh_write_data"]
-reason = "staged mesh word held in the ring domain while mesh_request is raised; the core takes it on mesh_take, which follows from u_sync_mesh_request"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_config_sync.status_held"]
-to = ["u_config_sync.status_word"]
-reason = "status events held in the core domain while status_request is raised; the ring takes them on status_take, which follows from u_sync_status_request"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
-
-# POWER
-# Macro powers for the drop analysis come from the limits. The block's supply pins are its M9
-# straps, which is where the top's grid feeds it, so the drop analysis needs no sources of its own.
