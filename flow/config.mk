@@ -62,7 +62,15 @@ export LDC_SPARE_PITCH_X = 18.9
 export LDC_SPARE_PITCH_Y = 15.12
 export LDC_SPARE_CONTROL_REGISTERS = 60
 export POST_DETAIL_PLACE_TCL = $(LDC_ROOT)/flow/place_report.tcl
-export HOLD_SLACK_MARGIN = 10
+# REPAIR MARGINS
+# Hold: the block keeps 6 ps of hold at FF on sign-off's extraction beyond the 8 ps uncertainty, since a
+# top's flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The flow's final FF
+# hold read 1.4 ps better than sign-off's in R13 (10.1 against 8.7 ps), so the flow repairs to 8 ps.
+# Setup: no margin. In the timing study at 833 ps the worst slack only grew after the tree (+17.3 ps,
+# then +17.5 at global route and +23.1 on extraction), and sign-off read 5.2 ps better than the flow's
+# last figure in R13; a margin would resize cells on paths that meet, as the study counted.
+export HOLD_SLACK_MARGIN = 8
+export SETUP_SLACK_MARGIN = 0
 
 # ROUTING LAYERS
 # M8 and M9 carry the power grid only.
@@ -85,7 +93,10 @@ export DETAILED_ROUTE_END_ITERATION = 40
 export PRE_FINAL_REPORT_TCL = $(LDC_ROOT)/flow/final_pre.tcl
 
 # ECO
-# The ECO repairs only what misses on the extracted layout; the flow's own hold margin stays with the
-# earlier stages.
-export LDC_ECO_HOLD_MARGIN = 0
+# The ECO repairs what misses on the extracted layout, hold to the flow's margin (see REPAIR MARGINS).
+export LDC_ECO_HOLD_MARGIN = 8
+# SLVT where the timing study gained: near endpoints (under 5% of the core period) of the lookup loop, the
+# tags' clock-gate enables, the resamplers and the mesh interpolation, at the ECO stage (flow/slvt_rule.tcl).
+export LDC_SLVT_NEAR_PCT = 5
+export LDC_SLVT_ROUNDS = 3
 export LDC_PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -24,6 +24,12 @@ extract $out/eco_start.spef
 report_timing_summary before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $out/eco_electrical_before.rpt
 
+# SLVT ON THE STUDY'S CLASSES
+# The swaps move no wire, so they come before the nets are recorded.
+set ::env(LDC_SLVT_TABLE) $out/slvt_rule.tsv
+source $::env(LDC_ROOT)/flow/slvt_rule.tcl
+report_timing_summary "after the SLVT rule"
+
 # REPAIR
 # Fillers leave first so that repair has room. Each net is recorded with its pins and their places, so
 # that only the nets that repair touches lose their wires.
@@ -66,7 +72,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 repair_design
-repair_timing -setup -setup_margin 0
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(LDC_ECO_HOLD_MARGIN)
 detailed_placement
 set after [net_signatures]
