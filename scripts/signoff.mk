@@ -18,7 +18,13 @@ SCAN_NETLIST ?= $(FLOW)/handoff/ldc.v
 ABSTRACT_LEF ?= $(FLOW)/handoff/ldc.lef
 endif
 HANDOFF_NETLIST ?= $(FLOW)/handoff/ldc.v
-HANDOFF_SDCS ?= $(foreach mode,func shift,$(foreach corner,ss ff,$(FLOW)/handoff/ldc_$(mode)_$(corner).sdc))
+HANDOFF_SDCS ?= $(foreach grade,1200 1000,$(foreach mode,func shift,$(foreach corner,ss ff,\
+  $(FLOW)/handoff/ldc_$(grade)_$(mode)_$(corner).sdc)))
+# Sign-off's output folder of each grade, where the constraints as it read them stand.
+SIGNOFF_DIR_1200 ?= build/signoff/ldc_1200
+SIGNOFF_DIR_1000 ?= build/signoff/ldc
+GRADE_PERIOD_1200 = 833
+GRADE_PERIOD_1000 = 1000
 
 WORK ?= build/scripts
 SLVT_LIMIT_PCT = 28
@@ -54,14 +60,15 @@ floorplan_check = LDC_DEF=$(1) LDC_RESULTS=$(2) $(OPENROAD) -exit -no_init scrip
 
 .PHONY: checks selftests scan-shift-sim four-state-sim four-state-rtl four-state-netlist slvt-share m7-reserved \
   pin-order scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest \
-  pin-order-selftest scan-enable scan-enable-selftest handoff-sdc handoff-sdc-selftest edge edge-selftest \
+  pin-order-selftest scan-enable scan-enable-selftest handoff-sdc handoff-sdc-selftest handoff-grade \
+  handoff-grade-selftest edge edge-selftest \
   spare-report spare-report-selftest floorplan floorplan-selftest
 
-checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc edge spare-report \
-  floorplan
+checks: scan-shift-sim four-state-sim slvt-share m7-reserved pin-order scan-enable handoff-sdc handoff-grade edge \
+  spare-report floorplan
 
 selftests: scan-shift-sim-selftest four-state-sim-selftest slvt-share-selftest m7-reserved-selftest pin-order-selftest \
-  scan-enable-selftest handoff-sdc-selftest edge-selftest spare-report-selftest floorplan-selftest
+  scan-enable-selftest handoff-sdc-selftest handoff-grade-selftest edge-selftest spare-report-selftest floorplan-selftest
 
 # CHECKS
 scan-shift-sim:
@@ -88,6 +95,15 @@ pin-order:
 # Every hand-off SDC must read in a plain session against the hand-off netlist.
 handoff-sdc:
 	LDC_HANDOFF_SDCS="$(HANDOFF_SDCS)" $(HANDOFF_SDC)
+
+# Each hand-off SDC against its grade's core period and against the constraints that sign-off read for its
+# grade, mode and corner. The file's name gives all three.
+sdc_field = $(word $(1),$(subst _, ,$(notdir $(basename $(2)))))
+handoff_grade = python3 scripts/check_handoff_grade.py --period-ps $(GRADE_PERIOD_$(call sdc_field,2,$(1))) \
+  --mode $(call sdc_field,3,$(1)) --signoff-sdc $(SIGNOFF_DIR_$(call sdc_field,2,$(1)))/timing/$(call sdc_field,3,$(1))/$(if \
+  $(filter ss,$(call sdc_field,4,$(1))),SS,FF)/effective.sdc $(1)
+handoff-grade:
+	@status=0; $(foreach sdc,$(HANDOFF_SDCS),$(call handoff_grade,$(sdc)) || status=1;) exit $$status
 
 # The enable's setup at the slow corner in shift mode, on the final layout and its extraction.
 scan-enable:
@@ -152,6 +168,14 @@ pin-order-selftest:
 handoff-sdc-selftest:
 	$(BREAK) rename-port $(firstword $(HANDOFF_SDCS)) $(SELFTEST)/renamed_port.sdc
 	@$(call expect_failure,LDC_HANDOFF_SDCS=$(SELFTEST)/renamed_port.sdc $(HANDOFF_SDC),port 'renamed_raw_valid' not found)
+
+# A 1.2 GHz file written with the core period left at 1000 ps must fail.
+handoff-grade-selftest:
+	@mkdir -p $(SELFTEST)/grade
+	LDC_CLK_PERIOD=1000 LDC_CORNER=slow LDC_SDC=constraints/func.sdc LDC_HANDOFF_SDC=$(SELFTEST)/grade/ldc_1200_func_ss.sdc \
+	  LDC_DEF=$(LAYOUT_DEF) LDC_SPEF=$(LAYOUT_SPEF) $(OPENROAD) -exit -no_init -threads 4 flow/write_handoff_sdc.tcl \
+	  > $(SELFTEST)/grade/write.log 2>&1 || (tail -20 $(SELFTEST)/grade/write.log; exit 1)
+	@$(call expect_failure,$(call handoff_grade,$(SELFTEST)/grade/ldc_1200_func_ss.sdc),clk period 1000.0 ps$(comma) grade 833 ps)
 
 # The bound from the enable's port cut to 100 ps beyond its input budget, below the delay of its buffer tree.
 scan-enable-selftest:
