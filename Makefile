@@ -75,7 +75,7 @@ $(BUILD)/route.inputs.sha: FORCE
 
 $(BUILD)/eco.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(sed -n '/^# ECO$$/,$$p' flow/config.mk | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl) > $@.new
+	@(sed -n '/^# ECO$$/,$$p' flow/config.mk | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
 	@$(call restamp,$(ECO_DIR)/6_final.odb)
 
 $(BUILD)/finish.inputs.sha: FORCE
@@ -301,6 +301,19 @@ stream-window: $(STREAM)/$(TOP)_stream.toml
 
 stream-power: eco $(STREAM)/$(TOP)_stream.toml
 	signoff run $(STREAM)/$(TOP)_stream.toml --only power -D flow=$(BUILD) -j $(THREADS) --out $(STREAM_OUT)
+
+# HOLD SURPLUS
+# The hold cells of the final layout that could go with FF hold still at the block's 6 ps, on the extraction
+# of a sign-off run (HOLD_SIGNOFF). The layout is only read.
+HOLD_SIGNOFF ?= build/signoff/$(TOP)_1200
+HOLD_DIR = $(BUILD)/hold
+.PHONY: hold-surplus
+hold-surplus:
+	@mkdir -p $(HOLD_DIR)
+	LDC_ODB=$(ECO_DIR)/6_final.odb LDC_DEF=$(FINAL_DEF) LDC_SPEF=$(HOLD_SIGNOFF)/parasitics/FF.spef \
+	  LDC_SDC=constraints/func.sdc LDC_HOLD_MARGIN=6 LDC_REPORT=$(HOLD_DIR)/hold_surplus.rpt \
+	  LDC_LIST=$(HOLD_DIR)/hold_surplus.tsv $(OPENROAD) -exit -no_init -threads 4 scripts/hold_surplus.tcl \
+	  > $(HOLD_DIR)/hold_surplus.log 2>&1; status=$$?; cat $(HOLD_DIR)/hold_surplus.rpt; exit $$status
 
 # DIGESTS
 # The final DEF and GDS by content. A rebuild of a release is compared with the digests that its run

@@ -95,6 +95,7 @@ export PRE_FINAL_REPORT_TCL = $(LDC_ROOT)/flow/final_pre.tcl
 # ECO
 # The ECO repairs what misses on the extracted layout, hold to the flow's margin (see REPAIR MARGINS).
 export LDC_ECO_HOLD_MARGIN = 8
+export LDC_HOLD_TRIM_MARGIN = 8
 # SLVT where the timing study gained: near endpoints (under 5% of the core period) of the lookup loop, the
 # tags' clock-gate enables, the resamplers and the mesh interpolation, at the ECO stage (flow/slvt_rule.tcl).
 export LDC_SLVT_NEAR_PCT = 5

@@ -74,6 +74,9 @@ foreach bterm [$block getBTerms] {
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(LDC_ECO_HOLD_MARGIN)
+source $::env(LDC_ROOT)/flow/hold_trim.tcl
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+report_timing_summary "after the hold trim"
 detailed_placement
 set after [net_signatures]
 set touched 0
