@@ -118,7 +118,7 @@ $(REPORTS)/place_congestion.rpt: $(RESULTS)/3_place.odb tools/place_congestion.t
 
 # POWER GRID
 $(REPORTS)/ir_estimate.rpt: $(RESULTS)/3_place.odb flow/ir_estimate.tcl
-	LDC_ODB=$< LDC_SDC=$(SDC) LDC_LIMITS=signoff/$(TOP).limits.toml PLATFORM_DIR=$(PLATFORM_DIR) \
+	LDC_ODB=$< LDC_SDC=$(SDC) LDC_LIMITS=signoff/$(TOP)_1200.limits.toml PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(LAYPNR) -exit -no_init -threads $(THREADS) flow/ir_estimate.tcl > $@ 2>&1 || (tail -20 $@; exit 1)
 	@grep -h "^Net \|Percentage drop\|^Total  " $@
 
