@@ -95,7 +95,9 @@ export PRE_FINAL_REPORT_TCL = $(LDC_ROOT)/flow/final_pre.tcl
 # ECO
 # The ECO repairs what misses on the extracted layout, hold to the flow's margin (see REPAIR MARGINS).
 export LDC_ECO_HOLD_MARGIN = 8
-export LDC_HOLD_TRIM_MARGIN = 8
+# The hold trim keeps 1 ps more than the repair: trimmed at 8 ps, the flow read +7.4 ps of FF hold and sign-off
+# +5.7 ps, under the block's 6 ps.
+export LDC_HOLD_TRIM_MARGIN = 9
 # SLVT where the timing study gained: near endpoints (under 5% of the core period) of the lookup loop, the
 # tags' clock-gate enables, the resamplers and the mesh interpolation, at the ECO stage (flow/slvt_rule.tcl).
 export LDC_SLVT_NEAR_PCT = 5
