@@ -302,6 +302,14 @@ stream-window: $(STREAM)/$(TOP)_stream.toml
 stream-power: eco $(STREAM)/$(TOP)_stream.toml
 	signoff run $(STREAM)/$(TOP)_stream.toml --only power -D flow=$(BUILD) -j $(THREADS) --out $(STREAM_OUT)
 
+# SIGN-OFF BY PATH CLASS
+# Sign-off's worst setup path at SS in each of the timing study's path classes, from a sign-off run's folder
+# (CLASS_SIGNOFF) and the final DEF.
+CLASS_SIGNOFF ?= build/signoff/$(TOP)_1200
+.PHONY: signoff-classes
+signoff-classes:
+	python3 scripts/signoff_classes.py --sta $(CLASS_SIGNOFF)/timing/func/SS/sta.tsv --def $(FINAL_DEF)
+
 # HOLD SURPLUS
 # The hold cells of the final layout that could go with FF hold still at the block's 6 ps, on the extraction
 # of a sign-off run (HOLD_SIGNOFF). The layout is only read.

@@ -352,3 +352,56 @@ passed (run R15).
        bits 0 to 5 of ``low`` inverted. The stage gates return at the next all-layer spin, not in 1.3.1, which
        keeps 1.3's RTL.
      - the specification's argument and the sweep; no run can catch an equivalent mutant
+
+Change review of the 1.2 GHz grade
+----------------------------------
+
+The request for release 1.4, the 1.2 GHz grade on a layout pin-compatible with 1.3, was read before work began
+against the requirements, this specification, both limits files, the timing study R14, the constraints, the
+sign-off configuration, the hand-off SDC scripts and the integration notes, by a reader with no part in it. Nothing
+was run in that review. It held five faults, each fixed in the request before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - With the sharpening stage gates in, sign-off's own mutant draw lands on bit 0 of the blue low product,
+       which is equivalent (B6), so the draw falls to 25 of 30 against a bar of 26 and no test can help.
+     - serious
+     - The stage gates stay out of 1.4 and stay listed with this reason. Release 1.4 changes no RTL.
+     - sign-off ``mutants`` in both R16 runs
+   * - G2
+     - The 1.0 GHz grade on the new layout fails its record check against R13's rows, a run whose constraints
+       stayed at 833 ps passes the 1.0 GHz limits, and the energy bound of 1.3 was replaced without a word.
+     - serious
+     - One layout serves both grades and ``make signoff`` signs off both. The first run records both
+       configurations, each configuration pins its period with a goal on ``period_ns``, and the energy bound of
+       1,155.9 nJ (1.10 times R13) is stated as release 1.4's in both configurations.
+     - both verdicts, ``record`` and the goals ``period_ns`` and ``std_cell_energy_nj`` in run R16
+   * - G3
+     - The block draws about a fifth more at 1.2 GHz, so its own static drop rises, and a top grid sized for the
+       1.0 GHz share would take the sum past 3%.
+     - moderate
+     - The integration notes give each grade's block drop and the share of the 3% that it leaves to the top.
+     - sign-off ``ir`` in both R16 runs; the grade table of the integration notes
+   * - G4
+     - The hand-off SDC check counted clocks and port delays only, so a 1.2 GHz file left at 1000 ps, with 1000 ps
+       crossing and ``rst_n`` bounds, passed and the top would time 1.4 at 1.0 GHz.
+     - serious
+     - The check compares each file's ``clk`` period and one-period bounds with its grade's period, and its port
+       budgets with the constraints that sign-off read for its grade, mode and corner.
+     - ``make signoff-scripts`` (hand-off grade check) in run R16; its self-test fails on a 1.2 GHz file
+       written with the period left at 1000 ps
+   * - G5
+     - The scan ports' 500 ps functional budget was the only one that failed anywhere in the study (at placement,
+       on ideal clocks) and was locked without a stated decision.
+     - moderate
+     - The budget stays, so that the top's constraints are the same at both grades, and it is met by ending each
+       chain near its port, not by an exception (block specification, section Speed grades).
+     - the scan port class among R16's worst paths by class

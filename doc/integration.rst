@@ -4,6 +4,56 @@ Integration notes
 These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
 Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
 
+Release 1.4
+-----------
+
+Release 1.4 is one layout that serves two speed grades of the core clock, 1.2 GHz and 1.0 GHz, signed off at both
+(run R16). It keeps the ports, pin shapes, pin order and outline of release 1.3, which sign-off's frozen check
+compared with 1.3's own final layout, and the function and registers of 1.3.1. Every hand-off view is new, since
+every cell was placed and routed again. Release 1.3.1 stays released as the lower-energy implementation of the
+1.0 GHz grade.
+
+.. list-table:: Grades of release 1.4 (run R16)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz
+     - 1.0 GHz
+   * - ``clk`` period
+     - 833 ps
+     - 1000 ps
+   * - crossing and ``rst_n`` bounds
+     - 833 ps
+     - 1000 ps
+   * - port budgets outside the block: raw, RGB, ring, scan in ``func``
+     - 450 ps, 400 ps, 2.0 ns, 500 ps
+     - the same
+   * - SRAM power assumed, each ``fakeram_256x128``, ``fakeregfile_128x64``
+     - 3.6 mW, 2.4 mW
+     - 3.0 mW, 2.0 mW
+   * - worst setup slack at SS
+     - +34.4 ps
+     - +201.4 ps
+   * - worst hold slack (FF)
+     - +6.5 ps
+     - +6.5 ps
+   * - power on the workload at TT, of it standard cells
+     - 66.2 mW, 16.3 mW
+     - 56.3 mW, 14.1 mW
+   * - the block's own static drop on its worst rail
+     - 1.80% (12.6 mV)
+     - 1.55% (10.9 mV)
+   * - share of the 3% drop left to the top's grid
+     - 1.20%
+     - 1.45%
+
+The port budgets are absolute and the same at both grades, so the top's constraints for the block change only in
+the core period and the three bounds of one core period. A top grid sized for the 1.0 GHz share would take the
+sum past 3% at 1.2 GHz: size it for 1.20%. The hand-off SDCs are written for each grade
+(``ldc_1200_*`` and ``ldc_1000_*``), each mode and each corner, and ``make signoff-scripts`` compares each one's
+period, bounds and port budgets with its grade and with the constraints that sign-off read. The timing views
+hold arcs and the registers' own checks, which no period changes, so one pair serves both grades.
+
 Release 1.3.1
 -------------
 
@@ -29,7 +79,7 @@ Power). For the top:
 Hand-off views
 --------------
 
-``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout of release 1.3 that
+``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout of release 1.4 that
 sign-off judged.
 
 .. list-table::
@@ -61,11 +111,12 @@ sign-off judged.
      - timing models of the block, each written in a session with only its own corner loaded, ``scan_en``
        held at 0
      - SS and FF, functional mode
-   * - ``ldc_func_ss.sdc``, ``ldc_func_ff.sdc``, ``ldc_shift_ss.sdc``, ``ldc_shift_ff.sdc``
+   * - ``ldc_GRADE_MODE_CORNER.sdc``, for the grades 1200 and 1000, the modes ``func`` and ``shift`` and the
+       corners ``ss`` and ``ff``
      - SDC
      - clocks, uncertainty, derates, case analysis, exceptions and port delays, with each port budget resolved to
        a number from the clock port at that corner; they read in a plain session and source nothing
-     - each mode at SS and FF
+     - each grade and mode at SS and FF
    * - ``ldc_pin_order.txt``
      - text
      - the pins in order along each edge
@@ -82,7 +133,8 @@ sign-off judged.
 The hand-off SDCs follow sign-off's budgets exactly. Each port delay holds its budget shifted by the clock
 arrival at the register nearest the block's mean arrival, the late arrival for a ``-max`` delay and the early one
 for a ``-min`` delay, so the files differ between corners only in those numbers. ``make signoff-scripts`` reads
-all four against ``ldc.v`` and fails on any warning.
+all eight against ``ldc.v`` and fails on any warning, and compares each with its grade's period and with the
+constraints that sign-off read.
 
 Placement at the top
 --------------------
@@ -174,8 +226,9 @@ analysis. The standard cells take 13.8 mW on the bench's workload and 16.7 mW wh
 Clocks and resets
 -----------------
 
-``clk`` (1.0 GHz) and ``ring_clk`` (250 MHz) are asynchronous. Each Liberty view gives the clock's insertion delay
-from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest input slew (R13):
+``clk`` (1.2 or 1.0 GHz, by grade) and ``ring_clk`` (250 MHz) are asynchronous. Each Liberty view gives the
+clock's insertion delay from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest
+input slew (R16):
 
 .. list-table::
    :header-rows: 1
@@ -185,19 +238,19 @@ from the block's clock pin as a minimum and maximum clock-tree path; at the view
      - FF view, min and max
      - Mean arrival at the registers, SS and FF
    * - ``clk``
-     - 201.2 and 270.3 ps
-     - 119.4 and 172.5 ps
-     - 225.9 and 134.3 ps
+     - 248.0 and 318.5 ps
+     - 148.1 and 201.7 ps
+     - 262.1 and 156.9 ps
    * - ``ring_clk``
-     - 162.3 and 179.6 ps
-     - 96.7 and 111.4 ps
-     - 170.7 and 101.4 ps
+     - 182.7 and 196.8 ps
+     - 109.8 and 119.9 ps
+     - 190.8 and 115.7 ps
 
-The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 27 ps earlier at SS. The views'
-delays carry no derate, so the top applies the 5% derate to the block's instance as to its own cells; the view
-comparison of R13 then agrees with flat timing of the netlist within 0.5 ps on clock-to-output and insertion delays.
-The setup and hold arcs of the inputs already include the derate and lie up to 5.3 ps on the pessimistic side of
-flat timing at SS (setup of ``ring_in_data[0]``, hold of ``rgb_ready``) and up to 2.7 ps at FF.
+The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 44 ps earlier at SS in flat
+timing. The views' delays carry no derate, so the top applies the 5% derate to the block's instance as to its own
+cells; the view comparison of R16 then agrees with flat timing of the netlist within 0.5 ps on clock-to-output and
+insertion delays. The setup and hold arcs of the inputs already include the derate and lie up to 6.1 ps on the
+pessimistic side of flat timing at SS (setup of ``rgb_ready``) and up to 3.7 ps at FF. The views serve both grades.
 
 Port budgets count from the block's mean clock arrival at its registers, the last column, which comes from the
 header of each hand-off SDC (the register nearest the mean, between its early and late arrival). The top therefore

@@ -436,6 +436,93 @@ since the receiving side samples held data only after a two-flop synchronizer. T
 bounded at one period of their own clock. Every SRAM input has 50 ps of hold at every corner, which the layout meets
 with hold buffers in the channels beside the macros.
 
+Speed grades
+------------
+
+From release 1.4 one layout serves two grades of the core clock: 1.2 GHz (833 ps) and the base 1.0 GHz
+(1000 ps), both at SS, 0.63 V and 100 C. The layout is built and repaired at 833 ps and signed off at both
+periods. Release 1.3.1 stays the lower-energy implementation of the 1.0 GHz grade only.
+
+The functional constraints take the core period in ps from ``LDC_CLK_PERIOD``. Only the figures that this
+specification defines as one core period follow it. Every port budget is an absolute delay outside the block and
+is the same at both grades, so the top's constraints for the block do not change with the grade.
+
+.. list-table:: Figures of the functional constraints (ps)
+   :header-rows: 1
+
+   * - Figure
+     - 1.2 GHz
+     - 1.0 GHz
+     - Reason
+   * - ``clk`` period
+     - 833
+     - 1000
+     - the grade
+   * - crossing bounds, both ways
+     - 833
+     - 1000
+     - one core period lets the held data settle before the synchronized request lets the other side sample it
+   * - ``rst_n`` bound
+     - 833
+     - 1000
+     - one period of its synchronizer's clock
+   * - ``ring_clk`` period, ``ring_rst_n`` bound, ring port budgets
+     - 4000, 4000, 2000
+     - 4000, 4000, 2000
+     - the ring stays at 250 MHz
+   * - raw and RGB port budgets
+     - 450, 400
+     - 450, 400
+     - the abutting blocks' own budgets
+   * - scan ports in ``func``
+     - 500
+     - 500
+     - kept, so that the top's constraints are the same at both grades; met by ending each chain near its port
+   * - uncertainty, derates
+     - 30 setup and 8 hold, 5% (10% on SRAMs)
+     - the same
+     -
+
+At 833 ps the lookup loop keeps 705 ps for logic and wires before the data derate, and 671 ps after it, against
+872 and 830 ps at 1000 ps (section Timing budget). The SRAMs draw 3.6 mW (``fakeram_256x128``) and 2.4 mW
+(``fakeregfile_128x64``) each at 1.2 GHz in the drop analysis.
+
+Repair margins
+^^^^^^^^^^^^^^
+
+* Hold. The block keeps 6 ps of hold slack at FF on sign-off's extraction beyond the 8 ps uncertainty, since a top's
+  flat timing reads hold inside a block 4 to 6 ps worse than the block alone. The flow's last figure read 1.4 ps
+  better than sign-off's in R13 (10.1 against 8.7 ps), so every stage, the ECO included, repairs hold to 8 ps.
+* Hold trim. Repair before routing works on estimated wires and pads hold well beyond the margin: on release 1.3's
+  layout 1,688 of its 2,954 hold cells could go with FF hold still at 6 ps on sign-off's extraction
+  (``make hold-surplus``). After its own hold repair, the ECO stage removes each hold cell whose removal leaves at
+  least 10 ps of hold through it and 12 ps at its driver's other loads, the one with most slack first. Trimmed to
+  8 ps, the flow read +7.4 ps and sign-off +5.7 ps, so the trim keeps 1 ps more than the repair.
+* Setup. No margin. In the timing study at 833 ps the worst slack only grew after the tree (+17.3 ps after the
+  tree, +17.5 at global route, +23.1 on extraction), and sign-off read 5.2 ps better than the flow's last figure in
+  R13. A margin would resize cells on paths that meet, which the study counted at 2,063 cells at global route.
+
+SLVT
+^^^^
+
+The timing study gained most from SLVT in four classes: the lookup loop, the enables of the tags' clock gates, the
+resampler products and the mesh interpolation. At the ECO stage, each endpoint of those classes whose worst setup
+slack at SS on the extraction is under 5% of the core period gets every LVT logic cell of its worst path swapped for
+the SLVT cell of the same function and size. Registers, clock gates, clock-tree and hold cells, port buffers and
+spares keep their masters. The two cells share footprint and pins, so no wire moves. The rule repeats up to three
+rounds, while a near endpoint of the classes still has an LVT cell on its worst path.
+
+Clock tree
+^^^^^^^^^^
+
+The study read the lookup loop's launch from the ``head`` flops about 40 ps after the tags' capture. The
+arrivals are in fact level (328.3 ps at the ``head`` flops, 329.1 ps at the tag flops, late, both eight levels
+deep). The 40 ps is the on-chip variation on the parts of the two clock paths that differ: the ``head`` flops hang
+under their own clock gate and a buffer below it, and each tag's gate stands one level higher. Moving the ``head``
+branch one level up, with a larger gate, clocked them 18 ps earlier and took the loop from +19.0 to +35.5 ps after
+the tree's repair, but the block's worst path (a resampler) did not move, the registers' spread rose from 13.1 to
+26.4 ps, past the tree's 25 ps, and hold repair placed 32 more cells. The tree stays the builder's.
+
 Floorplan
 ---------
 
@@ -751,8 +838,9 @@ sign-off's analysis left undecided, so it counted as a new survivor, 25 of 30 ag
 is equivalent: bits 5:0 of a low product never carry into the bits that the next stage keeps (section Mutant
 survivors), so no test can catch it, and none of the five survivors of the draw without the gates can be caught
 by a check that follows the specifications either. The change would have left the mutants bar open for 1.7% of
-the energy, and the goal was met without it. The gates come back at the next all-layer spin, not in release
-1.3.1, which keeps the RTL and layout of 1.3.
+the energy, and the goal was met without it. They stay out of release 1.3.1, which keeps the RTL and layout of
+1.3, and of release 1.4, an all-layer spin that changes no RTL: with them the draw would still fall to 25 of 30,
+and no design is shaped to move a draw (design review, case G1).
 
 Result (run R13)
 ^^^^^^^^^^^^^^^^
@@ -1072,9 +1160,8 @@ unsigned and 18 bits wide, and the next stage forms ``((high << 6) + low + 128) 
 other two addends have bits 5:0 at zero. Bits 5:0 of ``low`` therefore reach the sum with no carry into bit 6,
 and the shift drops them, so no input shows the mutant, whatever the gains. The earlier account, that the vectors
 hide it because every blue gain in them is even, was wrong, and no test can catch the mutant. Sign-off's analysis
-left it undecided, so it would still count as a survivor. Release 1.3.1 keeps the RTL and layout of 1.3, so the
-stage gates come back only at the next all-layer spin, where the draw with them is weighed against the mutant
-bars.
+left it undecided, so it would still count as a survivor. The stage gates therefore stay out of releases 1.3.1
+and 1.4 (design review, case G1).
 
 RTL freeze
 ----------
@@ -1092,6 +1179,18 @@ Changes after the freeze, each from the second review (design review, cases S1 t
 
 Change record
 -------------
+
+Release 1.4: the 1.2 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4 is an all-layer spin of 1.3.1 closed at 833 ps, with the ports, pin shapes, pin order and outline of
+release 1.3, so that it drops into the same slot. The RTL and the bench are 1.3.1's. The functional constraints
+take the core period from a variable (section Speed grades), and the one layout is signed off at both grades by
+two sign-off configurations, each pinning its own period. The flow repairs hold to the block's margin, trims the
+hold cells that routing made surplus, and swaps the worst paths of the timing study's four SLVT classes to SLVT
+on the routed layout (section Speed grades). The frozen check compares the interface with 1.3's final DEF, which
+``make start-1.3`` rebuilds at 5d05d2c and checks against its digests. The sharpening stage gates stay out
+(section Power). Run R16 signed it off at both grades.
 
 Release 1.3.1: a stronger bench on the layout of 1.3
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

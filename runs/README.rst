@@ -172,6 +172,27 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,259 with macros, 52.8% (the DEF and GDS of R13)
      - ``r15_release.rst``, ``r15_bench.rst``
+   * - R16
+     - 867dcb4
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: release 1.3 rebuilt at 5d05d2c for the frozen
+       check, the layout of release 1.4 at 833 ps, sign-off at 833 ps and at 1000 ps side by side, then a release
+       run of each; a second clean build; DRC draws on the same layout
+     - +34.4 sign-off at 833 ps, +201.4 at 1000 ps
+     - 0
+     - +6.5 sign-off (FF)
+     - 0
+     - 0
+     - 16,340 with macros, 53.1%
+     - ``r16_release.rst``, ``r16_digests.txt``
+
+.. figure:: r16_floorplan.png
+
+   Placement of R16 by unit, with the spare cell groups outlined and the north-west corner enlarged
+   (``make floorplan-picture``).
+
+.. figure:: r16_layout.png
+
+   Routed layout of R16, layers M2 to M7 (``make picture``).
 
 .. figure:: r13_floorplan.png
 

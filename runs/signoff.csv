@@ -1,21 +1,39 @@
 name,figure,value
 ldc,bench_cycles,76328
 ldc,bench_sustained_pixels_per_cycle,1.937
-ldc,cell_area_um2,8674.9
+ldc,cell_area_um2,8755.73
 ldc,core_area_um2,31034
 ldc,die_area_um2,31181.8
 ldc,excepted_endpoints,932
 ldc,exceptions,15
-ldc,hold_slack_ns,0.008734
+ldc,hold_slack_ns,0.006531
 ldc,max_delays_ns,7
 ldc,period_ns,1
-ldc,power_mw,55.995
-ldc,setup_slack_ns,0.072623
-ldc,std_cell_energy_nj,1050.85
-ldc,std_cell_power_mw,13.7674
-ldc,synth_cells,44211
+ldc,power_mw,56.2606
+ldc,setup_slack_ns,0.201425
+ldc,std_cell_energy_nj,1073.95
+ldc,std_cell_power_mw,14.07
+ldc,synth_cells,45631
 ldc,timed_endpoints,49146
-ldc,wire_length_um,368383
+ldc,wire_length_um,375805
+ldc_1200,bench_cycles,76328
+ldc_1200,bench_sustained_pixels_per_cycle,1.937
+ldc_1200,cell_area_um2,8755.73
+ldc_1200,core_area_um2,31034
+ldc_1200,die_area_um2,31181.8
+ldc_1200,excepted_endpoints,932
+ldc_1200,exceptions,15
+ldc_1200,hold_slack_ns,0.006531
+ldc_1200,max_delays_ns,7.833
+ldc_1200,period_ns,0.833
+ldc_1200,pixels_per_ns,2.32533
+ldc_1200,power_mw,66.2443
+ldc_1200,setup_slack_ns,0.034425
+ldc_1200,std_cell_energy_nj,1080.36
+ldc_1200,std_cell_power_mw,16.261
+ldc_1200,synth_cells,45631
+ldc_1200,timed_endpoints,49146
+ldc_1200,wire_length_um,375805
 ldc_eco,bench_cycles,76328
 ldc_eco,bench_sustained_pixels_per_cycle,1.937
 ldc_eco,cell_area_um2,8676.85
