@@ -992,7 +992,9 @@ Placement
 The plan gives about 2% of the placed cells: on the layout of release 1.1, 113 groups (96 on the grid and 17 over
 the control logic), 1,017 spares and 113 tie cells; on the layout of release 1.3, whose placement differs, 111
 groups, 999 spares (1.96%) and 111 tie cells, with every type within 30.6 um of every cell (run R13). No spare of
-1.3 is used.
+1.3 is used. Release 1.4 keeps the plan and its rules on its own placement: 109 groups, 981 spares (1.92% of 51,200
+placed cells) and 109 tie cells, every type within 30.5 um of every cell, no spare flop in a chain and none used
+(run R16).
 
 Ties and clocks
 ^^^^^^^^^^^^^^^
@@ -1004,7 +1006,9 @@ ring domain, and release 1.2's fix, a ``STATUS`` bit, had to move a spare flop's
 fix of that kind rewires only D and Q. A spare flop costs a clock pin of about 0.5 fF and about 1 fJ of internal
 energy a cycle, so at 250 MHz the spare flops draw a quarter of what they drew on ``clk``: 0.14 mW in R12, 0.035 mW
 in R13. A fix that needs a core register must now move the flop's clock pin to a ``clk`` leaf in metal, with the
-skew checked by hand, as 1.2 did the other way.
+skew checked by hand, as 1.2 did the other way. Release 1.4 keeps the spare flops on ``ring_clk`` for the same reasons: the
+ring clock stays at 250 MHz at both grades, so they cost nothing more at 1.2 GHz, and the likeliest late fix is
+still a configuration or status bit.
 
 Protection
 ^^^^^^^^^^

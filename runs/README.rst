@@ -176,7 +176,8 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 867dcb4
      - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: release 1.3 rebuilt at 5d05d2c for the frozen
        check, the layout of release 1.4 at 833 ps, sign-off at 833 ps and at 1000 ps side by side, then a release
-       run of each; a second clean build; DRC draws on the same layout
+       run of each; a second clean build and a third on a replacement machine; thirteen seeded DRC draws on the
+       same layout
      - +34.4 sign-off at 833 ps, +201.4 at 1000 ps
      - 0
      - +6.5 sign-off (FF)

@@ -320,9 +320,89 @@ trial runs of ``--only power``).
 The static drop is 1.80% (12.6 mV) at 1.2 GHz and 1.55% (10.9 mV) at 1.0 GHz, on the worst rail, with the SRAMs at
 3.6 and 2.4 mW, and at 3.0 and 2.0 mW.
 
-@@DRC@@
+DRC draws
+---------
 
-@@RELEASE@@
+The DRC check runs the kit's deck on 66 of the die's 330 windows. Both configurations draw the same 66 when no seed
+is given (a run of ``signoff/ldc.toml --only drc`` on the rebuilt layout wrote the same 66 window clips and was
+stopped then, unfinished), and R16's four runs (the two configurations, with ``--record`` and with ``--release``) passed the check
+on them. On R16's layout, rebuilt from an empty build folder with the same digests (see Reproducibility below),
+``signoff run signoff/ldc_1200.toml --only drc`` ran that draw again, and thirteen seeded draws ran, seeds 27 to 39
+(``--seed N``, each in a folder of its own). Every draw passed:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 3098 s
+           note: the deck ran on 66 of the die's 330 windows; --seed draws others
+           note: 46715 markers lie in 13 rules that stock blocks break too, and are not judged
+
+for the own draw, and the same line for each seed, with 43,709 to 46,720 markers in 12 to 14 of those rules a draw
+(seed 27: 43,709 in 13; seed 28: 46,720 in 14). The own draw took 52 minutes on 2 threads, each seed 94 to
+99 minutes on one, thirteen side by side. Counted with ``scripts/drc_windows.py``, which takes the
+centre of each window clip's V1 extent (of its whole extent where the clip holds no V1, over an SRAM) on the grid of
+22 x 15 windows:
+
+.. code-block:: text
+
+   $PYTHON_EXE scripts/drc_windows.py --def build/flow/ldc_final.def \
+       --lef-dir /opt/orfs/flow/platforms/asap7/lef OWN SEED27 ... SEED39
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Seen so far
+   * - sign-off's own draw
+     - 66
+     - 66
+   * - seeds 27, 28, 29, 30
+     - 66, 66, 65, 64
+     - 108, 132, 151, 164
+   * - seeds 31, 32, 33, 34
+     - 65, 66, 65, 66
+     - 175, 181, 187, 197
+   * - seeds 35, 36
+     - 66, 65
+     - 199, 202
+   * - seeds 37, 38, 39
+     - 66, 66, 66
+     - 205, 207, 209
+
+The fourteen draws have seen 209 of the 330 windows. Of the 121 never seen, 77 lie mostly over the SRAMs, which
+the deck takes as black boxes with their LEF pins, so that only the wires above them would be checked there; the
+other 44 lie over standard-cell rows: 23 in the north-west and north-east corners and along the east edge (rows 10
+to 14 of the grid, counted from the south), 17 along the south edge east of the large SRAMs (rows 0 to 2), and 4
+in the channels between the large SRAMs. The last seeds added two or three windows each.
+
+The same script counts 205 windows for the 18 draws of R13 and R15 on release 1.3's layout, where
+``r15_release.rst`` gives 206: the count there, made before the script, put each clip without V1 at the grid's
+corner window rather than at the centre of its extent. Release 1.3's unseen windows are thus 125, not 124.
+
+Reproducibility
+---------------
+
+On a replacement machine, the layout was built again from synthesis to GDS with ``make digests
+RELEASE_DIGESTS=runs/r16_digests.txt`` in an empty build folder, on the files of commit 9e43535 (whose flow inputs
+are those of 867dcb4), and gave the same DEF and GDS digests. That is the third build with them.
+
+Release runs
+------------
+
+Then ``signoff run signoff/ldc_1200.toml --release`` and ``signoff run signoff/ldc.toml --release`` ran side by
+side, each in a folder of its own, in the same clone and on the same layout, with the ``runs/signoff.csv`` that
+R16 had just written:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS ldc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ldc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Each ``report.json`` has ``release`` true and nothing left unrun, and names the final DEF and GDS of
+``r16_digests.txt`` and 1.3's final DEF as inputs.
 
 What was not checked
 --------------------
@@ -331,3 +411,5 @@ What was not checked
 * The clock-tree trial's hold at FF and every stage after the tree.
 * The hold trim's removals beyond sign-off's own checks of the whole layout; the trim reads each removal on
   parasitics that lose the removed cell's output wire.
+* 121 of the 330 DRC windows of the 1.4 layout, 44 of them over standard-cell rows, were not seen by any of the
+  fourteen draws.

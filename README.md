@@ -82,7 +82,7 @@ Release 1.3 against 1.2 is in `runs/r13_release.rst`: the standard-cell energy f
 | 1.2 | cc7f831 | R12: `make signoff` from a clean checkout (`SIGNOFF PASS ldc_eco: 29 passed`, `frozen` among them, every project script passed), then `signoff run signoff/ldc_eco.toml --release` on the same layout (`SIGNOFF PASS ldc_eco: 30 passed`) | 1.1 with `STATUS` bit 5, `OUTPUT_RANGE_ERROR`, made in metal on 96 spares of the 1.1 layout: no cell added, moved or removed, masks V1 to V6 and M2 to M7 changed; its own sign-off configuration with `[frozen]`; the hand-off views and a spare report rebuilt from the patched layout; digests `runs/r12_digests.txt`, reproduced by a second clean build |
 | 1.3 | 5d05d2c | R13: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, `frozen` and the energy goal among them, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | an all-layer spin, pin-compatible with 1.2: `OUTPUT_RANGE_ERROR` folded into the RTL, model and tests, which are the locked bench of 1.2; 24 new clock gates and the spare flops on `ring_clk`, for 13.5% less standard-cell energy on the workload at the same cycle count; a new spare plan (111 groups) with no spare used; new hand-off views; digests `runs/r13_digests.txt`, reproduced by a second clean build |
 | 1.3.1 | 3c073b8 | R15: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | the RTL, constraints, layout and hand-off views of 1.3, with the same DEF and GDS digests (`runs/r13_digests.txt`), and a stronger bench: odd walk starts, mesh fields at the widths' limits, the tallest legal stripe, odd gains on every bit, back-pressure against margin pairs and the answers to eight seeded mutant draws, in the same twelve runs, with the workload's vectors unchanged; bugs planted in a copy of the RTL that the 1.3 vectors pass fail it (`make bench-probes`) |
-| 1.4 | 867dcb4 | R16: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 867dcb4 (`SIGNOFF PASS ldc_1200: 29 passed` and `SIGNOFF PASS ldc: 29 passed` on the same layout, `frozen`, the goals and every project script passing), then `signoff run --release` for each configuration in its own folder (@@RELEASE@@) | the 1.2 GHz grade: an all-layer spin of 1.3.1 closed at 833 ps and signed off at 833 and 1000 ps, with the RTL and bench of 1.3.1 and the ports, pin shapes, pin order and outline of 1.3; constraints that take the core period from `LDC_CLK_PERIOD`; repair margins from the timing study, SLVT on its four tightest classes (3.25% SLVT) and a hold trim (1,746 hold cells against 2,954); hand-off SDCs for each grade; digests `runs/r16_digests.txt`, reproduced by a second clean build |
+| 1.4 | 867dcb4 | R16: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 867dcb4 (`SIGNOFF PASS ldc_1200: 29 passed` and `SIGNOFF PASS ldc: 29 passed` on the same layout, `frozen`, the goals and every project script passing), then `signoff run --release` for each configuration in its own folder (`SIGNOFF PASS ldc_1200: 30 passed` and `SIGNOFF PASS ldc: 30 passed`, release true, nothing unrun) | the 1.2 GHz grade: an all-layer spin of 1.3.1 closed at 833 ps and signed off at 833 and 1000 ps, with the RTL and bench of 1.3.1 and the ports, pin shapes, pin order and outline of 1.3; constraints that take the core period from `LDC_CLK_PERIOD`; repair margins from the timing study, SLVT on its four tightest classes (3.25% SLVT) and a hold trim (1,746 hold cells against 2,954); hand-off SDCs for each grade; digests `runs/r16_digests.txt`, reproduced by two more clean builds |
 
 Each earlier release is rebuilt at its own commit:
 
@@ -138,7 +138,9 @@ Open or unchecked at 1.4:
   block specification, sections Power and Mutant survivors).
 - The standard-cell energy of the workload is 2.2% (1.0 GHz) and 2.8% (1.2 GHz) above 1.3's, inside the bound of
   1,155.9 nJ. Release 1.3.1 stays the lower-energy 1.0 GHz implementation.
-- @@DRC@@
+- The DRC check sees 66 of the die's 330 windows a run. With its own draw and thirteen seeded draws on the 1.4 layout, 209 have been
+  seen and 121 not: 77 mostly over the SRAMs, which the deck reads as black boxes, and 44 over standard-cell rows,
+  most in the northern corners and along the south edge (`runs/r16_release.rst`, section DRC draws).
 - About 260 hold cells could still go with FF hold at 6 ps on sign-off's extraction (`make hold-surplus`, an upper
   bound); they stay. The trim judges each removal on parasitics that lose the removed cell's output wire, and only
   sign-off's checks of the whole layout stand behind the result.
@@ -166,8 +168,8 @@ The test command, which CI runs through `.ci/run`, is
 It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`),
 the regeneration check of the test vectors, and the flow from synthesis through placement with its constraint and
 floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the
-placed DEF. It took 19 minutes on 8 threads in a clean clone with an empty home folder, on a machine shared with
-sign-off runs (commit 1471262, with the bench of release 1.3.1).
+placed DEF. It took 22 minutes on 8 threads in a clean clone with an empty home folder, on a machine shared with
+sign-off runs (commit 9e43535, release 1.4).
 
 | Command | Result |
 |---|---|
