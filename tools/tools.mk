@@ -21,7 +21,7 @@ $(NETLIST): $(BUILD)/synth.inputs.sha tools/synth.tcl
 # The router's tree builder spends skew on timing unless a limit bounds it, and the port registers
 # must stay within 30 ps of the mean clock arrival, so the tree is held to 25 ps of skew.
 CTS_ARGS = -max_skew 25 -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
   WORK_HOME=$(CURDIR)/$(BUILD) OPENROAD_EXE=$(LAYPNR) SYNTH_NETLIST_FILES=$(CURDIR)/$(NETLIST) \
   CTS_ARGS="$(CTS_ARGS)" \
   -o $(CURDIR)/$(RESULTS)/1_2_yosys.v -o $(CURDIR)/$(RESULTS)/1_2_yosys.sdc
