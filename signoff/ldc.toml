@@ -1,7 +1,7 @@
 # SIGN-OFF OF THE 1.0 GHz GRADE
-# The 1.4 layout at the core clock of 1000 ps. The common part, with the layout's files, the frozen
-# interface, the energy and cycle bounds, macros, crossings and scan, is signoff/ldc_layout.toml.
-include = ["signoff/ldc.limits.toml", "signoff/ldc_layout.toml"]
+# The 1.4 layout at the core clock of 1000 ps. The layout's files, the frozen interface and the energy and
+# cycle bounds are in signoff/ldc_layout.toml; the hold margin, macros, crossings and scan in signoff/ldc_block.toml.
+include = ["signoff/ldc.limits.toml", "signoff/ldc_block.toml", "signoff/ldc_layout.toml"]
 
 # A period in the limits is only an upper bound: this goal pins the grade's own, so that constraints left at
 # another grade's period cannot pass here.
