@@ -1,5 +1,25 @@
 TOP = ldc
+# LAYOUTS
+# One tree builds two layouts of the same RTL. The default is release 1.4's (build/flow, flow/config.mk, the
+# core period at 833 ps); LAYOUT=compact builds the compact derivative of release 2.0 (build/compact, the
+# settings of flow/compact.mk over flow/config.mk, the core period at 1000 ps).
+LAYOUT ?= base
+# The derivative closes at 1000 ps only, so its period is set here whatever the environment holds.
+ifeq ($(LAYOUT),compact)
+BUILD ?= build/compact
+FLOW_SETTINGS = flow/config.mk flow/compact.mk
+export LDC_CLK_PERIOD = 1000
+EARLY_CONFIG = signoff/$(TOP)_compact.toml
+HANDOFF_GRADES = 1000
+else ifeq ($(LAYOUT),base)
 BUILD ?= build/flow
+FLOW_SETTINGS = flow/config.mk
+EARLY_CONFIG = signoff/$(TOP)_1200.toml
+HANDOFF_GRADES = 1200 1000
+else
+$(error LAYOUT is base or compact, not $(LAYOUT))
+endif
+FLOW_CONFIG = $(lastword $(FLOW_SETTINGS))
 BASE_RTL_FILES = $(wildcard rtl/*_pkg.sv) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 RTL_FILES ?= $(BASE_RTL_FILES)
 SDC = constraints/func.sdc
@@ -40,7 +60,7 @@ include study.mk
 # A stamp changes only when the content of its inputs changes, so a stage runs again only then. The
 # flow settings count by section: those above the clock tree for the floorplan, and each later
 # section for its own stage.
-config_section = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' flow/config.mk
+config_section = sed -n '/^\# $(1)$$/,/^\# $(2)$$/p' $(FLOW_SETTINGS)
 restamp = cmp -s $@.new $@ && rm $@.new || (mv $@.new $@; rm -f $(1))
 
 $(BUILD)/synth.inputs.sha: FORCE
@@ -50,7 +70,7 @@ $(BUILD)/synth.inputs.sha: FORCE
 
 $(BUILD)/floorplan.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA) LDC_CLK_PERIOD=$(LDC_CLK_PERIOD)"; sed '/^# CLOCK TREE$$/,$$d' flow/config.mk | sha256sum; \
+	@(echo "LDC_CELL_AREA=$(LDC_CELL_AREA) LDC_CLK_PERIOD=$(LDC_CLK_PERIOD)"; { $(foreach file,$(FLOW_SETTINGS),sed '/^# CLOCK TREE$$/,$$d' $(file);) } | sha256sum; \
 	  sha256sum flow/die_size.tcl flow/floorplan.tcl \
 	  flow/m7_reserve.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pin_place.tcl flow/pin_order.cfg \
 	  flow/pdn.tcl flow/pdn_pins.tcl flow/pdn_post.tcl) > $@.new
@@ -75,7 +95,7 @@ $(BUILD)/route.inputs.sha: FORCE
 
 $(BUILD)/eco.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@(sed -n '/^# ECO$$/,$$p' flow/config.mk | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
+	@({ $(foreach file,$(FLOW_SETTINGS),sed -n '/^# ECO$$/,$$p' $(file);) } | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
 	@$(call restamp,$(ECO_DIR)/6_final.odb)
 
 $(BUILD)/finish.inputs.sha: FORCE
@@ -124,7 +144,6 @@ $(FINAL_GDS): $(ECO_DIR)/6_final.odb flow/gds_zero_time.py
 # GDS, abstract, netlist, parasitics and constraints of the final layout, a timing model for each
 # corner, the pin order and M7 blockage that the top places the block with, and the spare report, which
 # names every spare and tells the used ones from the unused.
-HANDOFF_GRADES = 1200 1000
 GRADE_PERIOD_1200 = 833
 GRADE_PERIOD_1000 = 1000
 HANDOFF_SDCS = $(foreach grade,$(HANDOFF_GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,\
@@ -218,33 +237,42 @@ check-constraints:
 	LDC_MODE=func LDC_DEF=$(PLACED_DEF) $(OPENROAD) -exit -no_init scripts/check_constraints.tcl
 
 check-floorplan:
-	LDC_DEF=$(PLACED_DEF) LDC_RESULTS=$(RESULTS) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	LDC_DEF=$(PLACED_DEF) LDC_RESULTS=$(RESULTS) LDC_FLOW_SETTINGS="$(FLOW_SETTINGS)" $(OPENROAD) -exit -no_init \
+	  scripts/check_floorplan.tcl
 
-# A copy of the placed layout with one macro turned and one pin moved to another edge must fail.
+# A copy of the placed layout with one macro turned, one pin moved to another edge and one pin on another layer
+# must fail.
 check-floorplan-selftest:
 	python3 scripts/break_floorplan.py $(PLACED_DEF) $(BUILD)/broken_placed.def
-	! LDC_DEF=$(BUILD)/broken_placed.def LDC_RESULTS=$(RESULTS) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl
+	! LDC_DEF=$(BUILD)/broken_placed.def LDC_RESULTS=$(RESULTS) LDC_FLOW_SETTINGS="$(FLOW_SETTINGS)" $(OPENROAD) \
+	  -exit -no_init scripts/check_floorplan.tcl
 
 # A static drop estimate on the placed layout, outside CI.
 ir-estimate: place
 	$(MAKE) --no-print-directory $(REPORTS)/ir_estimate.rpt
 
 early:
-	signoff run signoff/$(TOP)_1200.toml --early $(PLACED_DEF)
+	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF)
 
 # SIGN-OFF
-# The 1.4 layout is signed off at both grades, each configuration in its own folder and side by side:
-# 1.2 GHz by signoff/ldc_1200.toml and 1.0 GHz by signoff/ldc.toml. The project's own scripts and the
-# comparison of the timing views with flat timing follow. SIGNOFF_ARGS=--record renews runs/signoff.csv.
-# The frozen check compares the interface with release 1.3's final layout, which start-1.3 rebuilds at its
-# own commit. SIGNOFF_CONFIGS and SIGNOFF_OUT judge a trial with other configurations or folders.
-SIGNOFF_CONFIGS ?= signoff/$(TOP)_1200.toml signoff/$(TOP).toml
+# Three configurations, each in its own folder and side by side: the 1.4 layout at 1.2 GHz
+# (signoff/ldc_1200.toml) and at 1.0 GHz (signoff/ldc.toml), and the compact derivative's layout at 1.0 GHz
+# (signoff/ldc_compact.toml). The project's own scripts and the comparison of the timing views with flat timing
+# follow, on both layouts. SIGNOFF_ARGS=--record renews runs/signoff.csv. The 1.4 layout's frozen check compares
+# its interface with release 1.3's final layout, which start-1.3 rebuilds at its own commit; the derivative's
+# compares its ports and pin order with the 1.4 layout. SIGNOFF_CONFIGS and SIGNOFF_OUT judge a trial with other
+# configurations or folders.
+SIGNOFF_CONFIGS ?= signoff/$(TOP)_1200.toml signoff/$(TOP).toml signoff/$(TOP)_compact.toml
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_THREADS ?= 7
+SIGNOFF_THREADS ?= 5
 SCRIPT_VARS ?=
 signoff_name = $(basename $(notdir $(1)))
 
-signoff: eco start-1.3
+.PHONY: compact-eco
+compact-eco:
+	$(MAKE) --no-print-directory LAYOUT=compact BUILD=build/compact eco
+
+signoff: eco start-1.3 compact-eco
 	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
 	$(foreach config,$(SIGNOFF_CONFIGS),(signoff run $(config) -j $(SIGNOFF_THREADS) \
@@ -254,12 +282,16 @@ signoff: eco start-1.3
 	  test "$$(cat $(SIGNOFF_OUT)/$(call signoff_name,$(config)).status)" = 0 || status=1; ) \
 	$(MAKE) --no-print-directory signoff-scripts SCRIPT_VARS="SIGNOFF_DIR_1200=$(SIGNOFF_OUT)/$(TOP)_1200 \
 	  SIGNOFF_DIR_1000=$(SIGNOFF_OUT)/$(TOP) $(SCRIPT_VARS)" || status=1; \
-	$(MAKE) --no-print-directory view-compare || status=1; exit $$status
+	$(MAKE) --no-print-directory LAYOUT=compact BUILD=build/compact signoff-scripts \
+	  SCRIPT_VARS="SIGNOFF_DIR_1000=$(SIGNOFF_OUT)/$(TOP)_compact $(SCRIPT_VARS)" || status=1; \
+	$(MAKE) --no-print-directory view-compare || status=1; \
+	$(MAKE) --no-print-directory LAYOUT=compact BUILD=build/compact view-compare || status=1; exit $$status
 
 # The project's own sign-off scripts: scan shift, four-state reset, SLVT share, the M7 reservation
 # and the pin order, on the final layout and its hand-off views. Each runs even when another fails.
 signoff-scripts: handoff
-	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final $(SCRIPT_VARS) checks
+	$(MAKE) --no-print-directory -k -f scripts/signoff.mk FLOW=$(BUILD) STAGE=final FLOW_SETTINGS="$(FLOW_SETTINGS)" \
+	  WORK=$(BUILD)/scripts GRADES="$(HANDOFF_GRADES)" $(SCRIPT_VARS) checks
 
 # POWER
 # The breakdown of sign-off's power check by unit, cell class, threshold voltage and clock gate, from
@@ -322,6 +354,19 @@ hold-surplus:
 	  LDC_SDC=constraints/func.sdc LDC_HOLD_MARGIN=6 LDC_REPORT=$(HOLD_DIR)/hold_surplus.rpt \
 	  LDC_LIST=$(HOLD_DIR)/hold_surplus.tsv $(OPENROAD) -exit -no_init -threads 4 scripts/hold_surplus.tcl \
 	  > $(HOLD_DIR)/hold_surplus.log 2>&1; status=$$?; cat $(HOLD_DIR)/hold_surplus.rpt; exit $$status
+
+# DRC WINDOWS
+# The die windows that sign-off's DRC draws have seen together, from the output folders of runs with a drc
+# check (DRC_RUNS) and the layout's final DEF. The self-test counts the first folder on a grid of 12 um
+# windows, where some clip's vias cannot fit its window, and must fail.
+DRC_RUNS ?=
+DRC_WINDOWS = $(PYTHON_EXE) scripts/drc_windows.py --def $(FINAL_DEF) --lef-dir $(PLATFORM_DIR)/lef
+.PHONY: drc-windows drc-windows-selftest
+drc-windows:
+	$(DRC_WINDOWS) $(DRC_RUNS)
+
+drc-windows-selftest:
+	! $(DRC_WINDOWS) --window-um 12 $(firstword $(DRC_RUNS))
 
 # DIGESTS
 # The final DEF and GDS by content. A rebuild of a release is compared with the digests that its run

@@ -5,6 +5,7 @@ set core [$block getCoreArea]
 set core_left [expr {double([$core xMin]) / $dbu}]
 set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
 set die_width [expr {double([[$block getDieArea] xMax]) / $dbu}]
 set halo $::env(MACRO_ROWS_HALO_X)
 
@@ -82,6 +83,7 @@ proc channel_width {insts} {
 # at the top, towards the patch file. The mesh SRAM follows with its pins to the west, and the row
 # stores stand as a facing pair at the start of the east third, near the demosaic.
 set channels {}
+set north_channels {}
 # The placer snaps a macro so that its pins are on tracks, which can take it below the core's edge.
 # It then goes up by the snap's step until it is inside.
 proc place_at {inst x orientation} {
@@ -104,6 +106,62 @@ proc mark_channel {left right top} {
   lappend channels [list $left $right $top]
   puts [format "Hold buffer channel from x %.2f to %.2f um, %.2f um wide" $left $right [expr {$right - $left}]]
 }
+# MESH SRAM AT THE NORTH EDGE
+# In the compact die a band of all five large SRAMs leaves 42 um of rows above it, and the patch file spreads
+# along that strip. With the mesh SRAM at the north edge instead, the patch file has the full height east of
+# the banks. The mesh SRAM stands just east of the north pins, where the ring node and configuration logic
+# that write it sit, with its pins to the west and its read data in their lower half (R0), towards the mesh
+# logic and the resamplers. Its channel runs from its foot to the north edge.
+proc place_mesh_north {width} {
+  upvar dbu dbu core_top core_top mesh mesh block block die_width die_width halo halo
+  # The north pins are placed later, 1 um apart and centred (flow/pin_place.tcl); the pin order gives their count.
+  set ports [lmap bterm [$block getBTerms] {
+    if {[[$bterm getNet] getSigType] in {POWER GROUND}} continue
+    $bterm getName
+  }]
+  set order [open $::env(LDC_PIN_ORDER)]
+  set edge ""
+  set north_pins 0
+  while {[gets $order line] >= 0} {
+    set line [string trim $line]
+    if {$line eq "" || [regexp {^#([NSEW])$} $line -> edge]} continue
+    if {$edge eq "N"} {
+      incr north_pins [llength [lsearch -all -regexp $ports "^(${line})\$"]]
+    }
+  }
+  close $order
+  if {$north_pins == 0} {
+    error "the pin order names no north pin"
+  }
+  set channel_left [expr {($die_width + $north_pins * 1.0) / 2 + $halo}]
+  set x [expr {$channel_left + $width}]
+  set y [expr {$core_top - double([[$mesh getMaster] getHeight]) / $dbu}]
+  for {set attempt 0} {$attempt < 10} {incr attempt} {
+    $mesh setPlacementStatus PLACED
+    place_macro -macro_name [$mesh getName] -location [list $x $y] -orientation R0
+    set above [expr {double([[$mesh getBBox] yMax]) / $dbu - $core_top}]
+    if {$above <= 0} break
+    set y [expr {$y - $above}]
+  }
+  if {$above > 0} {
+    error "macro [$mesh getName] stays [format %.3f $above] um above the core"
+  }
+  $mesh setPlacementStatus FIRM
+  set foot [expr {double([[$mesh getBBox] yMin]) / $dbu}]
+  upvar north_channels north_channels
+  lappend north_channels [list $channel_left [expr {$channel_left + $width}] $foot]
+  puts [format "Hold buffer channel from x %.2f to %.2f um, %.2f um wide, north of y %.2f um" $channel_left \
+    [expr {$channel_left + $width}] $width $foot]
+  return [expr {double([[$mesh getBBox] xMax]) / $dbu}]
+}
+
+# PLAN
+# LDC_MACRO_PLAN names the arrangement: band (release 1.4, one band along the south edge) or north_mesh (the
+# compact derivative, with the mesh SRAM at the north edge). Both start with the banks.
+set plan [expr {[info exists ::env(LDC_MACRO_PLAN)] ? $::env(LDC_MACRO_PLAN) : "band"}]
+if {$plan ni {band north_mesh}} {
+  error "unknown macro plan $plan"
+}
 set x $core_left
 foreach {west east} $banks {
   set x [place_at $west $x R180]
@@ -113,16 +171,28 @@ foreach {west east} $banks {
   set x [place_at $east [expr {$x + $width}] MX]
   set x [expr {$x + 2 * $halo}]
 }
-set width [channel_width [list $mesh]]
-mark_channel [expr {$x - 2 * $halo}] [expr {$x + $width - 2 * $halo}] $bank_top
-set x [place_at $mesh [expr {$x + $width - 2 * $halo}] MX]
+if {$plan eq "band"} {
+  set width [channel_width [list $mesh]]
+  mark_channel [expr {$x - 2 * $halo}] [expr {$x + $width - 2 * $halo}] $bank_top
+  set x [place_at $mesh [expr {$x + $width - 2 * $halo}] MX]
+} else {
+  set x [place_mesh_north [channel_width [list $mesh]]]
+}
 set last_bank [lindex $banks 3]
 set banks_end [expr {double([[$last_bank getBBox] xMax]) / $dbu}]
 if {$banks_end > ($core_left + $core_right) / 2} {
   error "the line buffer banks do not fit in the west half"
 }
 
-set x [expr {max($x + 2 * $halo, $die_width * 2 / 3)}]
+# The row stores stand at the start of the east third in the band plan. In the north_mesh plan they keep
+# release 1.4's places (LDC_ROW_STORE_X), which routed clean: the tracks and straps count from the die's
+# corner, so the row stores' pins meet them as in 1.4. Placed 16.8 um further east, right after the mesh
+# SRAM, row_store_lo left 165 to 355 spacing faults at its pins in detailed routing.
+if {$plan eq "band"} {
+  set x [expr {max($x + 2 * $halo, $die_width * 2 / 3)}]
+} else {
+  set x $::env(LDC_ROW_STORE_X)
+}
 set x [place_at $row_store_lo $x R180]
 set row_store_top [expr {double([[$row_store_lo getBBox] yMax]) / $dbu}]
 set width [channel_width [list $row_store_lo $row_store_hi]]
@@ -139,4 +209,9 @@ foreach channel $channels {
   lassign $channel left right top
   create_blockage -region [list [expr {$left + $halo}] $core_bottom [expr {$right - $halo}] $top] -max_density 30
   create_blockage -region [list [expr {$left - $halo}] $top [expr {$right + $halo}] [expr {$top + 10}]] -max_density 50
+}
+foreach channel $north_channels {
+  lassign $channel left right foot
+  create_blockage -region [list [expr {$left + $halo}] $foot [expr {$right - $halo}] $core_top] -max_density 30
+  create_blockage -region [list [expr {$left - $halo}] [expr {$foot - 10}] [expr {$right + $halo}] $foot] -max_density 50
 }

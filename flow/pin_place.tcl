@@ -42,25 +42,47 @@ foreach port $ports {
 
 # SPANS
 # Raw input pins stand west above the macro band, behind the input logic. Ring, clock and reset pins
-# are centred on the north edge, with the clocks in the middle. Scan pins go south, east of the macros.
+# are centred on the north edge, with the clocks in the middle. Scan pins go south, east of the macros on
+# the south edge.
 set band_top 0.0
-set band_east 0.0
+set south_macros {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    set band_east [expr {max($band_east, double([$box xMax]) / $dbu)}]
+    if {[$box yMin] < [[$block getCoreArea] yMin] + $dbu} {
+      lappend south_macros [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+    }
     if {double([$box xMin]) / $dbu < 1.0} {
       set band_top [expr {max($band_top, double([$box yMax]) / $dbu)}]
     }
   }
 }
 set margin 2.0
+set halo_x $::env(MACRO_ROWS_HALO_X)
+# The scan pins take the widest stretch of the south edge that no macro stands on: east of the macro band in
+# release 1.4, between the banks and the row stores in the compact derivative.
+set south_span {}
+set low $margin
+set low_is_edge 1
+foreach macro [lsort -real -index 0 $south_macros] {
+  lassign $macro west east
+  set high [expr {$west - $halo_x - $margin}]
+  if {$low_is_edge} { set high [expr {$west - $margin}] }
+  if {![llength $south_span] || $high - $low > [lindex $south_span 1] - [lindex $south_span 0]} {
+    set south_span [list $low $high]
+  }
+  set low [expr {max($low, $east + $halo_x + $margin)}]
+  set low_is_edge 0
+}
+if {$width - $margin - $low > [lindex $south_span 1] - [lindex $south_span 0]} {
+  set south_span [list $low [expr {$width - $margin}]]
+}
 set north_span [expr {min($width - 2 * $margin, 1.0 * [llength [dict get $edges N]])}]
 set spans [dict create \
   W [list [expr {$band_top + $::env(MACRO_ROWS_HALO_Y) + $margin}] [expr {$height - $margin}]] \
   E [list $margin [expr {$height - $margin}]] \
   N [list [expr {($width - $north_span) / 2}] [expr {($width + $north_span) / 2}]] \
-  S [list [expr {$band_east + $::env(MACRO_ROWS_HALO_X) + $margin}] [expr {$width - $margin}]]]
+  S $south_span]
 
 # PLACEMENT
 # Pins on the west and east edges are on M4, those on the north and south edges on M5.

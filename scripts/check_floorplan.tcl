@@ -12,14 +12,21 @@ proc report {ok text} {
 }
 
 # FLOW SETTINGS
+# LDC_FLOW_SETTINGS lists the layout's settings files, each over the one before: flow/config.mk for release
+# 1.4, and flow/config.mk with flow/compact.mk for the compact derivative.
 set settings {}
-set config [open $root/flow/config.mk]
-while {[gets $config line] >= 0} {
-  if {[regexp {^(?:override )?export (\w+) *\+?= *(.*)$} $line -> name value]} {
-    dict set settings $name [string trim $value]
+set settings_files [expr {[info exists ::env(LDC_FLOW_SETTINGS)] ? $::env(LDC_FLOW_SETTINGS) : "flow/config.mk"}]
+foreach file $settings_files {
+  set config [open $root/$file]
+  while {[gets $config line] >= 0} {
+    if {[regexp {^(?:override )?export (\w+) *\+?= *(.*)$} $line -> name value]} {
+      dict set settings $name [string trim $value]
+    }
   }
+  close $config
 }
-close $config
+set plan [expr {[dict exists $settings LDC_MACRO_PLAN] ? [dict get $settings LDC_MACRO_PLAN] : "band"}]
+puts "settings [join $settings_files { and }], macro plan $plan"
 set halo_x [dict get $settings MACRO_ROWS_HALO_X]
 set halo_y [dict get $settings MACRO_ROWS_HALO_Y]
 
@@ -70,19 +77,22 @@ report [expr {$utilization >= $target - 0.02 && $utilization <= $target + 0.10}]
     [expr {100 * $utilization}] $cell_area $macro_area $core_area [expr {100 * $target}]]
 
 # MACROS
-# Roles, order from west to east, orientation, the south edge, the west half and the east third.
-set roles {
-  bank0 fakeram_256x128 *u_line_buffer.u_bank0.* R180
-  bank1 fakeram_256x128 *u_line_buffer.u_bank1.* MX
-  bank2 fakeram_256x128 *u_line_buffer.u_bank2.* R180
-  bank3 fakeram_256x128 *u_line_buffer.u_bank3.* MX
-  mesh fakeram_256x128 *u_mesh.u_mesh_ram.* MX
-  row_store_lo fakeregfile_128x64 *u_demosaic.u_row_store_lo.* R180
-  row_store_hi fakeregfile_128x64 *u_demosaic.u_row_store_hi.* MX
-}
+# Roles, order from west to east, orientation, the edge that each stands on, the west half and the east third.
+# In the band plan (release 1.4) every macro stands on the south edge; in the north_mesh plan (the compact
+# derivative) the mesh SRAM stands on the north edge, east of the north pins, with its pins to the west.
+set mesh_orientation [dict get {band MX north_mesh R0} $plan]
+set mesh_edge [dict get {band S north_mesh N} $plan]
+set roles [list \
+  bank0 fakeram_256x128 *u_line_buffer.u_bank0.* R180 S \
+  bank1 fakeram_256x128 *u_line_buffer.u_bank1.* MX S \
+  bank2 fakeram_256x128 *u_line_buffer.u_bank2.* R180 S \
+  bank3 fakeram_256x128 *u_line_buffer.u_bank3.* MX S \
+  mesh fakeram_256x128 *u_mesh.u_mesh_ram.* $mesh_orientation $mesh_edge \
+  row_store_lo fakeregfile_128x64 *u_demosaic.u_row_store_lo.* R180 S \
+  row_store_hi fakeregfile_128x64 *u_demosaic.u_row_store_hi.* MX S]
 set placed {}
 set west_to_east {}
-foreach {role master pattern orientation} $roles {
+foreach {role master pattern orientation edge} $roles {
   set found [lmap inst $macros {
     if {[[$inst getMaster] getName] eq $master && [string match $pattern [$inst getName]]} { set inst } else continue
   }]
@@ -96,8 +106,13 @@ foreach {role master pattern orientation} $roles {
   lappend west_to_east [list $role [$box xMin]]
   report [expr {[$inst getOrient] eq $orientation}] "macro $role [$inst getName] is [$inst getOrient], expected $orientation"
   report [expr {[$inst getPlacementStatus] in {FIRM LOCKED COVER}}] "macro $role is fixed ([$inst getPlacementStatus])"
-  report [expr {[$box yMin] >= [$core yMin] && [um [$box yMin]] - [um [$core yMin]] <= 0.1}] \
-    [format "macro %s is flush with the core's south edge (y %.3f um)" $role [um [$box yMin]]]
+  if {$edge eq "S"} {
+    report [expr {[$box yMin] >= [$core yMin] && [um [$box yMin]] - [um [$core yMin]] <= 0.1}] \
+      [format "macro %s is flush with the core's south edge (y %.3f um)" $role [um [$box yMin]]]
+  } else {
+    report [expr {[$box yMax] <= [$core yMax] && [um [$core yMax]] - [um [$box yMax]] <= 0.1}] \
+      [format "macro %s is flush with the core's north edge (y %.3f um)" $role [um [$box yMax]]]
+  }
   report [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMax] <= [$core yMax]}] \
     "macro $role lies inside the core"
   if {[string match bank* $role]} {
@@ -180,12 +195,16 @@ while {[gets $order line] >= 0} {
 }
 close $order
 set band_top 0
-set band_east 0
+set north_macros {}
+set south_macros {}
 foreach inst $placed {
   set box [$inst getBBox]
-  set band_east [expr {max($band_east, [$box xMax])}]
+  if {[$box yMin] < [$core yMin] + $dbu} { lappend south_macros $inst }
+  if {[$box yMax] > [$core yMax] - $dbu} { lappend north_macros $inst }
   if {[$box xMin] <= [$core xMin] + $dbu} { set band_top [expr {max($band_top, [$box yMax])}] }
 }
+# Pins on the west and east edges are on M4, those on the north and south edges on M5, as in release 1.4.
+set pin_layers {W M4 E M4 N M5 S M5}
 set wrong {}
 set centres {}
 foreach port $ports {
@@ -198,10 +217,31 @@ foreach port $ports {
   if {![dict exists $expected $port] || [dict get $expected $port] ne $side} {
     lappend wrong "$port:$side"
   }
+  foreach bpin [[$block findBTerm $port] getBPins] {
+    foreach shape [$bpin getBoxes] {
+      set layer [[$shape getTechLayer] getName]
+      if {$side ne "none" && $layer ne [dict get $pin_layers $side]} { lappend wrong "$port:$layer" }
+    }
+  }
+  if {$side eq "N"} {
+    foreach inst $north_macros {
+      set macro_box [$inst getBBox]
+      if {$x >= [$macro_box xMin] - $halo_x * $dbu && $x <= [$macro_box xMax] + $halo_x * $dbu} {
+        lappend wrong "$port:over-[$inst getName]"
+      }
+    }
+  }
   if {$side eq "W" && $y < $band_top} { lappend wrong "$port:beside-macros" }
-  if {$side eq "S" && $x < $band_east} { lappend wrong "$port:under-macros" }
+  if {$side eq "S"} {
+    foreach inst $south_macros {
+      set macro_box [$inst getBBox]
+      if {$x >= [$macro_box xMin] - $halo_x * $dbu && $x <= [$macro_box xMax] + $halo_x * $dbu} {
+        lappend wrong "$port:under-[$inst getName]"
+      }
+    }
+  }
 }
-report [expr {![llength $wrong]}] "[llength $ports] pins on the sides of the pin order[expr {[llength $wrong] ? ": [lrange $wrong 0 9]" : ""}]"
+report [expr {![llength $wrong]}] "[llength $ports] pins on the sides and layers of the pin order[expr {[llength $wrong] ? ": [lrange $wrong 0 9]" : ""}]"
 dict for {edge names} $sequence {
   set axis [expr {$edge in {N S} ? 0 : 1}]
   set positions [lmap port $names { lindex [dict get $centres $port] $axis }]

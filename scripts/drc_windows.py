@@ -1,16 +1,28 @@
 #!/usr/bin/env python3
 import argparse
 import glob
+import math
 import re
 import sys
 
 import klayout.db as kdb
 
-# The DRC check runs the kit's deck on windows of a 22 x 15 grid over the die. A window is counted as seen
-# when one of a run's window clips has the centre of its V1 extent inside it, or of its whole extent where
-# the clip holds no V1 (over an SRAM).
-COLUMNS, ROWS = 22, 15
+# The DRC check runs the kit's deck on windows of the die: the die cut into equal columns and rows, as many as
+# whole 10 um windows take to cover it (22 x 15 = 330 on release 1.4's die, 20 x 13 = 260 on the derivative's),
+# which is the count that the check's note gives. Each window clip holds every shape near its window, whole,
+# so its extent can reach far past the window on long wires, but its vias lie within the window and the
+# clip's margin. A clip is placed on the window that holds the centre of its via extent, and that extent
+# must lie inside the window with the margin, or the count stops.
+WINDOW_UM = 10.0
+MARGIN_UM = 0.6
+SLACK_UM = 0.2
+VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 MACROS = ("fakeram_256x128", "fakeregfile_128x64")
+
+
+def grid(width, height, window_um=WINDOW_UM):
+    """Columns and rows of the windows over a die of width x height um."""
+    return math.ceil(width / window_um - 1e-9), math.ceil(height / window_um - 1e-9)
 
 
 def die_and_macros(def_path, lef_dir):
@@ -35,21 +47,29 @@ def die_and_macros(def_path, lef_dir):
     return width, height, macros
 
 
-def windows_seen(folder, width, height):
+def windows_seen(folder, width, height, columns, rows):
     clips = glob.glob(f"{folder}/drc/window*.gds")
     if not clips:
         sys.exit(f"drc_windows: no window clips in {folder}/drc")
+    window_width, window_height = width / columns, height / rows
+    reach = MARGIN_UM + SLACK_UM
     seen = set()
     for path in clips:
         layout = kdb.Layout()
         layout.read(path)
-        box = kdb.Region(layout.top_cell().begin_shapes_rec(layout.layer(21, 0))).bbox().to_dtype(layout.dbu)
+        vias = kdb.Region()
+        for layer in VIA_LAYERS:
+            vias.insert(kdb.Region(layout.top_cell().begin_shapes_rec(layout.layer(layer, 0))))
+        box = vias.bbox().to_dtype(layout.dbu)
         if box.empty():
-            box = layout.top_cell().dbbox()
-        if box.empty():
-            sys.exit(f"drc_windows: an empty clip, {path}")
-        column = min(int((box.left + box.right) / 2 / (width / COLUMNS)), COLUMNS - 1)
-        row = min(int((box.bottom + box.top) / 2 / (height / ROWS)), ROWS - 1)
+            sys.exit(f"drc_windows: a clip without vias, {path}")
+        column = min(int((box.left + box.right) / 2 / window_width), columns - 1)
+        row = min(int((box.bottom + box.top) / 2 / window_height), rows - 1)
+        x0, y0 = column * window_width, row * window_height
+        if (box.left < x0 - reach or box.right > x0 + window_width + reach or
+                box.bottom < y0 - reach or box.top > y0 + window_height + reach):
+            sys.exit(f"drc_windows: the vias of {path} span ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, "
+                     f"{box.top:.2f}) um, more than window ({column}, {row}) of the {columns} x {rows} grid holds")
         seen.add((column, row))
     return seen
 
@@ -58,19 +78,24 @@ def main():
     parser = argparse.ArgumentParser(description="Die windows that DRC runs have seen, together.")
     parser.add_argument("--def", dest="def_path", required=True)
     parser.add_argument("--lef-dir", required=True)
+    parser.add_argument("--window-um", type=float, default=WINDOW_UM,
+                        help="window size that sets the grid; only a self-test gives another")
     parser.add_argument("folders", nargs="+", help="output folders of sign-off runs with a drc check")
     arguments = parser.parse_args()
 
     width, height, macros = die_and_macros(arguments.def_path, arguments.lef_dir)
+    columns, rows = grid(width, height, arguments.window_um)
+    print(f"die {width:.2f} x {height:.2f} um: {columns} x {rows} windows of {width / columns:.3f} x "
+          f"{height / rows:.3f} um")
     total = set()
     for folder in arguments.folders:
-        seen = windows_seen(folder, width, height)
+        seen = windows_seen(folder, width, height, columns, rows)
         total |= seen
         print(f"{folder}: {len(seen)} windows, {len(total)} together")
-    print(f"seen {len(total)} of {COLUMNS * ROWS} windows")
+    print(f"seen {len(total)} of {columns * rows} windows")
 
-    window_width, window_height = width / COLUMNS, height / ROWS
-    unseen = [(column, row) for column in range(COLUMNS) for row in range(ROWS) if (column, row) not in total]
+    window_width, window_height = width / columns, height / rows
+    unseen = [(column, row) for column in range(columns) for row in range(rows) if (column, row) not in total]
     over_macros = 0
     for column, row in unseen:
         x0, y0 = column * window_width, row * window_height
@@ -78,7 +103,7 @@ def main():
                       max(0.0, min(y0 + window_height, y1) - max(y0, my0)) for mx0, my0, x1, y1 in macros)
         over_macros += covered > 0.5 * window_width * window_height
     print(f"unseen {len(unseen)}: {over_macros} mostly over SRAMs, {len(unseen) - over_macros} over standard-cell rows")
-    for row in range(ROWS - 1, -1, -1):
+    for row in range(rows - 1, -1, -1):
         columns = [column for column, unseen_row in unseen if unseen_row == row]
         if columns:
             print(f"row {row}: unseen columns {columns}")

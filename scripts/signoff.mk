@@ -1,4 +1,7 @@
 # INPUTS
+# FLOW is the layout's build folder and FLOW_SETTINGS its settings files (flow/config.mk for release 1.4, with
+# flow/compact.mk over it for the compact derivative).
+FLOW_SETTINGS ?= flow/config.mk
 # STAGE picks the layout under judgement: the final one with its hand-off views, or the placed one.
 FLOW ?= build/flow
 STAGE ?= final
@@ -18,7 +21,9 @@ SCAN_NETLIST ?= $(FLOW)/handoff/ldc.v
 ABSTRACT_LEF ?= $(FLOW)/handoff/ldc.lef
 endif
 HANDOFF_NETLIST ?= $(FLOW)/handoff/ldc.v
-HANDOFF_SDCS ?= $(foreach grade,1200 1000,$(foreach mode,func shift,$(foreach corner,ss ff,\
+# The speed grades that the layout serves: both on release 1.4's, 1.0 GHz alone on the compact derivative's.
+GRADES ?= 1200 1000
+HANDOFF_SDCS ?= $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,\
   $(FLOW)/handoff/ldc_$(grade)_$(mode)_$(corner).sdc)))
 # Sign-off's output folder of each grade, where the constraints as it read them stand.
 SIGNOFF_DIR_1200 ?= build/signoff/ldc_1200
@@ -54,7 +59,7 @@ scan_enable = LDC_DEF=$(1) LDC_SPEF=$(LAYOUT_SPEF) $(OPENROAD) -exit -no_init -t
 SCAN_ENABLE = $(call scan_enable,$(LAYOUT_DEF))
 # The floorplan check prints a line for each rule. The log keeps them all, and only its failures, the
 # count of scan flops and the verdict are shown.
-floorplan_check = LDC_DEF=$(1) LDC_RESULTS=$(2) $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
+floorplan_check = LDC_DEF=$(1) LDC_RESULTS=$(2) LDC_FLOW_SETTINGS="$(FLOW_SETTINGS)" $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl \
   > $(3)/floorplan.log 2>&1; status=$$?; grep -E '^FAIL|^PASS every scan flop|^FLOORPLAN CHECK' $(3)/floorplan.log; \
   exit $$status
 
