@@ -95,7 +95,7 @@ $(BUILD)/route.inputs.sha: FORCE
 
 $(BUILD)/eco.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@({ $(foreach file,$(FLOW_SETTINGS),sed -n '/^# ECO$$/,$$p' $(file);) } | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
+	@({ $(foreach file,$(FLOW_SETTINGS),sed -n '/^# ECO$$/,$$p' $(file);) } | sha256sum; sha256sum flow/eco.tcl flow/eco_hold.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
 	@$(call restamp,$(ECO_DIR)/6_final.odb)
 
 $(BUILD)/finish.inputs.sha: FORCE
@@ -124,13 +124,16 @@ global-route: cts $(BUILD)/route.inputs.sha
 finish: route $(BUILD)/finish.inputs.sha
 	$(ORFS) finish
 
-# The ECO stage repairs what extraction of the routed layout shows and gives the final database, DEF
-# and GDS, which sign-off reads.
+# The ECO stage repairs what extraction of the routed layout shows, and its hold round repairs hold once more
+# where the ECO's own route left it under the margin; they give the final database, DEF and GDS, which sign-off
+# reads.
 eco: finish $(BUILD)/eco.inputs.sha
 	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
 
 $(ECO_DIR)/6_final.odb: $(RESULTS)/6_final.odb $(BUILD)/eco.inputs.sha
 	$(ECO)
+	$(ECO_HOLD)
+	@cat $(ECO_DIR)/eco_hold.rpt
 
 $(FINAL_DEF): $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@
@@ -398,10 +401,27 @@ model:
 	scripts/run_murphi.sh
 
 # LANDING CHECKS
-# The README's test command: the bench with its coverage and mutants under sign-off and the model's vectors,
-# and the flow through placement with its checks, the equivalence proof and the early sign-off run.
+# The README's test command: the bench with its coverage and mutants under sign-off, and for each layout the flow
+# through placement with its checks, the equivalence proof and the early sign-off run, all three side by side,
+# each into its own log; then the model's vectors. Each stage prints its time.
+CI_LOGS = build/ci
+ci_stage = start=$$(date +%s); $(1) > $(CI_LOGS)/$(2).log 2>&1; status=$$?; \
+  echo "ci stage $(2): $$(( $$(date +%s) - start )) s, exit $$status"; \
+  if [ $$status -ne 0 ]; then tail -40 $(CI_LOGS)/$(2).log; fi; exit $$status
+.PHONY: ci-bench ci-flow-base ci-flow-compact ci-vectors
+ci-bench:
+	@$(call ci_stage,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
+	  -j $(THREADS) --out build/signoff/ci,bench)
+ci-flow-base:
+	@$(call ci_stage,$(MAKE) -j1 --no-print-directory LAYOUT=base BUILD=build/flow flow-ci,flow-base)
+ci-flow-compact:
+	@$(call ci_stage,$(MAKE) -j1 --no-print-directory LAYOUT=compact BUILD=build/compact flow-ci,flow-compact)
+ci-vectors:
+	@$(call ci_stage,$(MAKE) --no-print-directory vectors,vectors)
+
 ci:
-	signoff run signoff/$(TOP).toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci
-	$(MAKE) --no-print-directory vectors
-	$(MAKE) --no-print-directory flow-ci
-	@echo "ci: 3 passed, 0 failed"
+	@mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 3 ci-bench ci-flow-base ci-flow-compact; status=$$?; \
+	  $(MAKE) --no-print-directory ci-vectors || status=1; \
+	  echo "ci: $$(( $$(date +%s) - start )) s in all"; exit $$status
+	@echo "ci: 4 passed, 0 failed"
