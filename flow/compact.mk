@@ -19,6 +19,12 @@ export LDC_MACRO_PLAN = north_mesh
 export LDC_ROW_STORE_X = 144.18
 
 # PLACEMENT
+# The placer's density target sits above the core's routed utilization, as 1.4's 0.60 sits above its 53.1%. At
+# 0.60 on this core (66.4% routed) the cells spread over nearly every free row: the clock tree took 29.9 mm and
+# 756 leaf buffers against 1.3's 27.1 mm and 726, and the standard-cell energy of the workload read 1,066.3 nJ.
+# At 0.70 the units pack closer: 28.3 mm and 699 leaves, 4.7% less wire at global route (block specification,
+# section Floorplan of the compact derivative).
+export PLACE_DENSITY = 0.70
 # Spare groups: the grid pitches follow from the share of about 2% of the placed cells and the reach of 35 um
 # (block specification, section Spare cells of the compact derivative): 13 x 10 grid cells on the core.
 export LDC_SPARE_PITCH_X = 14.82
@@ -31,3 +37,5 @@ export LDC_SPARE_PITCH_Y = 12.80
 # FINISH
 
 # ECO
+# The hold trim keeps every hold cell that drives an SRAM pin (flow/hold_trim.tcl).
+export LDC_HOLD_TRIM_KEEP_SRAM = 1

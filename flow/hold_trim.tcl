@@ -57,6 +57,18 @@ foreach candidate [lsort -real -decreasing -index 1 $trim_candidates] {
   }
   if {$others_slack ne "" && $others_slack < $trim_margin + 3} continue
 
+  # With LDC_HOLD_TRIM_KEEP_SRAM set, a cell whose output reaches an SRAM pin stays. On a trial of the compact
+  # derivative the trim took such cells off the write-data nets, which fan out to all four banks, and after the
+  # ECO's route those pins read up to 26 ps below the trim's estimate, so the hold round put 1,240 to 1,360
+  # buffers back.
+  if {[info exists ::env(LDC_HOLD_TRIM_KEEP_SRAM)] && $::env(LDC_HOLD_TRIM_KEEP_SRAM)} {
+    set to_sram 0
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+      if {[string match fake* [get_property [get_cells -of_objects $load] ref_name]]} { set to_sram 1 }
+    }
+    if {$to_sram} continue
+  }
+
   # remove_buffers with no match removes every buffer, so it gets exactly one name that exists.
   remove_buffers $name
   if {[llength [get_cells -quiet $name]]} {

@@ -215,3 +215,16 @@ foreach channel $north_channels {
   create_blockage -region [list [expr {$left + $halo}] $foot [expr {$right - $halo}] $core_top] -max_density 30
   create_blockage -region [list [expr {$left - $halo}] [expr {$foot - 10}] [expr {$right + $halo}] $foot] -max_density 50
 }
+
+# READ CROSSBAR
+# Where LDC_CROSSBAR_MAX_DENSITY is set, the rows above the banks, which hold the patch file and its read
+# crossbar, the block's congestion centre, keep that density (percent) in global placement, below the placer's
+# target for the rest of the core.
+if {[info exists ::env(LDC_CROSSBAR_MAX_DENSITY)] && $::env(LDC_CROSSBAR_MAX_DENSITY) ne ""} {
+  set banks_top [expr {double([[[lindex $banks 0] getBBox] yMax]) / $dbu}]
+  create_blockage -region [list $core_left [expr {$banks_top + $halo}] [expr {$banks_end + $halo}] $core_top] \
+    -max_density $::env(LDC_CROSSBAR_MAX_DENSITY)
+  puts [format "Read crossbar rows from x %.2f to %.2f um and y %.2f to %.2f um held to %s%% in global placement" \
+    $core_left [expr {$banks_end + $halo}] [expr {$banks_top + $halo}] $core_top $::env(LDC_CROSSBAR_MAX_DENSITY)]
+}
+

@@ -21,6 +21,13 @@ figure = "period_ns"
 min = 0.999
 max = 1.0
 
+# The limits bound the die at 24,945 um2; this goal pins the chosen outline, 192.78 x 128.52 um (24,776.1 um2, the
+# largest 3:2 die on the row and site grid within the bound), as 1.x's outline is pinned.
+[[goal]]
+figure = "die_area_um2"
+min = 24775.0
+max = 24777.0
+
 # FROZEN
 # The derivative has release 1.4's ports in 1.4's order along each edge. Its outline and pin shapes change by
 # design, since the edges are shorter; the pins' edges and layers are held by the project's floorplan check.
