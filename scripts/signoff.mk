@@ -95,7 +95,7 @@ m7-reserved:
 	$(M7_RESERVED) --def $(LAYOUT_DEF) $(if $(ABSTRACT_LEF),--lef $(ABSTRACT_LEF))
 
 pin-order:
-	$(PIN_ORDER) $(LAYOUT_DEF) $(SCAN_RECORD) $(WORK)/pin_order
+	LDC_FLOW_SETTINGS="$(FLOW_SETTINGS)" $(PIN_ORDER) $(LAYOUT_DEF) $(SCAN_RECORD) $(WORK)/pin_order
 
 # Every hand-off SDC must read in a plain session against the hand-off netlist.
 handoff-sdc:
