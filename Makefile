@@ -267,7 +267,10 @@ early:
 # configurations or folders.
 SIGNOFF_CONFIGS ?= signoff/$(TOP)_1200.toml signoff/$(TOP).toml signoff/$(TOP)_compact.toml
 SIGNOFF_OUT ?= build/signoff
-SIGNOFF_THREADS ?= 5
+# Each configuration's run holds about 7 GB and each of its tool jobs up to 1.7 GB, so three side by side at 5 jobs
+# each ran a 47 GB machine out of memory (a first attempt at R17, with DRC draws beside it); at 2 jobs each they
+# take about 31 GB.
+SIGNOFF_THREADS ?= 2
 SCRIPT_VARS ?=
 signoff_name = $(basename $(notdir $(1)))
 
