@@ -10,12 +10,13 @@ import klayout.db as kdb
 # The DRC check runs the kit's deck on windows of the die: the die cut into equal columns and rows, as many as
 # whole 10 um windows take to cover it (22 x 15 = 330 on release 1.4's die, 20 x 13 = 260 on the derivative's),
 # which is the count that the check's note gives. Each window clip holds every shape near its window, whole,
-# so its extent can reach far past the window on long wires, but its vias lie within the window and the
-# clip's margin. A clip is placed on the window that holds the centre of its via extent, and that extent
-# must lie inside the window with the margin, or the count stops.
+# so its extent can reach far past the window on long wires, but its vias stand within the window and the
+# clip's margin. A clip is placed on the window whose margin holds the most of its via centres, and that window
+# must hold at least SHARE of them, or the count stops.
 WINDOW_UM = 10.0
 MARGIN_UM = 0.6
 SLACK_UM = 0.2
+SHARE = 0.95
 VIA_LAYERS = (21, 25, 35, 45, 55, 65, 75, 85)
 MACROS = ("fakeram_256x128", "fakeregfile_128x64")
 
@@ -57,20 +58,28 @@ def windows_seen(folder, width, height, columns, rows):
     for path in clips:
         layout = kdb.Layout()
         layout.read(path)
-        vias = kdb.Region()
+        centres = []
         for layer in VIA_LAYERS:
-            vias.insert(kdb.Region(layout.top_cell().begin_shapes_rec(layout.layer(layer, 0))))
-        box = vias.bbox().to_dtype(layout.dbu)
-        if box.empty():
+            region = kdb.Region(layout.top_cell().begin_shapes_rec(layout.layer(layer, 0)))
+            centres += [polygon.bbox().center().to_dtype(layout.dbu) for polygon in region.each()]
+        if not centres:
             sys.exit(f"drc_windows: a clip without vias, {path}")
-        column = min(int((box.left + box.right) / 2 / window_width), columns - 1)
-        row = min(int((box.bottom + box.top) / 2 / window_height), rows - 1)
-        x0, y0 = column * window_width, row * window_height
-        if (box.left < x0 - reach or box.right > x0 + window_width + reach or
-                box.bottom < y0 - reach or box.top > y0 + window_height + reach):
-            sys.exit(f"drc_windows: the vias of {path} span ({box.left:.2f}, {box.bottom:.2f}) to ({box.right:.2f}, "
-                     f"{box.top:.2f}) um, more than window ({column}, {row}) of the {columns} x {rows} grid holds")
-        seen.add((column, row))
+        # A via array written whole can reach past the clip's margin, so the clip goes to the window whose margin
+        # holds the most via centres, and that window must hold nearly all of them.
+        middle_x = sorted(point.x for point in centres)[len(centres) // 2]
+        middle_y = sorted(point.y for point in centres)[len(centres) // 2]
+        best, best_count = None, -1
+        for column in range(max(0, int(middle_x / window_width) - 1), min(columns, int(middle_x / window_width) + 2)):
+            for row in range(max(0, int(middle_y / window_height) - 1), min(rows, int(middle_y / window_height) + 2)):
+                x0, y0 = column * window_width, row * window_height
+                count = sum(1 for point in centres if x0 - reach <= point.x <= x0 + window_width + reach and
+                            y0 - reach <= point.y <= y0 + window_height + reach)
+                if count > best_count:
+                    best, best_count = (column, row), count
+        if best_count < SHARE * len(centres):
+            sys.exit(f"drc_windows: window {best} of the {columns} x {rows} grid holds only {best_count} of the "
+                     f"{len(centres)} via centres of {path}")
+        seen.add(best)
     return seen
 
 
