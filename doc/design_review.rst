@@ -405,3 +405,60 @@ was run in that review. It held five faults, each fixed in the request before th
      - The budget stays, so that the top's constraints are the same at both grades, and it is met by ending each
        chain near its port, not by an exception (block specification, section Speed grades).
      - the scan port class among R16's worst paths by class
+
+Change review of the compact derivative
+---------------------------------------
+
+The request for release 2.0, the compact derivative at 1.0 GHz with 1.4's ports in 80% of its die, was read before
+work began against the requirements, this specification, the locked limits, the floorplan, pin, power-grid and
+spare scripts, the sign-off configurations, the CI script and the records of R16, by a reader with no part in it.
+Nothing was run in that review. It held five faults, each fixed in the request before the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - K1
+     - The block's own 6 ps of FF hold beyond the uncertainty was checked by nothing: sign-off's ``slack`` passes
+       any hold slack of zero or more and ``record`` allows 2% of the period, so the hold trim at 8 ps, which read
+       +5.7 ps at sign-off, would have passed every configuration.
+     - serious
+     - A goal ``hold_slack_ns`` at least 0.006 in ``signoff/ldc_block.toml``, which every configuration includes,
+       with its reason.
+     - ``goals`` in run R17, all three configurations
+   * - K2
+     - ``scripts/drc_windows.py`` fixed a grid of 22 x 15 windows, 1.4's; on the derivative's die the check's
+       windows are 20 x 13, and the fixed grid leaves columns and rows unreachable and merges edge windows.
+     - moderate
+     - The grid follows from the DEF's die, in as many equal windows as whole 10 um windows need, and each clip is
+       placed on the window that holds its vias, which must fit that window with the clip's margin or the count
+       stops. On 1.4's fourteen draws the count is 220 of 330, not 209: the old count, from the centre of each
+       clip's V1 extent or of its whole extent, put 11 clips on a neighbour, so that some draws showed 64 or 65
+       windows where the check draws 66.
+     - ``make drc-windows`` on 1.4's fourteen draws and on the derivative's draws in R17; its self-test fails on a
+       12 um grid
+   * - K3
+     - 1.4's spare pitches give 11 x 9 grid points on the new core and about 1.6% of the cells.
+     - moderate
+     - The share and the reach are the rules; the pitches are derived again (13 x 10 points) and the derivation is
+       in this specification (section Compact derivative, Spare cells).
+     - the spare report on the derivative in R17
+   * - K4
+     - The local density above the SRAM band was worked from the synthesized area, not from the routed one.
+     - moderate
+     - The request gives the routed figure (about 3,240 um2 in the strip above the west half, 81%), and the
+       floorplan was designed from it: the mesh SRAM left the band so that the patch file has the full height east
+       of the banks.
+     - the record of floorplan trials (section Compact derivative, Floorplan trials)
+   * - K5
+     - CI was already above its aim of about 20 minutes with one layout, and a second synthesis, placement, early
+       run and equivalence proof cannot bring it under that.
+     - moderate
+     - The stages are timed and run side by side: the bench group and the two layouts' flows together, then the
+       vectors. The README quotes the time by stage with its commit and lists CI open if above 20 minutes.
+     - the README's CI figures: 764 s in all at 50e922a, each flow about 12 minutes, beside the bench group

@@ -4,6 +4,73 @@ Integration notes
 These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
 Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
 
+Release 2.0 and the two products
+--------------------------------
+
+Release 2.0 is the compact derivative: the function, registers and ports of release 1.4 in a smaller die, signed off
+at 1.0 GHz only (run R17). Release 1.4 stays released beside it. The two serve different slots:
+
+.. list-table:: The two products (run R17)
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 2.0, compact
+   * - slot
+     - the 31,182 um2 slot of releases 1.0 to 1.4; either grade
+     - the lower-cost part, whose two pipes run at 1.0 GHz
+   * - outline (die), area
+     - 216.27 x 144.18 um, 31,181.8 um2
+     - 192.78 x 128.52 um, 24,776.1 um2 (79.5%)
+   * - core inset
+     - one row north and south, two sites east and west
+     - the same
+   * - ``raw_`` pins, west edge, M4
+     - y 88.3 to 142.2 um
+     - y 88.3 to 126.5 um
+   * - ``rgb_`` pins, east edge, M4
+     - y 2.0 to 142.2 um
+     - y 2.0 to 126.5 um
+   * - ring, clock and reset pins, north edge, M5, 1 um apart
+     - x 72.1 to 144.1 um
+     - x 60.4 to 132.4 um
+   * - scan pins, south edge, M5
+     - east of the row stores
+     - between bank 3 and the low row store, x 90.4 to 140.2 um
+   * - supply pins, M9 straps at a 10.8 um pitch
+     - 20 pairs
+     - 18 pairs
+   * - grades served
+     - 1.2 GHz and 1.0 GHz
+     - 1.0 GHz
+   * - worst setup slack at SS, 1.0 GHz
+     - +201.4 ps (R16)
+     - +57.3 ps
+   * - worst hold slack at FF
+     - +6.5 ps (R16)
+     - +8.9 ps
+   * - power on the workload at TT, of it standard cells, 1.0 GHz
+     - 56.3 mW, 14.1 mW (R16)
+     - 55.9 mW, 13.7 mW
+   * - standard-cell energy of the workload, 1.0 GHz
+     - 1,073.9 nJ (R16)
+     - 1,047.4 nJ
+   * - the block's own static drop on its worst rail, 1.0 GHz
+     - 1.55% (10.9 mV) (R16)
+     - 1.58% (11.1 mV)
+   * - share of the 3% drop left to the top's grid, 1.0 GHz
+     - 1.45%
+     - 1.42%
+
+The ports, their order along each edge and their layers are 1.4's, so the top's netlist and constraints for the
+block are the same; the pin positions follow the shorter edges, so the top's routing to the block is new. Sign-off's
+frozen check compares the derivative's ports and pin order with 1.4's final layout, and the floorplan check holds
+each pin's edge and layer. The port budgets are the block's absolute ones, as for 1.4 at 1.0 GHz, and the hand-off
+SDCs of the derivative are ``ldc_1000_*``. The derivative draws the same current in 79.5% of the area, so its own
+drop is higher than 1.4's and the share left to the top is smaller: size the top's grid over the derivative for
+1.42%. Its hand-off views (``make handoff LAYOUT=compact``, in ``build/compact/handoff``) are those of the list
+below, all new; the spare report names 1,080 spares in 120 groups, all unused, their flops on ``ring_clk``.
+
 Release 1.4
 -----------
 
@@ -80,7 +147,8 @@ Hand-off views
 --------------
 
 ``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout of release 1.4 that
-sign-off judged.
+sign-off judged; ``make handoff LAYOUT=compact`` writes the same set for release 2.0 to ``build/compact/handoff/``
+from the derivative's final layout, with the SDCs of the 1000 grade only.
 
 .. list-table::
    :header-rows: 1

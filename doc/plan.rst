@@ -1032,6 +1032,254 @@ fails if a chain holds one, and the scan enable report leaves out their tied SE 
 placed-cell count; the block specification's estimate of about 50,000 placed cells is compared with the count
 without them.
 
+Compact derivative
+------------------
+
+Release 2.0 is the RTL of release 1.4 laid out again in a smaller die for the ISP's lower-cost part, which carries
+two of these pipes and runs its core at 1.0 GHz only. It keeps 1.4's ports, each on its 1.4 edge and layer and in
+its 1.4 order, and meets the block's 1.0 GHz targets of this specification, with one bound of its own: the
+standard-cell energy of the workload at most release 1.3's 1,050.8 nJ (run R13), the lowest that any 1.0 GHz
+layout of this RTL had reached. Release 1.4 stays the product for the 1.2 GHz grade and the 31,182 um2 slot. One
+tree builds both layouts: ``make`` builds 1.4's in ``build/flow`` from ``flow/config.mk``, and ``make LAYOUT=compact``
+the derivative's in ``build/compact`` from ``flow/compact.mk``, which reads ``flow/config.mk`` and holds only what
+differs. ``signoff/ldc_compact.toml`` signs it off.
+
+Outline
+^^^^^^^
+
+The die is the largest 3:2 rectangle on the row and site grid within 24,945 um2 (80% of 1.4's die). It follows
+from the cell and macro area at a stated starting utilization, as 1.4's did (section Floorplan):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - synthesized standard-cell area at 1000 ps, as the floorplan reads the netlist
+     - 7,100.0 um2
+   * - growth from the scan flop swap
+     - 862.8 um2
+   * - macro area
+     - 7,584.2 um2
+   * - starting utilization
+     - 63%
+   * - height, rounded up to two rows (0.54 um)
+     - 128.52 um
+   * - width, 1.5 x height on the placement grid
+     - 192.78 um
+   * - die, core after the inset (one row, two sites)
+     - 24,776.1 um2 (79.5% of 1.4's); 192.564 x 127.98 um, 24,644.3 um2
+
+At 62% the same rule gives 193.59 x 129.06 um (24,984.7 um2), over the bound, so 63% is the lowest starting
+utilization that fits. ``LDC_CELL_AREA`` in ``flow/compact.mk`` holds the area fixed, and a goal on
+``die_area_um2`` between 24,775 and 24,777 um2 pins the outline in ``signoff/ldc_compact.toml``.
+
+Synthesis
+^^^^^^^^^
+
+The derivative closes at 1000 ps only and is synthesized at that period. Synthesis reports 44,218 cells and
+6,945.9 um2 of standard cells at 1000 ps against 45,638 cells and 7,080.4 um2 for 1.4's netlist at 833 ps: 1.9%
+less area and 1,420 fewer cells, with synthesis's own estimate meeting 1000 ps by 3 ps. The 833 ps netlist's faster
+cells would buy slack that the derivative does not need and cost area and energy, so it does not serve better.
+
+Macros and pins
+^^^^^^^^^^^^^^^
+
+A band of all seven macros along the south edge, as in 1.4, leaves 42 um of rows above the 84 um SRAMs. In the
+first trial (F1 below) the patch file then spread 130 um along that strip, with the resamplers inside it and the
+mesh logic pushed to the north-east, away from its SRAM. The derivative's plan (``LDC_MACRO_PLAN = north_mesh``,
+``flow/macro_place.tcl``) takes the mesh SRAM out of the band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Place (um), orientation
+     - Why
+   * - banks 0 to 3
+     - south-west, x 0.108 to 86.35, two facing pairs (R180, MX), as in 1.4
+     - behind the raw pins and the input logic; read data at the top of the shared channels, toward the patch file
+   * - mesh SRAM
+     - north edge, x 140.2 to 156.9, y 44.2 to 128.2, R0
+     - just east of the north pins, beside the ring node and configuration transfer that write it; pins west and
+       read data in the lower half, toward the mesh logic and the resamplers; it frees the full height east of the
+       banks for the patch file and the mesh logic
+   * - row stores
+     - south edge at 1.4's places, x 144.18 and 162.09, facing pair (R180, MX)
+     - beside the demosaic, under the mesh SRAM; the tracks and straps count from the die's corner, so their pins
+       meet them as in 1.4, where they routed clean. Placed 16.8 um further east, right after the mesh SRAM, the
+       low row store left 165 to 357 spacing faults at its pins in detailed routing (trials F2 and F2b)
+
+Each channel is sized for the hold buffers of the pins that face it, as in 1.4: 7.7 um between each bank pair,
+5.8 um west of the mesh SRAM from its foot to the north edge, 9.5 um between the row stores. Their density is
+capped in global placement, and the mesh SRAM's channel mouth opens south.
+
+The pins are 1.4's, each on its edge and layer (M4 west and east, M5 north and south) and in its order along the
+edge, placed by the same rules on the shorter edges: ``raw_`` on the west edge above the banks (y 88.3 to 126.5 um),
+``rgb_`` along the whole east edge, the ring, clocks and resets centred on the north edge 1 um apart (x 60.4 to
+132.4 um), and the scan pins in the widest stretch of the south edge that no macro stands on. In 1.4 that is the
+stretch east of the row stores, as before; in the derivative it is the one between bank 3 and the low row store
+(x 90.4 to 140.2 um). The floorplan check holds the derivative to its own plan: outline and utilization against
+``flow/compact.mk``, each macro's role, orientation and edge, the keep-outs, each pin's edge, layer and order, the
+chains and the routing layers. Its self-test turns bank 1, moves ``raw_valid`` to the east edge and puts
+``raw_sos`` on M5, and must fail.
+
+Placement density
+^^^^^^^^^^^^^^^^^
+
+The placer's target density is 0.70, above the core's routed utilization (66%) as 1.4's 0.60 is above its 53.1%.
+At 0.60 the cells of the smaller core spread over nearly every free row, and the standard-cell energy of the
+workload read 1,066.3 nJ (trial F2c): the clock tree took 29.9 mm and 756 leaf buffers against 1.3's 27.1 mm and
+726, and its network drew 3.36 mW against 1.3's 3.21. At 0.70 the units pack closer: the tree took 28.3 mm and 699
+leaves, global routing 4.7% less wire, and the clock network 3.21 mW. Holding the crossbar's rows at 0.60 under a
+0.70 target (trial F3b) moved the patch file east and the congestion with it (14 tracks of overflow, 108% at
+(108.3, 62.7) um), so the target applies to the whole core.
+
+Floorplan trials
+^^^^^^^^^^^^^^^^
+
+Each trial was judged at global placement and global route (the congestion map, the overflow, the worst paths and
+the placement picture), and the promising ones through routing and sign-off's timing and power checks. Each changed
+what the one before showed to be the cause. All ran at 8 threads from the same netlist; ``LDC_MACRO_PLAN``,
+``LDC_ROW_STORE_X``, ``PLACE_DENSITY`` and ``LDC_CROSSBAR_MAX_DENSITY`` on make's command line reproduce them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 9 24 20 9 12 12 14
+
+   * - Trial
+     - Plan
+     - Global route: wire, tightest spot, overflow at the end
+     - Setup at global route
+     - Clock tree: leaves, wire (estimate)
+     - Detailed route
+     - Outcome
+   * - F1
+     - 1.4's band: all seven macros on the south edge, the row stores at two thirds of the width; density 0.60
+     - 492,975 um; 102% at (54.7, 118.6) um; 1 track
+     - +39.9 ps
+     - 823, 29.3 mm
+     - 0 violations
+     - the patch file 130 um along the 42 um strip, the mesh logic away from its SRAM; energy 1,062.5 nJ
+       (power check alone): rejected
+   * - F2
+     - mesh SRAM at the north edge, the row stores right after it (x 160.95 um); 0.60
+     - 486,512 um; 102% at (39.9, 108.3) um; 1 track
+     - +50.7 ps
+     - 904, 32.4 mm
+     - 357 violations, all at the low row store's pins
+     - rejected: pin access at the row store
+   * - F2b
+     - F2 with each SRAM moved under 48 nm so that an M5 track crosses its pins 32 nm in, as on the banks
+     - 482,053 um; 100% at (44.5, 112.9) um; 1 track
+     - +81.4 ps
+     - 710, 31.4 mm
+     - 175 violations, 165 after the ECO, at the same pins
+     - rejected: the M5 phase is not the cause
+   * - F2c
+     - F2 with the row stores at 1.4's places (x 144.18 and 162.09 um)
+     - 483,867 um; 103% at (42.2, 108.3) um; not recorded
+     - +36.5 ps
+     - 756, 29.9 mm
+     - 0 violations
+     - setup +47.2 ps, FF hold +9.4 ps, drop 1.63% at sign-off; energy 1,066.3 nJ, over the bound: rejected
+   * - F3
+     - F2c at a density of 0.70
+     - 461,289 um; 107% at (51.3, 118.6) um; 3 tracks (1.4 ends with 1, 1.3 with 3)
+     - +44.7 ps
+     - 699, 28.3 mm
+     - 0 violations
+     - energy 1,047.3 nJ, but four SRAM write-data pins at -17.6 ps of FF hold after the ECO's route; the ECO hold
+       round mends them (+7.4 ps) at 1,051.0 nJ
+   * - F3b
+     - F3 with the crossbar's rows above the banks held to 0.60
+     - 483,305 um; 108% at (108.3, 62.7) um; 14 tracks
+     - not taken further
+     - 
+     - not run
+     - the patch file moved east and the congestion with it: rejected
+   * - F3, kept
+     - F3 with the hold trim keeping the cells that drive SRAM pins
+     - as F3
+     - as F3
+     - as F3
+     - 0 violations
+     - FF hold +8.9 ps, setup +57.3 ps, energy 1,047.4 nJ (sign-off's timing and power checks): the
+       derivative's layout, signed off in R17
+
+The timing and power figures of the trials come from sign-off's ``timing`` and ``power`` checks run alone on each
+trial's final layout, in build folders of their own; the floorplan figures from the flow's global-route and
+clock-tree logs. The pictures at placement showed the patch file along the north strip in every trial. In F1 the mesh logic stood
+in the north-east, away from its SRAM in the band; from F2 on it took the rows east of the banks under the patch
+file, beside the ring and configuration logic at the mesh SRAM's channel, with the demosaic beside its row stores
+and the sharpening and output units along the east edge (``runs/r17_floorplan.png``).
+
+Power grid and drop
+^^^^^^^^^^^^^^^^^^^
+
+The grid has 1.4's structure, re-derived for the outline. The M5 (2.7 um) and M6 (5.4 um) strap pitches and the M7
+pairs on the block's own tracks (k = 1 + 42 n and the next, never on a reserved track) count from the die's corner
+and need no change. The M8 and M9 straps keep their 10.8 um pitch and their offsets from the die's corner: on the
+shorter edges no offset fits another pair, since the first and last straps must keep 1.0 um from the edges, so the
+derivative has 12 M8 pairs (the last strap 3.74 um inside the north edge, above the kit's 1.0 um) and 18 M9 pairs,
+which are its supply pins, against 1.4's 13.5 and 20. The derivative draws about the same current from 79.5% of the
+area, so its own static drop on the worst rail at 1.0 GHz is 1.58% (11.1 mV) (run R17), against 1.4's 1.55% (R16); it leaves
+1.42% of the 3% to the top's grid, against 1.4's 1.45%.
+
+Clock tree and repair
+^^^^^^^^^^^^^^^^^^^^^
+
+The derivative keeps 1.4's plan: the tree held to 25 ps of skew, the SRAM clock pins on buffers beside their
+nearest register leaves, hold repaired to 8 ps, no setup margin, and the hold trim at 9 ps. Two additions:
+
+* The hold trim keeps every hold cell that drives an SRAM pin (``LDC_HOLD_TRIM_KEEP_SRAM``). In trial F3 the trim
+  took such cells off the write-data nets, which fan out to all four banks; after the ECO's route four of those pins
+  read -17.6 ps at FF at sign-off, up to 26 ps below the trim's estimate.
+* The ECO hold round (``flow/eco_hold.tcl``, both layouts) reads the ECO's final extraction and, where hold is under
+  the ECO's margin, repairs it once more and routes the touched nets again. On F3 it took the four pins to +7.4 ps
+  at sign-off, with 1,360 more hold cells and 3.7 nJ more energy; with the SRAM rule it finds nothing to do, and on
+  1.4's layout it changes nothing.
+
+SLVT goes only where a report at 1000 ps calls for it, by 1.4's rule (endpoints within 5% of the period in the
+timing study's four SLVT classes) at the ECO stage. Counted in the flow's logs of R17's layout against 1.4's
+(R16's layout, rebuilt with the same digests):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4, built at 833 ps
+     - 2.0, built at 1000 ps
+   * - cells resized by repair after the tree, at global route
+     - 4,958, 4,883
+     - 3,866, 1,834
+   * - hold cells placed by repair (tree, global route, ECO), left after the trim
+     - 3,382, 1,746
+     - 3,502, 1,824
+   * - cells swapped by the SLVT rule; SLVT share of the final layout
+     - 257; 3.25%
+     - 23; 1.80%
+   * - ECO hold round
+     - nothing to do (+8.4 ps)
+     - nothing to do (+9.0 ps)
+
+The flow's last figures (worst of both corners on its own extraction: setup +52.6 ps, hold +9.0 ps) lie within 5 ps
+of sign-off's (setup +57.3 ps at SS, hold +8.9 ps at FF, run R17).
+
+Spare cells
+^^^^^^^^^^^
+
+The share and the reach are the rules: about 2% of the placed cells, every spare type within 35 um of every cell,
+no spare flop in a chain, the spare flops on ``ring_clk`` (section Spare cells). 1.4's pitches (18.9 x 15.12 um)
+give 11 x 9 grid cells on the derivative's core and 90 groups on trial F2, 810 spares, about 1.6%. The grid is
+derived again from the share: 2% of about 51,000 placed cells is about 1,020 spares, 113 groups of nine. About 15
+groups go to the control logic (15 and 16 in the trials), and about a quarter of the grid points fall on an SRAM or
+crowd a group already in its channel and are dropped (24 of 99 on F2, 24 of 120 on 1.4), so the grid needs about
+(113 - 15) / 0.76 = 129 points: 13 x 10 on the 192.56 x 127.98 um core, cells of 14.81 x 12.80 um
+(``LDC_SPARE_PITCH_X`` and ``LDC_SPARE_PITCH_Y`` of 14.82 and 12.80 um). A grid cell's corner is then at most 13.8 um
+from its centre, well inside the reach. On R17's layout the plan gives 120 groups, 1,080 spares (2.17% of 49,871
+placed cells) and 120 tie cells, every type within 17.1 um of every cell, no spare flop in a chain and none used.
+
 Verification
 ------------
 
@@ -1183,6 +1431,18 @@ Changes after the freeze, each from the second review (design review, cases S1 t
 
 Change record
 -------------
+
+Release 2.0: the compact derivative
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Release 2.0 lays the RTL of release 1.4 out again in a 192.78 x 128.52 um die, 79.5% of 1.4's, for the ISP's
+lower-cost part, which runs its core at 1.0 GHz only. It keeps 1.4's ports on the same edges and layers in the same
+order and meets the block's 1.0 GHz targets, with the standard-cell energy of the workload at most release 1.3's
+(section Compact derivative). The RTL, the bench and the constraints are 1.4's; the layout has its own settings
+(``flow/compact.mk``), macro plan, placement density, spare grid and sign-off configuration, and the flow gains an
+ECO hold round and a hold-trim rule for SRAM pins that leave the 1.4 layout unchanged. Every configuration now
+holds the block's 6 ps of FF hold by a goal. Release 1.4 stays the product for the 1.2 GHz grade and the
+31,182 um2 slot, built and signed off from the same tree. Run R17 signed off both layouts.
 
 Release 1.4: the 1.2 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^

@@ -34,6 +34,23 @@ ldc_1200,std_cell_power_mw,16.261
 ldc_1200,synth_cells,45631
 ldc_1200,timed_endpoints,49146
 ldc_1200,wire_length_um,375805
+ldc_compact,bench_cycles,76328
+ldc_compact,bench_sustained_pixels_per_cycle,1.937
+ldc_compact,cell_area_um2,8604.84
+ldc_compact,core_area_um2,24644.3
+ldc_compact,die_area_um2,24776.1
+ldc_compact,excepted_endpoints,932
+ldc_compact,exceptions,15
+ldc_compact,hold_slack_ns,0.008882
+ldc_compact,max_delays_ns,7
+ldc_compact,period_ns,1
+ldc_compact,power_mw,55.8714
+ldc_compact,setup_slack_ns,0.057343
+ldc_compact,std_cell_energy_nj,1047.41
+ldc_compact,std_cell_power_mw,13.7224
+ldc_compact,synth_cells,44211
+ldc_compact,timed_endpoints,49146
+ldc_compact,wire_length_um,350575
 ldc_eco,bench_cycles,76328
 ldc_eco,bench_sustained_pixels_per_cycle,1.937
 ldc_eco,cell_area_um2,8676.85

@@ -1,22 +1,60 @@
 # Hyrrokkin-LDC
 
 `ldc` is one lens-correction and demosaic pipe of a phone ISP's camera path, hardened as a flat ASAP7 block at
-SS, 0.63 V and 100 C. Release 1.4 is one layout signed off at two grades of the core clock, 1.2 GHz and the base
-1.0 GHz. Raw Bayer blocks of an image stripe up to 256 pixels wide arrive on the west edge, wait in a 32-row line
+SS, 0.63 V and 100 C. Two products are built from one tree: release 1.4, one layout signed off at two grades of the
+core clock, 1.2 GHz and the base 1.0 GHz, in a 216.27 x 144.18 um die; and release 2.0, the compact derivative, the
+same RTL and ports laid out again in a 192.78 x 128.52 um die (79.5% of the area) and signed off at 1.0 GHz. Raw Bayer blocks of an image stripe up to 256 pixels wide arrive on the west edge, wait in a 32-row line
 buffer, are resampled through a 17 x 13 displacement mesh by two bilinear resamplers, then demosaiced, scaled by
 channel gains and sharpened, and leave as RGB pixel pairs on the east edge. A 250 MHz register ring on the north
 edge configures it. Seven SRAM macros: four line-buffer banks, the mesh, and two register files for the
 demosaic's row store.
 
-![Placement by unit](runs/r16_floorplan.png)
+![Placement by unit, release 2.0](runs/r17_floorplan.png)
 
-The placement of the signed-off layout of release 1.4, cells coloured by unit, the SRAMs named by role and the spare
-cell groups outlined, with the north-west corner enlarged to show the core's inset from the die
-(`make floorplan-picture`). The routed layout is in `runs/r16_layout.png`.
+The placement of the signed-off layout of release 2.0, the compact derivative, cells coloured by unit, the SRAMs named
+by role and the spare cell groups outlined, with the north-west corner enlarged to show the core's inset from the
+die (`make floorplan-picture LAYOUT=compact`, run R17). Its routed layout is in `runs/r17_layout.png`; release 1.4's
+placement and routed layout are in `runs/r16_floorplan.png` and `runs/r16_layout.png`.
 
 ## Targets and results
 
-Figures are from the whole sign-off run R16 of release 1.4 (`make signoff SIGNOFF_ARGS=--record` from a clean
+Run R17 (`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit 7a97684 with an empty build folder and
+an empty home folder) built both layouts and signed off all three configurations side by side:
+`signoff/ldc_1200.toml` and `signoff/ldc.toml` on release 1.4's layout, `signoff/ldc_compact.toml` on release 2.0's.
+
+| Product, grade | Die | Core clock | Setup slack at SS | Hold slack at FF | Power at TT, of it standard cells | Standard-cell energy of the workload | Static drop, share left to the top | Sign-off |
+|---|---|---|---|---|---|---|---|---|
+| 1.4, 1.2 GHz | 216.27 x 144.18 um | 833 ps | +34.4 ps | +6.5 ps | 66.2 mW, 16.3 mW | 1,080.4 nJ | 1.80%, 1.20% | R17 `SIGNOFF PASS ldc_1200` |
+| 1.4, 1.0 GHz | 216.27 x 144.18 um | 1000 ps | +201.4 ps | +6.5 ps | 56.3 mW, 14.1 mW | 1,073.9 nJ | 1.55%, 1.45% | R17 `SIGNOFF PASS ldc` |
+| 2.0, 1.0 GHz | 192.78 x 128.52 um | 1000 ps | +57.3 ps | +8.9 ps | 55.9 mW, 13.7 mW | 1,047.4 nJ | 1.58%, 1.42% | R17 `SIGNOFF PASS ldc_compact` |
+
+### Release 2.0, the compact derivative
+
+Figures from run R17 (`signoff/ldc_compact.toml`, recorded in `runs/signoff.csv`, and `runs/r17_release.rst`).
+Every target not named here is the block's 1.0 GHz target and is met as the table of release 1.4 below gives for
+1.4 at 1.0 GHz.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| outline | 3:2, at most 24,945 um2; pinned by a goal at 24,775 to 24,777 um2 | 192.78 x 128.52 um, 24,776.1 um2; core 192.56 x 127.98 um, 66.2% after routing | R17 `goals`, `placement` |
+| interface of release 1.4 | the same ports, on the same edges and layers, in the same order | no change in ports or pin order against 1.4's final DEF; every pin on its 1.4 edge and layer | R17 `frozen`; floorplan check |
+| core clock | 1000 ps, pinned by a goal on `period_ns` | setup +57.3 ps at SS | R17 `slack`, `goals` |
+| hold at SS and FF | 8 ps uncertainty, and the block's 6 ps more at FF (goal `hold_slack_ns`) | +29.8 ps (SS), +17.1 ps (TT), +8.9 ps (FF) | R17 `slack`, `goals` |
+| scan shift mode | 100 MHz | setup +768.6 ps at SS, hold as in `func` | R17 `slack` |
+| SLVT share | at most 28% | 1.80% (899 of 49,871 standard cells) | R17 `make signoff-scripts` |
+| static IR drop | 3% per rail | 1.58% (11.1 mV) on the worst rail (estimate) | R17 `ir` |
+| standard-cell energy of the workload | at most R13's 1,050.8 nJ | 1,047.4 nJ | R17 `goals` |
+| workload cycles | exactly R13's 76,328 | 76,328 | R17 `goals` |
+| sustained output | at least 1.8 pixels a cycle | 1.937 pixels a cycle | R17 `goals` |
+| placed cells | at most 100,000 | 49,871 (44,211 from synthesis) | R17 `placement` |
+| spare cells | about 2%, each type within 35 um of every cell | 120 groups, 1,080 spares, 2.17%; each type within 17.1 um of every cell | R17 `make signoff-scripts` |
+| M7 reservation, layers, edge | as 1.4 | met | R17 `routing`, `make signoff-scripts` |
+| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes in sign-off's 52 windows and in ten seeded draws (174 of 260 windows seen), LVS clean, 0 router violations | R17 `drc`, `lvs`; seeded draws |
+
+### Release 1.4
+
+R17 signed off release 1.4's layout again, with the same digests, and every figure of both configurations equals
+R16's. Figures are from the whole sign-off run R16 of release 1.4 (`make signoff SIGNOFF_ARGS=--record` from a clean
 checkout of commit 867dcb4, which runs `signoff/ldc_1200.toml` and `signoff/ldc.toml` on the same layout, recorded
 in `runs/signoff.csv` and `runs/r16_release.rst`) unless the row names another source. SRAM figures rest on the
 kit's typical-only macro views and are estimates.
@@ -55,21 +93,26 @@ Placed cells are sign-off's count: every standard cell of the final layout but f
 without the seven macros. The SLVT share counts the same population. The size estimate compares with the count
 without the spare and tie cells, which the plan adds on top.
 
-### Power, 1.3 against 1.4
+### Power and area, 1.3, 1.4 and 2.0
 
-Sign-off's power at TT on the bench's workload run (76,328 cycles) at each clock; the classes come from
-`make power-report` on each run's output. 1.3 is run R13, 1.4 run R16.
+Sign-off's figures at TT on the bench's workload run (76,328 cycles); the classes come from `make power-report` on
+each run's output. 1.3 is run R13, 1.4 run R16, 2.0 run R17.
 
-| Figure (mW unless named) | 1.3 at 1.0 GHz | 1.4 at 1.0 GHz | 1.4 at 1.2 GHz |
-|---|---|---|---|
-| standard-cell energy of the workload (nJ) | 1,050.8 | 1,073.9 (+2.2%) | 1,080.4 (+2.8%) |
-| standard-cell power | 13.77 | 14.07 | 16.26 |
-| clock network (buffers and gates) | 3.21 | 3.39 | 3.95 |
-| sequential (flops) | 6.97 | 6.97 | 8.05 |
-| combinational | 3.59 | 3.71 | 4.25 |
-| SLVT cells, their leakage | 1,423, 0.013 | 1,664, 0.016 | 1,664, 0.016 |
-| hold cells, their power | 2,954, 0.159 | 1,746, 0.139 | 1,746, 0.159 |
-| SRAMs (estimate) | 42.23 | 42.19 | 49.98 |
+| Figure (mW unless named) | 1.3 at 1.0 GHz | 1.4 at 1.0 GHz | 1.4 at 1.2 GHz | 2.0 at 1.0 GHz |
+|---|---|---|---|---|
+| die, core (um2) | 31,181.8, 31,034.0 | 31,181.8, 31,034.0 | the same | 24,776.1, 24,644.3 |
+| routed utilization (cells, taps and macros over the core) | 52.8% | 53.1% | the same | 66.2% |
+| wire length (um) | 368,383 | 375,805 | the same | 350,575 |
+| standard-cell energy of the workload (nJ) | 1,050.8 | 1,073.9 (+2.2%) | 1,080.4 (+2.8%) | 1,047.4 (-0.3%) |
+| standard-cell power | 13.77 | 14.07 | 16.26 | 13.72 |
+| clock network (buffers and gates) | 3.21 | 3.39 | 3.95 | 3.21 |
+| sequential (flops) | 6.97 | 6.97 | 8.05 | 7.00 |
+| combinational | 3.59 | 3.71 | 4.25 | 3.52 |
+| SLVT cells, their leakage | 1,423, 0.013 | 1,664, 0.016 | 1,664, 0.016 | 899, 0.008 |
+| hold cells, their power | 2,954, 0.159 | 1,746, 0.139 | 1,746, 0.159 | 1,824, 0.141 |
+| SRAMs (estimate) | 42.23 | 42.19 | 49.98 | 42.15 |
+| total power | 56.00 | 56.26 | 66.24 | 55.87 |
+| static IR drop, worst rail (estimate) | 1.55% | 1.55% | 1.80% | 1.58% |
 
 Release 1.3 against 1.2 is in `runs/r13_release.rst`: the standard-cell energy fell 13.5%, from 1,215.5 nJ.
 
@@ -83,6 +126,7 @@ Release 1.3 against 1.2 is in `runs/r13_release.rst`: the standard-cell energy f
 | 1.3 | 5d05d2c | R13: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, `frozen` and the energy goal among them, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | an all-layer spin, pin-compatible with 1.2: `OUTPUT_RANGE_ERROR` folded into the RTL, model and tests, which are the locked bench of 1.2; 24 new clock gates and the spare flops on `ring_clk`, for 13.5% less standard-cell energy on the workload at the same cycle count; a new spare plan (111 groups) with no spare used; new hand-off views; digests `runs/r13_digests.txt`, reproduced by a second clean build |
 | 1.3.1 | 3c073b8 | R15: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | the RTL, constraints, layout and hand-off views of 1.3, with the same DEF and GDS digests (`runs/r13_digests.txt`), and a stronger bench: odd walk starts, mesh fields at the widths' limits, the tallest legal stripe, odd gains on every bit, back-pressure against margin pairs and the answers to eight seeded mutant draws, in the same twelve runs, with the workload's vectors unchanged; bugs planted in a copy of the RTL that the 1.3 vectors pass fail it (`make bench-probes`) |
 | 1.4 | 867dcb4 | R16: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 867dcb4 (`SIGNOFF PASS ldc_1200: 29 passed` and `SIGNOFF PASS ldc: 29 passed` on the same layout, `frozen`, the goals and every project script passing), then `signoff run --release` for each configuration in its own folder (`SIGNOFF PASS ldc_1200: 30 passed` and `SIGNOFF PASS ldc: 30 passed`, release true, nothing unrun) | the 1.2 GHz grade: an all-layer spin of 1.3.1 closed at 833 ps and signed off at 833 and 1000 ps, with the RTL and bench of 1.3.1 and the ports, pin shapes, pin order and outline of 1.3; constraints that take the core period from `LDC_CLK_PERIOD`; repair margins from the timing study, SLVT on its four tightest classes (3.25% SLVT) and a hold trim (1,746 hold cells against 2,954); hand-off SDCs for each grade; digests `runs/r16_digests.txt`, reproduced by two more clean builds |
+| 2.0 | 7a97684 | R17: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a97684 with an empty build folder and home folder (`SIGNOFF PASS ldc_1200: 29 passed`, `SIGNOFF PASS ldc: 29 passed` and `SIGNOFF PASS ldc_compact: 29 passed`, `frozen`, the goals and every project script passing on both layouts), then `signoff run --release` for each configuration in its own folder (`runs/r17_release.rst`, section Release runs) | the compact derivative: the RTL, bench and ports of 1.4 in a 192.78 x 128.52 um die (79.5%), at 1.0 GHz; the mesh SRAM at the north edge, the placer's density at 0.70, a spare grid of 13 x 10; standard-cell energy 1,047.4 nJ against R13's 1,050.8 nJ; an ECO hold round and a hold-trim rule for SRAM pins; FF hold held at 6 ps by a goal in every configuration; hand-off views of both products; digests `runs/r17_digests.txt`, reproduced by a second clean build, and 1.4's `runs/r16_digests.txt` at the head |
 
 Each earlier release is rebuilt at its own commit:
 
@@ -93,6 +137,8 @@ Each earlier release is rebuilt at its own commit:
 | 1.2 | `make release-1.2` at cc7f831; `make start-1.2` in this tree runs it in a worktree of that commit under `build/release-1.2` and checks it against `runs/r12_digests.txt` |
 | 1.3 | `make eco` at 5d05d2c; `make start-1.3` in this tree runs it in a worktree of that commit under `build/release-1.3` and checks it against `runs/r13_digests.txt` (R16) |
 | 1.3.1 | `make eco` at 3c073b8, whose DEF and GDS have the digests of `runs/r13_digests.txt` (R15); its layout is 1.3's, so `make start-1.3` serves it too |
+| 1.4 | `make eco` at the head, or at 867dcb4: the default flow still builds 1.4's layout, and `make digests RELEASE_DIGESTS=runs/r16_digests.txt` confirms it byte for byte (R17) |
+| 2.0 | `make eco LAYOUT=compact` at the head, in `build/compact`, and `make digests LAYOUT=compact RELEASE_DIGESTS=runs/r17_digests.txt` confirms it |
 
 A sign-off of 1.0, 1.1 or 1.2 at its own commit was not run against the present locked limits; their layouts and
 digests rebuild as the table says. The frozen check of 1.3 and 1.3.1 took 1.2's final DEF from `make start-1.2`, and
@@ -101,23 +147,25 @@ released as the lower-energy implementation of the 1.0 GHz grade (1,050.8 nJ aga
 
 ## Status
 
-The block is signed off at release 1.4 at both grades on one layout. Run R16 rebuilt release 1.3 at its commit for
-the frozen interface check, built the layout from synthesis to GDS, and gave:
+The block is signed off at release 2.0, the compact derivative at 1.0 GHz, and at release 1.4 at both grades, all
+three on the same tree. Run R17 rebuilt release 1.3 at its commit for 1.4's frozen check, built both layouts from
+synthesis to GDS, and gave:
 
     SIGNOFF PASS ldc_1200: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
     SIGNOFF PASS ldc: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
-    SCAN SHIFT PASS: 16 chains of 519 to 755 flops, 3460 bits checked in 955 shift cycles
-    RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release (RTL and netlist)
-    SLVT SHARE PASS: 1664 of 51200 standard cells are SLVT (3.25%), limit 28%
-    M7 RESERVATION PASS: no shape on or within spacing of 1127 reserved tracks
-    PIN ORDER PASS: 281 pins on the sides of the pin order, in order on N, S, E and W
-    SCAN ENABLE PASS: worst setup slack +6586.4 ps, 11967 of 11967 enable pins timed (131 clock gates)
-    HANDOFF SDC PASS: 8 files read against the hand-off netlist, 16 clocks, 2232 port delays, 52 exceptions
-    HANDOFF GRADE PASS: each of the 8 files at its grade's period, 2 clocks, 3 or 4 bounds and 558 port delays equal to sign-off's
-    EDGE PASS: every shape of the GDS (42 layers) and of the abstract (12 layers) lies inside the outline
-    SPARE CELLS PASS: 109 groups, 981 spares of 8 types (1.92% of 51200 placed cells), 0 used, farthest cell 30.48 um from an unused spare
-    FLOORPLAN CHECK PASSED (109 unused spare flops stay out of the chains)
+    SIGNOFF PASS ldc_compact: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
+with `frozen` and every goal passing in each (10 goals on the derivative, among them `hold_slack_ns` at +8.9 ps,
+`std_cell_energy_nj` at 1,047.4 nJ and `die_area_um2` at 24,776 um2). `record` wrote the three configurations' rows;
+1.4's equal R16's. The project's scripts on both layouts are listed in `runs/r17_release.rst`.
+
+Closed at 2.0: the compact derivative in 79.5% of 1.4's die with 1.4's ports, edges, layers and pin order, designed
+again rather than scaled (block specification, section Compact derivative): three floorplans tried and recorded,
+the mesh SRAM moved to the north edge, the row stores kept at 1.4's places for pin access, the placer's density
+raised to 0.70 for a shorter clock tree, so that the standard-cell energy of the workload comes under R13's; the
+block's 6 ps of FF hold held by a goal in every configuration; an ECO hold round after the ECO's route; the spare
+grid derived again from the share and reach; the DRC window count on a grid derived from the die; CI with both
+layouts side by side; the change review's five cases (design review, K1 to K5) each covered.
 Closed at 1.4: the 1.2 GHz grade, signed off with the 1.0 GHz grade on the same layout; the functional constraints
 take the core period from one variable, and each derived figure is stated with its reason (block specification,
 section Speed grades); the hand-off SDC check compares each file with its grade and with sign-off's constraints,
@@ -131,16 +179,36 @@ inside the outline, spare cells as a plan, the layout rebuilt byte for byte. Clo
 locked limits, the scan enable timed in the layout run, standalone hand-off SDCs with a read check, and the timing
 views compared with flat timing.
 
-Open or unchecked at 1.4:
+Open or unchecked at 2.0:
+
+- The derivative's standard-cell energy is 3.4 nJ (0.3%) under R13's bound. The density of 0.70 that brought it
+  there left 3 tracks of overflow at global route over the patch file's crossbar, which detailed routing closed with
+  no violation (1.3's layout ended global route with 3 and 1.4's with 1); the first-principles limit is the clock
+  network, which draws 3.21 mW, as in 1.3 (block specification, section Compact derivative).
+- The DRC check sees 52 of the derivative's 260 windows a run. With R17's own draw and ten seeded draws, 174 have
+  been seen and 86 not: 58 mostly over the SRAMs and 28 over standard-cell rows (10 in the channels of the bank
+  pairs, 8 at the channels of the mesh SRAM and the row stores, 5 along the north edge, 4 along the south edge and
+  one inside; `runs/r17_release.rst`, section DRC draws).
+- The hold trim's rule for SRAM pins and the ECO hold round answer one case seen on a trial (F3). The trim still
+  judges every other removal on the wires as they stand, and only sign-off's checks of the whole layout stand behind
+  the result; on R17's layout the hold round found nothing to do (+9.0 ps on the flow's extraction).
+- The option that holds the crossbar's rows to a lower density (`LDC_CROSSBAR_MAX_DENSITY`) stays in the flow,
+  unused by both layouts, so that trial F3b can be run again.
+- The derivative's pins keep 1.4's edges, layers and order, but their positions follow the shorter edges, so the
+  top's routing to it is new; no top-level run has placed it.
+
+Open or unchecked at 1.4, and so on 2.0 where it applies:
 
 - The sharpening unit's stage gates (about 0.27 mW) stay out: with them sign-off's mutant draw lands on an
   equivalent bit-0 mutant of a blue low product and falls to 25 of 30 against a bar of 26 (design review, G1;
   block specification, sections Power and Mutant survivors).
-- The standard-cell energy of the workload is 2.2% (1.0 GHz) and 2.8% (1.2 GHz) above 1.3's, inside the bound of
-  1,155.9 nJ. Release 1.3.1 stays the lower-energy 1.0 GHz implementation.
-- The DRC check sees 66 of the die's 330 windows a run. With its own draw and thirteen seeded draws on the 1.4 layout, 209 have been
-  seen and 121 not: 77 mostly over the SRAMs, which the deck reads as black boxes, and 44 over standard-cell rows,
-  most in the northern corners and along the south edge (`runs/r16_release.rst`, section DRC draws).
+- 1.4's standard-cell energy of the workload is 2.2% (1.0 GHz) and 2.8% (1.2 GHz) above 1.3's, inside its bound of
+  1,155.9 nJ. Release 2.0 is now the lowest-energy 1.0 GHz implementation (1,047.4 nJ); release 1.3.1 stays
+  released for the 31,182 um2 slot at 1.0 GHz.
+- The DRC check sees 66 of 1.4's 330 windows a run. With its own draw and thirteen seeded draws on the 1.4 layout,
+  220 have been seen and 110 not: 67 mostly over the SRAMs, which the deck reads as black boxes, and 43 over
+  standard-cell rows, most in the northern corners and along the south edge. R16 counted 209: its count put 11
+  clips on a neighbouring window (design review, K2; `runs/r17_release.rst`, section DRC windows).
 - About 260 hold cells could still go with FF hold at 6 ps on sign-off's extraction (`make hold-surplus`, an upper
   bound); they stay. The trim judges each removal on parasitics that lose the removed cell's output wire, and only
   sign-off's checks of the whole layout stand behind the result.
@@ -165,11 +233,24 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`),
-the regeneration check of the test vectors, and the flow from synthesis through placement with its constraint and
-floorplan checks, the equivalence proof of the placed netlist against the RTL, and the early sign-off run on the
-placed DEF. It took 22 minutes on 8 threads in a clean clone with an empty home folder, on a machine shared with
-sign-off runs (commit 9e43535, release 1.4).
+It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.toml --only lock,design,bench,coverage,mutants`)
+and, side by side with it, the flow of each layout, release 1.4's and the compact derivative's, from synthesis
+through placement with its constraint and floorplan checks, the equivalence proof of the placed netlist against the
+RTL and the early sign-off run on the placed DEF (`signoff/ldc_1200.toml` for 1.4, `signoff/ldc_compact.toml` for
+2.0); then the regeneration check of the test vectors. Each stage writes its log to `build/ci/` and prints its time.
+It took 12.7 minutes (764 s for `.ci/run`, 758 s for `make ci`) on 8 threads a job in a clean clone of commit
+50e922a with an empty home folder, on a machine shared with R17's three sign-off runs, each on 2 threads:
+
+| Stage | Time | Of it |
+|---|---|---|
+| the bench under sign-off (lock, design, bench, coverage, mutants) | 443 s | beside both flows |
+| release 1.4's flow | 752 s | synthesis 128 s, placement 163 s, the checks and the three equivalence jobs about 225 s, the early run 241 s |
+| the derivative's flow | 712 s | synthesis 70 s, placement 149 s, the checks and the three equivalence jobs about 250 s, the early run 249 s |
+| the model's vectors | 6 s | after the rest |
+
+The two flows set the time: each runs its early sign-off run and its equivalence jobs last, and the bench group ends
+well before them. At 0d4dcd2, beside R17's builds and DRC draws, the same stages took 352 s, 594 s, 579 s and 5 s
+(604 s in all).
 
 | Command | Result |
 |---|---|
@@ -178,8 +259,8 @@ sign-off runs (commit 9e43535, release 1.4).
 | `make bench-probes` | each bug of `tb/probes.tsv` planted in a copy of the RTL, with the run that must fail on it; `PROBE_ARGS="--cases DIR --expect pass"` shows that older vectors miss them |
 | `make speed-study` | the flow at another core period (`STUDY_PERIOD`, default 833 ps) in two runs, the flow's settings and SLVT free, with paths reported by class; run R14 made it at 3c073b8 on the RTL of 1.3. `make study-classes` reports the stages of `build/flow` the same way |
 | `make model` | the Murphi models of the patch file's protocol (about 12 minutes; needs the Debian package `rumur`) |
-| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish`, `eco` | the layout flow stage by stage, in `build/flow/` |
-| `make signoff` | the whole sign-off run at both grades side by side (`signoff/ldc_1200.toml` at 1.2 GHz and `signoff/ldc.toml` at 1.0 GHz, each in `build/signoff/NAME`), after `make start-1.3`, with the project's own sign-off scripts and `make view-compare` |
+| `make synth`, `floorplan`, `place`, `cts`, `global-route`, `route`, `finish`, `eco` | the layout flow stage by stage, in `build/flow/`; with `LAYOUT=compact`, the compact derivative's in `build/compact/` (this applies to every layout target below) |
+| `make signoff` | the whole sign-off run, three configurations side by side (`signoff/ldc_1200.toml` and `signoff/ldc.toml` on 1.4's layout, `signoff/ldc_compact.toml` on 2.0's, each in `build/signoff/NAME`), after `make start-1.3` and both layouts' flows, with the project's own sign-off scripts and `make view-compare` on both layouts |
 | `make start-1.3` | release 1.3 rebuilt at 5d05d2c in `build/release-1.3`, checked against its digests: the start of the frozen interface check |
 | `make start-1.2` | release 1.2 rebuilt at cc7f831 in `build/release-1.2`, checked against its digests |
 | `make handoff` | GDS, abstract LEF, netlist, SPEF, SS and FF Liberty, a standalone SDC for each grade, mode and corner, pin order, M7 blockage and spare report |
@@ -192,6 +273,7 @@ sign-off runs (commit 9e43535, release 1.4).
 | `make picture`, `make floorplan-picture` | the routed layout, and the placement coloured by unit |
 | `make equivalence` | the equivalence proof of the placed netlist against the RTL |
 | `make digests` | SHA-256 of the final DEF and GDS; with `RELEASE_DIGESTS=FILE`, compared with a release's |
+| `make drc-windows DRC_RUNS="FOLDERS"` | the die windows that the DRC draws of sign-off runs have seen together, on a grid derived from the die; `make drc-windows-selftest` must fail on a 12 um grid |
 
 Tools needed: the machine's `signoff` command (version 1.6d), which is the project's sign-off; OpenROAD-flow-scripts
 with the ASAP7 platform; OpenROAD; Verilator 5; git (for `make start-1.3` and `make start-1.2`); Python 3 with numpy and the klayout
@@ -205,7 +287,7 @@ The block is flat, so flat timing across a hierarchy does not apply.
 - `doc/plan.rst`: the block specification, with the arithmetic, row window, pipeline, memories, clocks, floorplan and
   budgets.
 - `doc/interface.rst`: ports, registers, the ring's frame format, resets, and the outcome wherever requests meet.
-- `doc/integration.rst`: notes for the top level.
+- `doc/integration.rst`: notes for the top level, with a table of the two products.
 - `doc/design_review.rst`: the plan's review and the test or run that covers each finding.
 - `runs/`: the table of layout runs and a record of each run that decided something.
 - `model/README.rst` and `model/murphi/README.rst`: the reference model, the cycle model and the Murphi models.
