@@ -1070,7 +1070,7 @@ from the cell and macro area at a stated starting utilization, as 1.4's did (sec
    * - die, core after the inset (one row, two sites)
      - 24,776.1 um2 (79.5% of 1.4's); 192.564 x 127.98 um, 24,644.3 um2
 
-At 62% the same rule gives 193.59 x 129.06 um (24,984.7 um2), over the bound, so 63% is the lowest starting
+At 62% the same rule gives 193.59 x 129.06 um (24,984.7 um2), over the bound, so 63% is the lowest whole-percent starting
 utilization that fits. ``LDC_CELL_AREA`` in ``flow/compact.mk`` holds the area fixed, and a goal on
 ``die_area_um2`` between 24,775 and 24,777 um2 pins the outline in ``signoff/ldc_compact.toml``.
 

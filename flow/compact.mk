@@ -6,8 +6,8 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 # FLOORPLAN
 # The outline is the largest 3:2 die on the row and site grid within 24,945 um2: 192.78 x 128.52 um (24,776 um2).
-# It follows from the cell area of the derivative's first synthesis, at 1000 ps (commit of release 1.4's RTL),
-# as the floorplan reads it, plus the scan swap: 7,100.0 + 862.8 um2, with the macros' 7,584.2 um2, at a
+# It follows from the cell area of the derivative's first synthesis of release 1.4's RTL, at 1000 ps, as the
+# floorplan reads it, plus the scan swap: 7,100.0 + 862.8 um2, with the macros' 7,584.2 um2, at a
 # starting utilization of 63%. The area stays fixed whatever later synthesis gives. At 62% the die would be
 # 193.59 x 129.06 um (24,985 um2), over the bound.
 export LDC_CELL_AREA = 7962.9

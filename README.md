@@ -183,7 +183,7 @@ Open or unchecked at 2.0:
 
 - The derivative's standard-cell energy is 3.4 nJ (0.3%) under R13's bound. The density of 0.70 that brought it
   there left 3 tracks of overflow at global route over the patch file's crossbar, which detailed routing closed with
-  no violation (1.3's layout ended global route with 3 and 1.4's with 1); the first-principles limit is the clock
+  no violation (1.3's layout ended global route with 3 and 1.4's with 1). What bounds the energy further is the clock
   network, which draws 3.21 mW, as in 1.3 (block specification, section Compact derivative).
 - The DRC check sees 52 of the derivative's 260 windows a run. With R17's own draw and ten seeded draws, 174 have
   been seen and 86 not: 58 mostly over the SRAMs and 28 over standard-cell rows (10 in the channels of the bank
