@@ -1122,14 +1122,16 @@ stretch east of the row stores, as before; in the derivative it is the one betwe
 (x 90.4 to 140.2 um). The floorplan check holds the derivative to its own plan: outline and utilization against
 ``flow/compact.mk``, each macro's role, orientation and edge, the keep-outs, each pin's edge, layer and order, the
 chains and the routing layers. Its self-test turns bank 1, moves ``raw_valid`` to the east edge and puts
-``raw_sos`` on M5, and must fail.
+``raw_sos`` on M5 in a copy of the placed layout; the check fails the copy on bank 1's orientation and on both pins
+(``make check-floorplan-selftest LAYOUT=compact``, and the same on 1.4's layout).
 
 Placement density
 ^^^^^^^^^^^^^^^^^
 
 The placer's target density is 0.70, above the core's routed utilization (66%) as 1.4's 0.60 is above its 53.1%.
-At 0.60 the cells of the smaller core spread over nearly every free row, and the standard-cell energy of the
-workload read 1,066.3 nJ (trial F2c): the clock tree took 29.9 mm and 756 leaf buffers against 1.3's 27.1 mm and
+At 0.60 the cells of the smaller core spread over nearly every free row (10 um squares at over 30% cell density
+covered 13,600 um2 of the final layout, against 12,000 um2 at 0.70), and the standard-cell energy of the workload
+read 1,066.3 nJ (trial F2c): the clock tree took 29.9 mm and 756 leaf buffers against 1.3's 27.1 mm and
 726, and its network drew 3.36 mW against 1.3's 3.21. At 0.70 the units pack closer: the tree took 28.3 mm and 699
 leaves, global routing 4.7% less wire, and the clock network 3.21 mW. Holding the crossbar's rows at 0.60 under a
 0.70 target (trial F3b) moved the patch file east and the congestion with it (14 tracks of overflow, 108% at
