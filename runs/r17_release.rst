@@ -41,16 +41,60 @@ grades. The three sign-off runs took about 123, 123 and 112 minutes on 2 jobs ea
 The project's scripts then ran on both layouts and their hand-off views, and so did the comparison of the timing
 views with flat timing:
 
+Release 1.4's layout:
+
 .. code-block:: text
 
-   (the project's scripts were still running when this record was first written; see below)
+   SCAN SHIFT PASS: 16 chains of 519 to 755 flops, 3460 bits checked in 955 shift cycles; ldc.v
+   RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release; rtl
+   RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release; ldc.v
+   SLVT SHARE PASS: 1664 of 51200 standard cells are SLVT (3.25%), limit 28%
+   M7 RESERVATION PASS: no shape on or within spacing of 1127 reserved tracks
+   PIN ORDER PASS: 281 pins on the sides and layers of the pin order, in order on N, S, E and W; ldc_final.def
+   SCAN ENABLE PASS: worst setup slack +6586.4 ps at u_patch_file.u_head_gate.u_icg/SE, 11967 of 11967 enable pins timed
+   HANDOFF SDC PASS: 8 files read against the hand-off netlist, 16 clocks, 2232 port delays, 52 exceptions
+   HANDOFF GRADE PASS: ldc_1200_func_ss.sdc at 833 ps, 2 clocks, 4 bounds and 558 port delays equal to sign-off's
+   HANDOFF GRADE PASS: ldc_1200_func_ff.sdc at 833 ps, 2 clocks, 4 bounds and 558 port delays equal to sign-off's
+   EDGE PASS: every shape of the GDS (42 layers) and of the abstract (12 layers) lies inside the outline
+   SPARE CELLS PASS: 109 groups, 981 spares of 8 types (1.92% of 51200 placed cells), 0 used, farthest cell 30.48 um
+   FLOORPLAN CHECK PASSED
+
+The derivative's layout:
+
+.. code-block:: text
+
+   SCAN SHIFT PASS: 16 chains of 519 to 755 flops, 3460 bits checked in 955 shift cycles; ldc.v
+   RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release; rtl
+   RESET X PASS: control outputs known in 400 core and 100 ring cycles after the release; ldc.v
+   SLVT SHARE PASS: 899 of 49871 standard cells are SLVT (1.80%), limit 28%
+   M7 RESERVATION PASS: no shape on or within spacing of 1004 reserved tracks
+   PIN ORDER PASS: 281 pins on the sides and layers of the pin order, in order on N, S, E and W; ldc_final.def
+   SCAN ENABLE PASS: worst setup slack +6380.3 ps at u_config_sync.held_shadow[37]$_DFFE_PP_/SE, 11967 of 11967 enable pins timed
+   HANDOFF SDC PASS: 4 files read against the hand-off netlist, 8 clocks, 1116 port delays, 26 exceptions
+   HANDOFF GRADE PASS: ldc_1000_func_ss.sdc at 1000 ps, 2 clocks, 4 bounds and 558 port delays equal to sign-off's
+   HANDOFF GRADE PASS: ldc_1000_func_ff.sdc at 1000 ps, 2 clocks, 4 bounds and 558 port delays equal to sign-off's
+   EDGE PASS: every shape of the GDS (42 layers) and of the abstract (12 layers) lies inside the outline
+   SPARE CELLS PASS: 120 groups, 1080 spares of 8 types (2.17% of 49871 placed cells), 0 used, farthest cell 17.12 um
+   FLOORPLAN CHECK PASSED
+
+The hand-off grade check passed on all eight of 1.4's files and on the derivative's four (the lines not shown are
+like the ones above). The comparison of the timing views with flat timing agreed within 0.5 ps on every arc of both
+layouts but the input setup arcs of ``ring_in_data[0]`` (the view 5.5 ps above flat at SS and 2.8 to 2.9 ps at FF on
+both layouts) and, on 1.4's, of ``rgb_ready`` (6.1 ps at SS, 3.7 ps at FF). R17 took 175 minutes from the clone to the last script.
 
 Release runs
 ------------
 
 The ``--release`` runs of the three configurations started in the same clone once R17's sign-off runs had written
-their rows, each in a folder of its own (``build/signoff/release/NAME``): ``ldc_compact`` on 6 jobs, ``ldc_1200``
-and ``ldc`` on 3 jobs each. Their verdicts are added here when they end.
+their rows to ``runs/signoff.csv``, each in a folder of its own (``build/signoff/release/NAME``): ``ldc_compact`` on
+6 jobs, ``ldc_1200`` and ``ldc`` on 3 jobs each, beside R17's project scripts.
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ldc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The derivative's release run reports release true and nothing unrun. {REL14}
 
 Reproducibility
 ---------------
