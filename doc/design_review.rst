@@ -461,4 +461,5 @@ Nothing was run in that review. It held five faults, each fixed in the request b
      - moderate
      - The stages are timed and run side by side: the bench group and the two layouts' flows together, then the
        vectors. The README quotes the time by stage with its commit and lists CI open if above 20 minutes.
-     - the README's CI figures: 764 s in all at 50e922a, each flow about 12 minutes, beside the bench group
+     - the README's CI figures: 590 s in all at 1441b81 and 764 s at 50e922a, each beside other runs, the two flows
+       setting the time

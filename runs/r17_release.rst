@@ -354,5 +354,6 @@ empty home folder passed in 764 s, beside R17's three sign-off runs: the bench g
 752 s and the derivative's 712 s side by side, then the vectors 6 s. Each flow is synthesis (128 and 70 s),
 placement (163 and 149 s), the constraint and floorplan checks with the three equivalence jobs (about 225 and
 250 s) and the early sign-off run (241 and 249 s). An earlier clone of 0d4dcd2, whose ``lock`` found no locked
-files beside it and so did not apply, took 604 s beside R17's builds and the DRC draws. The aim of about 20 minutes
-holds with both layouts (design review, K5).
+files beside it and so did not apply, took 604 s beside R17's builds and the DRC draws. A clean clone of 1441b81 passed in
+590 s beside two release runs (bench 341 s, the flows 579 and 550 s, vectors 5 s). The aim of about 20 minutes holds
+with both layouts (design review, K5).

@@ -238,19 +238,19 @@ and, side by side with it, the flow of each layout, release 1.4's and the compac
 through placement with its constraint and floorplan checks, the equivalence proof of the placed netlist against the
 RTL and the early sign-off run on the placed DEF (`signoff/ldc_1200.toml` for 1.4, `signoff/ldc_compact.toml` for
 2.0); then the regeneration check of the test vectors. Each stage writes its log to `build/ci/` and prints its time.
-It took 12.7 minutes (764 s for `.ci/run`, 758 s for `make ci`) on 8 threads a job in a clean clone of commit
-50e922a with an empty home folder, on a machine shared with R17's three sign-off runs, each on 2 threads:
+It took 9.8 minutes (590 s for `.ci/run`, 584 s for `make ci`) on 8 threads a job in a clean clone of commit
+1441b81 with an empty home folder, beside two sign-off runs on 3 jobs each:
 
 | Stage | Time | Of it |
 |---|---|---|
-| the bench under sign-off (lock, design, bench, coverage, mutants) | 443 s | beside both flows |
-| release 1.4's flow | 752 s | synthesis 128 s, placement 163 s, the checks and the three equivalence jobs about 225 s, the early run 241 s |
-| the derivative's flow | 712 s | synthesis 70 s, placement 149 s, the checks and the three equivalence jobs about 250 s, the early run 249 s |
-| the model's vectors | 6 s | after the rest |
+| the bench under sign-off (lock, design, bench, coverage, mutants) | 341 s | beside both flows |
+| release 1.4's flow | 579 s | synthesis, placement, the constraint and floorplan checks, the three equivalence jobs and the early run |
+| the derivative's flow | 550 s | the same stages |
+| the model's vectors | 5 s | after the rest |
 
-The two flows set the time: each runs its early sign-off run and its equivalence jobs last, and the bench group ends
-well before them. At 0d4dcd2, beside R17's builds and DRC draws, the same stages took 352 s, 594 s, 579 s and 5 s
-(604 s in all).
+The two flows set the time. In a clone of 50e922a beside R17's three sign-off runs the same stages took 443, 752,
+712 and 6 s (764 s in all): there each flow was synthesis (128 and 70 s), placement (163 and 149 s), the checks with
+the equivalence jobs (about 225 and 250 s) and the early run (241 and 249 s).
 
 | Command | Result |
 |---|---|
