@@ -94,7 +94,7 @@ their rows to ``runs/signoff.csv``, each in a folder of its own (``build/signoff
    PASS  record       19 of 19 items passed
    SIGNOFF PASS ldc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The derivative's release run reports release true and nothing unrun. {REL14}
+The derivative's release run reports release true and nothing unrun. The release runs of ``ldc_1200`` and ``ldc`` were still running when this was written.
 
 Reproducibility
 ---------------
