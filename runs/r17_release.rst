@@ -1,5 +1,5 @@
 R17: release 2.0, the compact derivative, and release 1.4 signed off from one tree
-=================================================================================
+==================================================================================
 
 Release 2.0 lays the RTL of release 1.4 out again in a 192.78 x 128.52 um die (24,776.1 um2, 79.5% of 1.4's) with
 1.4's ports on the same edges and layers in the same order, at the block's 1.0 GHz targets and with the standard-cell
