@@ -185,6 +185,39 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 16,340 with macros, 53.1%
      - ``r16_release.rst``, ``r16_digests.txt``
+   * - F1 to F3b
+     - 5a39e1e and before
+     - floorplan trials of the compact derivative in build folders of their own, to global route or through the
+       ECO with sign-off's timing and power checks (block specification, section Compact derivative)
+     - +36.5 to +81.4 at global route; +47.2 and +57.3 sign-off where run
+     - 0
+     - from -17.6 (F3, before the hold round) to +9.4 sign-off (FF)
+     - 1 to 14 tracks at the end of global route
+     - 0 to 357 router violations
+     - 8,651 (F2c) and 8,605 (F3) without macros
+     - block specification, section Compact derivative
+   * - R17
+     - 7a97684
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: release 1.3 rebuilt for 1.4's frozen check, the
+       layouts of release 1.4 (R16's digests) and of the compact derivative, release 2.0, three sign-off runs side by
+       side, every project script on both layouts; release runs; ten seeded DRC draws on the derivative and the
+       clips of R16's fourteen draws on 1.4 drawn again for the window count
+     - 2.0: +57.3 sign-off at 1000 ps; 1.4 as R16
+     - 0
+     - 2.0: +8.9 sign-off (FF); 1.4 as R16
+     - 3 tracks (2.0), closed by detailed routing
+     - 0
+     - 2.0: 16,189 with macros, 66.2%
+     - ``r17_release.rst``, ``r17_digests.txt``
+
+.. figure:: r17_floorplan.png
+
+   Placement of R17's compact derivative by unit, with the spare cell groups outlined and the north-west corner
+   enlarged (``make floorplan-picture LAYOUT=compact``).
+
+.. figure:: r17_layout.png
+
+   Routed layout of R17's compact derivative, layers M2 to M7 (``make picture LAYOUT=compact``).
 
 .. figure:: r16_floorplan.png
 
