@@ -91,10 +91,17 @@ their rows to ``runs/signoff.csv``, each in a folder of its own (``build/signoff
 
 .. code-block:: text
 
+   PASS  record       20 of 20 items passed
+   SIGNOFF PASS ldc_1200: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+   PASS  record       19 of 19 items passed
+   SIGNOFF PASS ldc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
    PASS  record       19 of 19 items passed
    SIGNOFF PASS ldc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-The derivative's release run reports release true and nothing unrun. The release runs of ``ldc_1200`` and ``ldc`` were still running when this was written.
+Each reports release true and nothing unrun. The two on 1.4's layout took about 80 minutes on 3 jobs each, the
+derivative's about 60 minutes on 6 jobs.
 
 Reproducibility
 ---------------

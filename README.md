@@ -126,7 +126,7 @@ Release 1.3 against 1.2 is in `runs/r13_release.rst`: the standard-cell energy f
 | 1.3 | 5d05d2c | R13: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, `frozen` and the energy goal among them, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | an all-layer spin, pin-compatible with 1.2: `OUTPUT_RANGE_ERROR` folded into the RTL, model and tests, which are the locked bench of 1.2; 24 new clock gates and the spare flops on `ring_clk`, for 13.5% less standard-cell energy on the workload at the same cycle count; a new spare plan (111 groups) with no spare used; new hand-off views; digests `runs/r13_digests.txt`, reproduced by a second clean build |
 | 1.3.1 | 3c073b8 | R15: `make signoff SIGNOFF_ARGS=--record` from a clean checkout (`SIGNOFF PASS ldc: 29 passed`, every project script passed), then `signoff run --release` on the same layout (`SIGNOFF PASS ldc: 30 passed`) | the RTL, constraints, layout and hand-off views of 1.3, with the same DEF and GDS digests (`runs/r13_digests.txt`), and a stronger bench: odd walk starts, mesh fields at the widths' limits, the tallest legal stripe, odd gains on every bit, back-pressure against margin pairs and the answers to eight seeded mutant draws, in the same twelve runs, with the workload's vectors unchanged; bugs planted in a copy of the RTL that the 1.3 vectors pass fail it (`make bench-probes`) |
 | 1.4 | 867dcb4 | R16: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 867dcb4 (`SIGNOFF PASS ldc_1200: 29 passed` and `SIGNOFF PASS ldc: 29 passed` on the same layout, `frozen`, the goals and every project script passing), then `signoff run --release` for each configuration in its own folder (`SIGNOFF PASS ldc_1200: 30 passed` and `SIGNOFF PASS ldc: 30 passed`, release true, nothing unrun) | the 1.2 GHz grade: an all-layer spin of 1.3.1 closed at 833 ps and signed off at 833 and 1000 ps, with the RTL and bench of 1.3.1 and the ports, pin shapes, pin order and outline of 1.3; constraints that take the core period from `LDC_CLK_PERIOD`; repair margins from the timing study, SLVT on its four tightest classes (3.25% SLVT) and a hold trim (1,746 hold cells against 2,954); hand-off SDCs for each grade; digests `runs/r16_digests.txt`, reproduced by two more clean builds |
-| 2.0 | 7a97684 | R17: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a97684 with an empty build folder and home folder (`SIGNOFF PASS ldc_1200: 29 passed`, `SIGNOFF PASS ldc: 29 passed` and `SIGNOFF PASS ldc_compact: 29 passed`, `frozen`, the goals and every project script passing on both layouts), then `signoff run --release` for each configuration in its own folder (`runs/r17_release.rst`, section Release runs) | the compact derivative: the RTL, bench and ports of 1.4 in a 192.78 x 128.52 um die (79.5%), at 1.0 GHz; the mesh SRAM at the north edge, the placer's density at 0.70, a spare grid of 13 x 10; standard-cell energy 1,047.4 nJ against R13's 1,050.8 nJ; an ECO hold round and a hold-trim rule for SRAM pins; FF hold held at 6 ps by a goal in every configuration; hand-off views of both products; digests `runs/r17_digests.txt`, reproduced by a second clean build, and 1.4's `runs/r16_digests.txt` at the head |
+| 2.0 | 7a97684 | R17: `make signoff SIGNOFF_ARGS=--record` from a clean checkout of 7a97684 with an empty build folder and home folder (`SIGNOFF PASS ldc_1200: 29 passed`, `SIGNOFF PASS ldc: 29 passed` and `SIGNOFF PASS ldc_compact: 29 passed`, `frozen`, the goals and every project script passing on both layouts), then `signoff run --release` for each configuration in its own folder (`SIGNOFF PASS ldc_1200: 30 passed`, `SIGNOFF PASS ldc: 30 passed` and `SIGNOFF PASS ldc_compact: 30 passed`, release true, nothing unrun) | the compact derivative: the RTL, bench and ports of 1.4 in a 192.78 x 128.52 um die (79.5%), at 1.0 GHz; the mesh SRAM at the north edge, the placer's density at 0.70, a spare grid of 13 x 10; standard-cell energy 1,047.4 nJ against R13's 1,050.8 nJ; an ECO hold round and a hold-trim rule for SRAM pins; FF hold held at 6 ps by a goal in every configuration; hand-off views of both products; digests `runs/r17_digests.txt`, reproduced by a second clean build, and 1.4's `runs/r16_digests.txt` at the head |
 
 Each earlier release is rebuilt at its own commit:
 
