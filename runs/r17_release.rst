@@ -100,8 +100,8 @@ their rows to ``runs/signoff.csv``, each in a folder of its own (``build/signoff
    PASS  record       19 of 19 items passed
    SIGNOFF PASS ldc_compact: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
-Each reports release true and nothing unrun. The two on 1.4's layout took about 80 minutes on 3 jobs each, the
-derivative's about 60 minutes on 6 jobs.
+Each reports release true and nothing unrun. The two on 1.4's layout took about 79 minutes on 3 jobs each, the
+derivative's about 37 minutes on 6 jobs.
 
 Reproducibility
 ---------------
