@@ -2,7 +2,7 @@
 module ldc
   import ldc_pkg::*;
 #(
-  parameter int PATCH_ENTRIES = 16   // 8 to 16
+  parameter int PATCH_ENTRIES = 12   // 8 to 16
 ) (
   // CLOCKS AND RESETS
   input  logic        clk,
