@@ -95,7 +95,7 @@ $(BUILD)/route.inputs.sha: FORCE
 
 $(BUILD)/eco.inputs.sha: FORCE
 	@mkdir -p $(@D)
-	@({ $(foreach file,$(FLOW_SETTINGS),sed -n '/^# ECO$$/,$$p' $(file);) } | sha256sum; sha256sum flow/eco.tcl flow/eco_hold.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
+	@({ $(foreach file,$(FLOW_SETTINGS),sed -n '/^# ECO$$/,$$p' $(file);) } | sha256sum; sha256sum flow/eco.tcl flow/slvt_rule.tcl flow/path_classes.tcl flow/hold_trim.tcl) > $@.new
 	@$(call restamp,$(ECO_DIR)/6_final.odb)
 
 $(BUILD)/finish.inputs.sha: FORCE
@@ -124,16 +124,13 @@ global-route: cts $(BUILD)/route.inputs.sha
 finish: route $(BUILD)/finish.inputs.sha
 	$(ORFS) finish
 
-# The ECO stage repairs what extraction of the routed layout shows, and its hold round repairs hold once more
-# where the ECO's own route left it under the margin; they give the final database, DEF and GDS, which sign-off
-# reads.
+# The ECO stage repairs what extraction of the routed layout shows; it gives the final database, DEF and GDS,
+# which sign-off reads.
 eco: finish $(BUILD)/eco.inputs.sha
 	$(MAKE) --no-print-directory $(FINAL_DEF) $(FINAL_GDS)
 
 $(ECO_DIR)/6_final.odb: $(RESULTS)/6_final.odb $(BUILD)/eco.inputs.sha
 	$(ECO)
-	$(ECO_HOLD)
-	@cat $(ECO_DIR)/eco_hold.rpt
 
 $(FINAL_DEF): $(ECO_DIR)/6_final.odb
 	cp $(ECO_DIR)/6_final.def $@

@@ -1,4 +1,7 @@
 # ECO HOLD ROUND
+# Not part of the build: the layouts of this tree leave hold above the ECO's margin on the ECO's own extraction, so
+# the round would find nothing to do. It ran after the ECO stage at commit c392935 (release 2.0), where make eco
+# still runs it, and is kept for a layout that needs it again.
 # The ECO stage trims hold cells on the extraction of the routed layout, judging each removal on the wires as
 # they stand, and routes the touched nets again afterwards. A net that loses its hold cells can come out of that
 # route faster than the trim reckoned: on a trial of the compact derivative, four SRAM write-data pins that the
