@@ -38,12 +38,6 @@ $(RESULTS)/1_2_yosys.v: $(NETLIST)
 ECO = rm -f $(ECO_DIR)/6_final.def $(ECO_DIR)/eco_electrical_after.rpt && \
   $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco LDC_ECO_DIR=$(CURDIR)/$(ECO_DIR) \
   > $(BUILD)/eco.log 2>&1 && test -f $(ECO_DIR)/eco_electrical_after.rpt || (tail -20 $(BUILD)/eco.log; exit 1)
-# The hold round reads the ECO's final layout in the ECO's own results and rewrites it only where hold is under the
-# ECO's margin; its report says which.
-ECO_HOLD = rm -f $(ECO_DIR)/eco_hold.rpt && mkdir -p $(BUILD)/logs/asap7/$(TOP)/eco && \
-  $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco_hold.tcl RUN_LOG_NAME_STEM=7_eco_hold \
-  LDC_ECO_DIR=$(CURDIR)/$(ECO_DIR) > $(BUILD)/eco_hold.log 2>&1 && test -f $(ECO_DIR)/eco_hold.rpt || \
-  (tail -20 $(BUILD)/eco_hold.log; exit 1)
 ECO_GDS = mkdir -p $(BUILD)/logs/asap7/$(TOP)/eco && $(ORFS) FLOW_VARIANT=eco do-gds > $(BUILD)/eco_gds.log 2>&1 || (tail -20 $(BUILD)/eco_gds.log; exit 1)
 
 # HAND-OFF VIEWS
