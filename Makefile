@@ -49,7 +49,7 @@ space := $(subst ,, )
 
 .PHONY: all ci synth floorplan place cts route global-route finish eco handoff picture floorplan-picture signoff \
   signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
-  check-constraints views ir-estimate equivalence-jobs clean bench vectors bench-probes model FORCE
+  check-constraints views ir-estimate equivalence-jobs clean bench vectors bench-probes stripe-rate model FORCE
 all: flow-ci
 
 include tools/tools.mk
@@ -395,6 +395,14 @@ vectors:
 PROBE_ARGS ?=
 bench-probes:
 	python3 scripts/bench_probes.py --build $(BUILD)/probes --jobs 2 --jobs-per-build 4 $(PROBE_ARGS)
+
+# The workload's stripes over the frame's top and bottom 256 rows and its whole height, on a copy of the bench with
+# larger case arrays (block specification, section Throughput); STRIPE_ENTRIES=N runs a copy of the RTL at another
+# entry count. About two minutes; outside CI.
+STRIPE_ENTRIES ?=
+stripe-rate:
+	python3 scripts/stripe_rate.py $(if $(STRIPE_ENTRIES),--entries $(STRIPE_ENTRIES)) \
+	  $(BUILD)/stripe_rate$(if $(STRIPE_ENTRIES),_$(STRIPE_ENTRIES))
 
 # The Murphi models take about twelve minutes, so they stay outside CI.
 model:
