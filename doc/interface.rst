@@ -29,9 +29,15 @@ Clocks and resets
      - in
      - ring reset, active low, asynchronous at the port
 
-Each reset passes a two-flop synchronizer of its own clock and acts synchronously inside. It must be held
-low for at least four cycles of its clock, with the clock running. Assertion and release both take effect
-two or three cycles after the port changes.
+Each reset passes a two-flop synchronizer of its own clock and acts synchronously inside, at the third edge of
+its clock after the port changes, both when it falls and when it rises. It must be held low for at least four
+cycles of its clock, with the clock running. Counted in edges of its own clock from the port's change:
+
+* After ``rst_n`` falls, ``raw_ready`` and ``rgb_valid`` can still be high at the first three ``clk`` edges, the
+  third being the edge at which the reset acts. A raw beat taken at them is discarded with the stripe in progress.
+  Both are low from the fourth edge. After ``rst_n`` rises, ``raw_ready`` is high no earlier than the fourth edge.
+* After ``ring_rst_n`` falls, words at the first two ``ring_clk`` edges are forwarded and executed. From the third
+  edge to the third edge after release, words are dropped.
 
 Every crossing between the two clocks is a four-phase handshake and works at any ratio of their frequencies,
 except the core's recovery after a core reset, which needs a ring period of at most 14 core periods. Times given
@@ -79,10 +85,11 @@ The block counts the beats of a stripe from the stripe geometry. ``raw_sos`` mus
 at its counted position, and sets ``FRAMING_ERROR``. A beat without ``raw_sos`` that arrives while no stripe is
 in progress is taken and dropped, and sets ``FRAMING_ERROR``.
 
-``raw_ready`` is low during a core reset and in the first cycle after it. Between stripes it is high only when
-all of these hold: the previous stripe's last pixel pair has passed the sample read of the patch file, ``HOLD``
-is clear, and no staged mesh word is waiting to be written. During a stripe it is low while the beat buffer is
-full, and after the stripe's last beat has been taken it stays low until the next stripe may start.
+``raw_ready`` is low while the core reset acts, at the edges given in section Clocks and resets. Between stripes it
+is high only when all of these hold: the previous stripe's last pixel pair has passed the sample read of the patch
+file, ``HOLD`` is clear, and no staged mesh word is waiting to be written. During a stripe it is low while the beat
+buffer is full, and after the stripe's last beat has been taken it stays low until the next stripe may start.
+
 
 RGB output
 ----------
@@ -119,7 +126,7 @@ A beat is transferred in a cycle where ``rgb_valid`` and ``rgb_ready`` are both 
 high and ``rgb_ready`` is low, the beat and its flags are held unchanged. The left pixel (even column) is in
 bits 35:0 and the right pixel in bits 71:36. Each pixel is ``{R, G, B}``, with R in its bits 35:24, G in 23:12
 and B in 11:0. A stripe of height H gives H rows of its output range (section Output range), in raster order.
-``rgb_valid`` is low during a core reset and in the first cycle after it.
+``rgb_valid`` is low while the core reset acts, at the edges given in section Clocks and resets.
 
 Configuration ring
 ------------------
@@ -157,8 +164,8 @@ Configuration ring
      - forwarded start of frame
 
 The ring has no back-pressure. Every word that arrives with ``ring_in_valid`` high is forwarded on the
-``ring_out_`` ports exactly one ``ring_clk`` cycle later, changed only as described below. While the ring reset is
-applied, and in the first cycle after it, words are dropped and ``ring_out_valid`` is low.
+``ring_out_`` ports exactly one ``ring_clk`` cycle later, changed only as described below. While the ring reset
+acts, at the edges given in section Clocks and resets, words are dropped and ``ring_out_valid`` is low.
 
 A frame has two words. The first word carries ``ring_in_sof`` high; the second is the next word that arrives
 with ``ring_in_valid`` high, with ``ring_in_sof`` low.
@@ -188,14 +195,16 @@ with ``ring_in_valid`` high, with ``ring_in_sof`` low.
      - ``ADDRESS``
      - register address
 
-The second word is the data. Every block on the ring forwards the header with ``HOP`` decremented by one
-(modulo 256), so that only the block that receives ``HOP`` = 0 executes the frame. The executing block writes
-``STATUS`` in the forwarded header, and for a read replaces the forwarded data word by the register's value. A
-write takes effect when its data word arrives. A frame whose header is followed by another header, before a
-data word, is not executed, although its status has already been forwarded. A word with ``ring_in_sof`` low
-that does not follow a header is forwarded unchanged. A read of an address outside the map forwards its data word
-unchanged. A commit's status is decided when its header passes, before its data word: when mesh writes are both
-closed and busy the status is 2, and a commit header without a data word has no effect.
+The second word is the data. Every block on the ring forwards the header with ``HOP`` decremented by one (modulo
+256), so that only the block that receives ``HOP`` = 0 executes the frame. The executing block writes ``STATUS`` in
+the forwarded header, and for a read replaces the forwarded data word by the register's value. A write takes effect
+when its data word arrives. A read returns the value that the register holds in the ring cycle in which its data
+word arrives. A frame whose header is followed by another header, before a data word, is not executed, although its
+status has already been forwarded. A word with ``ring_in_sof`` low that does not follow a header is forwarded
+unchanged. A read of an address outside the map forwards its data word unchanged. A commit's status is decided when
+its header passes, before its data word: when mesh writes are both closed and busy the status is 2, and a commit
+header without a data word has no effect.
+
 
 .. list-table:: Frame status
    :header-rows: 1
@@ -283,13 +292,17 @@ unless a later event sets it again.
      - 8 ``BUSY``
      - RO
      - 0
-     - a stripe is in progress in the core
+     - a stripe is in progress in the core: from its first beat until its last beat has been written into the
+       line buffer, which can come after that beat was taken. The stripe's output may still be leaving after
+       ``BUSY`` falls.
    * -
      -
      - 9 ``MESH_OPEN``
      - RO
      - 0
-     - mesh writes are accepted: ``HOLD`` is set and the core has answered it while idle (section Mesh writes)
+     - mesh writes are accepted: ``HOLD`` is set and the core has answered it while idle, that is with no stripe
+       in progress and the previous stripe's last pair past the sample read of the patch file (section Mesh
+       writes)
    * - 0x02
      - ``GEOMETRY``
      - 8:0 ``WIDTH``
@@ -355,7 +368,8 @@ unless a later event sets it again.
      - 7:0
      - RW
      - 0
-     - mesh word address of the next commit, ``17*j + i`` for mesh point (i, j); incremented by an accepted commit
+     - mesh word address of the next commit, ``17*j + i`` for mesh point (i, j); incremented (modulo 256) by an
+       accepted commit
    * - 0x09
      - ``MESH_DATA0``
      - 31:0
@@ -430,12 +444,16 @@ The mesh has no reset value.
 Stripe start and configuration
 ------------------------------
 
-A stripe starts when a beat with ``raw_sos`` is taken while no stripe is in progress. The core then asks the
-ring domain for the shadow set. The ring domain answers within a few ring cycles: if ``ARM`` is set at that
-moment, it sends the shadow set and clears ``ARM``, and the core copies the set into the active set; otherwise
-the core keeps the active set and ``UNARMED_START`` is set. The beats that arrive meanwhile wait in the beat
-buffer. Software writes the shadow registers first and ``ARM`` last. A stripe that starts between two shadow
-writes without ``ARM`` keeps the whole previous active set, never a mix.
+A stripe starts when a beat with ``raw_sos`` is taken while no stripe is in progress. The core then asks the ring
+domain for the shadow set: the request leaves two core cycles after the first beat is taken, and the ring domain
+decides at the fourth ``ring_clk`` edge after the request, three to four ring cycles later. The request waits
+longer while the previous start's handshake is still closing, and after a core reset until the core's recovery ends
+(section Resets). If ``ARM`` is set when the ring domain decides, it sends the shadow set and clears ``ARM``, and
+the core copies the set into the active set; otherwise the core keeps the active set and ``UNARMED_START`` is set.
+The beats that arrive meanwhile wait in the beat buffer. Software writes the shadow registers first and ``ARM``
+last. A stripe that starts between two shadow writes without ``ARM`` keeps the whole previous active set, never a
+mix.
+
 
 While ``ARM`` is set, a write to a shadow register is refused with status 2, leaves the register unchanged and
 sets ``SHADOW_WRITE_ERROR``. ``ARM`` is judged when the header passes. Software that wants to change an armed set
@@ -444,14 +462,19 @@ first writes ``CONTROL`` with ``ARM`` clear. A stripe therefore always takes one
 Mesh writes
 -----------
 
-Mesh writes are open only while ``MESH_OPEN`` reads 1. Software sets ``HOLD``, waits until ``MESH_OPEN`` is
-1, writes ``MESH_ADDRESS`` once and then ``MESH_DATA0``, ``MESH_DATA1`` and ``MESH_DATA2`` for each word. A
-commit (a write to ``MESH_DATA2``) while mesh writes are closed is not applied, returns status 2 and sets
-``MESH_WRITE_ERROR``. A commit while the previous word is still on its way to the mesh memory returns status 3,
-is not applied, and sets ``MESH_WRITE_ERROR``. A word reaches the mesh memory within 16 ring cycles of its commit, and a commit is answered busy for up to eight
-ring cycles after the previous one, so frames sent back to back with no idle ring cycles can be answered busy.
-Every committed word is written before the next stripe's first beat is taken, even if ``HOLD`` is cleared at
-once.
+Mesh writes are open only while ``MESH_OPEN`` reads 1. Software sets ``HOLD``, waits until ``MESH_OPEN`` is 1,
+writes ``MESH_ADDRESS`` once and then ``MESH_DATA0``, ``MESH_DATA1`` and ``MESH_DATA2`` for each word. A commit (a
+write to ``MESH_DATA2``) while mesh writes are closed is not applied, returns status 2, sets ``MESH_WRITE_ERROR``
+and leaves ``MESH_DATA2`` unchanged. A commit while the previous word is still on its way to the mesh memory
+returns status 3, is not applied, sets ``MESH_WRITE_ERROR`` and leaves ``MESH_DATA2`` unchanged. A word reaches the
+mesh memory within 16 ring cycles of its commit. The busy window counts from the ``ring_clk`` edge at which the
+previous commit's data word arrives, and ends three ring cycles and five core cycles to four ring cycles and six
+core cycles after it, once that word is written and its acknowledge is back in the ring domain; it ends later when
+the acknowledge of the word before has not yet fallen. At the rated clocks a header five ring cycles after that
+data word is busy and one six ring cycles after it is accepted, so frames sent back to back with no idle ring
+cycles are answered busy. Every committed word is written before the next stripe's first beat is taken, even if
+``HOLD`` is cleared at once.
+
 
 ``HOLD`` reaches the core as a request that the core answers. The request rises when ``HOLD`` is set or a
 committed word is on its way, and falls only after the core has answered. The core answers two core cycles after
@@ -459,8 +482,9 @@ it has seen the request while idle, and then takes no first beat until it sees t
 rises only after the answer to the previous one has fallen. ``MESH_OPEN`` reads 1 while ``HOLD`` is set, the
 request is up and the answer is seen in the ring domain. So a commit is accepted only while the core is idle and
 held for the current setting of ``HOLD``, and no stripe starts between an accepted commit and the write of its
-word. When ``HOLD`` is set and cleared again during a stripe, the core answers once the stripe is over, and the
-next stripe starts after the answer's round trip, a few ring cycles later.
+word. ``MESH_OPEN`` can read 1 while the last stripe's output beats are still leaving, which is safe, since that
+stripe no longer reads the mesh. When ``HOLD`` is set and cleared again during a stripe, the core answers once the
+stripe is over, and the next stripe starts after the answer's round trip, a few ring cycles later.
 
 Where requests meet
 -------------------
@@ -477,7 +501,10 @@ Where requests meet
    * - Two fills of one pixel pair on one bank
      - The one that the pair lists first issues, the pair stalls, and the other issues in the next cycle.
    * - Mesh commit while a stripe is in progress, or while the core is in reset
-     - Refused with status 2, ``MESH_WRITE_ERROR`` set, the mesh unchanged.
+     - Refused with status 2, ``MESH_WRITE_ERROR`` set, the mesh unchanged. In a core reset it is refused once
+       ``MESH_OPEN`` has fallen in the ring domain, at the second ``ring_clk`` edge after the reset acts (at most
+       three core cycles and two ring cycles after ``rst_n`` falls). A commit whose header arrives at that edge or
+       earlier is accepted, and its word is written after the core's recovery (section Resets).
    * - Mesh commit while the previous word is pending
      - Busy, status 3, ``MESH_WRITE_ERROR`` set, the staged word not sent.
    * - Stripe start without ``ARM``, or between shadow writes
@@ -496,7 +523,7 @@ Where requests meet
      - Never in one cycle, because each is the execution of a frame and a frame takes two words. They take effect
        in frame order, so an arming write in the frame after the clear sets the bit again.
    * - Ring frames during a core reset
-     - Executed. A mesh commit is refused, since ``MESH_OPEN`` is 0 during a core reset.
+     - Executed; a mesh commit as in the row on a commit while the core is in reset.
    * - Ring frames during a ring reset
      - Dropped, not forwarded.
    * - A source row outside the row window
@@ -507,21 +534,32 @@ Resets
 
 A core reset alone (``rst_n``) returns the pipe to idle. The stripe in progress is dropped: beats already
 taken are discarded and its remaining output never appears. ``raw_ready`` and ``rgb_valid`` are low while the
-reset is applied. The active set keeps its values, and the ring keeps running: registers, ``ARM``, ``HOLD`` and
-the status bits are unchanged. A mesh word that was committed before or during the core reset is written once
-the core is out of reset, idle and holding. After the reset, the next beat with ``raw_sos`` starts a new stripe.
+reset acts (section Clocks and resets). The ring keeps running: registers, ``HOLD`` and the status bits are
+unchanged, and events that the core raised before the reset acted are still reported. ``ARM`` and the active set
+are unchanged too, unless the reset meets a stripe start. A start request that reached the ring domain before the
+reset cut it is still decided: if ``ARM`` was set, ``ARM`` is cleared and the core loads the armed set into the
+active set, although the stripe is dropped. A request cut before the ring domain saw it leaves ``ARM`` set. The
+armed set is never lost.
+
+After the release the core recovers: 32 core cycles, then two round trips of a flag through the ring domain,
+about 55 to 65 core cycles after ``rst_n`` rises at the rated clocks. Until the recovery ends the core sends no
+stripe start request, does not answer ``HOLD`` and writes no committed word; a first beat taken meanwhile waits
+in the beat buffer. A mesh word that was committed before or during the core reset is written once the core has
+recovered and is idle and holding. After the reset, the next beat with ``raw_sos`` starts a new stripe.
 
 A ring reset alone (``ring_rst_n``) returns every register to its reset value, clears ``ARM``, ``HOLD``, the
 status bits and a staged mesh word that has not been committed, and drops ring words as described above. It
 does not disturb a transfer that the core is taking: a shadow set or mesh word already offered to the core
 stays valid until the core has it. The active set and the stripe in progress are unaffected. A stripe start
-request that arrives during a ring reset is answered after it, as unarmed.
+request that arrives during a ring reset is answered after it, as unarmed. Core events raised while the core sees
+a ring reset are lost; the core sees it from about two core cycles after it first acts until about one ring cycle
+and two core cycles after it last acts.
 
 At power-up both resets must be applied together, overlapping for at least four ``ring_clk`` cycles. A joint reset
 of both domains also drops a committed mesh word that has not yet been written; either reset alone keeps it.
 
 No port takes a transfer while the logic behind it is in reset: ``raw_ready`` is low in a core reset, and ring
-words are dropped in a ring reset.
+words are dropped in a ring reset, at the edges given in section Clocks and resets.
 
 Scan
 ----
