@@ -7,7 +7,7 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import ldc_cycles as cycles  # noqa: E402
 
-ENTRIES = 16
+ENTRIES = 12   # the top's PATCH_ENTRIES
 SLOPES = (1.0, 1.25, 1.5, 1.75, 2.0, 2.25, 2.5, 2.75, 3.0)
 LATERAL = tuple(range(-48, 49, 4))
 VERTICAL = (-2.5, -2.0, -1.5, -1.0, -0.5, 0.0, 0.5, 1.0, 1.5, 2.0, 2.5)
