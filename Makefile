@@ -1,8 +1,8 @@
 TOP = ldc
 # LAYOUTS
-# One tree builds two layouts of the same RTL. The default is release 1.4's (build/flow, flow/config.mk, the
-# core period at 833 ps); LAYOUT=compact builds the compact derivative of release 2.0 (build/compact, the
-# settings of flow/compact.mk over flow/config.mk, the core period at 1000 ps).
+# One tree builds two layouts of the same RTL. The default is the slot layout of release 1.5 (build/flow,
+# flow/config.mk, the core period at 833 ps); LAYOUT=compact builds the compact derivative of release 2.1
+# (build/compact, the settings of flow/compact.mk over flow/config.mk, the core period at 1000 ps).
 LAYOUT ?= base
 # The derivative closes at 1000 ps only, so its period is set here whatever the environment holds.
 ifeq ($(LAYOUT),compact)
@@ -255,12 +255,12 @@ early:
 	signoff run $(EARLY_CONFIG) --early $(PLACED_DEF)
 
 # SIGN-OFF
-# Three configurations, each in its own folder and side by side: the 1.4 layout at 1.2 GHz
+# Three configurations, each in its own folder and side by side: the slot layout at 1.2 GHz
 # (signoff/ldc_1200.toml) and at 1.0 GHz (signoff/ldc.toml), and the compact derivative's layout at 1.0 GHz
 # (signoff/ldc_compact.toml). The project's own scripts and the comparison of the timing views with flat timing
-# follow, on both layouts. SIGNOFF_ARGS=--record renews runs/signoff.csv. The 1.4 layout's frozen check compares
+# follow, on both layouts. SIGNOFF_ARGS=--record renews runs/signoff.csv. The slot layout's frozen check compares
 # its interface with release 1.3's final layout, which start-1.3 rebuilds at its own commit; the derivative's
-# compares its ports and pin order with the 1.4 layout. SIGNOFF_CONFIGS and SIGNOFF_OUT judge a trial with other
+# compares its ports and pin order with the slot layout. SIGNOFF_CONFIGS and SIGNOFF_OUT judge a trial with other
 # configurations or folders.
 SIGNOFF_CONFIGS ?= signoff/$(TOP)_1200.toml signoff/$(TOP).toml signoff/$(TOP)_compact.toml
 SIGNOFF_OUT ?= build/signoff

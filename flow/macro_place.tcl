@@ -156,7 +156,7 @@ proc place_mesh_north {width} {
 }
 
 # PLAN
-# LDC_MACRO_PLAN names the arrangement: band (release 1.4, one band along the south edge) or north_mesh (the
+# LDC_MACRO_PLAN names the arrangement: band (the slot layout, one band along the south edge) or north_mesh (the
 # compact derivative, with the mesh SRAM at the north edge). Both start with the banks.
 set plan [expr {[info exists ::env(LDC_MACRO_PLAN)] ? $::env(LDC_MACRO_PLAN) : "band"}]
 if {$plan ni {band north_mesh}} {
@@ -185,8 +185,8 @@ if {$banks_end > ($core_left + $core_right) / 2} {
 }
 
 # The row stores stand at the start of the east third in the band plan. In the north_mesh plan they keep
-# release 1.4's places (LDC_ROW_STORE_X), which routed clean: the tracks and straps count from the die's
-# corner, so the row stores' pins meet them as in 1.4. Placed 16.8 um further east, right after the mesh
+# the slot layout's places (LDC_ROW_STORE_X), which routed clean: the tracks and straps count from the die's
+# corner, so the row stores' pins meet them as there. Placed 16.8 um further east, right after the mesh
 # SRAM, row_store_lo left 165 to 355 spacing faults at its pins in detailed routing.
 if {$plan eq "band"} {
   set x [expr {max($x + 2 * $halo, $die_width * 2 / 3)}]

@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
 set margin 2.0
 set halo_x $::env(MACRO_ROWS_HALO_X)
 # The scan pins take the widest stretch of the south edge that no macro stands on: east of the macro band in
-# release 1.4, between the banks and the row stores in the compact derivative.
+# the slot layout, between the banks and the row stores in the compact derivative.
 set south_span {}
 set low $margin
 set low_is_edge 1

@@ -12,8 +12,8 @@ proc report {ok text} {
 }
 
 # FLOW SETTINGS
-# LDC_FLOW_SETTINGS lists the layout's settings files, each over the one before: flow/config.mk for release
-# 1.4, and flow/config.mk with flow/compact.mk for the compact derivative.
+# LDC_FLOW_SETTINGS lists the layout's settings files, each over the one before: flow/config.mk for the slot
+# layout, and flow/config.mk with flow/compact.mk for the compact derivative.
 set settings {}
 set settings_files [expr {[info exists ::env(LDC_FLOW_SETTINGS)] ? $::env(LDC_FLOW_SETTINGS) : "flow/config.mk"}]
 foreach file $settings_files {
@@ -78,7 +78,7 @@ report [expr {$utilization >= $target - 0.02 && $utilization <= $target + 0.10}]
 
 # MACROS
 # Roles, order from west to east, orientation, the edge that each stands on, the west half and the east third.
-# In the band plan (release 1.4) every macro stands on the south edge; in the north_mesh plan (the compact
+# In the band plan (the slot layout) every macro stands on the south edge; in the north_mesh plan (the compact
 # derivative) the mesh SRAM stands on the north edge, east of the north pins, with its pins to the west.
 set mesh_orientation [dict get {band MX north_mesh R0} $plan]
 set mesh_edge [dict get {band S north_mesh N} $plan]
@@ -203,7 +203,7 @@ foreach inst $placed {
   if {[$box yMax] > [$core yMax] - $dbu} { lappend north_macros $inst }
   if {[$box xMin] <= [$core xMin] + $dbu} { set band_top [expr {max($band_top, [$box yMax])}] }
 }
-# Pins on the west and east edges are on M4, those on the north and south edges on M5, as in release 1.4.
+# Pins on the west and east edges are on M4, those on the north and south edges on M5, on both layouts.
 set pin_layers {W M4 E M4 N M5 S M5}
 set wrong {}
 set centres {}

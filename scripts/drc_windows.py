@@ -8,7 +8,7 @@ import sys
 import klayout.db as kdb
 
 # The DRC check runs the kit's deck on windows of the die: the die cut into equal columns and rows, as many as
-# whole 10 um windows take to cover it (22 x 15 = 330 on release 1.4's die, 20 x 13 = 260 on the derivative's),
+# whole 10 um windows take to cover it (22 x 15 = 330 on the slot layout's die, 20 x 13 = 260 on the derivative's),
 # which is the count that the check's note gives. Each window clip holds every shape near its window, whole,
 # so its extent can reach far past the window on long wires, but its vias stand within the window and the
 # clip's margin. A clip is placed on the window whose margin holds the most of its via centres, and that window

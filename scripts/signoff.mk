@@ -1,5 +1,5 @@
 # INPUTS
-# FLOW is the layout's build folder and FLOW_SETTINGS its settings files (flow/config.mk for release 1.4, with
+# FLOW is the layout's build folder and FLOW_SETTINGS its settings files (flow/config.mk for the slot layout, with
 # flow/compact.mk over it for the compact derivative).
 FLOW_SETTINGS ?= flow/config.mk
 # STAGE picks the layout under judgement: the final one with its hand-off views, or the placed one.
@@ -21,7 +21,7 @@ SCAN_NETLIST ?= $(FLOW)/handoff/ldc.v
 ABSTRACT_LEF ?= $(FLOW)/handoff/ldc.lef
 endif
 HANDOFF_NETLIST ?= $(FLOW)/handoff/ldc.v
-# The speed grades that the layout serves: both on release 1.4's, 1.0 GHz alone on the compact derivative's.
+# The speed grades that the layout serves: both on the slot layout, 1.0 GHz alone on the compact derivative.
 GRADES ?= 1200 1000
 HANDOFF_SDCS ?= $(foreach grade,$(GRADES),$(foreach mode,func shift,$(foreach corner,ss ff,\
   $(FLOW)/handoff/ldc_$(grade)_$(mode)_$(corner).sdc)))

@@ -1,5 +1,5 @@
 # SIGN-OFF OF THE 1.0 GHz GRADE
-# The 1.4 layout at the core clock of 1000 ps. The layout's files, the frozen interface and the energy and
+# The slot layout at the core clock of 1000 ps. The layout's files, the frozen interface and the energy and
 # cycle bounds are in signoff/ldc_layout.toml; the hold margin, macros, crossings and scan in signoff/ldc_block.toml.
 include = ["signoff/ldc.limits.toml", "signoff/ldc_block.toml", "signoff/ldc_layout.toml"]
 

@@ -1,14 +1,14 @@
 # SIGN-OFF OF EVERY LAYOUT, COMMON PART
 # What every layout of this RTL shares: the design description, the hold margin that the block keeps,
-# the SRAM models, the clock-domain crossings and the scan ports. signoff/ldc_layout.toml adds release
-# 1.4's layout and signoff/ldc_compact.toml release 2.0's.
+# the SRAM models, the clock-domain crossings and the scan ports. signoff/ldc_layout.toml adds the
+# slot layout and signoff/ldc_compact.toml the compact derivative.
 design = "design.json"
 
 # HOLD MARGIN
 # The block keeps 6 ps of hold beyond the 8 ps uncertainty on sign-off's extraction, since a top's flat timing
 # reads hold inside a block 4 to 6 ps worse than the block alone (block specification, section Speed grades).
 # The timing check passes any hold slack of zero or more, and the record allows 2% of the period, so this goal
-# holds the margin itself. R16's layout has +6.5 ps.
+# holds the margin itself. R18's layouts have +9.0 ps (slot) and +9.5 ps (compact).
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.006

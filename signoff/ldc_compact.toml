@@ -1,11 +1,11 @@
 # SIGN-OFF OF THE COMPACT DERIVATIVE
-# Release 2.0: the RTL of release 1.4 laid out again in a 3:2 die of at most 24,945 um2 (80% of 1.4's), with
-# 1.4's ports on the same edges in the same order, at the block's 1.0 GHz targets. The hold margin, macros,
+# Releases 2.0 and 2.1: the block's RTL laid out again in a 3:2 die of at most 24,945 um2 (80% of the slot's),
+# with the slot layout's ports on the same edges in the same order, at the block's 1.0 GHz targets. The hold margin, macros,
 # crossings and scan are in signoff/ldc_block.toml, which every layout shares.
 include = ["signoff/ldc_compact.limits.toml", "signoff/ldc_block.toml"]
 
-# A trial layout in another build folder is judged with -D flow=FOLDER. base is release 1.4's layout, built
-# in the same tree by the default flow.
+# A trial layout in another build folder is judged with -D flow=FOLDER. base is the slot layout, built in the
+# same tree by the default flow.
 [vars]
 flow = "build/compact"
 base = "build/flow"
@@ -29,16 +29,16 @@ min = 24775.0
 max = 24777.0
 
 # FROZEN
-# The derivative has release 1.4's ports in 1.4's order along each edge. Its outline and pin shapes change by
+# The derivative has the slot layout's ports in its order along each edge. Its outline and pin shapes change by
 # design, since the edges are shorter; the pins' edges and layers are held by the project's floorplan check.
 [frozen]
 start = "$base/ldc_final.def"
 keep = ["ports", "pin_order"]
-reason = "release 2.0 keeps the ports and pin order of release 1.4, whose final DEF the default flow builds in the same tree"
+reason = "the compact derivative keeps the ports and pin order of the slot layout, whose final DEF the default flow builds in the same tree"
 
 # GOALS
 # Standard-cell energy of the workload: at most release 1.3's 1,050.8 nJ (run R13), the lowest that any
-# 1.0 GHz layout of this RTL has reached. A smaller die has shorter wires, and the derivative may not give
+# 1.0 GHz layout had reached when the derivative was planned. A smaller die has shorter wires, and the derivative may not give
 # energy back for its area.
 [[goal]]
 figure = "std_cell_energy_nj"

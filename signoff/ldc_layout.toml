@@ -1,5 +1,5 @@
-# SIGN-OFF OF THE 1.4 LAYOUT
-# Release 1.4 is one layout that serves two speed grades: the core clock at 833 ps (1.2 GHz,
+# SIGN-OFF OF THE SLOT LAYOUT
+# The slot layout (release 1.5, after 1.4) is one layout that serves two speed grades: the core clock at 833 ps (1.2 GHz,
 # signoff/ldc_1200.toml) and at the block's base 1000 ps (1.0 GHz, signoff/ldc.toml). Each grade's file
 # includes its own limits, the part that every layout shares (signoff/ldc_block.toml) and this file, and
 # names its modes with the core period that its constraints take.
@@ -16,13 +16,13 @@ def = "$flow/ldc_final.def"
 gds = "$flow/ldc_final.gds"
 
 # FROZEN
-# Release 1.4 is an all-layer spin that is pin-compatible with release 1.3: the same outline, ports, pin
-# shapes and pin order as 1.3's final layout, so that it drops into the same slot. Everything inside the
+# The slot layout is pin-compatible with release 1.3: the same outline, ports, pin shapes and pin order as
+# 1.3's final layout, so that it drops into the same slot. Everything inside the
 # block may change.
 [frozen]
 start = "$start/ldc_final.def"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 keeps the interface of release 1.3, whose final DEF is rebuilt at commit 5d05d2c and checked against its digests"
+reason = "the slot layout keeps the interface of release 1.3, whose final DEF is rebuilt at commit 5d05d2c and checked against its digests"
 
 # GOALS
 # Both grades are judged on the same layout, so the bounds are the same in both.
