@@ -67,8 +67,9 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
    * - R9
      - Choosing the entry count by size alone can land on 8 entries, where a cycle model gave 1.78 pixels a cycle.
      - serious
-     - The entry count is the size nearest 50,000 cells among the values whose modelled figure is at least 1.85.
-     - cycle model table; bench ``workload``
+     - The entry count is the planned 12, set by function. The cycle model gives the same figure at 8 to 16
+       entries, and the RTL the same cycles at 8, 12 and 16 on the workload and over the frame's bands.
+     - cycle model table; bench ``workload``; ``make stripe-rate`` at 8, 12 and 16 entries (run R18)
    * - L1
      - An entry replaced while a pair looked up earlier still has to read it.
      - minor

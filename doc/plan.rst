@@ -346,20 +346,37 @@ between stripes counts.
      - Workload
      - Pixels a cycle
    * - cycle model (``model/ldc_cycles.py``), 8 to 16 entries
-     - ``workload`` case: two overlapping stripes of 256 x 256 on a barrel mesh with lateral colour, each with an
-       output range of 224 columns, so that their outputs abut
+     - ``workload`` case: two overlapping stripes of 256 x 256 on the lens mesh below, each with an output range
+       of 224 columns, so that their outputs abut
      - 1.872 at every entry count
-   * - RTL, bench run ``+test=workload``, 16 entries
-     - the same case
+   * - RTL, bench run ``+test=workload``
+     - the same case, image rows 1408 to 1663
      - 1.937
+   * - RTL, ``make stripe-rate`` (run R18)
+     - the same pair of stripes over the frame's top 256 rows (0 to 255)
+     - 1.783
+   * - RTL, ``make stripe-rate`` (run R18)
+     - the same pair over the frame's bottom 256 rows (2816 to 3071)
+     - 1.815
+   * - RTL, ``make stripe-rate`` (run R18)
+     - the same pair over the whole height of 3072 rows: 688,128 output beats in 721,869 cycles
+     - 1.907
+
+The workload's lens mesh is the case generator's radial barrel on ``CELL`` 3, over a 4096 x 3072 image: green is
+displaced toward the centre by 51.2 px at the image corner, growing with the cube of the radius, red by 1.5 px less
+and blue by 1.5 px more. The workload's stripes take image rows 1408 to 1663, so 1.937 is the figure of this centre
+band. The rate falls where a pair's sites need different block rows, that is where the channels' vertical
+displacements spread, toward the top and bottom of the frame. The image arrives in whole stripes, so the
+whole-stripe figure, 1.907, is the one that an integrator plans with; the top band alone is under the 1.8 of the
+requirements, which bind the workload. Every figure of the table is the same at 8, 12 and 16 entries
+(``make stripe-rate STRIPE_ENTRIES=N``, run R18).
 
 Each row walks 114 pairs for 112 output beats. The cycle model also assumes a gap of four cycles before every
 row, which the mesh unit of the RTL does not have at this width, and that accounts for most of the difference.
 In the model each pair finds nearly every block that the previous pairs used, so even 8 entries cost nothing on
 this workload (58,948 fills for 58,368 pairs). Before the output range existed, the same workload without overlap
-gave 1.913 in the model and 1.973 in the RTL. The entry count was chosen by size alone (section Cell estimate).
-Narrow stripes are slower: the mesh unit spends 28 to 39 cycles on a row of 16 to 64 pixels, since one multiplier
-interpolates every mesh column of the row.
+gave 1.913 in the model and 1.973 in the RTL. Narrow stripes are slower: the mesh unit spends 28 to 39 cycles on a
+row of 16 to 64 pixels, since one multiplier interpolates every mesh column of the row.
 
 Timing budget
 -------------
@@ -885,46 +902,37 @@ SLVT cells rose from 1,198 to 1,423, which together cost 0.09 mW. The unit break
 Cell estimate
 -------------
 
-The patch file's entry count is ``PATCH_ENTRIES`` (8 to 16, planned 12) at the top. It was set after the first
-synthesis to the value nearest 50,000 placed cells among those whose modelled figure is at least 1.85 pixels a
-cycle. The cycle model gave 1.913 at every count from 8 to 16 on the workload of that time, and gives 1.872 on
-the overlapping workload (section Throughput), so size decided both times.
+The patch file's entry count is ``PATCH_ENTRIES`` at the top: 12, the value that the requirements plan and on which
+their sustained figure rests (8 to 16 may follow trial synthesis). It is set by function, and no measured case needs
+another value: the cycle model gives 1.872 pixels a cycle on the workload at every count from 8 to 16, and the RTL
+takes the same cycles at 8, 12 and 16 entries on the workload and on its pair of stripes over the frame's top,
+bottom and whole height (section Throughput, run R18). One entry costs about 900 cells after synthesis.
+
+The estimate of about 50,000 placed cells, with about 1,600 hold cells, is an estimate and not a target; nothing is
+sized to reach it. Against it, sign-off's count of placed cells (every standard cell of the final layout but fill,
+decap and tap cells, without the macros), run R18:
 
 .. list-table::
    :header-rows: 1
 
-   * - Item
-     - 12 entries
-     - 16 entries
+   * - Figure
+     - Release 1.5 (built at 833 ps)
+     - Release 2.1, compact (built at 1000 ps)
    * - cells after synthesis
-     - 40,718
-     - 43,724
-   * - cells after placement, before the clock tree (run R1 at 12 entries)
-     - 43,890
-     - about 47,000
-   * - with the plan's 1,600 hold buffers and the clock tree
-     - about 46,000
-     - about 49,600
-
-At that point 16 entries came nearest 50,000, so the top sets ``PATCH_ENTRIES = 16``; one entry costs about 750
-cells. The routed block (run R5) holds 55,008 cells, 10% over the estimate, because hold repair placed about
-10,600 buffers rather than the plan's 1,600: some 5,700 of them sit on scan-in pins, where a flop's output feeds
-the next flop of its chain with no logic between, and most of the rest on the 50 ps hold of the SRAM inputs and
-on short functional paths at the fast corner. With the hold count known, 8 entries would have come nearer
-50,000. We keep 16, decided at the first synthesis as the plan asks; the hold count is the place to look first,
-with delay cells in place of buffer chains on the scan paths.
-
-Two layout changes then brought the count down. The layout may use the kit's hold delay cells (HB1xp67 to
-HB4xp67), which the platform's bar on every xp cell had kept out; hold repair after the clock tree then placed
-5,810 cells in place of 7,393 on the same netlist. But the routed block of run R8 still held 54,988 cells, since
-the changes after the RTL freeze added about 750 cells in synthesis, and 7,852 of its cells were hold cells, 5,500
-of them on scan-in pins. With an ideal clock a scan link has about 17 ps of hold slack at the fast corner, and
-every one of those 5,500 joined flops on different leaves of the clock tree, while links on one leaf needed
-none. Ordering each chain by clock leaf after the tree (section Clocks, resets and test) took the hold cells of
-the routed block to 2,425, and the block to 49,627 cells (run R9). With the scan enable timed in the layout run
-the block holds 49,532 cells, 2,344 of them hold cells (run R10). Release 1.1 adds the spare cells (section Spare
-cells): it holds 50,856 placed cells, of them 1,017 spares and 113 tie cells, so 49,726 without them, 2,544 of
-those hold cells (run R11).
+     - 41,447
+     - 40,619
+   * - placed cells
+     - 47,572
+     - 46,455
+   * - of them spare and tie cells
+     - 981 and 109
+     - 1,071 and 119
+   * - of them hold cells
+     - 1,687
+     - 1,717
+   * - placed cells without spare and tie cells, against about 50,000
+     - 46,482 (7.0% under)
+     - 45,265 (9.5% under)
 
 Spare cells
 -----------
@@ -994,7 +1002,8 @@ the control logic), 1,017 spares and 113 tie cells; on the layout of release 1.3
 groups, 999 spares (1.96%) and 111 tie cells, with every type within 30.6 um of every cell (run R13). No spare of
 1.3 is used. Release 1.4 keeps the plan and its rules on its own placement: 109 groups, 981 spares (1.92% of 51,200
 placed cells) and 109 tie cells, every type within 30.5 um of every cell, no spare flop in a chain and none used
-(run R16).
+(run R16). Release 1.5 has the same 109 groups and 981 spares on its own placement (2.06% of 47,572 placed cells),
+every type within 30.5 um of every cell and none used (run R18).
 
 Ties and clocks
 ^^^^^^^^^^^^^^^
@@ -1035,14 +1044,17 @@ without them.
 Compact derivative
 ------------------
 
-Release 2.0 is the RTL of release 1.4 laid out again in a smaller die for the ISP's lower-cost part, which carries
-two of these pipes and runs its core at 1.0 GHz only. It keeps 1.4's ports, each on its 1.4 edge and layer and in
-its 1.4 order, and meets the block's 1.0 GHz targets of this specification, with one bound of its own: the
-standard-cell energy of the workload at most release 1.3's 1,050.8 nJ (run R13), the lowest that any 1.0 GHz
-layout of this RTL had reached. Release 1.4 stays the product for the 1.2 GHz grade and the 31,182 um2 slot. One
-tree builds both layouts: ``make`` builds 1.4's in ``build/flow`` from ``flow/config.mk``, and ``make LAYOUT=compact``
-the derivative's in ``build/compact`` from ``flow/compact.mk``, which reads ``flow/config.mk`` and holds only what
-differs. ``signoff/ldc_compact.toml`` signs it off.
+The compact derivative (release 2.1, after 2.0) is the block's RTL laid out again in a smaller die for the ISP's
+lower-cost part, which carries two of these pipes and runs its core at 1.0 GHz only. It keeps the slot layout's
+ports, each on its edge and layer and in its order, and meets the block's 1.0 GHz targets of this specification,
+with one bound of its own: the standard-cell energy of the workload at most release 1.3's 1,050.8 nJ (run R13), the
+lowest that any 1.0 GHz layout had reached when the derivative was planned. The slot layout (release 1.5, after
+1.4) stays the product for the 1.2 GHz grade and the 31,182 um2 slot. One tree builds both layouts: ``make`` builds
+the slot layout in ``build/flow`` from ``flow/config.mk``, and ``make LAYOUT=compact`` the derivative in
+``build/compact`` from ``flow/compact.mk``, which reads ``flow/config.mk`` and holds only what differs.
+``signoff/ldc_compact.toml`` signs it off. The derivative was designed on release 2.0's netlist of 16 patch
+entries, and the outline, trials and derivations below come from it; release 2.1 keeps the outline, plan and
+settings on the 12-entry RTL (run R18).
 
 Outline
 ^^^^^^^
@@ -1055,7 +1067,7 @@ from the cell and macro area at a stated starting utilization, as 1.4's did (sec
 
    * - Quantity
      - Value
-   * - synthesized standard-cell area at 1000 ps, as the floorplan reads the netlist
+   * - synthesized standard-cell area at 1000 ps, as the floorplan reads release 2.0's netlist
      - 7,100.0 um2
    * - growth from the scan flop swap
      - 862.8 um2
@@ -1077,10 +1089,11 @@ utilization that fits. ``LDC_CELL_AREA`` in ``flow/compact.mk`` holds the area f
 Synthesis
 ^^^^^^^^^
 
-The derivative closes at 1000 ps only and is synthesized at that period. Synthesis reports 44,218 cells and
-6,945.9 um2 of standard cells at 1000 ps against 45,638 cells and 7,080.4 um2 for 1.4's netlist at 833 ps: 1.9%
-less area and 1,420 fewer cells, with synthesis's own estimate meeting 1000 ps by 3 ps. The 833 ps netlist's faster
-cells would buy slack that the derivative does not need and cost area and energy, so it does not serve better.
+The derivative closes at 1000 ps only and is synthesized at that period. On the 12-entry RTL synthesis reports
+40,626 cells and 6,412.4 um2 of standard cells at 1000 ps against 41,454 cells and 6,499.3 um2 for the slot
+layout's netlist at 833 ps (run R18): 1.3% less area, with synthesis's own estimate meeting 1000 ps with nothing to
+spare. The 833 ps netlist's faster cells would buy slack that the derivative does not need and cost area and energy,
+so it does not serve better.
 
 Macros and pins
 ^^^^^^^^^^^^^^^
@@ -1142,7 +1155,7 @@ Floorplan trials
 
 Each trial was judged at global placement and global route (the congestion map, the overflow, the worst paths and
 the placement picture), and the promising ones through routing and sign-off's timing and power checks. Each changed
-what the one before showed to be the cause. All ran at 8 threads from the same netlist; ``LDC_MACRO_PLAN``,
+what the one before showed to be the cause. All ran at 8 threads from release 2.0's netlist; ``LDC_MACRO_PLAN``,
 ``LDC_ROW_STORE_X``, ``PLACE_DENSITY`` and ``LDC_CROSSBAR_MAX_DENSITY`` on make's command line reproduce them.
 
 .. list-table::
@@ -1225,48 +1238,49 @@ and need no change. The M8 and M9 straps keep their 10.8 um pitch and their offs
 shorter edges no offset fits another pair, since the first and last straps must keep 1.0 um from the edges, so the
 derivative has 12 M8 pairs (the last strap 3.74 um inside the north edge, above the kit's 1.0 um) and 18 M9 pairs,
 which are its supply pins, against 1.4's 13.5 and 20. The derivative draws about the same current from 79.5% of the
-area, so its own static drop on the worst rail at 1.0 GHz is 1.58% (11.1 mV) (run R17), against 1.4's 1.55% (R16); it leaves
-1.42% of the 3% to the top's grid, against 1.4's 1.45%.
+area, so its own static drop on the worst rail at 1.0 GHz is 1.59% (11.2 mV), against the slot layout's 1.54%
+(10.8 mV), and it leaves 1.41% of the 3% to the top's grid, against 1.46% (run R18).
 
 Clock tree and repair
 ^^^^^^^^^^^^^^^^^^^^^
 
-The derivative keeps 1.4's plan: the tree held to 25 ps of skew, the SRAM clock pins on buffers beside their
-nearest register leaves, hold repaired to 8 ps, no setup margin, and the hold trim at 9 ps. Two additions:
+The derivative keeps the slot layout's plan: the tree held to 25 ps of skew, the SRAM clock pins on buffers beside
+their nearest register leaves, hold repaired to 8 ps, no setup margin, and the hold trim at 9 ps. Two additions
+came with release 2.0:
 
 * The hold trim keeps every hold cell that drives an SRAM pin (``LDC_HOLD_TRIM_KEEP_SRAM``). In trial F3 the trim
   took such cells off the write-data nets, which fan out to all four banks; after the ECO's route four of those pins
   read -17.6 ps at FF at sign-off, up to 26 ps below the trim's estimate.
-* The ECO hold round (``flow/eco_hold.tcl``, both layouts) reads the ECO's final extraction and, where hold is under
-  the ECO's margin, repairs it once more and routes the touched nets again. On F3 it took the four pins to +7.4 ps
-  at sign-off, with 1,360 more hold cells and 3.7 nJ more energy; with the SRAM rule it finds nothing to do, and on
-  1.4's layout it changes nothing.
+* The ECO hold round (``flow/eco_hold.tcl``) read the ECO's final extraction and, where hold was under the ECO's
+  margin, repaired it once more and routed the touched nets again. On F3 it took the four pins to +7.4 ps at
+  sign-off, with 1,360 more hold cells and 3.7 nJ more energy. With the SRAM rule it found nothing to do on either
+  layout of R17, and the ECO stage of R18 ends above the margin on both (+10.3 ps on the slot layout, +9.8 ps on
+  the derivative), so the round stays in the tree outside the build; it runs at commit c392935.
 
-SLVT goes only where a report at 1000 ps calls for it, by 1.4's rule (endpoints within 5% of the period in the
-timing study's four SLVT classes) at the ECO stage. Counted in the flow's logs of R17's layout against 1.4's
-(R16's layout, rebuilt with the same digests):
+SLVT goes only where a report at 1000 ps calls for it, by the slot layout's rule (endpoints within 5% of the period
+in the timing study's four SLVT classes) at the ECO stage. Counted in the flow's logs of R18's two layouts:
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - 1.4, built at 833 ps
-     - 2.0, built at 1000 ps
+     - 1.5, built at 833 ps
+     - 2.1, built at 1000 ps
    * - cells resized by repair after the tree, at global route
-     - 4,958, 4,883
-     - 3,866, 1,834
+     - 4,252, 9
+     - 4, 609
    * - hold cells placed by repair (tree, global route, ECO), left after the trim
-     - 3,382, 1,746
-     - 3,502, 1,824
+     - 3,847, 1,687
+     - 3,117, 1,717
    * - cells swapped by the SLVT rule; SLVT share of the final layout
-     - 257; 3.25%
-     - 23; 1.80%
-   * - ECO hold round
-     - nothing to do (+8.4 ps)
-     - nothing to do (+9.0 ps)
+     - 366; 5.97%
+     - 14; 1.88%
+   * - hold at the end of the ECO stage, flow's extraction (margin 8 ps)
+     - +10.3 ps
+     - +9.8 ps
 
-The flow's last figures (worst of both corners on its own extraction: setup +52.6 ps, hold +9.0 ps) lie within 5 ps
-of sign-off's (setup +57.3 ps at SS, hold +8.9 ps at FF, run R17).
+The flow's last figures on the derivative (worst of both corners on its own extraction: setup +50.1 ps, hold
++9.8 ps) lie within 6 ps of sign-off's (setup +56.0 ps at SS, hold +9.5 ps at FF, run R18).
 
 Spare cells
 ^^^^^^^^^^^
@@ -1279,8 +1293,9 @@ groups go to the control logic (15 and 16 in the trials), and about a quarter of
 crowd a group already in its channel and are dropped (24 of 99 on F2, 24 of 120 on 1.4), so the grid needs about
 (113 - 15) / 0.76 = 129 points: 13 x 10 on the 192.56 x 127.98 um core, cells of 14.81 x 12.80 um
 (``LDC_SPARE_PITCH_X`` and ``LDC_SPARE_PITCH_Y`` of 14.82 and 12.80 um). A grid cell's corner is then at most 13.8 um
-from its centre, well inside the reach. On R17's layout the plan gives 120 groups, 1,080 spares (2.17% of 49,871
-placed cells) and 120 tie cells, every type within 17.1 um of every cell, no spare flop in a chain and none used.
+from its centre, well inside the reach. On R18's layout of release 2.1 the plan gives 119 groups, 1,071 spares (2.31%
+of 46,455 placed cells) and 119 tie cells, every type within 17.2 um of every cell, no spare flop in a chain and
+none used.
 
 Verification
 ------------
@@ -1311,12 +1326,12 @@ Verification
   undecided. Four of them cannot change a port in any cycle, and one changes only the lookup's cycle timing, which
   neither specification fixes (section Mutant survivors). Two survivors of earlier draws now fail on the framing
   run's immediate status clear and on the third window stripe.
-* Re-victim while a fill is in flight (section Model checking) is reached by the ``victim_in_flight`` case at the
-  end of the ``conflicts`` run, found with the cycle model (``model/victim_search.py``). With 16 entries the
-  rotating pointer must pass every other entry within two cycles, so the pairs must fill four blocks a cycle
-  while hitting the entries just ahead of the pointer. The patch file counts these fills and prints the count at
-  every stripe end: 53 in ``conflicts`` (26 after the case's first stripe) and 0 in the other eleven runs. On a
-  copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
+* Re-victim while a fill is in flight (section Model checking) is reached in the ``conflicts`` run by the
+  ``lookup`` case and by the ``victim_in_flight`` case at its end, which was found with the cycle model
+  (``model/victim_search.py``). The rotating pointer must pass every other entry within two cycles, so the pairs
+  must fill four blocks a cycle while hitting the entries just ahead of the pointer. The patch file counts these
+  fills and prints the count at every stripe end: 470 in ``conflicts`` at 12 entries (404 after ``lookup``, 35 in
+  the last stripe) and 0 in the other eleven runs. On a copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
   copy that drops a fill landing two cycles after another into the same entry it failed on
   ``fill_lands_at_t2``, while the other eleven runs passed. The count depends on the pipeline's timing, so a
   change that loses it fails the run and ``make vectors``, and the search must be run again.
@@ -1420,19 +1435,30 @@ and 1.4 (design review, case G1).
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``a6dc8eb`` (16 patch entries, registered raw port, output flags reset), with the
-outline that its first synthesis gives: a die and core of 216.27 x 144.18 um. Later RTL changes need a reason from
-a report, a review or a failing test.
+The RTL was frozen at commit ``a6dc8eb`` (registered raw port, output flags reset), with the outline that its
+first synthesis gives: a die and core of 216.27 x 144.18 um. Later RTL changes need a reason from a report, a
+review or a failing test.
 
 Changes after the freeze, each from the second review (design review, cases S1 to S6), keep the outline:
 
 * the ``OUTPUT`` register and the output range with its walk (S1);
 * shadow writes refused while ``ARM`` is set, with ``SHADOW_WRITE_ERROR`` (S3);
 * ``HOLD`` as a four-phase request and answer (S4);
-* the assertion that every fill reads a written block row (S6), which adds no logic.
+* the assertion that every fill reads a written block row (S6), which adds no logic;
+* ``PATCH_ENTRIES`` at the planned 12 (release 1.5 and 2.1), since the requirements plan 12 and no measured case
+  needs another count (section Cell estimate).
 
 Change record
 -------------
+
+Release 1.5 and release 2.1: the patch file at 12 entries
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both products take the RTL with ``PATCH_ENTRIES`` at the planned 12 (section Cell estimate) and are laid out again
+from synthesis with the flow, settings and floorplans of 1.4 and 2.0. Release 1.5 keeps the 31,182 um2 slot at
+both grades, with release 1.3's outline, ports, pin shapes and pin order; release 2.1 keeps the compact outline and
+1.5's ports and pin order. Both are signed off at the same locked limits, and the sustained figure keeps its goal.
+The ECO hold round leaves the build (section Clock tree and repair). Run R18 signed both off.
 
 Release 2.0: the compact derivative
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
