@@ -4,20 +4,23 @@ Integration notes
 These notes are for the top level of the ISP, which carries two ``ldc`` pipes, one per concurrent sensor stream.
 Ports and registers are in the interface specification; the hand-off views are built by ``make handoff``.
 
-Release 2.0 and the two products
---------------------------------
+Releases 1.5 and 2.1, the two products
+--------------------------------------
 
-Release 2.0 is the compact derivative: the function, registers and ports of release 1.4 in a smaller die, signed off
-at 1.0 GHz only (run R17). Release 1.4 stays released beside it. The two serve different slots:
+Release 1.5 is the slot layout, signed off at 1.2 GHz and 1.0 GHz; release 2.1 is the compact derivative, signed
+off at 1.0 GHz only. They replace 1.4 and 2.0 with the same function, registers and ports: the RTL differs only in
+the patch file's entry count, now the planned 12 (block specification, section Cell estimate), which no port or
+register shows. Both were laid out again from synthesis, so every hand-off view of both is new (run R18). The two
+serve different slots:
 
-.. list-table:: The two products (run R17)
+.. list-table:: The two products (run R18)
    :header-rows: 1
 
    * - Figure
-     - Release 1.4
-     - Release 2.0, compact
+     - Release 1.5
+     - Release 2.1, compact
    * - slot
-     - the 31,182 um2 slot of releases 1.0 to 1.4; either grade
+     - the 31,182 um2 slot of releases 1.0 to 1.5; either grade
      - the lower-cost part, whose two pipes run at 1.0 GHz
    * - outline (die), area
      - 216.27 x 144.18 um, 31,181.8 um2
@@ -44,43 +47,36 @@ at 1.0 GHz only (run R17). Release 1.4 stays released beside it. The two serve d
      - 1.2 GHz and 1.0 GHz
      - 1.0 GHz
    * - worst setup slack at SS, 1.0 GHz
-     - +201.4 ps (R16)
-     - +57.3 ps
+     - +191.0 ps
+     - +56.0 ps
    * - worst hold slack at FF
-     - +6.5 ps (R16)
-     - +8.9 ps
+     - +9.0 ps
+     - +9.5 ps
    * - power on the workload at TT, of it standard cells, 1.0 GHz
-     - 56.3 mW, 14.1 mW (R16)
-     - 55.9 mW, 13.7 mW
+     - 55.3 mW, 13.3 mW
+     - 55.4 mW, 13.4 mW
    * - standard-cell energy of the workload, 1.0 GHz
-     - 1,073.9 nJ (R16)
-     - 1,047.4 nJ
+     - 1,015.7 nJ
+     - 1,022.1 nJ
    * - the block's own static drop on its worst rail, 1.0 GHz
-     - 1.55% (10.9 mV) (R16)
-     - 1.58% (11.1 mV)
+     - 1.54% (10.8 mV)
+     - 1.59% (11.2 mV)
    * - share of the 3% drop left to the top's grid, 1.0 GHz
-     - 1.45%
-     - 1.42%
+     - 1.46%
+     - 1.41%
 
-The ports, their order along each edge and their layers are 1.4's, so the top's netlist and constraints for the
-block are the same; the pin positions follow the shorter edges, so the top's routing to the block is new. Sign-off's
-frozen check compares the derivative's ports and pin order with 1.4's final layout, and the floorplan check holds
-each pin's edge and layer. The port budgets are the block's absolute ones, as for 1.4 at 1.0 GHz, and the hand-off
-SDCs of the derivative are ``ldc_1000_*``. The derivative draws the same current in 79.5% of the area, so its own
-drop is higher than 1.4's and the share left to the top is smaller: size the top's grid over the derivative for
-1.42%. Its hand-off views (``make handoff LAYOUT=compact``, in ``build/compact/handoff``) are those of the list
-below, all new; the spare report names 1,080 spares in 120 groups, all unused, their flops on ``ring_clk``.
+Release 1.5 keeps the outline, ports, pin shapes and pin order of release 1.3, which sign-off's frozen check
+compares with 1.3's own final layout, so it drops into the slot of 1.0 to 1.4. Release 2.1 keeps 1.5's ports, their
+order along each edge and their layers, so the top's netlist and constraints for the block are the same; its pins
+stand where 2.0's did, following the shorter edges, so the top's routing to it differs from the slot's. Sign-off's
+frozen check compares the derivative's ports and pin order with 1.5's final layout, and the floorplan check holds
+each pin's edge and layer. The port budgets are the block's absolute ones, as for 1.5 at 1.0 GHz, and the hand-off
+SDCs of the derivative are ``ldc_1000_*``. The derivative draws about the same current in 79.5% of the area, so its
+own drop is higher and the share left to the top smaller: size the top's grid over the derivative for 1.41%. Its
+hand-off views (``make handoff LAYOUT=compact``, in ``build/compact/handoff``) are those of the list below; the spare
+report names 1,071 spares in 119 groups, all unused, their flops on ``ring_clk``.
 
-Release 1.4
------------
-
-Release 1.4 is one layout that serves two speed grades of the core clock, 1.2 GHz and 1.0 GHz, signed off at both
-(run R16). It keeps the ports, pin shapes, pin order and outline of release 1.3, which sign-off's frozen check
-compared with 1.3's own final layout, and the function and registers of 1.3.1. Every hand-off view is new, since
-every cell was placed and routed again. Release 1.3.1 stays released as the lower-energy implementation of the
-1.0 GHz grade.
-
-.. list-table:: Grades of release 1.4 (run R16)
+.. list-table:: Grades of release 1.5 (run R18)
    :header-rows: 1
 
    * - Figure
@@ -99,27 +95,32 @@ every cell was placed and routed again. Release 1.3.1 stays released as the lowe
      - 3.6 mW, 2.4 mW
      - 3.0 mW, 2.0 mW
    * - worst setup slack at SS
-     - +34.4 ps
-     - +201.4 ps
+     - +24.0 ps
+     - +191.0 ps
    * - worst hold slack (FF)
-     - +6.5 ps
-     - +6.5 ps
+     - +9.0 ps
+     - +9.0 ps
    * - power on the workload at TT, of it standard cells
-     - 66.2 mW, 16.3 mW
-     - 56.3 mW, 14.1 mW
+     - 65.2 mW, 15.4 mW
+     - 55.3 mW, 13.3 mW
    * - the block's own static drop on its worst rail
-     - 1.80% (12.6 mV)
-     - 1.55% (10.9 mV)
+     - 1.79% (12.5 mV)
+     - 1.54% (10.8 mV)
    * - share of the 3% drop left to the top's grid
-     - 1.20%
-     - 1.45%
+     - 1.21%
+     - 1.46%
 
 The port budgets are absolute and the same at both grades, so the top's constraints for the block change only in
 the core period and the three bounds of one core period. A top grid sized for the 1.0 GHz share would take the
-sum past 3% at 1.2 GHz: size it for 1.20%. The hand-off SDCs are written for each grade
+sum past 3% at 1.2 GHz: size it for 1.21%. The hand-off SDCs are written for each grade
 (``ldc_1200_*`` and ``ldc_1000_*``), each mode and each corner, and ``make signoff-scripts`` compares each one's
 period, bounds and port budgets with its grade and with the constraints that sign-off read. The timing views
 hold arcs and the registers' own checks, which no period changes, so one pair serves both grades.
+
+For a top that held 1.4 or 2.0, everything but the interface is new: GDS, abstract, netlist, parasitics, timing
+models and SDCs; the clock insertion delays (section Clocks and resets); the power and drop above; the spare cells
+(section Spare cells); and the scan chains, which are shorter (section Scan). Release 1.4 (run R16) and release
+2.0 (run R17) had 16 patch entries; their figures stand in their run records.
 
 Release 1.3.1
 -------------
@@ -146,8 +147,8 @@ Power). For the top:
 Hand-off views
 --------------
 
-``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout of release 1.4 that
-sign-off judged; ``make handoff LAYOUT=compact`` writes the same set for release 2.0 to ``build/compact/handoff/``
+``make handoff`` writes these files to ``build/flow/handoff/``, all from the final layout of release 1.5 that
+sign-off judged; ``make handoff LAYOUT=compact`` writes the same set for release 2.1 to ``build/compact/handoff/``
 from the derivative's final layout, with the SDCs of the 1000 grade only.
 
 .. list-table::
@@ -265,8 +266,8 @@ Power
 
 The block's supply pins are its M9 straps (``VDD`` and ``VSS``). The limit on static IR drop, 3% of the supply
 on each rail, is shared between the levels, because the drops add: the block's own drop, measured from its M9
-pins, is reported with the sign-off run (1.55%, 10.8 mV, in R13), and the top's grid down to those pins gets the
-rest.
+pins, is reported with the sign-off run (section Releases 1.5 and 2.1), and the top's grid down to those pins
+gets the rest.
 
 The SRAM macros' power is an estimate. For each macro the sign-off run takes the macro library's own figure at
 the workload's activity, which rests on a typical-only view, and adds the specification's assumption at 1 GHz,
@@ -288,37 +289,47 @@ both in the power figure and in the IR analysis.
      - 4.3 mW
      - 2 mW
 
-Together the seven macros take 42.2 mW of the block's 56.0 mW in R13, in the power figure and in the drop
-analysis. The standard cells take 13.8 mW on the bench's workload and 16.7 mW while the pipe streams.
+Together the seven macros take 42.0 mW of the block's 55.3 mW at 1.0 GHz on release 1.5 (49.8 of 65.2 mW at
+1.2 GHz) and 42.0 of 55.4 mW on release 2.1 (run R18), in the power figure and in the drop analysis.
 
 Clocks and resets
 -----------------
 
 ``clk`` (1.2 or 1.0 GHz, by grade) and ``ring_clk`` (250 MHz) are asynchronous. Each Liberty view gives the
 clock's insertion delay from the block's clock pin as a minimum and maximum clock-tree path; at the views' smallest
-input slew (R16):
+input slew (run R18, ``make view-compare``), and the mean arrival at the registers from the hand-off SDCs' headers:
 
 .. list-table::
    :header-rows: 1
 
-   * - Clock
+   * - Release, clock
      - SS view, min and max
      - FF view, min and max
      - Mean arrival at the registers, SS and FF
-   * - ``clk``
-     - 248.0 and 318.5 ps
-     - 148.1 and 201.7 ps
-     - 262.1 and 156.9 ps
-   * - ``ring_clk``
-     - 182.7 and 196.8 ps
-     - 109.8 and 119.9 ps
-     - 190.8 and 115.7 ps
+   * - 1.5, ``clk``
+     - 237.0 and 317.8 ps
+     - 140.7 and 195.1 ps
+     - 267.8 and 157.2 ps
+   * - 1.5, ``ring_clk``
+     - 152.4 and 171.3 ps
+     - 86.6 and 106.6 ps
+     - 171.6 and 102.2 ps
+   * - 2.1, ``clk``
+     - 203.9 and 275.6 ps
+     - 122.4 and 169.7 ps
+     - 253.6 and 145.2 ps
+   * - 2.1, ``ring_clk``
+     - 129.6 and 143.6 ps
+     - 76.3 and 90.3 ps
+     - 149.1 and 87.1 ps
 
-The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end 44 ps earlier at SS in flat
-timing. The views' delays carry no derate, so the top applies the 5% derate to the block's instance as to its own
-cells; the view comparison of R16 then agrees with flat timing of the netlist within 0.5 ps on clock-to-output and
-insertion delays. The setup and hold arcs of the inputs already include the derate and lie up to 6.1 ps on the
-pessimistic side of flat timing at SS (setup of ``rgb_ready``) and up to 3.7 ps at FF. The views serve both grades.
+The maximum of ``clk`` is the SRAMs' clock pins; the block's registers alone end about 50 ps earlier at SS in flat
+timing (284.1 ps on 1.5, 257.1 ps on 2.1). The views' delays carry no derate, so the top applies the 5% derate to the
+block's instance as to its own cells; the view comparison of R18 then agrees with flat timing of the netlist within
+0.5 ps on clock-to-output and insertion delays. The setup and hold arcs of the inputs already include the derate and
+agree within 0.2 ps, but for ``ring_in_data``, whose arcs lie on the pessimistic side of flat timing: setup by up to
+5.9 ps at SS and 2.8 ps at FF on both layouts, and hold on 1.5 by 10.8 ps at SS and 6.4 ps at FF. The views serve
+both grades.
 
 Port budgets count from the block's mean clock arrival at its registers, the last column, which comes from the
 header of each hand-off SDC (the register nearest the mean, between its early and late arrival). The top therefore
@@ -365,15 +376,17 @@ enable of every clock gate. Scan flops in ASAP7 invert, so a chain may return it
 and inversions are written with the layout (``scan_chains.tsv`` beside the final database). Shift runs at up to
 100 MHz on both clocks.
 
-In release 1.3 chain 0 holds 519 flops, every ``ring_clk`` register, and passes 519 inversions, so it returns its
-input inverted; chains 1 to 15 hold 754 or 755 flops each. A top that loads or compares the chains must use the
+In releases 1.5 and 2.1 chain 0 holds 519 flops, every ``ring_clk`` register, and passes 519 inversions, so it
+returns its input inverted; chains 1 to 15 hold 720 or 721 flops each (754 or 755 in 1.3 to 2.0), with as many
+inversions. A top that loads or compares the chains must use the
 lengths and parities of the release it holds, from ``scan_chains.tsv``.
 
 Spare cells
 -----------
 
-The block holds 111 groups of spare cells for metal-only fixes (block specification, section Spare cells), named
-``spare_g<group>_<role>``, with each group's tie net ``spare_g<group>_lo``. In release 1.3 every spare is unused:
+The block holds groups of spare cells for metal-only fixes (block specification, section Spare cells), 109 in
+release 1.5 and 119 in release 2.1 (run R18), named ``spare_g<group>_<role>``, with each group's tie net
+``spare_g<group>_lo``. In both every spare is unused:
 its inputs, the flop's D, SI and SE included, are tied low by its group's tie cell, and its output is open. The
 spare flops are clocked by ``ring_clk``, the domain of the configuration and status registers; in releases 1.1
 and 1.2 they were on ``clk``. The hand-off's ``ldc_spares.rpt`` lists every spare by group.
