@@ -1,8 +1,8 @@
 Runs
 ====
 
-Each row is one run of the layout flow on the full design (16 patch entries, about 43,700 cells from
-synthesis up to R6 and 44,500 from R7). Slacks are the worst of the slow and fast corners. Figures up to the finish are the flow's
+Each row is one run of the layout flow on the full design (16 patch entries up to R17, about 43,700 cells from
+synthesis up to R6 and 44,500 from R7; 12 entries from R18, about 41,000). Slacks are the worst of the slow and fast corners. Figures up to the finish are the flow's
 own, on its extraction; rows marked *sign-off* are those of ``signoff run`` on the final DEF and GDS.
 Every SRAM figure rests on the kit's typical-only macro views and is an estimate.
 
@@ -209,6 +209,37 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 2.0: 16,189 with macros, 66.2%
      - ``r17_release.rst``, ``r17_digests.txt``
+   * - R18
+     - cfd1a6f
+     - ``make signoff SIGNOFF_ARGS=--record`` from a clean checkout: release 1.3 rebuilt for 1.5's frozen check, the
+       layouts of release 1.5 and of the compact derivative, release 2.1, on the RTL with 12 patch entries, three
+       sign-off runs side by side, every project script on both layouts; release runs; ``make stripe-rate`` at 8, 12
+       and 16 entries; seeded DRC draws on both layouts
+     - 1.5: +24.0 sign-off at 833 ps, +191.0 at 1000 ps; 2.1: +56.0 sign-off
+     - 0
+     - 1.5: +9.0, 2.1: +9.5 sign-off (FF)
+     - 5 tracks (1.5), 6 (2.1), closed by detailed routing
+     - 0
+     - 1.5: 15,680.5 with macros, 51.0%; 2.1: 15,606.2, 63.8%
+     - ``r18_release.rst``, ``r18_digests.txt``, ``r18_compact_digests.txt``
+
+.. figure:: r18_floorplan.png
+
+   Placement of R18's release 1.5 by unit, with the spare cell groups outlined and the north-west corner enlarged
+   (``make floorplan-picture``).
+
+.. figure:: r18_layout.png
+
+   Routed layout of R18's release 1.5, layers M2 to M7 (``make picture``).
+
+.. figure:: r18_compact_floorplan.png
+
+   Placement of R18's compact derivative, release 2.1, by unit, with the spare cell groups outlined and the
+   north-west corner enlarged (``make floorplan-picture LAYOUT=compact``).
+
+.. figure:: r18_compact_layout.png
+
+   Routed layout of R18's compact derivative, layers M2 to M7 (``make picture LAYOUT=compact``).
 
 .. figure:: r17_floorplan.png
 
