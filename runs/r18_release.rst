@@ -329,3 +329,48 @@ Hold surplus
 1.5, 347 of 1,687 hold cells could go with FF hold still at 6 ps (9.00 ps before, 6.04 after; PASS); on 2.1, 312 of
 1,717, but the script's own check after those removals reads 5.99 ps, 0.01 ps under its 6 ps, and the report says
 FAIL. The hold cells stay as the flow left them.
+
+DRC draws
+---------
+
+Sign-off's DRC check runs the kit's deck on 66 of the slot layout's 330 windows and on 52 of the derivative's 260 a
+run. R18's own draws passed (the two grades of 1.5 draw the same 66 windows). Seeded draws ran on the same layouts
+(``signoff run signoff/NAME.toml --only drc --seed N``, each in its own folder on one thread, from the working
+tree's build, whose digests are R18's), beside R18, its release runs and CI; seeds 27 to 33 on each layout. Every
+draw passed, with 34,778 to 44,259 markers a draw in the 12 to 14 rules that stock blocks break too. Counted with
+``make drc-windows``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draws
+     - 1.5, seen together (of 330)
+     - 2.1, seen together (of 260)
+   * - sign-off's own draw (R18)
+     - 66
+     - 52
+   * - seeds 27, 28, 29
+     - 111, 134, 153
+     - 88, 110, 128
+   * - seeds 30, 31
+     - 166, 175
+     - 139, 151
+   * - seeds 32, 33
+     - 180, 185
+     - 158, 162
+
+On 1.5, 185 of the 330 windows have been seen and 145 not: 79 mostly over the SRAMs and 66 over standard-cell rows,
+most in the northern corners (grid rows 11 to 14) and along the south edge east of the large SRAMs (rows 0 and 1);
+on 2.1, 162 of the 260 have been seen and 98 not: 61 mostly over the SRAMs and 37 over rows, most along the south
+edge east of the banks (rows 0 and 1), in the north-east corner (rows 11 and 12) and at the mesh SRAM's channel
+(columns 14 to 16). The deck reads the SRAMs as black boxes with their LEF pins, so the windows over them hold
+little but the macros' pins and the straps.
+
+CI
+--
+
+``.ci/run`` on a clean clone of c89585b (``/work/ci``) with an empty home folder passed in 309 s beside four seeded
+DRC draws: the bench group 223 s, release 1.5's flow 302 s and the derivative's 291 s side by side, then the
+vectors 2 s (``ci: 4 passed, 0 failed``). A clean clone of the same commit with an empty build folder then rebuilt
+both layouts to GDS: ``make digests RELEASE_DIGESTS=runs/r18_digests.txt`` and its ``LAYOUT=compact`` twin each
+printed ``the rebuild gives the release's digests``.

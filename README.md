@@ -51,7 +51,7 @@ Every target not named here is the block's 1.0 GHz target and is met as the tabl
 | placed cells | at most 100,000 | 46,455 (40,619 from synthesis) | R18 `placement` |
 | spare cells | about 2%, each type within 35 um of every cell | 119 groups, 1,071 spares, 2.31%; each type within 17.2 um of every cell | R18 `make signoff-scripts` |
 | M7 reservation, layers, edge | as 1.5 | met | R18 `routing`, `make signoff-scripts` |
-| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes in sign-off's 52 windows and in the seeded draws of `runs/r18_release.rst`, LVS clean, 0 router violations | R18 `drc`, `lvs`; seeded draws |
+| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes in sign-off's 52 windows and in seven seeded draws (162 of 260 windows seen), LVS clean, 0 router violations | R18 `drc`, `lvs`; seeded draws |
 
 ### Release 1.5
 
@@ -78,7 +78,7 @@ Every target not named here is the block's 1.0 GHz target and is met as the tabl
 | timing exceptions | none new: 15, as in 1.3 | 15, on 932 endpoints as in 1.3 | R18 `exceptions` |
 | placed cells | about 50,000 (estimate, not a target) | 47,572: 46,482 without the 981 spares and 109 tie cells, 7.0% under the estimate (2.1: 45,265, 9.5% under) | R18 `placement`, spare report |
 | spare cells | about 2% of placed cells; every type near every cell | 109 groups, 981 spares, 2.06%; each type within 30.5 um of every cell (limit 35 um) | R18 `make signoff-scripts` |
-| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes, LVS clean, 0 router violations | R18 `drc`, `lvs` |
+| DRC, LVS | no class beyond a stock block's | 0 DRC markers beyond the stock classes in sign-off's 66 windows and in seven seeded draws (185 of 330 windows seen), LVS clean, 0 router violations | R18 `drc`, `lvs`; seeded draws |
 
 Placed cells are sign-off's count: every standard cell of the final layout but fill, decap and tap cells, and
 without the seven macros. The SLVT share counts the same population. The size estimate compares with the count
@@ -190,9 +190,10 @@ Open or unchecked at 1.5 and 2.1:
   checks of the whole layout stand behind the result.
 - Global routing ends with 5 tracks of overflow on 1.5 and 6 on 2.1, and after repair 2 gcell edges of 2.1 stay 2
   tracks over the adjusted capacity, with free tracks; detailed routing closed both with no violation.
-- The DRC check sees 66 of 1.5's 330 windows and 52 of 2.1's 260 a run; with the seeded draws of
-  `runs/r18_release.rst` the new layouts have been seen only in part (section DRC draws there). The windows over
-  the SRAMs, which the deck reads as black boxes, are never judged.
+- The DRC check sees 66 of 1.5's 330 windows and 52 of 2.1's 260 a run. With sign-off's own draw and seven seeded
+  draws on each new layout, 185 of 1.5's windows and 162 of 2.1's have been seen, every draw passing; unseen are
+  79 and 61 windows mostly over the SRAMs, which the deck reads as black boxes, and 66 and 37 over standard-cell
+  rows, most in the northern corners and along the south edge (`runs/r18_release.rst`, section DRC draws).
 - The worst path at 833 ps is in the demosaic's chroma estimate (+24.0 ps), then the sharpening multipliers
   (+26.2 ps), each class with 9 endpoints within 5% of the period; the lookup loop is at +55.5 ps. Moving the tag
   write out of the loop remains the RTL change for any faster grade.
@@ -232,19 +233,17 @@ and, side by side with it, the flow of each layout, release 1.5's and the compac
 through placement with its constraint and floorplan checks, the equivalence proof of the placed netlist against the
 RTL and the early sign-off run on the placed DEF (`signoff/ldc_1200.toml` for 1.5, `signoff/ldc_compact.toml` for
 2.1); then the regeneration check of the test vectors. Each stage writes its log to `build/ci/` and prints its time.
-It took 9.8 minutes (590 s for `.ci/run`, 584 s for `make ci`) on 8 threads a job in a clean clone of commit
-1441b81 with an empty home folder, beside two sign-off runs on 3 jobs each:
+It took 5.2 minutes (309 s for `.ci/run`, 304 s for `make ci`) on 8 threads a job in a clean clone of commit
+c89585b with an empty home folder, beside four seeded DRC draws on one thread each:
 
 | Stage | Time | Of it |
 |---|---|---|
-| the bench under sign-off (lock, design, bench, coverage, mutants) | 341 s | beside both flows |
-| release 1.4's flow | 579 s | synthesis, placement, the constraint and floorplan checks, the three equivalence jobs and the early run |
-| the derivative's flow | 550 s | the same stages |
-| the model's vectors | 5 s | after the rest |
+| the bench under sign-off (lock, design, bench, coverage, mutants) | 223 s | beside both flows |
+| release 1.5's flow | 302 s | synthesis, placement, the constraint and floorplan checks, the three equivalence jobs and the early run |
+| the derivative's flow | 291 s | the same stages |
+| the model's vectors | 2 s | after the rest |
 
-The two flows set the time. In a clone of 50e922a beside R17's three sign-off runs the same stages took 443, 752,
-712 and 6 s (764 s in all): there each flow was synthesis (128 and 70 s), placement (163 and 149 s), the checks with
-the equivalence jobs (about 225 and 250 s) and the early run (241 and 249 s).
+The two flows set the time.
 
 | Command | Result |
 |---|---|
