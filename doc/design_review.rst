@@ -74,9 +74,9 @@ the test or run that covers each finding. Bench runs are the ``+test=`` runs of 
      - An entry replaced while a pair looked up earlier still has to read it.
      - minor
      - None needed: a fill chosen at t lands at the end of t+2, and every earlier pair reads by then.
-     - RTL assertions in the patch file; the pipeline Murphi model; bench ``conflicts``, whose
-       ``victim_in_flight`` case takes 53 entries again while their earlier fill is in flight (cover count,
-       and the run fails at zero)
+     - RTL assertions in the patch file; the pipeline Murphi model; bench ``conflicts``, whose ``lookup`` and
+       ``victim_in_flight`` cases take entries again while their earlier fill is in flight (cover count, and the
+       run fails at zero; count and spacing in the block specification, section Verification)
    * - L2
      - A phase of 31.5/32 or more rounds to 32 and must carry into the integer position.
      - minor

@@ -253,14 +253,13 @@ and confirmed that no entry needs a pin.
 
 * Claim deadlock: on a scratch copy of the RTL whose input claims regardless of the window, the bench runs
   ``workload``, ``window`` and ``tallmesh`` each stop at the watchdog, so these runs hold the rule.
-* Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run ends with the
-  ``victim_in_flight`` case, whose mesh stretches every channel so that most sites hold a stripe edge's blocks
-  while near the centre both sites sweep about two block columns a pair. In it 53 fills take an entry whose
-  earlier fill is still in flight, each two cycles after the earlier choice, since with 16 entries the pointer
-  cannot come back sooner. The patch file counts these fills and fails the run, which passes
-  ``+victim_in_flight``, when the count stays zero. Assertions check that each bank's data lands in the victim
-  that its own fill took two cycles earlier and that the victims of one cycle are distinct, so the later fill
-  lands last.
+* Re-victim while a fill is in flight: a legal order, not a fault. The ``conflicts`` run reaches it in its
+  ``lookup`` case and in the ``victim_in_flight`` case at its end, whose mesh stretches every channel so that most
+  sites hold a stripe edge's blocks while near the centre both sites sweep about two block columns a pair
+  (section Verification gives the count and how far apart the two choices fall). The patch file counts these
+  fills and fails the run, which passes ``+victim_in_flight``, when the count stays zero. Assertions check that
+  each bank's data lands in the victim that its own fill took two cycles earlier and that the victims of one
+  cycle are distinct, so the later fill lands last.
 * Tag modulus: with legal meshes ``Lb`` climbs at most about five block rows a row (a field changes by at most
   256 pixels over a 32-row cell, 8 rows a row), so no run can reach the model's 15. The invalidation at each row
   start stays as the safeguard that the model needs.
@@ -1328,10 +1327,21 @@ Verification
   run's immediate status clear and on the third window stripe.
 * Re-victim while a fill is in flight (section Model checking) is reached in the ``conflicts`` run by the
   ``lookup`` case and by the ``victim_in_flight`` case at its end, which was found with the cycle model
-  (``model/victim_search.py``). The rotating pointer must pass every other entry within two cycles, so the pairs
-  must fill four blocks a cycle while hitting the entries just ahead of the pointer. The patch file counts these
-  fills and prints the count at every stripe end: 470 in ``conflicts`` at 12 entries (404 after ``lookup``, 35 in
-  the last stripe) and 0 in the other eleven runs. On a copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
+  (``model/victim_search.py``). The victim search starts after the last victim taken and skips the entries that
+  the pair in lookup hits, so an entry comes round again while its fill is in flight only when, within one or two
+  cycles of its choice, every other entry has been taken as a victim or skipped as a hit. The patch file counts
+  these fills and prints the count at every stripe end: 470 in ``conflicts`` at 12 entries (404 after ``lookup``,
+  35 in the last stripe) and 0 in the other eleven runs. All 470 come two cycles after the earlier choice, in the
+  cycle at whose end that fill lands: a copy of the patch file that counts the two spacings apart printed 470 at
+  two cycles and 0 at one. To choose the entry again one cycle later, the other eleven entries must all be
+  victims or hits of the two pairs in lookup, each of which has at most seven blocks besides the one that it
+  fills into that entry: 14 at most, so the order is possible at 12 entries and not at 16. The cycle model finds it
+  at 12 entries (model notes, section Victim search), and the pipeline Murphi model's trace of it stands in the
+  model checking notes (entry chosen again while its fill is in flight), but no committed bench run reaches it. On
+  a scratch copy of 2282896 whose ``victim_in_flight`` case took the mesh of the search's trial 1604 at Bayer
+  phases 1 and 3, the ``conflicts`` run passed with 40 such fills one cycle after the earlier choice (19 and 21 in
+  the two stripes) and 86 two cycles after; the committed vectors are locked and were not changed. On a
+  copy with 32 entries, where the pointer cannot come back in time, the run failed on the zero count, and on a
   copy that drops a fill landing two cycles after another into the same entry it failed on
   ``fill_lands_at_t2``, while the other eleven runs passed. The count depends on the pipeline's timing, so a
   change that loses it fails the run and ``make vectors``, and the search must be run again.

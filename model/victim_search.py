@@ -1,6 +1,7 @@
 import argparse
 import random
 import sys
+from functools import partial
 from multiprocessing import Pool
 from pathlib import Path
 
@@ -17,15 +18,18 @@ VERTICAL = (-2.5, -2.0, -1.5, -1.0, -0.5, 0.0, 0.5, 1.0, 1.5, 2.0, 2.5)
 # The RTL gives the victims, in pointer order, to the fills in bank order. Each pair's blocks are listed by
 # bank, with a stable sort so that each bank still fetches the block listed first, and the cycle model's own
 # victim order then matches the RTL's.
+# A victim counts when its entry was chosen one or two cycles before (SPACINGS), the fill of that choice being
+# still on its way.
 class VictimPipe(cycles.Pipe):
-    def __init__(self, entries):
+    def __init__(self, entries, spacings=(1, 2)):
         super().__init__(entries)
         self.chosen = [None] * entries
+        self.spacings = spacings
         self.in_flight = 0
 
     def victim(self, protected, cycle):
         index = super().victim(protected, cycle)
-        if self.chosen[index] is not None and cycle - self.chosen[index] <= 2:
+        if self.chosen[index] is not None and cycle - self.chosen[index] in self.spacings:
             self.in_flight += 1
         self.chosen[index] = cycle
         return index
@@ -38,9 +42,9 @@ def stripe_work(mesh, cfg):
     return work
 
 
-def count_in_flight(mesh, configs, entries=ENTRIES):
+def count_in_flight(mesh, configs, entries=ENTRIES, spacings=(1, 2)):
     # victims chosen while a fill chosen one or two cycles earlier is still on its way, per stripe
-    pipe = VictimPipe(entries)
+    pipe = VictimPipe(entries, spacings)
     counts = []
     beat = 0
     for cfg in configs:
@@ -53,7 +57,7 @@ def count_in_flight(mesh, configs, entries=ENTRIES):
 # SEARCH
 # Each trial draws a horizontal stretch per channel about the image centre, with lateral and vertical offsets,
 # and runs one 64 x 16 stripe at each Bayer phase.
-def trial(number):
+def trial(number, entries=ENTRIES, spacings=(1, 2)):
     import gen_cases  # not at the top, because gen_cases imports this module
 
     draw = random.Random(number)
@@ -62,7 +66,8 @@ def trial(number):
     lateral = tuple(float(draw.choice(LATERAL)) for _ in range(3))
     vertical = tuple(draw.choice(VERTICAL) for _ in range(3))
     mesh = gen_cases.build_mesh(0, gen_cases.stretch(slopes, lateral, vertical))
-    counts = [count_in_flight(mesh, [gen_cases.config(64, 16, 224, 64, 0, bayer)])[0] for bayer in range(4)]
+    counts = [count_in_flight(mesh, [gen_cases.config(64, 16, 224, 64, 0, bayer)], entries, spacings)[0]
+              for bayer in range(4)]
     return number, counts, slopes, lateral, vertical
 
 
@@ -72,10 +77,15 @@ def main():
     parser.add_argument("--trials", type=int, default=12000)
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--show", type=int, default=10)
+    parser.add_argument("--entries", type=int, default=ENTRIES)
+    parser.add_argument("--spacing", type=int, choices=(1, 2),
+                        help="count only victims chosen this many cycles after the earlier choice")
     arguments = parser.parse_args()
 
+    spacings = (arguments.spacing,) if arguments.spacing else (1, 2)
+    work = partial(trial, entries=arguments.entries, spacings=spacings)
     with Pool(arguments.jobs) as pool:
-        results = pool.map(trial, range(arguments.first, arguments.first + arguments.trials), chunksize=50)
+        results = pool.map(work, range(arguments.first, arguments.first + arguments.trials), chunksize=50)
     found = [result for result in results if any(result[1])]
     found.sort(key=lambda result: (-sum(1 for count in result[1] if count), -sum(result[1]), result[0]))
 

@@ -217,6 +217,10 @@ Open or unchecked at 1.5 and 2.1:
 - Five mutants of sign-off's own draw survive, the same as in 1.2 to 2.0; sign-off leaves each undecided (block
   specification, section Mutant survivors). Of the 25 survivors of the eight seeded draws on the 1.3.1 bench, ten
   are misses with no test (`runs/r15_bench.rst`).
+- No committed bench run chooses a patch-file entry again one cycle after its earlier choice, an order that is
+  possible at 12 entries: the `conflicts` run's 470 such fills all come two cycles after. A scratch copy with the
+  cycle model's trial 1604 as its `victim_in_flight` case reached it 40 times and passed; the case's vectors are
+  locked (block specification, section Verification).
 - The spare buffers and inverter pairs have never been used for repair, and a fix that needs a core register must
   move a spare flop's clock pin from `ring_clk` to a `clk` leaf in metal.
 - Power, the IR drop and every path through an SRAM rest on the kit's typical-only macro views and are estimates.
