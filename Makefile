@@ -49,7 +49,7 @@ space := $(subst ,, )
 
 .PHONY: all ci synth floorplan place cts route global-route finish eco handoff picture floorplan-picture signoff \
   signoff-scripts flow-ci equivalence early digests check-floorplan check-floorplan-selftest \
-  check-constraints views ir-estimate equivalence-jobs clean bench vectors bench-probes stripe-rate model FORCE
+  check-constraints views ir-estimate equivalence-jobs clean bench vectors recovery bench-probes stripe-rate model FORCE
 all: flow-ci
 
 include tools/tools.mk
@@ -390,6 +390,11 @@ bench:
 vectors:
 	$(MAKE) -C tb vectors
 
+# The core's recovery after a core reset, at the ports: sixteen core resets against the recovery window of the
+# interface specification (section Resets), in the simulator; a few seconds.
+recovery:
+	SIMULATOR="$(SIMULATOR)" scripts/recovery_sim rtl build/recovery
+
 # Each bug of tb/probes.tsv is planted in a copy of the RTL, and the run named beside it must fail.
 # PROBE_ARGS=--cases DIR --expect pass shows that earlier vectors miss them.
 PROBE_ARGS ?=
@@ -411,12 +416,13 @@ model:
 # LANDING CHECKS
 # The README's test command: the bench with its coverage and mutants under sign-off, and for each layout the flow
 # through placement with its checks, the equivalence proof and the early sign-off run, all three side by side,
-# each into its own log; then the model's vectors. Each stage prints its time.
+# each into its own log; then the model's vectors, and the recovery test with sign-off's faults check, which plants
+# each fault of tests/faults in a copy and sees the test fail. Each stage prints its time.
 CI_LOGS = build/ci
 ci_stage = start=$$(date +%s); $(1) > $(CI_LOGS)/$(2).log 2>&1; status=$$?; \
   echo "ci stage $(2): $$(( $$(date +%s) - start )) s, exit $$status"; \
   if [ $$status -ne 0 ]; then tail -40 $(CI_LOGS)/$(2).log; fi; exit $$status
-.PHONY: ci-bench ci-flow-base ci-flow-compact ci-vectors
+.PHONY: ci-bench ci-flow-base ci-flow-compact ci-vectors ci-recovery
 ci-bench:
 	@$(call ci_stage,signoff run signoff/$(TOP).toml --only lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants \
 	  -j $(THREADS) --out build/signoff/ci,bench)
@@ -426,10 +432,14 @@ ci-flow-compact:
 	@$(call ci_stage,$(MAKE) -j1 --no-print-directory LAYOUT=compact BUILD=build/compact flow-ci,flow-compact)
 ci-vectors:
 	@$(call ci_stage,$(MAKE) --no-print-directory vectors,vectors)
+ci-recovery:
+	@$(call ci_stage,{ $(MAKE) --no-print-directory recovery && \
+	  signoff run signoff/$(TOP).toml --only faults --out build/signoff/ci-faults; },recovery)
 
 ci:
 	@mkdir -p $(CI_LOGS)
 	@start=$$(date +%s); $(MAKE) --no-print-directory -k -j 3 ci-bench ci-flow-base ci-flow-compact; status=$$?; \
 	  $(MAKE) --no-print-directory ci-vectors || status=1; \
+	  $(MAKE) --no-print-directory ci-recovery || status=1; \
 	  echo "ci: $$(( $$(date +%s) - start )) s in all"; exit $$status
-	@echo "ci: 4 passed, 0 failed"
+	@echo "ci: 5 passed, 0 failed"
