@@ -80,3 +80,19 @@ reason = "scan flops are swapped in after the floorplan and stitched after globa
 # POWER
 # Macro powers for the drop analysis come from the limits. The block's supply pins are its M9
 # straps, which is where the top's grid feeds it, so the drop analysis needs no sources of its own.
+
+# FAULTS
+# Each is planted in a copy of the project, where the own test named must fail with the words given, while it
+# passes on the project as it is. The recovery test must fail on a recovery that skips its 32 quiet cycles, which
+# the bench's twelve runs pass, and on one that waits 64.
+[[fault]]
+name = "recovery_quiet_inverted"
+patch = "tests/faults/recovery_quiet_inverted.patch"
+command = "make recovery"
+says = "RECOVERY FAIL"
+
+[[fault]]
+name = "recovery_quiet_63"
+patch = "tests/faults/recovery_quiet_63.patch"
+command = "make recovery"
+says = "RECOVERY FAIL"
