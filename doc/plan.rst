@@ -1367,6 +1367,25 @@ Verification
 * Project scripts: a scan shift simulation through all 16 chains, a four-state run in which no control output is
   unknown after both resets, the SLVT share, the M7 reservation on the routed layout and the abstract, and the
   pin order. Each was seen to fail on a broken copy of its input.
+* The recovery test (``tb/recovery/``, ``make recovery``, in CI) times the core's recovery after a core reset at
+  the ports, in the simulator at the rated clocks. Sixteen rounds each reset the core alone, with ``rst_n`` low for
+  four to eight core cycles and released at each of the four core edges within a ring cycle. In a start round
+  ``ARM`` is set and a first beat with ``raw_sos`` is offered from the release on, and ``CONTROL`` is read back to
+  back until ``ARM`` clears; in a hold round ``HOLD`` is set and answered before the reset, and ``STATUS`` is read
+  until ``MESH_OPEN`` is 1 again. Reads come two ring cycles apart, so each change is known to within eight core
+  cycles. Counted from the rise of ``rst_n``, the window follows the interface specification (sections Resets,
+  Stripe start and configuration, and Mesh writes): ``ARM`` clears no earlier than 55 core cycles and three ring
+  cycles and no later than 65 core cycles, two core cycles and four ring cycles; ``MESH_OPEN`` rises no earlier
+  than 55 core cycles and one ring cycle and no later than 65 core cycles, two core cycles and three ring cycles.
+  On the RTL, ``ARM`` cleared within 66.6 to 81.6 core cycles and ``MESH_OPEN`` rose within 58.6 to 73.6. The
+  bench's ``core_reset`` and ``reset_handover`` runs reset the core but time nothing after the release, so a copy
+  of the RTL whose recovery skips its 32 quiet cycles (the compare of ``recovery_quiet`` with 31 inverted, in
+  ``ldc_config_sync.sv``) passes all twelve runs. It fails the recovery test in every round, with ``ARM`` cleared
+  within 35.5 to 50.6 core cycles and ``MESH_OPEN`` risen within 27.6 to 42.6; a copy that waits 64 quiet cycles
+  fails every round on the other side, at 98.6 to 113.6 and 90.6 to 105.6. Sign-off's faults check plants both
+  copies (``tests/faults/``) and requires the test to fail on each, in CI and in every sign-off run. The test
+  times the recovery at the rated clocks only: the ring periods of up to 14 core periods that the recovery allows
+  are not run, and no run looks for a handshake that a shortened recovery could break.
 
 Mutant survivors
 ^^^^^^^^^^^^^^^^

@@ -156,6 +156,11 @@ with `frozen` and every goal passing in each (10 goals on the derivative, among 
 goal at 1.937 in all three). `record` wrote the three configurations' rows. The project's scripts on both layouts are
 listed in `runs/r18_release.rst`.
 
+Since R18 the configurations hold two faults (`tests/faults/`), copies of the RTL whose core recovery is 32 cycles
+short or 32 cycles long, on each of which the recovery test must fail. Sign-off's `faults` check, which R18's lines
+above report as not applicable, passes both on each of the three configurations (`--only faults`); the RTL, the
+bench and the layouts are R18's.
+
 Closed at 1.5 and 2.1: the patch file at its planned 12 entries, set by function, since no measured case needs
 another count (the RTL takes the same cycles at 8, 12 and 16 entries on the workload and over the frame's top,
 bottom and whole height); both products laid out again from synthesis and signed off at the same locked limits,
@@ -217,6 +222,9 @@ Open or unchecked at 1.5 and 2.1:
 - Five mutants of sign-off's own draw survive, the same as in 1.2 to 2.0; sign-off leaves each undecided (block
   specification, section Mutant survivors). Of the 25 survivors of the eight seeded draws on the 1.3.1 bench, ten
   are misses with no test (`runs/r15_bench.rst`).
+- The recovery test times the core's recovery at the rated clocks only; the ring periods of up to 14 core periods
+  that the recovery allows are not run, and no run looks for a handshake that a shortened recovery could break
+  (block specification, section Verification).
 - No committed bench run chooses a patch-file entry again one cycle after its earlier choice, an order that is
   possible at 12 entries: the `conflicts` run's 470 such fills all come two cycles after. A scratch copy with the
   cycle model's trial 1604 as its `victim_in_flight` case reached it 40 times and passed; the case's vectors are
@@ -236,7 +244,9 @@ It runs the sign-off command's checks of the bench (`signoff run signoff/ldc.tom
 and, side by side with it, the flow of each layout, release 1.5's and the compact derivative's, from synthesis
 through placement with its constraint and floorplan checks, the equivalence proof of the placed netlist against the
 RTL and the early sign-off run on the placed DEF (`signoff/ldc_1200.toml` for 1.5, `signoff/ldc_compact.toml` for
-2.1); then the regeneration check of the test vectors. Each stage writes its log to `build/ci/` and prints its time.
+2.1); then the regeneration check of the test vectors, and the recovery test (`make recovery`) with sign-off's faults
+check (`signoff run signoff/ldc.toml --only faults`), which plants each fault of `tests/faults/` in a copy of the
+project and requires the recovery test to fail on it. Each stage writes its log to `build/ci/` and prints its time.
 It took 5.2 minutes (309 s for `.ci/run`, 304 s for `make ci`) on 8 threads a job in a clean clone of commit
 c89585b with an empty home folder, beside four seeded DRC draws on one thread each:
 
@@ -253,6 +263,7 @@ The two flows set the time.
 |---|---|
 | `make bench` | every testbench run in Verilator (`make -C tb simulator` runs them in the simulator) |
 | `make vectors` | the reference model's self-test and the regeneration check of `tests/cases/` |
+| `make recovery` | the core's recovery after sixteen core resets, timed at the ports against the window of the interface specification (section Resets), in the simulator (`tb/recovery/`) |
 | `make bench-probes` | each bug of `tb/probes.tsv` planted in a copy of the RTL, with the run that must fail on it; `PROBE_ARGS="--cases DIR --expect pass"` shows that older vectors miss them |
 | `make speed-study` | the flow at another core period (`STUDY_PERIOD`, default 833 ps) in two runs, the flow's settings and SLVT free, with paths reported by class; run R14 made it at 3c073b8 on the RTL of 1.3. `make study-classes` reports the stages of `build/flow` the same way |
 | `make stripe-rate` | the workload's pair of stripes over the frame's top and bottom 256 rows and its whole height, on a copy of the bench with larger case arrays, each with its sustained figure; `STRIPE_ENTRIES=N` runs a copy of the RTL at another entry count |
