@@ -1378,8 +1378,8 @@ Verification
   cycles and no later than 65 core cycles, two core cycles and four ring cycles; ``MESH_OPEN`` rises no earlier
   than 55 core cycles and one ring cycle and no later than 65 core cycles, two core cycles and three ring cycles.
   On the RTL, ``ARM`` cleared within 66.6 to 81.6 core cycles and ``MESH_OPEN`` rose within 58.6 to 73.6. The
-  bench's ``core_reset`` and ``reset_handover`` runs reset the core but time nothing after the release, so a copy
-  of the RTL whose recovery skips its 32 quiet cycles (the compare of ``recovery_quiet`` with 31 inverted, in
+  bench's ``core_reset`` and ``reset_handover`` runs reset the core but check no timing after the release, so a
+  copy of the RTL whose recovery skips its 32 quiet cycles (the compare of ``recovery_quiet`` with 31 inverted, in
   ``ldc_config_sync.sv``) passes all twelve runs. It fails the recovery test in every round, with ``ARM`` cleared
   within 35.5 to 50.6 core cycles and ``MESH_OPEN`` risen within 27.6 to 42.6; a copy that waits 64 quiet cycles
   fails every round on the other side, at 98.6 to 113.6 and 90.6 to 105.6. Sign-off's faults check plants both

@@ -247,15 +247,16 @@ RTL and the early sign-off run on the placed DEF (`signoff/ldc_1200.toml` for 1.
 2.1); then the regeneration check of the test vectors, and the recovery test (`make recovery`) with sign-off's faults
 check (`signoff run signoff/ldc.toml --only faults`), which plants each fault of `tests/faults/` in a copy of the
 project and requires the recovery test to fail on it. Each stage writes its log to `build/ci/` and prints its time.
-It took 5.2 minutes (309 s for `.ci/run`, 304 s for `make ci`) on 8 threads a job in a clean clone of commit
-c89585b with an empty home folder, beside four seeded DRC draws on one thread each:
+It took 3.3 minutes (196 s for `.ci/run`, 193 s for `make ci`) on 8 threads a job in a clean clone of commit
+842c7ed with an empty home folder:
 
 | Stage | Time | Of it |
 |---|---|---|
-| the bench under sign-off (lock, design, bench, coverage, mutants) | 223 s | beside both flows |
-| release 1.5's flow | 302 s | synthesis, placement, the constraint and floorplan checks, the three equivalence jobs and the early run |
-| the derivative's flow | 291 s | the same stages |
+| the bench under sign-off (lock, design, bench, coverage, mutants) | 146 s | beside both flows |
+| release 1.5's flow | 189 s | synthesis, placement, the constraint and floorplan checks, the three equivalence jobs and the early run |
+| the derivative's flow | 182 s | the same stages |
 | the model's vectors | 2 s | after the rest |
+| the recovery test and the faults check | 2 s | after the vectors |
 
 The two flows set the time.
 
