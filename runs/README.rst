@@ -222,6 +222,18 @@ Every SRAM figure rests on the kit's typical-only macro views and is an estimate
      - 0
      - 1.5: 15,680.5 with macros, 51.0%; 2.1: 15,606.2, 63.8%
      - ``r18_release.rst``, ``r18_digests.txt``, ``r18_compact_digests.txt``
+   * - R19
+     - 66d3bf8
+     - ``make signoff`` from a clean checkout, after the configurations gained the recovery test's two faults:
+       release 1.3 rebuilt, both layouts built again from synthesis with R18's digests, three sign-off runs side by
+       side (31 passed each, ``faults`` among them), every project script on both layouts
+     - as R18
+     - 0
+     - as R18
+     - as R18
+     - 0
+     - as R18
+     - ``r19_signoff.rst``
 
 .. figure:: r18_floorplan.png
 

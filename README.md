@@ -157,9 +157,15 @@ goal at 1.937 in all three). `record` wrote the three configurations' rows. The 
 listed in `runs/r18_release.rst`.
 
 Since R18 the configurations hold two faults (`tests/faults/`), copies of the RTL whose core recovery is 32 cycles
-short or 32 cycles long, on each of which the recovery test must fail. Sign-off's `faults` check, which R18's lines
-above report as not applicable, passes both on each of the three configurations (`--only faults`); the RTL, the
-bench and the layouts are R18's.
+short or 32 cycles long, on each of which the recovery test must fail. Run R19 (`make signoff` from a clean checkout
+of 66d3bf8) built both layouts again with R18's digests and every figure of R18, and gave
+
+    SIGNOFF PASS ldc_1200: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ldc: 31 passed; not applicable: antenna, rebuilt, levels
+    SIGNOFF PASS ldc_compact: 31 passed; not applicable: antenna, rebuilt, levels
+
+with `faults` passing both faults and `record` passing against R18's rows (`runs/r19_signoff.rst`). R19 ran no
+release runs; R18's stand for the same RTL and layouts.
 
 Closed at 1.5 and 2.1: the patch file at its planned 12 entries, set by function, since no measured case needs
 another count (the RTL takes the same cycles at 8, 12 and 16 entries on the workload and over the frame's top,
